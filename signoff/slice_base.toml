@@ -1,0 +1,8 @@
+# =============================================================================
+# slice_base.toml - base revision files of the slice
+# =============================================================================
+
+[files]
+synth = "build/slice/base/synth/slice.v"
+def   = "build/slice/base/final/slice.def"
+gds   = "build/slice/base/final/slice.gds"
