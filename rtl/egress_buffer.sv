@@ -1,0 +1,187 @@
+// =============================================================================
+// egress_buffer.sv - one slice's local word buffer
+// =============================================================================
+
+module egress_buffer
+  import are_pkg::*;
+#(
+  parameter logic [1:0] SLICE = 2'd0
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+
+  input  logic                       local_valid,
+  input  logic [LOCAL_WORD_BITS-1:0] local_data,
+  output logic                       egress_credit,
+
+  output logic                       head_valid,
+  output logic [LOCAL_WORD_BITS-1:0] head_word,
+  output logic                       more_words,
+  input  logic                       pop
+);
+
+  localparam int GROUP_LAST_BIT = LOCAL_WORD_BITS - 1;
+  localparam int END_BIT        = QUEUE_WORD_BITS - 1;
+  localparam int SLICE_LSB      = BF16_BITS + 3;
+  localparam int STAGE_DEPTH    = 3;
+
+  // ---------------------------------------------------------------------------
+  // Port register
+  // ---------------------------------------------------------------------------
+  logic                       local_valid_q;
+  logic [LOCAL_WORD_BITS-1:0] local_word_q;
+  logic                       local_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      local_valid_q <= 1'b0;
+    end else begin
+      local_valid_q <= local_valid;
+    end
+  end
+
+  clock_gate u_local_gate (
+    .clk         (clk),
+    .enable      (local_valid),
+    .test_enable (scan_en),
+    .gated_clk   (local_clk)
+  );
+
+  always_ff @(posedge local_clk) begin
+    local_word_q <= local_data;
+  end
+
+  // The slice leaves e[4:3] at zero in its pairs
+  logic [LOCAL_WORD_BITS-1:0] stamped_word;
+
+  always_comb begin
+    stamped_word = local_word_q;
+    if (!local_word_q[END_BIT]) begin
+      stamped_word[SLICE_LSB +: 2] = SLICE;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Storage pointers
+  // ---------------------------------------------------------------------------
+  logic [5:0]  write_pointer_q;
+  logic [5:0]  read_pointer_q;
+  logic [6:0]  stored_count_q;
+  logic        read_pending_q;
+  logic [1:0]  stage_count_q;
+  logic        bypass;
+  logic        store;
+  logic        read;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A word skips the macro only when nothing older is stored or being read
+  assign bypass = local_valid_q && (stored_count_q == '0) && !read_pending_q
+                  && (stage_count_q != 2'(STAGE_DEPTH));
+  assign store  = local_valid_q && !bypass;
+  assign read   = (stored_count_q != '0)
+                  && ((3'(stage_count_q) + 3'(read_pending_q)) < 3'(STAGE_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer_q <= '0;
+      read_pointer_q  <= '0;
+      stored_count_q  <= '0;
+      read_pending_q  <= 1'b0;
+    end else begin
+      if (store) begin
+        write_pointer_q <= write_pointer_q + 6'd1;
+      end
+      if (read) begin
+        read_pointer_q <= read_pointer_q + 6'd1;
+      end
+      stored_count_q <= stored_count_q + 7'(store) - 7'(read);
+      read_pending_q <= read;
+    end
+  end
+
+  regfile_64x64 u_regfile (
+    .clk          (clk),
+    .write_enable (store),
+    .write_addr   (write_pointer_q),
+    .write_data   ({{(64 - LOCAL_WORD_BITS){1'b0}}, stamped_word}),
+    .read_enable  (read),
+    .read_addr    (read_pointer_q),
+    .read_data    (read_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Head stage
+  // ---------------------------------------------------------------------------
+  logic                       arrive;
+  logic [LOCAL_WORD_BITS-1:0] arrive_word;
+  logic [1:0]                 arrive_slot;
+  logic [STAGE_DEPTH-1:0][LOCAL_WORD_BITS-1:0] stage;
+  logic [STAGE_DEPTH-1:0]     stage_enable;
+  logic [STAGE_DEPTH-1:0]     stage_clk;
+  logic [LOCAL_WORD_BITS-1:0] stage_next [STAGE_DEPTH];
+
+  assign arrive      = read_pending_q || bypass;
+  assign arrive_word = read_pending_q ? read_data[LOCAL_WORD_BITS-1:0] : stamped_word;
+  assign arrive_slot = stage_count_q - 2'(pop);
+
+  always_comb begin
+    for (int i = 0; i < STAGE_DEPTH; i++) begin
+      stage_enable[i] = arrive && (arrive_slot == 2'(i));
+      stage_next[i]   = arrive_word;
+      if (i < STAGE_DEPTH - 1) begin
+        stage_enable[i] = stage_enable[i] || pop;
+        if (!(arrive && (arrive_slot == 2'(i)))) begin
+          stage_next[i] = stage[i + 1];
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < STAGE_DEPTH; i++) begin : gen_stage
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[i])
+    );
+
+    logic [LOCAL_WORD_BITS-1:0] stage_q;
+
+    always_ff @(posedge stage_clk[i]) begin
+      stage_q <= stage_next[i];
+    end
+
+    assign stage[i] = stage_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_count_q <= '0;
+    end else begin
+      stage_count_q <= stage_count_q - 2'(pop) + 2'(arrive);
+    end
+  end
+
+  assign head_valid = stage_count_q != '0;
+  assign head_word  = stage[0];
+  assign more_words = (stage_count_q > 2'd1) || read_pending_q || (stored_count_q != '0);
+
+  // ---------------------------------------------------------------------------
+  // Credit return
+  // ---------------------------------------------------------------------------
+  logic credit_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_q <= 1'b0;
+    end else begin
+      credit_q <= pop && stage[0][GROUP_LAST_BIT];
+    end
+  end
+
+  assign egress_credit = credit_q;
+
+endmodule

@@ -1,0 +1,111 @@
+// =============================================================================
+// peer_fifo.sv - one peer and slice word FIFO
+// =============================================================================
+
+module peer_fifo
+  import are_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+
+  input  logic                       write_valid,
+  input  logic [QUEUE_WORD_BITS-1:0] write_word,
+  output logic                       full,
+
+  output logic                       slice_valid,
+  output logic [QUEUE_WORD_BITS-1:0] slice_data,
+  input  logic                       slice_credit
+);
+
+  // ---------------------------------------------------------------------------
+  // Storage pointers
+  // ---------------------------------------------------------------------------
+  logic [5:0]  write_pointer_q;
+  logic [5:0]  read_pointer_q;
+  logic [6:0]  stored_count_q;
+  logic        read;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer_q <= '0;
+      read_pointer_q  <= '0;
+      stored_count_q  <= '0;
+    end else begin
+      if (write_valid) begin
+        write_pointer_q <= write_pointer_q + 6'd1;
+      end
+      if (read) begin
+        read_pointer_q <= read_pointer_q + 6'd1;
+      end
+      stored_count_q <= stored_count_q + 7'(write_valid) - 7'(read);
+    end
+  end
+
+  assign full = stored_count_q == 7'(PEER_FIFO_DEPTH);
+
+  regfile_64x64 u_regfile (
+    .clk          (clk),
+    .write_enable (write_valid),
+    .write_addr   (write_pointer_q),
+    .write_data   ({{(64 - QUEUE_WORD_BITS){1'b0}}, write_word}),
+    .read_enable  (read),
+    .read_addr    (read_pointer_q),
+    .read_data    (read_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Head queue credits
+  // ---------------------------------------------------------------------------
+  logic       slice_credit_q;
+  logic [3:0] credit_count_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slice_credit_q <= 1'b0;
+      credit_count_q <= 4'(PEER_HEAD_DEPTH);
+    end else begin
+      slice_credit_q <= slice_credit;
+      credit_count_q <= credit_count_q + 4'(slice_credit_q) - 4'(read);
+    end
+  end
+
+  // A credit is spent when the read is issued, one cycle ahead of the word
+  assign read = (stored_count_q != '0) && (credit_count_q != '0);
+
+  // ---------------------------------------------------------------------------
+  // Port register
+  // ---------------------------------------------------------------------------
+  logic                       read_pending_q;
+  logic                       slice_valid_q;
+  logic [QUEUE_WORD_BITS-1:0] slice_data_q;
+  logic                       data_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending_q <= 1'b0;
+      slice_valid_q  <= 1'b0;
+    end else begin
+      read_pending_q <= read;
+      slice_valid_q  <= read_pending_q;
+    end
+  end
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_pending_q),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    slice_data_q <= read_data[QUEUE_WORD_BITS-1:0];
+  end
+
+  assign slice_valid = slice_valid_q;
+  assign slice_data  = slice_data_q;
+
+endmodule
