@@ -1,0 +1,1118 @@
+=========================
+Scamper-ARE Specification
+=========================
+
+1 Design
+========
+
+Scamper-ARE is a top-k sparsified gradient allreduce engine for an 800G AI
+training NIC. The NIC has two 800G ports and one engine per port, and this
+block is one engine. It is built in ASAP7 and its core runs at 1.5625 GHz
+(640 ps).
+
+The host streams BF16 gradients on a 512-bit AXI4-Stream, 32 elements per
+beat and one beat per cycle. Every element is added to its FP32
+error-feedback residual, and the sum is selected when its magnitude reaches
+the tile threshold. The selected index-value pairs leave on the egress port
+toward three peer nodes, and the peers' pairs arrive on three peer ports. Each
+slice merges its own pairs with the peers' pairs for its quarter of the tile,
+sums equal indices in FP32, and reads the tile out as dense BF16 results. A
+threshold estimator sets the threshold of later tiles from the magnitude
+histograms of the slices, so that each tile yields about a programmed number
+of pairs.
+
+The sizing parameter LANES is the number of lanes per slice. It is a constant
+in the design package (are_pkg) and is never overridden at an instance. Only
+4 and 8 are legal, because the residual row-bank scheme of Section 7.1 has no
+conflict-free read-to-write distance at 5, 6 or 7 lanes. The engine takes
+4 x LANES elements per cycle. At 4 lanes a slice needs two cycles per host
+beat, the engine is about a third smaller and it serves 400G. This revision is
+written and built at LANES = 8 only, and every testbench runs at 8.
+
+1.1 Hierarchy
+-------------
+
+The engine is hardened in three levels, listed in the table below. The level
+names are also the module names and the names of the sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 44
+
+   * - Level
+     - Instances
+     - Cells (estimate)
+     - Macros per instance
+   * - slice
+     - u_slice_0 to u_slice_3, one master
+     - 67,000
+     - 16 fakeram_256x64 (single port, 256 x 64)
+   * - pair_switch
+     - u_pair_switch
+     - 35,000
+     - 16 fakeregfile_64x64 (two port, 64 x 64, one clock)
+   * - engine
+     - top
+     - 25,000 own
+     - four slices and the pair switch
+
+The total is about 328,000 placed cells and 80 macros. Each level stays below
+110,000 synthesized cells. Hold buffers on about 2,000 port inputs will add
+several thousand cells to the top after synthesis. The late change of
+Section 14 is built as the variant eco of each configuration, and the
+unchanged design as the variant base.
+
+1.2 Slice
+---------
+
+The slice contains the units in the table below, in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Function
+   * - sparsify lanes (LANES)
+     - Residual read, BF16 to FP32 widening, FP32 add, magnitude compare with
+       the tile threshold, residual write-back (zero when selected)
+   * - residual banks
+     - Eight fakeram_256x64 as two row banks of four columns (Section 7.1)
+   * - magnitude histogram
+     - Counts of the tile's sums by exponent bucket, sent to the estimator at
+       the end of the tile
+   * - pair compactor
+     - Packs the selected lanes of a beat in lane order and applies the pair
+       cap of the tile
+   * - egress staging queue
+     - Flip-flop FIFO that takes a whole compacted beat in one cycle and sends
+       one word per cycle to the slice's egress buffer in the pair switch
+   * - egress credit counter
+     - Beat credits for the staging queue and egress buffer (Section 6.3)
+   * - local queue
+     - Flip-flop FIFO of the slice's own pairs for the merge, 128 words
+   * - peer head queues
+     - One 8-entry flip-flop FIFO per peer stream, filled from the pair
+       switch under credits, so that the merge pops local flops only
+   * - merge unit
+     - Compares the four head offsets every cycle, pops and sums the equal
+       heads (Section 5)
+   * - accumulator banks
+     - Eight fakeram_256x64 holding the 4,096 FP32 sums of the quarter tile,
+       with a written-word bit for each of the 2,048 words
+   * - dense readout
+     - Reads the banks in offset order, rounds to BF16 and sends 8 elements
+       per cycle to the top, with zero for every offset not written in the
+       tile
+
+The slice is split into two halves. sparsify_path holds the lanes, residual
+banks, histogram, compactor, staging queue and credit counter. merge_path holds
+the local queue, head queues, merge unit, accumulator banks and readout. The
+compacted beat passes from the first to the second as up to LANES + 1 queue
+words in one cycle, and merge_path reports the registered number of free local
+queue entries back.
+
+1.3 Pair Switch
+---------------
+
+The pair switch contains three peer unpackers, twelve peer FIFOs, four egress
+buffers, the flit packer and the credit returns. Each peer FIFO and egress
+buffer is a fakeregfile_64x64 (u_peer_fifo_P_S for peer P and slice S,
+u_egress_buffer_S for slice S).
+
+An unpacker takes one flit from its peer port and writes pair k of the flit,
+in pair order, into the FIFO of the slice that owns it (index bits 4:3),
+followed by one end marker for each end flag set in the flit header. A FIFO
+takes one word per cycle, so a flit whose pairs all belong to one slice takes
+up to 14 cycles to unpack. Four flit buffers per peer absorb this.
+
+The packer builds egress flits in tile order. It serves one egress tile TE at
+a time and reads at most one word per cycle from each slice's egress buffer. A
+pair of a later tile waits. An end marker of TE sets the slice's end flag in
+the flit and ends that slice for TE. The flit closes when it holds 10 pairs or
+when no word of TE is waiting, so a pair is never held back for later pairs.
+When the four end flags of TE have been sent, TE advances by one. After a core
+reset TE is taken from the tile number of the first word the packer reads.
+All slices begin on the same tile, so any slice gives the same value.
+
+1.4 Top
+-------
+
+The top contains the host ingress (port register and distribution to the four
+slices), the dense assembly (four 128-bit slice streams into 512-bit beats),
+the east port registers of the three peer ports and the egress port, the
+threshold estimator, the AHB-Lite register file in the fabric clock domain,
+the configuration bridge to the core domain, and reset control. Every
+core-clock port has a register in the top. Every signal that crosses a
+partition boundary has one register stage in the top per direction, in
+addition to the partition's own input and output registers.
+
+2 Formats
+=========
+
+2.1 Tiles, Elements and Offsets
+-------------------------------
+
+A tile is 16,384 elements, carried in 512 host beats. Element e of a tile
+maps onto the beats and slices as shown in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - host beat that carries e
+     - e[13:5]
+   * - bits of e in the beat
+     - 16 x e[4:0] + 15 down to 16 x e[4:0]
+   * - slice that owns e
+     - e[4:3]
+   * - lane
+     - e[2:0]
+   * - offset within the slice's quarter tile
+     - {e[13:5], e[2:0]} = 8 x beat + lane (12 bits)
+   * - element from offset and slice s
+     - {offset[11:3], s, offset[2:0]}
+
+Each beat therefore gives every slice eight consecutive offsets. The port
+formats of the host beat, the dense beat and the flit are given in the
+interface specification.
+
+2.2 Tile Numbers
+----------------
+
+A tile number is 18 bits and wraps modulo 2^18. Tile t1 is earlier than tile
+t2 when the difference (t1 - t2) mod 2^18, read as a signed 18-bit number, is
+negative, and later when it is positive. All tile numbers that meet in one
+engine must lie within 2^17 - 1 of each other. The ingress tile counter, the
+merge tile counters and the packer's egress tile count modulo 2^18.
+
+2.3 Pairs and Queue Words
+-------------------------
+
+Pairs and end markers travel through the queues and FIFOs as the words in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Word
+     - Bits
+     - Layout
+   * - pair
+     - 48
+     - index in 47:16, BF16 value in 15:0. The index is {tile[17:0], e[13:0]},
+       so the tile sits in 47:30.
+   * - queue word (pair)
+     - 49
+     - {0, pair}
+   * - queue word (end marker)
+     - 49
+     - bit 48 set, tile in 47:30, all other bits zero
+   * - local pair word
+     - 50
+     - {group_last, queue word}, where group_last marks the last word of an
+       egress credit group
+
+Every stream of words is in tile order, and within a tile in offset order. A
+tile's words from one source end with that tile's end marker, which is sent
+even when the tile has no pair.
+
+3 Arithmetic
+============
+
+The reference model and the RTL must agree bit for bit on the rules of this
+section.
+
+3.1 Number Conversions
+----------------------
+
+A BF16 value is widened to FP32 by shifting it left by 16 bits. A BF16
+subnormal (exponent 0, nonzero mantissa) is flushed to a zero of the same
+sign.
+
+FP32 addition (fp32_add) follows IEEE 754 binary32 with round to nearest even,
+with these exceptions:
+
+* a subnormal input is taken as a zero of the same sign,
+* a result whose magnitude is below 2^-126 after rounding becomes a zero with
+  the sign of the result, so x + (-x) = +0 and (-0) + (-0) = -0,
+* a NaN input, or the sum of +inf and -inf, gives 0x7FC00000,
+* an overflow gives an infinity of the result's sign.
+
+fp32_add has three pipeline stages and an enable input. The sum of the
+operands presented in the first of three enabled cycles appears on its
+registered output after the third.
+
+FP32 is rounded to BF16 (fp32_to_bf16) to nearest even on bit 16, with a carry
+into the exponent as usual, so large values round to infinity. A NaN becomes
+0x7FC0.
+
+3.2 Selection and Residuals
+---------------------------
+
+Each lane adds the widened gradient to its residual to form the sum x. The
+lane selects x when x[30:0] >= {threshold[14:0], 16'h0000}, an unsigned
+compare of the magnitude bits. A NaN or infinity is therefore selected at any
+threshold below 15'h7F80. The pair value is fp32_to_bf16(x). The residual
+written back is +0 (32'h0) when x is selected and x otherwise.
+
+The compactor keeps the selected lanes of each beat in lane order until the
+count of the tile's pairs in this slice reaches pair_cap (0 to 63). A slice
+with pair_cap 0 emits no pair. A lane that loses to the cap is not selected,
+and its residual is written back as x, so error feedback carries it to a later
+tile.
+
+3.3 Histogram
+-------------
+
+Every sum of the tile is counted once, before the cap is applied, in bucket
+clamp(E - hist_base, 0, 31), where E = x[30:23] read as unsigned and hist_base
+is the 8-bit configuration field. A slice count is at most 4,096 (13 bits).
+At the end of each tile a slice sends its 32 counts to the estimator, bucket 0
+first.
+
+3.4 Merge Sum
+-------------
+
+An offset merged in a tile has one to four BF16 values, one from each stream
+that holds the offset. Each value is widened to FP32. The four streams carry
+the ranks rank_local, rank_peer0, rank_peer1 and rank_peer2, which must be a
+permutation of 0 to 3 (any other setting is undefined). With a[r] the value of
+the stream of rank r, or absent, the sum is
+
+* s01 = a[0] (+) a[1],
+* s23 = a[2] (+) a[3],
+* sum = s01 (+) s23,
+
+where x (+) absent = x, absent (+) y = y, and otherwise (+) is fp32_add.
+Every node programs the ranks so that the same source node has the same rank
+on every node (integration notes, Section 5). The grouping is then the same
+everywhere and all four nodes compute bit-identical sums.
+
+The dense value of an offset is fp32_to_bf16 of its accumulated word when the
+offset was merged in the tile, and 16'h0000 otherwise.
+
+4 Threshold Estimator
+=====================
+
+The estimator turns the four slices' histograms of tile t into the threshold
+of tile t + 2. Its configuration fields and reset values are listed in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Field
+     - Reset
+     - Use
+   * - threshold_init[14:0]
+     - 15'h3C00
+     - threshold of the first two tiles and start value of the state
+   * - target_count[14:0]
+     - 252
+     - programmed number of pairs per tile across the four slices
+   * - smooth_shift[2:0]
+     - 2
+     - power-of-two coefficient of the average
+   * - lower_window[3:0]
+     - 4
+     - consecutive low tiles before the threshold is lowered
+   * - hist_base[7:0]
+     - 8'h70
+     - exponent of bucket 0
+
+For each bucket b, H[b] is the sum of the four slices' counts (15 bits). The
+candidate bucket cand_b is the largest b in 0 to 31 for which the sum of H[j]
+over j >= b reaches target_count, or 0 when no bucket does. The candidate
+threshold is cand = min(hist_base + cand_b, 254) << 7, a 15-bit pattern whose
+exponent field is the bucket's exponent.
+
+The state is the current threshold cur (15 bits) and the count of low tiles
+low_run (4 bits). They start at cur = threshold_init and low_run = 0. With
+diff = cand - cur as a signed 16-bit number, each tile updates them as
+follows:
+
+* When diff >= 0, cur becomes cur + (diff >>> smooth_shift) and low_run
+  becomes 0.
+* When diff < 0, low_run becomes min(low_run + 1, 15). If the new low_run is
+  at least lower_window, cur becomes cur + (diff >>> smooth_shift).
+
+The shift is arithmetic and rounds toward minus infinity. cur stays within
+15 bits in both cases, because the step never passes cand. low_run is not
+cleared when the threshold is lowered, so a run of low tiles keeps lowering it
+every tile once the window is reached.
+
+The update raises the threshold as a first-order average with a power-of-two
+coefficient, as in "Architectural Optimization for Low Power in a
+Reconfigurable UMTS Filter", Section IV. It lowers the threshold only after a
+window of consecutive tiles below the target, as in the consecutive-sample
+window of "A Dynamic Filter Architecture for Low Power Consumption",
+Section III.
+
+The threshold of tile t is threshold_init for the first two tiles after the
+tile counters are loaded, and otherwise cur as it stood after the update from
+tile t - 2. The host ingress holds beat 0 of tile t in the distribution until
+that value is known, so the result never depends on gaps in the host stream.
+The threshold travels to each slice with the ingress beats (threshold_value),
+and a slice latches it with beat 0 of each tile. At the full rate tile t + 1
+takes at least 512 cycles, far longer than the estimator needs for tile t, so
+the hold costs no throughput.
+
+5 Merge
+=======
+
+5.1 Stream Heads
+----------------
+
+The merge takes four streams: the local queue (stream 0) and the head queues
+of peers 0 to 2 (streams 1 to 3). A word pushed into a queue in cycle c can be
+the head in cycle c + 1 at the earliest, and a popped head is replaced in the
+next cycle when the queue holds another word. The head of each stream is
+compared with the slice's merge tile T at the queue output, outside the merge
+decision, and classified as shown in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Head
+     - Treatment
+   * - pair of T
+     - valid, with its offset and value
+   * - end marker of T
+     - valid and ended. It is popped when the tile is done.
+   * - word of a later tile
+     - valid and ended for T. It stays as the head for the next tile.
+   * - word of an earlier tile
+     - not shown to the merge. It is removed at the end of the cycle and sets
+       the slice's sticky stale-drop status bit.
+
+A cycle that drops a stale head does not merge.
+
+5.2 Cycle Rule
+--------------
+
+The merge decides once per cycle, and its output trace must equal the
+reference model's cycle for cycle. A cycle goes ahead when every stream shows
+a valid head and the downstream hold is low.
+
+* If every head is ended, tile T is done. The end markers of T are popped,
+  tile_done is asserted in the next cycle and T advances by one.
+* Otherwise m is the smallest offset among the heads that are not ended.
+  Every such head at offset m is popped in the same cycle, and in the next
+  cycle the merge presents offset m, the mask of the popped streams and their
+  values.
+
+A tile whose four streams all begin with later-tile words is done without a
+pop. Any restructuring of the merge decision must keep this trace, and each
+restructuring is recorded in runs/ with its timing before and after.
+
+5.3 Accumulation and Readout
+----------------------------
+
+The merge sum of Section 3.4 takes two levels of fp32_add, six cycles. The
+accumulator macros have no write mask, so a word is always written whole. The
+two offsets of one 64-bit word are combined in a register before the write,
+and an offset of the word that has no sum in the tile is written as +0. A
+written-word bit per word records that the word holds sums of the current
+tile, so the first write of a tile needs no read and no clearing pass.
+
+The readout reads the banks in offset order, eight offsets per cycle, and
+clears each word's bit as it reads the word. A word whose bit is clear reads as
+zero. At LANES = 8 the readout takes exactly 512 cycles per tile, one quarter
+beat per cycle. The rules that let the readout and the merge share the banks
+are given in Section 7.2.
+
+6 Flow Control
+==============
+
+6.1 Buffer Sizes
+----------------
+
+The buffers and their sizes are listed in the table below, with the reason
+for each size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 14 42
+
+   * - Buffer
+     - Place
+     - Depth
+     - Reason
+   * - peer FIFO (12)
+     - pair switch
+     - 64 words
+     - one tile of one peer for one slice at the cap: 63 pairs and the end
+       marker
+   * - local queue
+     - slice
+     - 128 words
+     - two tiles at the cap, 2 x (63 + 1), so the sparsify path never waits on
+       the peers inside a tile
+   * - egress buffer (4)
+     - pair switch
+     - 64 words
+     - 64 / LANES = 8 beat credits of LANES words
+   * - egress staging queue
+     - slice
+     - at least 57 words
+     - every word the credits admit while it drains one word per cycle
+       (Section 6.3)
+   * - peer head queue (3)
+     - slice
+     - 8 words
+     - covers the credit round trip of Section 6.2
+   * - ingress buffer
+     - slice
+     - 8 quarter beats
+     - covers the ingress credit loop (INGRESS_CREDITS)
+   * - dense FIFO (4)
+     - top
+     - 8 quarter beats
+     - covers the dense credit loop (DENSE_CREDITS)
+   * - peer flit buffers
+     - pair switch
+     - 4 flits per peer
+     - PEER_FLIT_CREDITS, absorbs the unpacking of one flit
+   * - egress flit buffers
+     - top
+     - 4 flits
+     - EGRESS_FLIT_CREDITS, absorbs egress_tready
+
+The pair cap of 63 is what makes a whole tile of one stream fit in a 64-entry
+FIFO. Every credit counter sits with the sender and starts at the receiver's
+depth.
+
+6.2 Credit Loops
+----------------
+
+A credit loop sustains one transfer per cycle only when its round trip, from
+the cycle a credit is spent to the first cycle in which it can be spent again,
+is at most the depth of the buffer. The ingress and dense loops must close
+within their 8 entries, or the engine falls below 4 x LANES elements per
+cycle. The peer head queue loop is counted in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step of the peer head queue loop
+     - Cycle
+   * - merge pops a head, an entry is free
+     - 0
+   * - credit pulse at the slice output register
+     - 1
+   * - top boundary register
+     - 2
+   * - pair switch input register, FIFO read issued
+     - 3
+   * - FIFO read data
+     - 4
+   * - pair switch output register
+     - 5
+   * - top boundary register
+     - 6
+   * - slice input register, word pushed into the head queue
+     - 7
+   * - word can be the head and can be popped
+     - 8
+
+A longer peer loop costs throughput only in bursts, because a merge needs at
+most 253 cycles per tile (252 distinct offsets and the tile end) against 512
+cycles of host beats.
+
+6.3 Egress Credits
+------------------
+
+The slice holds EGRESS_CREDITS = 64 / LANES = 8 beat credits, one for each
+LANES entries of its egress buffer. The rules are these:
+
+* A beat that selects at least one pair takes one credit at the compaction
+  stage. A beat without a pair takes none.
+* The end marker of a tile takes a credit of its own, and its group is the
+  marker alone.
+* The last beat of a tile waits until the credits cover its pairs, if any,
+  and the marker.
+* The sparsify pipeline stalls as a whole while the beat at the compaction
+  stage lacks the credits it needs, or while the local queue cannot take the
+  compacted beat and a marker, counting the words already in flight.
+* A credit returns when the pair switch reads the last word of its group from
+  the egress buffer (egress_credit_return).
+
+The staging queue sends one word per cycle as soon as it holds one, because
+the credits guarantee room in the egress buffer. Its worst case comes from
+eight consecutive beats of LANES pairs. They bring 64 words in 8 cycles while
+7 words leave, so the queue must hold at least 57 words at LANES = 8.
+
+6.4 Deadlock Freedom
+--------------------
+
+The four nodes of a group cannot deadlock through their shared peer ports.
+The argument rests on three facts. Every stream is in tile order, the packer
+sends no pair of tile t + 1 before all four end flags of tile t, and every
+FIFO on a stream's path holds a whole tile of that stream.
+
+Let t be the earliest tile that some merge has not finished. Every queue and
+FIFO then holds only words of tile t or later, and on every path the words of
+tile t come first. The sparsify path of tile t never waits on the merge,
+because the local queue has room for tile t beside the unmerged words of tile
+t. Each slice's egress buffer drains through the packer, which serves TE = t,
+so its credits return. A peer FIFO takes the sender's whole tile t, so the
+unpacker never blocks on tile t and the flit buffers drain. Every tile t word
+therefore reaches every merge, and every merge finishes tile t. The host
+ingress and the estimator depend on no merge.
+
+This needs two things from outside the engine. The transport must deliver
+each peer link independently and eventually accept egress flits, and the
+dense consumer must eventually assert dense_tready without waiting for the
+engine to accept more host beats.
+
+7 Hazards
+=========
+
+7.1 Residual Row Banks
+----------------------
+
+The eight residual macros form two row banks of four columns. The row bank is
+the beat number's parity within the slice, column k holds lanes 2k and 2k + 1,
+and the word address is beat / 2. A beat reads four words from one row bank
+and writes four words back to the same row bank later.
+
+A read and a write meet on a single-port macro only when they address the same
+row bank. The read-to-write distance in pipeline slots is odd, and the ingress
+accepts beat b only in a slot whose parity matches b. The slot parity toggles
+only in cycles in which the pipeline advances, and the pipeline stalls as a
+whole, read and write stages together. A read and the write in the same cycle
+therefore always address different row banks. A one-cycle gap in the host
+stream costs two cycles, because the next beat waits for a slot of its parity.
+
+At 5, 6 or 7 lanes a cycle covers parts of two beats and no odd distance
+avoids a collision, which is why LANES is 4 or 8 only.
+
+After a core reset each slice writes +0 to every residual word, which takes
+256 cycles because both row banks are written together. The slice reports
+status_ready when it has finished.
+
+7.2 Accumulator Sharing
+-----------------------
+
+The readout of tile t and the merge of tile t + 1 share the accumulator banks
+word by word, in both directions:
+
+* The merge of tile t + 1 writes a word only after the readout of tile t has
+  read it.
+* The readout of tile t + 1 reads a word only when every head of the merge is
+  beyond the word or ended, and no sum for the word is in the adders, the
+  combining register, the write queue or a write waiting for its macro.
+
+The second rule closes the case in which every head had passed a word while
+its sum was still in the adder tree, and the readout sent the old value.
+When the readout and a merge write want the same macro in one cycle, the
+readout reads and the write waits in the write queue. Because the readout
+follows the merge word by word, pairs at the last offsets of a tile delay the
+readout by the merge latency only, not by a whole merge.
+
+7.3 Tile Numbers at the Queue Outputs
+-------------------------------------
+
+Every pair and end marker carries its tile number, and the heads are
+classified against the merge tile as in Section 5.1, with the signed rule of
+Section 2.2. A head from a later tile ends its stream for the current tile,
+and a head from an earlier tile is dropped and counted. The comparison is
+modular, so tile 0 following tile 262,143 is later, not earlier.
+
+After a core reset the tile counters restart at the tile_start value loaded by
+the tile_start_load command, and host_tready stays low until that command has
+arrived. A restarted node that picks a tile later than any tile its peers have
+begun to send rejoins them at a tile boundary: the peers' merges see its
+later-tile words as the end of its stream, and its own merges drop the peers'
+older words.
+
+8 Pipeline and Latency
+======================
+
+Latency is counted from the cycle in which a host beat is accepted to the
+cycle in which egress_tvalid presents the first flit that carries a pair of
+that beat. It is specified without contention: no earlier pair waits in that
+slice's egress path or in the packer, no peer traffic arrives, and
+egress_tready is high. The limit is 20 cycles. The budget in the table below
+leaves 2 cycles of margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Stage
+     - Cycles
+   * - host port register (top)
+     - 1
+   * - distribution to the slice inputs (top, equal for all slices)
+     - 2
+   * - slice input register and residual read
+     - 2
+   * - FP32 add
+     - 3
+   * - compare and select
+     - 1
+   * - compaction into the egress staging queue
+     - 2
+   * - slice output register and channel to the pair switch
+     - 2
+   * - pair switch input, egress buffer write and read
+     - 3
+   * - flit packer
+     - 1
+   * - egress port register (top)
+     - 1
+   * - total
+     - 18
+
+The merge decision is the only loop that must close in one cycle. The
+measured latency is recorded in runs/ and in the README.
+
+9 Clocks, Modes and Resets
+==========================
+
+9.1 Clocks and Modes
+--------------------
+
+The engine has two clocks, listed in the table below. They are asynchronous to
+each other. Setup uncertainty is 20 ps and hold uncertainty 10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 20 45
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Domain
+   * - core_clk
+     - clk
+     - 640 ps
+     - all data paths, both partitions, the core side of the bridge
+   * - fabric_clk
+     - hclk
+     - 2.0 ns
+     - AHB-Lite register file and the fabric side of the bridge
+
+There are two modes. In func both clocks run at their periods above. In shift
+both run at 10 ns with scan_en and test_mode at 1. Timing is closed at the
+slow corner (SS, 0.63 V, 100 C) for setup and at the slow and fast corners
+(FF, 0.77 V, 0 C) for hold.
+
+9.2 Clock Crossing
+------------------
+
+The only crossings are between the AHB-Lite register file and the core
+domain. The fabric holds a configuration vector of every read-write field and
+the command bits. A transfer toggles a request bit, which is synchronized into
+the core. The core captures the held vector and returns the request level as
+its acknowledge, which is synchronized back. Status crosses the other way in
+the same manner, continuously. Every crossing bit passes a two-flop
+synchronizer (sync_cell).
+
+Every crossing path has set_max_delay of 640 ps with -ignore_clock_latency.
+The held vector is captured at least two receiving clock edges after the
+request toggle is first sampled, so a bound of one core period keeps every
+bit settled before it is used, whatever the clock latencies.
+
+9.3 Resets
+----------
+
+Each domain has an asynchronous active-low reset port (rst_n for the core,
+hresetn for the fabric). Inside the top each passes a reset synchronizer with
+asynchronous assertion and a two-flop synchronous release. The partitions
+receive an active-high synchronous rst that is registered in the top and again
+at the partition input. All other flops have a synchronous reset or none,
+because ASAP7 has no scan flop with an asynchronous reset. Only control state,
+valid bits and counters are reset.
+
+The minimum reset lengths are given in the table below, each with its clock
+running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Reset
+     - Minimum length
+     - What it must clear
+   * - rst_n
+     - 16 clk cycles
+     - the reset synchronizer, the two register stages to the partitions,
+       and the return of the partitions' status through the boundary
+       registers
+   * - hresetn
+     - 8 hclk cycles
+     - a configuration transfer in flight, which must finish and whose
+       acknowledge must settle, because the fabric takes the acknowledge
+       level as its start state while it is held in reset
+
+A core reset alone returns every core-domain flop to its reset state and loses
+the pairs and dense results in flight. The fabric registers keep their values.
+After the release the core asks for a full reload of the configuration, and
+the fabric sends every read-write field without command bits. The slices then
+clear their residual banks, and host_tready stays low until the clearing has
+finished and a tile_start_load has arrived after the reset. A CONTROL write
+still held when the reset reaches the fabric is sent again after the reload,
+so its command acts after the reset.
+
+A fabric reset alone returns the register file to its reset values. The fabric
+takes the synchronized acknowledge level as its start state, so the core sees
+no false transfer, and then sends the reset values to the core in full. The
+core keeps running and applies them like any other transfer.
+
+A reset of either domain never leaves the two sides disagreeing. The behaviour
+at the ports during and after each reset is given in the interface
+specification.
+
+10 Floorplan
+============
+
+10.1 Sizes
+----------
+
+The die is a 1.2:1 rectangle, wider than tall, and about 470 x 390 um before
+synthesis. The sizes in this section use 0.14 um2 per cell and are estimates,
+replaced by synthesized areas as the flow proceeds. The macro areas come from
+the LEF sizes: fakeram_256x64 is 16.72 x 42.0 um (702.24 um2) and
+fakeregfile_64x64 is 8.36 x 28.0 um (234.08 um2). Utilization counts standard
+cells and macros over the core area of the partition. The partition sizes are
+derived in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Quantity
+     - slice
+     - pair_switch
+   * - cells
+     - 67,000 x 0.14 = 9,380 um2
+     - 35,000 x 0.14 = 4,900 um2
+   * - macros
+     - 16 x 702.24 = 11,236 um2
+     - 16 x 234.08 = 3,745 um2
+   * - cells and macros
+     - 20,616 um2
+     - 8,645 um2
+   * - target utilization
+     - 62 %
+     - 56 % (wire-bound)
+   * - core area needed
+     - 33,251 um2
+     - 15,438 um2
+   * - size chosen
+     - 190 x 175 um = 33,250 um2
+     - 43 x 362 um = 15,566 um2
+   * - utilization at that size
+     - 62.0 %
+     - 55.5 %
+
+A pair switch of 42 x 362 um would reach 56.9 %, above its target, hence the
+43 um width. Its height is the slice array's, 175 + 12 + 175 = 362 um.
+
+10.2 Regions
+------------
+
+The die is divided into the regions in the table below. Coordinates are in um
+from the southwest corner of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Region
+     - Contents
+     - Extent (x, y)
+   * - south strip
+     - AHB-Lite register file, configuration bridge, reset control, clock
+       entry
+     - 0 to 469, 0 to 10
+   * - west channel
+     - clock trunk from the southwest corner
+     - 0 to 12, 10 to 372
+   * - slice array
+     - 2 x 2 slices in R0, channels of 12 um between them
+     - 12 to 404, 10 to 372
+   * - pair switch
+     - one column east of the slices, full array height
+     - 416 to 459, 10 to 372
+   * - east strip
+     - peer and egress port registers, egress flit buffers
+     - 459 to 469, 10 to 372
+   * - north strip
+     - host and dense port registers, distribution, dense assembly,
+       threshold estimator
+     - 0 to 469, 372 to 387
+
+The slices sit at x 12 to 202 and 214 to 404, and at y 10 to 185 and 197 to
+372. Every plain channel between partitions is 12 um. The regions span
+12 + 190 + 12 + 190 + 12 + 43 + 10 = 469 um by 10 + 362 + 15 = 387 um, which
+the die rounds up to 470 x 390 um, a ratio of 1.21. The strips offer about
+15,400 um2 to the top's own logic of about 3,500 um2 (25,000 cells) and its
+hold buffers. Together the die holds about 45,900 um2 of cells and 48,700 um2
+of macros, 52 % of its 183,300 um2.
+
+10.3 Pins
+---------
+
+The pins of each level are placed on the edges given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Level
+     - Pins
+     - Edge
+   * - engine
+     - host and dense ports
+     - north
+   * - engine
+     - peer and egress ports
+     - east
+   * - engine
+     - AHB-Lite, clk, rst_n, hclk, hresetn
+     - southwest corner
+   * - engine
+     - scan_en, test_mode, scan_in, scan_out
+     - south
+   * - slice
+     - ingress, threshold, histogram and dense pins
+     - north
+   * - slice
+     - local pair, peer pair and egress credit pins
+     - north end of the east edge
+   * - slice
+     - clk
+     - middle of the west edge, no macro between the pin and the logic
+   * - slice
+     - rst, config, status and scan pins
+     - south
+   * - pair_switch
+     - peer and egress pins
+     - east
+   * - pair_switch
+     - slice pins
+     - west, at the heights of the slices' pair pins, and north for the
+       northwest slice
+
+The southwest slice's pair traffic runs east in the channel between the slice
+rows, and the northwest slice's in the north strip, because M7 is vertical and
+M8 carries power. Distribution buses to the south row run down over the north
+row on M7. The edges have ample tracks, as the estimates in the table below
+show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 14 20 16
+
+   * - Edge
+     - Pins
+     - Length
+     - Tracks (layer)
+     - Use
+   * - engine east (peer, egress)
+     - 2,060
+     - 390 um
+     - 6,090 (M6)
+     - 34 %
+   * - engine north (host, dense)
+     - 1,030
+     - 470 um
+     - 7,340 (M7)
+     - 14 %
+   * - pair_switch east
+     - 2,060
+     - 362 um
+     - 7,540 (M4)
+     - 27 %
+   * - slice north
+     - 292
+     - 190 um
+     - 3,950 (M5)
+     - 7 %
+
+10.4 Macros
+-----------
+
+The macros stay unrotated (R0, MX, MY or R180), because their M4 pins must
+stay on vertical edges. In a slice they stand in mirrored pairs whose pin
+edges face a shared channel with the logic they serve, the residual banks next
+to the lanes and the accumulator banks next to the merge unit. In the pair
+switch each peer FIFO is placed between its peer pins and its slice, and each
+egress buffer between its slice and the egress pins.
+
+10.5 Layers
+-----------
+
+Partitions route signals and supplies on M1 to M6 and have their supply pins
+on M6. The top routes signals on M1 to M7. M8 and M9 carry power only.
+
+11 Clock Tree
+=============
+
+Core-clock insertion is at most 645 ps from the clk pin. Skew is at most
+120 ps across the hierarchy and 60 ps within a partition.
+
+The clock enters at the southwest corner, far from most slice flops. The top
+tree runs as a trunk up the west channel to a root at the centroid of the four
+slice clock pins, and from there as an H-tree to the four pins. The pins sit
+at (12, 97.5), (12, 284.5), (214, 97.5) and (214, 284.5), so the root is at
+(113, 191), in the channel between the slice rows. Vertical runs use M7 and
+horizontal runs use M6 and M4 in the channels. The path to each pin is
+derived in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Segment
+     - Layer
+     - Length
+   * - trunk up the west channel, corner to y = 191
+     - M7
+     - 191 um
+   * - east along the middle channel to the root
+     - M6, M4
+     - 107 um
+   * - H-tree arm to x = 12 or x = 214
+     - M6, M4
+     - 101 um
+   * - H-tree leg to the pin, in the west or the middle column channel
+     - M7
+     - 93.5 um
+   * - total to every slice pin
+     -
+     - 492.5 um
+
+Every slice pin is thus the same 492.5 um from the corner, about 230 ps
+(estimate). With about 300 ps inside a partition this comes to 530 ps, which
+leaves about 115 ps of the 645 ps cap. A root at the die center would put the
+west slice pins 762 um from the corner, about 330 ps, and miss the cap. The
+top's own registers are balanced to the mean internal latency of the
+partitions. The core-clock port registers on the north and east edges are held
+within 30 ps of their mean arrival.
+
+12 Power
+========
+
+The IR-drop limit of 3 % per rail is shared between the levels, because their
+drops add: 1 % inside a partition and 2 % at the top. At the slow corner's
+0.63 V this is 6.3 mV and 12.6 mV. The analysis uses 4 mW for each
+fakeram_256x64 and 1.5 mW for each fakeregfile_64x64. The macro power
+densities are derived in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Macro power
+     - Area
+     - Density
+   * - slice
+     - 16 x 4 mW = 64 mW
+     - 0.03325 mm2
+     - 1.92 W/mm2
+   * - pair_switch
+     - 16 x 1.5 mW = 24 mW
+     - 0.01557 mm2
+     - 1.54 W/mm2
+   * - engine, all macros
+     - 280 mW
+     - 0.1833 mm2
+     - 1.53 W/mm2
+
+The slice macros alone draw about 1.9 W/mm2 over the slice area, so the top
+needs a dense M8 and M9 mesh and bump sites on M9 near every slice. The
+partitions connect to it through their M6 supply pins.
+
+SLVT cells are at most 25 % of the cells at every level. LVT is the primary
+library and is used for the flops and the clock tree, with RVT and SLVT beside
+it.
+
+The SRAM macros have a typical-corner abstract model only (0.7 V, 25 C), so
+every timing and power figure that rests on them is an estimate.
+
+13 Scan and Clock Gating
+========================
+
+The design has full scan. The engine has nine chains. Chains 0 to 7 are on
+core_clk and chain 8 is on fabric_clk, and no chain mixes the two clocks. A
+slice has four chains and the pair switch two. The top chain c = 2k + j
+(k = 0 to 3, j = 0 or 1) is stitched as shown in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Chain
+     - Clock
+     - Path from scan_in[c] to scan_out[c]
+   * - 0
+     - core
+     - u_slice_0 chains 0 and 1, u_pair_switch chain 0, top flops
+   * - 1
+     - core
+     - u_slice_0 chains 2 and 3, u_pair_switch chain 1, top flops
+   * - 2 to 7
+     - core
+     - u_slice_k chains 2j and 2j + 1, top flops
+   * - 8
+     - fabric
+     - top flops of the fabric domain
+
+The flow stitches the partitions' chains and inserts the top's own flops in
+front of scan_out, and in the RTL every partition drives its scan_out to zero.
+No chain ends on the first stage of a synchronizer. This keeps a captured
+metastable value one shift away from a scan output. The scan_en net is
+buffered as a tree, since it reaches every scan flop and every clock gate.
+
+Every clock gate is an ICGx1_ASAP7_75t_L behind the clock_gate wrapper, and
+scan_en drives its test enable. Wide register groups with a common enable are
+gated. test_mode does nothing but bypass the reset synchronizers, so that the
+tester controls the resets in shift.
+
+14 Late Change
+==============
+
+The late change adds the 3-bit AHB-Lite field CREDIT_FLOOR (reset value 2),
+reserved in the base revision. With the change a slice's sparsify pipeline
+stalls while its egress credit count is below the field, as well as when the
+beat at the compaction stage lacks its credits, and the residual write of the
+stalled beat is held with the rest of the pipeline. A field value of 0 acts as
+1, because the count can never fall below zero and a beat must never enter
+without room. Each slice gains three input pins, config_credit_floor[2:0], on
+its south edge, where the base layout keeps free tracks for them.
+
+Floorplan, macros, routing layers, clock tree and all other pins are frozen,
+and at most 300 cells per partition may be added or moved. New flops join
+existing clock leaves and scan chains. The base layout therefore carries spare
+cells in every partition and in the top from its first placement. The change
+is a script on the routed databases, proved equivalent to the changed RTL and
+signed off again. The change awaits the transport owner's approval of early
+credit return, so both revisions are delivered.
+
+15 Verification Figures
+=======================
+
+The top testbench serves every level. Its workload run prints
+FIGURE elements_per_cycle X, the accepted host elements over the cycles from
+the first to the last accepted beat of whole tiles, and FIGURE lanes N. Its
+latency run, without contention as in Section 8, prints FIGURE latency_cycles
+N, the largest latency measured. The sign-off limits require
+elements_per_cycle / (4 x lanes) of at least 0.999, lanes from 4 to 8, and
+latency_cycles of at most 20.
+
+The merge unit has its own testbench, which replays the input timing of the
+reference model's trace cases and compares the output trace cycle for cycle.
+Every reset, stall and backpressure case of this specification is a testbench
+case. Measured figures are recorded in runs/ and in the README.
