@@ -88,3 +88,30 @@ Arrays are indexed from 0 in the order written (`IN_CYCLE[i][k]` is word k of st
 The testbench acts as the four queues and drives the merge unit inputs exactly as the model does. It keeps for each stream the index k of its head word, starting at 0, and a current tile T starting at `TILE_START`. In cycle c, stream i has a head when k < `N_IN[i]` and `IN_CYCLE[i][k]` < c. The testbench classifies the head by rule 2 of section 3 and drives `head_valid`, `head_end`, `head_end_pop`, `head_offset` and `head_value`, with `hold` high in the cycles of `HOLD_CYCLE`. At the end of cycle c it advances k for each stream whose `pop` is high and for each stale head, and advances T when every input has `head_valid` and `head_end` and `hold` is low. The testbench can compute that tile condition from its own inputs, and then checks `tile_done` one cycle later.
 
 The testbench compares every cycle from 0 to `END_CYCLE`. In a cycle listed in `OUT_CYCLE`, `out_valid` must be high with the listed offset, present mask and present values. In every other cycle `out_valid` must be low. `tile_done` must be high exactly in the cycles of `DONE_CYCLE`. After `END_CYCLE` every stream must have k = `N_IN[i]` and T must equal the tile after the last `DONE_TILE`. A testbench that contains the stale-drop logic itself compares its drops with `DROP_CYCLE` and `DROP_STREAM`. A testbench that contains the merge adder tree compares the sum of each output beat with `OUT_SUM`.
+
+## 6 Engine model
+
+The engine model works one tile at a time. `Engine.ingest` takes the 512 host beats of the next tile as a (512, 32) array of BF16 bit patterns, runs the four slices and returns the egress pairs of each slice, with e[4:3] of the index set to the slice number as the pair switch does. `Engine.egress_flits` packs those pairs into tile-ordered flits, and `Engine.receive` takes the flits of one peer port. `Engine.merge` returns the dense tile, as (512, 32) BF16 beats together with the FP32 words and written bits of each slice, once all sixteen streams have ended the merge tile, and returns `None` until then.
+
+The main calls are listed in the table below.
+
+| Call | Effect |
+|---|---|
+| `Engine(EngineConfig(...))` | Configuration fields as in the register map, `rank` ordered (local, peer0, peer1, peer2) |
+| `reset()` | Core reset: residuals +0, queues empty, stale-drop bits clear, core_reset_seen set, tile counters wait for a load |
+| `load_tile_start(tile)` | Loads the ingress and merge tile counters and restarts the estimator. Ignored while started |
+| `restart(tile)` | `reset()` followed by `load_tile_start(tile)` |
+| `ingest(host_tile)` | Sparsifies the next tile and returns an `EgressTile` (threshold used, summed histogram, per-slice results) |
+| `receive(peer, flits)` | Unpacks flits (objects or 512-bit integers) into the peer queues of the four slices |
+| `merge()` | Merges and reads out the merge tile |
+| `clear_status()` | Clears the sticky bits |
+
+The threshold of each tile comes from `Estimator.next_threshold()`. The first two tiles after a load take threshold_init, and tile t + 2 takes the state after the update from tile t, whatever the gaps between tiles. After a restart, every word of a tile earlier than the merge tile is dropped when it reaches the head of its queue, and `stale_drop[s]` and `stale_drop_count[s]` record it until `clear_status()`. A word of a later tile ends its stream for the merge tile and waits for its own tile.
+
+The model merges a tile only after every stream has ended it, so the dense readout always returns the final sum of every written offset. The RTL overlaps the readout of a tile with the merge of the next one word by word, and its dense beats must still equal the model's. The cycle at which a dense beat appears is not modelled.
+
+## 7 Egress credit model
+
+`slice.run_egress` is a cycle model of one slice's egress credits. It takes the number of pairs of each beat after the cap and the last-beat flag, and a function that says in which cycles the pair switch may read the egress buffer. A beat with pairs needs one credit, and the last beat of a tile needs one more for its end marker. The base revision stalls the beat at the compaction stage while the count is below what the beat needs. The ECO revision also stalls while the count is below the credit floor, where a floor of 0 acts as 1. A stalled beat keeps its residual write, so the cycle in which a beat leaves the compaction stage is also the cycle of its residual write. The model raises an error if the staging queue, the link and the egress buffer together ever hold more than 64 words.
+
+The link latency and the credit return latency are parameters (3 and 4 cycles by default). They change the cycle of each event but never the room used, which is bounded by the eight credits of eight words each.
