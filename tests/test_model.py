@@ -224,6 +224,16 @@ def test_sparsify_residual_and_pairs():
     assert list(result.offsets) == [20]
 
 
+def test_compaction_groups_by_beat():
+    part = SliceSparsify()
+    quarter = np.zeros(4096, dtype=np.uint16)
+    quarter[[0, 5, 7, 8, 4095]] = 0x3D00
+    words = part.sparsify(2, quarter, 0x3C00).words
+    assert [(w.end, w.offset, w.group_last) for w in words] == [
+        (False, 0, False), (False, 5, False), (False, 7, True), (False, 8, True),
+        (False, 4095, True), (True, 0, True)]
+
+
 def test_subnormal_gradient_is_flushed():
     part = SliceSparsify()
     quarter = np.full(4096, 0x8001, dtype=np.uint16)
@@ -524,14 +534,14 @@ def test_case_files_are_current(name):
 def test_cases_cover_their_conditions():
     built = {name: gen_cases.build_case(name) for name in gen_cases.CASES}
     assert built["stale_later"][1].drops and built["wrap"][1].drops
-    spec, trace = built["wrap"]
-    assert any(d.tile == 0 for d in trace.done) and spec["tile_start"] > tiles.TILE_MASK - 4
-    spec, trace = built["back_to_back"]
+    case, trace = built["wrap"]
+    assert any(d.tile == 0 for d in trace.done) and case["tile_start"] > tiles.TILE_MASK - 4
+    case, trace = built["back_to_back"]
     gaps = [b.cycle - a.cycle for a, b in zip(trace.done, trace.done[1:])]
     assert min(gaps) == 1
     assert any(o.present == 0xF for o in built["random"][1].outputs)
-    for spec, trace in built.values():
-        for words in spec["streams"]:
+    for case, trace in built.values():
+        for words in case["streams"]:
             assert len(words) <= 400
 
 

@@ -45,34 +45,34 @@ Each case is one SystemVerilog include file `tests/cases/merge_NAME.svh`. It hol
 
 The constants are listed in the table below.
 
-| Name | Type and size | Meaning |
-|---|---|---|
-| `TILE_START` | `int` | Current tile T in cycle 0 |
-| `RANK` | `logic [7:0]` | {rank_peer2, rank_peer1, rank_peer0, rank_local} used for `OUT_SUM` |
-| `N_IN` | `int [4]` | Words pushed into each stream |
-| `MAX_IN` | `int` | Largest entry of `N_IN`, at least 1 |
-| `IN_CYCLE` | `int [4][MAX_IN]` | Push cycle of each word, never decreasing within a stream |
-| `IN_END` | `logic [4][MAX_IN]` | 1 for an end marker |
-| `IN_TILE` | `logic [17:0] [4][MAX_IN]` | Tile of the word |
-| `IN_OFFSET` | `logic [11:0] [4][MAX_IN]` | Offset within the quarter tile, 0 for an end marker |
-| `IN_VALUE` | `logic [15:0] [4][MAX_IN]` | BF16 value, 0 for an end marker |
-| `N_HOLD` | `int` | Cycles in which `hold` is high |
-| `HOLD_CYCLE` | `int [max(N_HOLD,1)]` | Those cycles, ascending |
-| `N_OUT` | `int` | Output beats |
-| `OUT_CYCLE` | `int [max(N_OUT,1)]` | Cycle in which `out_valid` is high, ascending |
-| `OUT_OFFSET` | `logic [11:0] [max(N_OUT,1)]` | `out_offset` |
-| `OUT_PRESENT` | `logic [3:0] [max(N_OUT,1)]` | `out_present` |
-| `OUT_VALUE` | `logic [15:0] [max(N_OUT,1)][4]` | `out_value[i]`, 0 where the present bit is clear |
-| `OUT_SUM` | `logic [31:0] [max(N_OUT,1)]` | Rank-ordered FP32 sum of the present values under `RANK` |
-| `N_DONE` | `int` | Completed tiles |
-| `DONE_CYCLE` | `int [max(N_DONE,1)]` | Cycle in which `tile_done` is high |
-| `DONE_TILE` | `logic [17:0] [max(N_DONE,1)]` | Tile that completed |
-| `N_DROP` | `int` | Stale drops |
-| `DROP_CYCLE` | `int [max(N_DROP,1)]` | Cycle of the drop (rule 2) |
-| `DROP_STREAM` | `int [max(N_DROP,1)]` | Stream of the drop |
-| `END_CYCLE` | `int` | Last cycle the testbench must run and check |
+| Name | Element type | Unpacked size | Meaning |
+|---|---|---|---|
+| `TILE_START` | `int` | | Current tile T in cycle 0 |
+| `RANK` | `logic [7:0]` | | {rank_peer2, rank_peer1, rank_peer0, rank_local} used for `OUT_SUM` |
+| `N_IN` | `int` | `[4]` | Words pushed into each stream |
+| `MAX_IN` | `int` | | Largest entry of `N_IN`, at least 1 |
+| `N_HOLD` | `int` | | Cycles in which `hold` is high |
+| `N_OUT` | `int` | | Output beats |
+| `N_DONE` | `int` | | Completed tiles |
+| `N_DROP` | `int` | | Stale drops |
+| `END_CYCLE` | `int` | | Last cycle the testbench must run and check |
+| `IN_CYCLE` | `int` | `[4][MAX_IN]` | Push cycle of each word, never decreasing within a stream |
+| `IN_END` | `logic` | `[4][MAX_IN]` | 1 for an end marker |
+| `IN_TILE` | `logic [17:0]` | `[4][MAX_IN]` | Tile of the word |
+| `IN_OFFSET` | `logic [11:0]` | `[4][MAX_IN]` | Offset within the quarter tile, 0 for an end marker |
+| `IN_VALUE` | `logic [15:0]` | `[4][MAX_IN]` | BF16 value, 0 for an end marker |
+| `HOLD_CYCLE` | `int` | `[max(N_HOLD,1)]` | Cycles with `hold` high, ascending |
+| `OUT_CYCLE` | `int` | `[max(N_OUT,1)]` | Cycle in which `out_valid` is high, ascending |
+| `OUT_OFFSET` | `logic [11:0]` | `[max(N_OUT,1)]` | `out_offset` |
+| `OUT_PRESENT` | `logic [3:0]` | `[max(N_OUT,1)]` | `out_present` |
+| `OUT_VALUE` | `logic [15:0]` | `[max(N_OUT,1)][4]` | `out_value[i]`, 0 where the present bit is clear |
+| `OUT_SUM` | `logic [31:0]` | `[max(N_OUT,1)]` | Rank-ordered FP32 sum of the present values under `RANK` |
+| `DONE_CYCLE` | `int` | `[max(N_DONE,1)]` | Cycle in which `tile_done` is high, ascending |
+| `DONE_TILE` | `logic [17:0]` | `[max(N_DONE,1)]` | Tile that completed |
+| `DROP_CYCLE` | `int` | `[max(N_DROP,1)]` | Cycle of the drop (rule 2), ascending |
+| `DROP_STREAM` | `int` | `[max(N_DROP,1)]` | Stream of the drop, in stream order within a cycle |
 
-The declarations take this form (values shortened).
+The scalars come first in the file, in the order of the table, followed by the arrays. The declarations take this form (values shortened).
 
     localparam int          TILE_START = 262142;
     localparam logic [7:0]  RANK       = 8'hE4;
