@@ -3,6 +3,8 @@
 # =============================================================================
 
 import random
+import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -529,6 +531,17 @@ def test_merge_across_tile_wrap():
 def test_case_files_are_current(name):
     path = CASES / f"merge_{name}.svh"
     assert path.read_text() == gen_cases.generate(name)
+
+
+@pytest.mark.skipif(shutil.which("verilator") is None, reason="Verilator not installed")
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_case_files_lint_clean(name, tmp_path):
+    wrapper = tmp_path / "lint_case.sv"
+    wrapper.write_text(f'module lint_case;\n`include "merge_{name}.svh"\nendmodule\n')
+    result = subprocess.run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDPARAM",
+                             f"-I{CASES}", str(wrapper)],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stderr
 
 
 def test_cases_cover_their_conditions():
