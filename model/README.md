@@ -2,7 +2,7 @@
 
 ## 1 Overview
 
-The reference model describes the engine in Python 3.11 with NumPy. It is written from the interface contract and the architecture, not from the RTL, and the RTL must agree with it bit for bit in arithmetic and cycle for cycle at the merge unit. The package is `model` in this directory.
+The reference model describes the engine in Python 3.11 with NumPy. It is written from the specification (`doc/specification.rst`, `doc/interface.rst`), not from the RTL, and the RTL must agree with it bit for bit in arithmetic and cycle for cycle at the merge unit. The package is `model` in this directory.
 
 The modules are listed in the table below.
 
