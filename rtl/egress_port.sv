@@ -1,0 +1,140 @@
+// =============================================================================
+// egress_port.sv - egress flit buffer and output port register
+// =============================================================================
+
+module egress_port
+  import are_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  input  logic                 switch_valid,
+  input  logic                 switch_last,
+  input  logic [FLIT_BITS-1:0] switch_data,
+  output logic                 switch_credit,
+
+  output logic                 egress_tvalid,
+  output logic                 egress_tlast,
+  output logic [FLIT_BITS-1:0] egress_tdata,
+  input  logic                 egress_tready
+);
+
+  // The port register is one of the EGRESS_FLIT_CREDITS entries, and a credit
+  // goes back when a flit leaves the port.
+  localparam int ROWS = EGRESS_FLIT_CREDITS - 1;
+
+  // ---------------------------------------------------------------------------
+  // Boundary register
+  // ---------------------------------------------------------------------------
+  logic                 in_valid_q;
+  logic                 in_last_q;
+  logic [FLIT_BITS-1:0] in_data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= switch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_last_q <= switch_last;
+    in_data_q <= switch_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Flit rows
+  // ---------------------------------------------------------------------------
+  logic [1:0]           row_count_q;
+  logic [1:0]           row_read_q;
+  logic [1:0]           row_write_q;
+  logic                 row_last [ROWS];
+  logic [FLIT_BITS-1:0] row_data [ROWS];
+  logic                 out_valid_q;
+  logic                 out_last_q;
+  logic [FLIT_BITS-1:0] out_data_q;
+  logic                 out_free;
+  logic                 fire;
+  logic                 row_push;
+  logic                 row_pop;
+
+  assign out_free = !out_valid_q || egress_tready;
+  assign fire     = out_valid_q && egress_tready;
+  assign row_pop  = out_free && (row_count_q != 2'd0);
+  assign row_push = in_valid_q && !(out_free && (row_count_q == 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_count_q <= '0;
+      row_read_q  <= '0;
+      row_write_q <= '0;
+    end else begin
+      row_count_q <= row_count_q + {1'b0, row_push} - {1'b0, row_pop};
+
+      if (row_push) begin
+        row_write_q <= (row_write_q == 2'(ROWS - 1)) ? 2'd0 : row_write_q + 1'b1;
+      end
+
+      if (row_pop) begin
+        row_read_q <= (row_read_q == 2'(ROWS - 1)) ? 2'd0 : row_read_q + 1'b1;
+      end
+    end
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic                 row_write;
+    logic                 row_clk;
+    logic                 last_q;
+    logic [FLIT_BITS-1:0] data_q;
+
+    assign row_write = row_push && (row_write_q == 2'(r));
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (row_write),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      last_q <= in_last_q;
+      data_q <= in_data_q;
+    end
+
+    assign row_last[r] = last_q;
+    assign row_data[r] = data_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output port register
+  // ---------------------------------------------------------------------------
+  logic credit_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+      credit_q    <= 1'b0;
+    end else begin
+      credit_q <= fire;
+
+      if (out_free) begin
+        out_valid_q <= (row_count_q != 2'd0) || in_valid_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_last_q <= row_pop ? row_last[row_read_q] : in_last_q;
+      out_data_q <= row_pop ? row_data[row_read_q] : in_data_q;
+    end
+  end
+
+  assign switch_credit = credit_q;
+  assign egress_tvalid = out_valid_q;
+  assign egress_tlast  = out_last_q;
+  assign egress_tdata  = out_data_q;
+
+endmodule
