@@ -1,0 +1,187 @@
+=========================
+Scamper-ARE Design Review
+=========================
+
+The table below keeps the faults that the design reviews found, each with a
+worked failing case, its fix and the testbench run or flow check that covers
+it. DR-1 to DR-13 come from the review of the architecture before design
+work, and R2-1 to R2-5 from a second review of the revised design. The
+results of the runs are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The merge's peer heads sat in the pair switch behind boundary
+       registers and a macro read, so each peer pop showed the next head 4 to
+       7 cycles later. At the pair cap the 189 peer pops of a tile took 819
+       to 1,323 cycles against 512, and throughput fell to about 0.63.
+     - Peer head queues of 8 flip-flop entries in the slice, refilled under
+       credits that cover the round trip. The merge pops local flops only.
+     - engine_tb +test=workload with three peers at the pair cap, judged by
+       the throughput figure. Merge unit testbench (merge_unit_tb) on every
+       trace case in tests/cases/.
+   * - DR-2
+     - high
+     - Compaction makes up to 8 pairs per cycle and the egress buffer took
+       one. With egress_tready low until 63 of 64 entries were used, the next
+       beat selected 8 pairs and 7 were lost after their residuals had been
+       zeroed. A queued burst also pushed a later pair beyond 20 cycles.
+     - Egress staging queue that takes a whole beat per cycle. Credits
+       counted in beats and taken at the compaction stage. Latency defined
+       without contention.
+     - engine_tb +test=egress_block, with egress_tready low for a whole tile
+       and then beats that select every lane. engine_tb +test=latency.
+   * - DR-3
+     - high
+     - A packer that never holds pairs sent a tile t + 1 flit of one slice
+       before the tile t tail of another. At the receiving node two peer
+       FIFOs filled crosswise and two merges waited on each other's links.
+     - The egress stream is tile-ordered. No tile t + 1 pair leaves before
+       the four end flags of tile t.
+     - engine_tb +test=tile_order, with one slice's pairs at the end of each
+       tile and the peer FIFOs near full.
+   * - DR-4
+     - high
+     - A core reset of one node at beat 300 restarted its tile counter while
+       its peers stayed in tile t. Its merges paired its tile k with their
+       tile t + k, and the peers added its new pairs into tile t.
+     - Tile numbers on every pair and end marker, checked at the queue
+       outputs. A later-tile head ends the stream, and an earlier-tile head
+       is dropped and counted. The restart tile is programmed before
+       host_tready rises.
+     - engine_tb +test=core_reset, a core reset alone in mid-traffic with the
+       peers streaming on.
+   * - DR-5
+     - medium
+     - The threshold from tile t reached tile t + 1 after a host gap longer
+       than the estimator latency and tile t + 2 otherwise, so the same
+       gradients gave different pairs.
+     - The estimate from tile t applies at beat 0 of tile t + 2. The first
+       two tiles use threshold_init.
+     - engine_tb +test=threshold_gaps, idle gaps of several lengths between
+       tiles, compared with the model.
+   * - DR-6
+     - medium
+     - At 7 lanes a cycle reads parts of two beats, and every odd
+       read-to-write distance puts a read and a write on one single-port
+       macro. At 5 and 6 lanes a one-cycle gap collides for several cycles.
+     - LANES is 4 or 8 only.
+     - Synthesis at the package constant LANES = 8, and every testbench run
+       at that value.
+   * - DR-7
+     - medium
+     - With a toggle crossing, a reset of one domain alone left the core on
+       reset values while the register read back the programmed value, or
+       loaded reset values in the middle of a tile, depending on the parity
+       of earlier writes.
+     - Full configuration reload after a core reset, a defined start state
+       after a fabric reset, and AHB-Lite writes held until acknowledged.
+     - engine_tb +test=resets, each reset alone, in mid-traffic and in each
+       cycle of a crossing transfer, followed by an access in the first cycle
+       after the reset.
+   * - DR-8
+     - medium
+     - In the ECO revision a credit floor of 0 never stalled, so a beat
+       entered with no room and its pairs were lost.
+     - A floor of 0 acts as 1.
+     - ECO testbench with every floor value and egress backpressure (not
+       built yet). The floor rule is checked in the model tests
+       (tests/test_model.py).
+   * - DR-9
+     - medium
+     - The readout takes exactly 512 cycles per tile at 8 lanes. Had the
+       readout of tile t + 1 waited for the whole merge of tile t + 1, pairs
+       at the last offsets would have cost up to 220 cycles.
+     - Readout and merge follow each other word by word in both directions,
+       and the readout has priority on a macro.
+     - engine_tb +test=last_offsets, pairs at the last offsets of
+       consecutive tiles, judged by the throughput figure.
+   * - DR-10
+     - medium
+     - With the slot parity taken from the clock, a one-cycle stall made
+       beat 12 read bank 0 while beat 6 was written there, for six cycles.
+     - The slot parity toggles only when the pipeline advances, and the
+       pipeline stalls as a whole.
+     - engine_tb +test=stalls, stalls of odd lengths with an assertion that
+       no macro sees a read and a write in one cycle.
+   * - DR-11
+     - medium
+     - A clock root at the die center put the west slice pins 762 um from the
+       corner pin, about 330 ps before the slices' own 300 ps, against the
+       645 ps cap. M7 is vertical, so no horizontal trunk could cross the
+       slices.
+     - Trunk up the west channel to a root at the centroid of the slice clock
+       pins, vertical runs on M7 and horizontal runs on M6 and M4 in the
+       channels, about 230 ps to every slice pin.
+     - Top clock-tree run with the insertion and skew script (not run yet).
+   * - DR-12
+     - medium
+     - Pair pins on the east edges of the west slices left about 410 nets
+       that had to cross the east slices with no horizontal top layer.
+     - Pair pins at the north end of each slice's east edge. The southwest
+       slice's traffic uses the middle channel and the northwest slice's the
+       north strip.
+     - Top global route with its congestion map (not run yet).
+   * - DR-13
+     - low
+     - A pair switch of 42 x 362 um is at 56.9 % utilization, above its
+       56 % target.
+     - 43 x 362 um, 55.5 %.
+     - Floorplan check in CI, scripts/check_floorplan.py (not run yet).
+   * - R2-1
+     - high
+     - Each node summed the streams in its own port order. The same four
+       values met in different groupings on different nodes, so the nodes'
+       sums could differ in the last bit and their replicas drifted apart.
+     - Rank-ordered grouping (rank 0 plus rank 1) plus (rank 2 plus rank 3),
+       with the ranks set in the RANK register so that every node gives the
+       same rank to the same source node.
+     - engine_tb +test=ranks. Four-node agreement in the model tests
+       (tests/test_model.py).
+   * - R2-2
+     - high
+     - A node reset a second time restarted on the tile_start of its first
+       start, earlier than its peers' tile. The peers dropped everything it
+       sent as stale, and it merged every tile without their pairs.
+     - The restart tile is programmed after every core reset, host_tready
+       stays low until a tile_start_load has arrived, and PEERn_TILE shows
+       the peers' tiles for the choice.
+     - engine_tb +test=core_reset.
+   * - R2-3
+     - high
+     - The end marker took a word of the egress buffer without a credit. A
+       last beat with 8 pairs took the last credit, and its marker overflowed
+       the egress buffer.
+     - The end marker takes a credit of its own, and the last beat waits for
+       room for its pairs and the marker.
+     - engine_tb +test=egress_block.
+   * - R2-4
+     - high
+     - Tile numbers were compared as unsigned values. At the wrap from
+       262,143 to 0, every head of tile 0 looked earlier than the merge tile
+       and was dropped as stale.
+     - Earlier and later are decided by the signed 18-bit difference modulo
+       2^18.
+     - engine_tb +test=tile_wrap.
+   * - R2-5
+     - high
+     - The readout of a tile read a word once every head had passed it,
+       while the word's sum was still in the adder tree or the write queue,
+       and the dense beat showed zero instead of the sum.
+     - The readout reads a word only when every head is beyond it and no sum
+       for it is in the adders, the combining register, the write queue or a
+       pending write.
+     - engine_tb +test=readout_race.
+
+Two risks were noted without a failing case. Hold buffers on about 2,000 port
+inputs will add several thousand cells to the top, and the slice macros alone
+draw about 1.9 W/mm2, so the top's 2 % share of the IR drop needs a dense M8
+and M9 mesh.
