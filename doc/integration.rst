@@ -243,8 +243,8 @@ lengths are reported by the flow.
 
 Both revisions have the same ports, floorplan and pins at the engine
 boundary. The ECO revision adds the CREDIT_FLOOR register (offset 0x20, reset
-value 2), whose use is given in the port and register specification,
-Section 5.2. The change waits for the
+value 2), whose use is given in the interface specification, Section 5.2.
+The change waits for the
 transport owner's approval of early credit return, so both revisions are
 delivered and the integration chooses one. In the base revision the register
 reads 0 and ignores writes.

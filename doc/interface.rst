@@ -1,6 +1,6 @@
-===============================
-Scamper-ARE Ports and Registers
-===============================
+===================================
+Scamper-ARE Interface Specification
+===================================
 
 1 Engine Ports
 ==============
@@ -157,8 +157,8 @@ The host, dense, peer and egress ports are AXI4-Stream ports. A beat or flit
 is transferred at a rising clk edge at which tvalid and tready are both high.
 Once the engine asserts dense_tvalid or egress_tvalid, it holds tvalid, tdata
 and tlast unchanged until the transfer, unless a core reset withdraws them. The sources of host and peer data must
-do the same. tready never depends on tvalid in the same cycle, since both
-come from flops.
+do the same. The engine's tready outputs come from flops and never depend on
+tvalid in the same cycle.
 
 The meaning of tlast on each port is given in the table below.
 
