@@ -122,9 +122,10 @@ u_egress_buffer_S for slice S).
 
 An unpacker takes one flit from its peer port and writes pair k of the flit,
 in pair order, into the FIFO of the slice that owns it (index bits 4:3),
-followed by one end marker for each end flag set in the flit header. A FIFO
-takes one word per cycle, so a flit whose pairs all belong to one slice takes
-up to 14 cycles to unpack. Four flit buffers per peer absorb this.
+followed by one end marker for each end flag set in the flit header. The four
+FIFOs are written in parallel, one word per FIFO per cycle, so a flit whose
+pairs all belong to one slice takes up to 11 cycles to unpack (ten pairs and a
+marker). Four flit buffers per peer absorb this.
 
 The packer builds egress flits in tile order. It serves one egress tile TE at
 a time and reads at most one word per cycle from each slice's egress buffer. A
