@@ -553,7 +553,7 @@ eight consecutive beats of LANES pairs. They bring 64 words in 8 cycles while
 6.4 Deadlock Freedom
 --------------------
 
-The four nodes of a group cannot deadlock through their shared peer ports.
+The four nodes of a group cannot deadlock each other through their peer links.
 The argument rests on three facts. Every stream is in tile order, the packer
 sends no pair of tile t + 1 before all four end flags of tile t, and every
 FIFO on a stream's path holds a whole tile of that stream.
@@ -946,7 +946,7 @@ show.
 
 The macros stay unrotated (R0, MX, MY or R180), because their M4 pins must
 stay on vertical edges. In a slice they stand in mirrored pairs whose pin
-edges face a shared channel with the logic they serve, the residual banks next
+edges face a common channel with the logic they serve, the residual banks next
 to the lanes and the accumulator banks next to the merge unit. In the pair
 switch each peer FIFO is placed between its peer pins and its slice, and each
 egress buffer between its slice and the egress pins.
@@ -1005,7 +1005,7 @@ within 30 ps of their mean arrival.
 12 Power
 ========
 
-The IR-drop limit of 3 % per rail is shared between the levels, because their
+The IR-drop limit of 3 % per rail is divided between the levels, because their
 drops add: 1 % inside a partition and 2 % at the top. At the slow corner's
 0.63 V this is 6.3 mV and 12.6 mV. The analysis uses 4 mW for each
 fakeram_256x64 and 1.5 mW for each fakeregfile_64x64. The macro power
