@@ -73,8 +73,9 @@ module peer_fifo
     end
   end
 
-  // A credit is spent when the read is issued, one cycle ahead of the word
-  assign read = (stored_count_q != '0) && (credit_count_q != '0);
+  // A returned credit can be spent in the cycle it arrives, which keeps the
+  // head queue round trip at eight cycles. The credit is spent at the read.
+  assign read = (stored_count_q != '0) && ((credit_count_q != '0) || slice_credit_q);
 
   // ---------------------------------------------------------------------------
   // Port register
