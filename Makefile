@@ -1,0 +1,94 @@
+# =============================================================================
+# Makefile - tests, layout and sign-off of the engine
+# =============================================================================
+
+SHELL   := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+LEVELS  := slice pair_switch engine
+VARIANT ?= base
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+
+include flow/flow.mk
+include tools/sim.mk
+
+.PHONY: all check test model-test unit-test lock bench mutants early flow \
+        floorplan-check equivalence signoff clean
+
+all: test
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+check: lock test bench flow early equivalence floorplan-check
+
+# -----------------------------------------------------------------------------
+# Reference model
+# -----------------------------------------------------------------------------
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+
+# -----------------------------------------------------------------------------
+# Unit testbenches
+# -----------------------------------------------------------------------------
+MERGE_CASES := $(notdir $(wildcard tests/cases/merge_*.svh))
+MERGE_FILES := rtl/are_pkg.sv rtl/merge_unit.sv rtl/head_filter.sv tb/merge_unit_tb.sv
+ADDER_FILES := rtl/fp32_add.sv tb/fp32_add_tb.sv
+SWITCH_UNIT_FILES := rtl/are_pkg.sv rtl/clock_gate.sv rtl/regfile_64x64.sv \
+                     $(filter-out rtl/are_pkg.sv rtl/clock_gate.sv rtl/regfile_64x64.sv rtl/pair_switch.sv, \
+                       $(shell $(PYTHON) scripts/design_files.py pair_switch)) \
+                     rtl/pair_switch.sv tb/models/fakeregfile_64x64.sv \
+                     tb/models/ICGx1_ASAP7_75t_L.sv tb/pair_switch_unit_tb.sv
+
+unit-test:
+	@set -e; for case in $(MERGE_CASES); do \
+	  echo "merge unit: $$case"; \
+	  $(call simulate,merge_unit_tb,$(MERGE_FILES),-Itests/cases +define+MERGE_CASE=\"$$case\") | tail -1; \
+	  test $${PIPESTATUS[0]} -eq 0; \
+	done
+	$(call simulate,fp32_add_tb,$(ADDER_FILES),) | tail -2
+	$(call simulate,pair_switch_unit_tb,$(SWITCH_UNIT_FILES),) | tail -2
+
+test: model-test unit-test
+
+# -----------------------------------------------------------------------------
+# Sign-off checks on the sources
+# -----------------------------------------------------------------------------
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	@set -e; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	    --out build/signoff/$$level.bench | tail -25; \
+	  test $${PIPESTATUS[0]} -eq 0; \
+	done
+
+mutants:
+	@set -e; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only mutants \
+	    --out build/signoff/$$level.mutants | tail -25; \
+	  test $${PIPESTATUS[0]} -eq 0; \
+	done
+
+# -----------------------------------------------------------------------------
+# Layout through placement
+# -----------------------------------------------------------------------------
+flow: place-slice place-pair_switch views-slice views-pair_switch place-engine
+
+early:
+	@set -e; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) \
+	    --early build/$$level/base/place/$$level.def \
+	    --out build/signoff/$$level.early | tail -25; \
+	  test $${PIPESTATUS[0]} -eq 0; \
+	done
+
+floorplan-check:
+	@set -e; for level in $(LEVELS); do \
+	  $(PYTHON) scripts/check_floorplan.py $$level build/$$level/base/place/$$level.def; \
+	done
+
+clean:
+	rm -rf build/*
