@@ -19,39 +19,84 @@ module peer_fifo
 );
 
   // ---------------------------------------------------------------------------
+  // Write register
+  // ---------------------------------------------------------------------------
+  // The unpacker's pick is too late to drive the macro pins in the same
+  // cycle, so each word waits one cycle here.
+  logic                       staged_valid_q;
+  logic [QUEUE_WORD_BITS-1:0] staged_word_q;
+  logic                       staged_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_valid_q <= 1'b0;
+    end else begin
+      staged_valid_q <= write_valid;
+    end
+  end
+
+  clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_word_q <= write_word;
+  end
+
+  // ---------------------------------------------------------------------------
   // Storage pointers
   // ---------------------------------------------------------------------------
   logic [5:0]  write_pointer_q;
   logic [5:0]  read_pointer_q;
   logic [6:0]  stored_count_q;
+  logic [6:0]  occupancy_q;
+  logic [6:0]  occupancy_next;
+  logic        full_q;
   logic        read;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] read_data;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Occupancy counts the staged word as well, so full is a register
+  always_comb begin
+    unique case ({write_valid, read})
+      2'b10:   occupancy_next = occupancy_q + 7'd1;
+      2'b01:   occupancy_next = occupancy_q - 7'd1;
+      default: occupancy_next = occupancy_q;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer_q <= '0;
       read_pointer_q  <= '0;
       stored_count_q  <= '0;
+      occupancy_q     <= '0;
+      full_q          <= 1'b0;
     end else begin
-      if (write_valid) begin
+      if (staged_valid_q) begin
         write_pointer_q <= write_pointer_q + 6'd1;
       end
       if (read) begin
         read_pointer_q <= read_pointer_q + 6'd1;
       end
-      stored_count_q <= stored_count_q + 7'(write_valid) - 7'(read);
+      stored_count_q <= stored_count_q + 7'(staged_valid_q) - 7'(read);
+      occupancy_q    <= occupancy_next;
+      full_q         <= !read && ((occupancy_q == 7'(PEER_FIFO_DEPTH))
+                                  || (write_valid && (occupancy_q == 7'(PEER_FIFO_DEPTH - 1))));
     end
   end
 
-  assign full = stored_count_q == 7'(PEER_FIFO_DEPTH);
+  assign full = full_q;
 
   regfile_64x64 u_regfile (
     .clk          (clk),
-    .write_enable (write_valid),
+    .write_enable (staged_valid_q),
     .write_addr   (write_pointer_q),
-    .write_data   ({{(64 - QUEUE_WORD_BITS){1'b0}}, write_word}),
+    .write_data   ({{(64 - QUEUE_WORD_BITS){1'b0}}, staged_word_q}),
     .read_enable  (read),
     .read_addr    (read_pointer_q),
     .read_data    (read_data)
