@@ -24,6 +24,7 @@ module flit_input_buffer
 );
 
   localparam int KEPT_BITS = FLIT_END_LSB + SLICES;
+  localparam int SLICE_LSB = BF16_BITS + 3;
 
   // ---------------------------------------------------------------------------
   // Flit entries
@@ -31,7 +32,6 @@ module flit_input_buffer
   // The entries are the port register for peer_data. Bits above the end flags
   // are zero by format and are not kept.
   logic [2:0]                                  write_pointer_q;
-  logic [2:0]                                  read_pointer_q;
   logic [PEER_FLIT_CREDITS-1:0][KEPT_BITS-1:0] entry;
   logic [PEER_FLIT_CREDITS-1:0]                entry_clk;
 
@@ -52,22 +52,49 @@ module flit_input_buffer
     assign entry[i] = entry_q;
   end
 
+  // ---------------------------------------------------------------------------
+  // Pointers
+  // ---------------------------------------------------------------------------
+  // The read pointer is held in eleven equal copies: one selects the header
+  // and the steering bits, and one per pair slot selects that slot's 48 bits.
+  // Each copy then drives a small load and the select needs no buffer tree
+  // on the unpacker's path. Keep all copies.
+  logic [2:0]                  read_pointer_q;
+  logic [2:0]                  read_pointer_next;
+  logic [2:0]                  write_pointer_next;
+  logic [1:0]                  steer_pointer_q;
+  logic [FLIT_PAIRS-1:0][1:0]  pair_pointer_q;
+
+  assign write_pointer_next = write_pointer_q + 3'(peer_valid);
+  assign read_pointer_next  = read_pointer_q + 3'(pop);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer_q <= '0;
       read_pointer_q  <= '0;
+      steer_pointer_q <= '0;
+      pair_pointer_q  <= '0;
     end else begin
-      if (peer_valid) begin
-        write_pointer_q <= write_pointer_q + 3'd1;
-      end
+      write_pointer_q <= write_pointer_next;
+      read_pointer_q  <= read_pointer_next;
       if (pop) begin
-        read_pointer_q <= read_pointer_q + 3'd1;
+        steer_pointer_q <= steer_pointer_q + 2'd1;
+        for (int k = 0; k < FLIT_PAIRS; k++) begin
+          pair_pointer_q[k] <= pair_pointer_q[k] + 2'd1;
+        end
       end
     end
   end
 
   assign head_valid = write_pointer_q != read_pointer_q;
-  assign head_flit  = entry[read_pointer_q[1:0]];
+
+  always_comb begin
+    head_flit = entry[steer_pointer_q];
+    for (int k = 0; k < FLIT_PAIRS; k++) begin
+      head_flit[k * PAIR_BITS +: PAIR_BITS] = entry[pair_pointer_q[k]][k * PAIR_BITS +: PAIR_BITS];
+      head_flit[k * PAIR_BITS + SLICE_LSB +: 2] = entry[steer_pointer_q][k * PAIR_BITS + SLICE_LSB +: 2];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Credit return
