@@ -45,6 +45,9 @@ module flit_packer
   // ---------------------------------------------------------------------------
   // Word selection
   // ---------------------------------------------------------------------------
+  // Each slice sends its tiles in order and ends every tile with a marker, so
+  // the head of a slice that has not ended is a word of the egress tile. Its
+  // tile number is not compared, which keeps the compare off the pop path.
   logic [3:0]                           build_count_q;
   logic [SLICES-1:0]                    build_flags_q;
   logic [SLICES-1:0]                    eligible;
@@ -60,8 +63,7 @@ module flit_packer
     ahead       = '0;
     taken_count = '0;
     for (int s = 0; s < SLICES; s++) begin
-      eligible[s]    = egress_tile_valid_q && head_valid[s] && !ended_q[s]
-                       && (head_word[s][TILE_LSB +: TILE_BITS] == egress_tile_q);
+      eligible[s]    = egress_tile_valid_q && head_valid[s] && !ended_q[s];
       pair_offer[s]  = eligible[s] && !head_word[s][END_BIT];
       marker_take[s] = eligible[s] && head_word[s][END_BIT];
       target_slot[s] = build_count_q + ahead;
@@ -209,9 +211,16 @@ module flit_packer
     end
   end
 
+  // The data register follows the flit under construction rather than
+  // loading on send, because send arrives too late for the gate's enable. It
+  // holds the sent flit once the packer is idle.
+  logic egress_load;
+
+  assign egress_load = (build_count_q != '0) || (build_flags_q != '0) || (eligible != '0);
+
   clock_gate u_egress_gate (
     .clk         (clk),
-    .enable      (send),
+    .enable      (egress_load),
     .test_enable (scan_en),
     .gated_clk   (egress_clk)
   );
