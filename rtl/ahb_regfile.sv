@@ -78,19 +78,17 @@ module ahb_regfile
   assign core_field = (ahb_haddr[7:2] >= ADDR_CONTROL) && (ahb_haddr[7:2] <= ADDR_RANK);
 
   // A write to a core-domain field holds its data phase until the core has
-  // taken the transfer.
+  // taken the transfer. The address and data phases are taken even while the
+  // synchronized reset is still asserted, because a master may start a
+  // transfer in the first cycle after hresetn rises. During hresetn itself
+  // the master drives IDLE, so nothing is taken.
   always_ff @(posedge hclk) begin
-    if (rst) begin
-      write_q     <= 1'b0;
-      hreadyout_q <= 1'b1;
-    end else begin
-      write_q <= access && ahb_hwrite;
+    write_q <= access && ahb_hwrite;
 
-      if (access && ahb_hwrite && core_field) begin
-        hreadyout_q <= 1'b0;
-      end else if (config_write_done) begin
-        hreadyout_q <= 1'b1;
-      end
+    if (access && ahb_hwrite && core_field) begin
+      hreadyout_q <= 1'b0;
+    end else if (rst || config_write_done) begin
+      hreadyout_q <= 1'b1;
     end
   end
 
@@ -124,43 +122,41 @@ module ahb_regfile
       hist_base_q      <= HIST_BASE_RESET;
       pair_cap_q       <= PAIR_CAP_RESET;
       rank_q           <= RANK_RESET;
-      config_write_q   <= 1'b0;
-      config_command_q <= 2'b00;
-    end else begin
-      config_write_q <= 1'b0;
+    end
 
-      if (write_q && (write_addr_q >= ADDR_CONTROL) && (write_addr_q <= ADDR_RANK)) begin
-        config_write_q   <= 1'b1;
-        config_command_q <= 2'b00;
+    config_write_q   <= 1'b0;
+    config_command_q <= 2'b00;
 
-        case (write_addr_q)
-          ADDR_CONTROL: begin
-            config_command_q <= ahb_hwdata[1:0];
-          end
-          ADDR_TILE_START: begin
-            tile_start_q <= ahb_hwdata[TILE_BITS-1:0];
-          end
-          ADDR_THRESHOLD_INIT: begin
-            threshold_init_q <= ahb_hwdata[14:0];
-          end
-          ADDR_TARGET_COUNT: begin
-            target_count_q <= ahb_hwdata[14:0];
-          end
-          ADDR_ESTIMATOR: begin
-            smooth_shift_q <= ahb_hwdata[2:0];
-            lower_window_q <= ahb_hwdata[11:8];
-            hist_base_q    <= ahb_hwdata[23:16];
-          end
-          ADDR_PAIR_CAP: begin
-            pair_cap_q <= ahb_hwdata[5:0];
-          end
-          ADDR_RANK: begin
-            rank_q <= {ahb_hwdata[25:24], ahb_hwdata[17:16], ahb_hwdata[9:8], ahb_hwdata[1:0]};
-          end
-          default: begin
-          end
-        endcase
-      end
+    if (write_q && (write_addr_q >= ADDR_CONTROL) && (write_addr_q <= ADDR_RANK)) begin
+      config_write_q <= 1'b1;
+
+      case (write_addr_q)
+        ADDR_CONTROL: begin
+          config_command_q <= ahb_hwdata[1:0];
+        end
+        ADDR_TILE_START: begin
+          tile_start_q <= ahb_hwdata[TILE_BITS-1:0];
+        end
+        ADDR_THRESHOLD_INIT: begin
+          threshold_init_q <= ahb_hwdata[14:0];
+        end
+        ADDR_TARGET_COUNT: begin
+          target_count_q <= ahb_hwdata[14:0];
+        end
+        ADDR_ESTIMATOR: begin
+          smooth_shift_q <= ahb_hwdata[2:0];
+          lower_window_q <= ahb_hwdata[11:8];
+          hist_base_q    <= ahb_hwdata[23:16];
+        end
+        ADDR_PAIR_CAP: begin
+          pair_cap_q <= ahb_hwdata[5:0];
+        end
+        ADDR_RANK: begin
+          rank_q <= {ahb_hwdata[25:24], ahb_hwdata[17:16], ahb_hwdata[9:8], ahb_hwdata[1:0]};
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -231,10 +227,10 @@ module ahb_regfile
   end
 
   always_ff @(posedge hclk) begin
-    if (rst) begin
-      hrdata_q <= '0;
-    end else if (access && !ahb_hwrite) begin
+    if (access && !ahb_hwrite) begin
       hrdata_q <= read_data;
+    end else if (rst) begin
+      hrdata_q <= '0;
     end
   end
 
