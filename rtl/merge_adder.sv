@@ -34,19 +34,13 @@ module merge_adder
     logic [OFFSET_BITS-1:0]  offset;
   } tag_t;
 
-  function automatic logic [FP32_BITS-1:0] widen(input logic [BF16_BITS-1:0] value);
-    if (value[14:7] == 8'h00) begin
-      return {value[15], 31'h0};
-    end
-    return {value, 16'h0000};
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Rank order and widening
   // ---------------------------------------------------------------------------
 
   logic [STREAMS-1:0]                  ranked_present;
   logic [STREAMS-1:0][BF16_BITS-1:0]   ranked_value;
+  logic [STREAMS-1:0][FP32_BITS-1:0]   widened;
 
   always_comb begin
     ranked_present = '0;
@@ -59,6 +53,13 @@ module merge_adder
         end
       end
     end
+  end
+
+  for (genvar r = 0; r < STREAMS; r++) begin : g_widen
+    bf16_to_fp32 u_widen (
+      .value (ranked_value[r]),
+      .fp32  (widened[r])
+    );
   end
 
   logic                                operand_clk;
@@ -85,9 +86,7 @@ module merge_adder
   always_ff @(posedge operand_clk) begin
     operand_tag     <= '{tile: in_tile, offset: in_offset};
     operand_present <= ranked_present;
-    for (int r = 0; r < STREAMS; r++) begin
-      operand[r] <= widen(ranked_value[r]);
-    end
+    operand         <= widened;
   end
 
   // ---------------------------------------------------------------------------
