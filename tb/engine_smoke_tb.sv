@@ -114,7 +114,7 @@ module engine_smoke_tb;
   // ---------------------------------------------------------------------------
   // AHB-Lite master
   // ---------------------------------------------------------------------------
-  int last_stall;
+  int last_stall = 0;
 
   task automatic ahb_transfer(input bit write, input logic [31:0] address,
                               input logic [31:0] wdata, output logic [31:0] rdata);
@@ -158,8 +158,8 @@ module engine_smoke_tb;
   // ---------------------------------------------------------------------------
   // Host tiles
   // ---------------------------------------------------------------------------
-  bit core_in_reset = 1'b0;
-  int host_beats_sent;
+  bit core_in_reset   = 1'b1;
+  int host_beats_sent = 0;
 
   function automatic logic [15:0] random_bf16();
     logic [7:0] exponent;
@@ -302,13 +302,18 @@ module engine_smoke_tb;
   always @(posedge clk) begin
     if (u_engine.core_rst) begin
       ingress_beat = 0;
-    end else if (u_engine.ingress_valid[0]) begin
+    end else if (u_engine.ingress_valid[0] && !core_in_reset) begin
       if (ingress_beat == 0) begin
         tile_thresholds.push_back(u_engine.ingress_threshold[THRESHOLD_BITS-1:0]);
       end
       ingress_beat = (ingress_beat + 1) % BEATS_PER_TILE;
     end
-    if (u_engine.u_threshold_estimator.push_q) begin
+    if (u_engine.tile_load) begin
+      estimates.delete();
+      tile_thresholds.delete();
+      ingress_beat = 0;
+    end
+    if (u_engine.u_threshold_estimator.push_q && !core_in_reset) begin
       estimates.push_back(u_engine.u_threshold_estimator.push_value_q);
     end
   end
@@ -354,6 +359,8 @@ module engine_smoke_tb;
     rst_n = 1'b1;
     @(posedge hclk);
     hresetn = 1'b1;
+    wait (!u_engine.core_rst);
+    core_in_reset = 1'b0;
 
     // Register reset values and read-back
     ahb_expect(32'h00, 32'h5343_0001, "ID");
