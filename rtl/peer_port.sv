@@ -44,90 +44,32 @@ module peer_port
   end
 
   // ---------------------------------------------------------------------------
-  // Skid buffer
-  // ---------------------------------------------------------------------------
-  logic [1:0]           skid_count_q;
-  logic                 skid_read_q;
-  logic                 skid_write_q;
-  logic                 skid_last [2];
-  logic [FLIT_BITS-1:0] skid_data [2];
-  logic                 head_from_skid;
-  logic                 head_valid;
-  logic                 send;
-  logic                 skid_push;
-  logic                 skid_pop;
-  logic [1:0]           skid_count_next;
-
-  assign head_from_skid  = (skid_count_q != 2'd0);
-  assign head_valid      = head_from_skid || port_valid_q;
-  assign skid_push       = port_valid_q && (head_from_skid || !send);
-  assign skid_pop        = head_from_skid && send;
-  assign skid_count_next = skid_count_q + {1'b0, skid_push} - {1'b0, skid_pop};
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_count_q  <= '0;
-      skid_read_q   <= 1'b0;
-      skid_write_q  <= 1'b0;
-      peer_tready_q <= 1'b0;
-    end else begin
-      skid_count_q  <= skid_count_next;
-      peer_tready_q <= ({1'b0, skid_count_next} + {2'b0, peer_tready_q} <= 3'd1);
-
-      if (skid_push) begin
-        skid_write_q <= !skid_write_q;
-      end
-
-      if (skid_pop) begin
-        skid_read_q <= !skid_read_q;
-      end
-    end
-  end
-
-  for (genvar r = 0; r < 2; r++) begin : g_skid_row
-    logic                 row_write;
-    logic                 row_clk;
-    logic                 row_last_q;
-    logic [FLIT_BITS-1:0] row_data_q;
-
-    assign row_write = skid_push && (skid_write_q == 1'(r));
-
-    clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (row_write),
-      .test_enable (scan_en),
-      .gated_clk   (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      row_last_q <= port_last_q;
-      row_data_q <= port_data_q;
-    end
-
-    assign skid_last[r] = row_last_q;
-    assign skid_data[r] = row_data_q;
-  end
-
-  assign peer_tready = peer_tready_q;
-
-  // ---------------------------------------------------------------------------
   // Flit credits toward the pair switch
   // ---------------------------------------------------------------------------
+  // peerN_tready rises only while a credit is free for a flit accepted in the
+  // next cycle as well as for one that may be accepted in this cycle, so every
+  // accepted flit leaves at once and the port needs no skid rows. The flit
+  // credits, not this rule, bound the port rate.
   logic                   credit_return_q;
   logic [CREDIT_BITS-1:0] credit_count_q;
+  logic [CREDIT_BITS-1:0] credit_count_next;
 
-  assign send = head_valid && (credit_count_q != '0);
+  assign credit_count_next = credit_count_q + {{(CREDIT_BITS-1){1'b0}}, credit_return_q}
+                                            - {{(CREDIT_BITS-1){1'b0}}, port_valid_q};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_return_q <= 1'b0;
       credit_count_q  <= CREDIT_BITS'(PEER_FLIT_CREDITS);
+      peer_tready_q   <= 1'b0;
     end else begin
       credit_return_q <= switch_credit;
-      credit_count_q  <= credit_count_q + {{(CREDIT_BITS-1){1'b0}}, credit_return_q}
-                                        - {{(CREDIT_BITS-1){1'b0}}, send};
+      credit_count_q  <= credit_count_next;
+      peer_tready_q   <= (credit_count_next > {{(CREDIT_BITS-1){1'b0}}, peer_tready_q});
     end
   end
+
+  assign peer_tready = peer_tready_q;
 
   // ---------------------------------------------------------------------------
   // Boundary register
@@ -140,15 +82,23 @@ module peer_port
     if (rst) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= send;
+      out_valid_q <= port_valid_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      out_last_q <= head_from_skid ? skid_last[skid_read_q] : port_last_q;
-      out_data_q <= head_from_skid ? skid_data[skid_read_q] : port_data_q;
-    end
+  // One gate for the whole flit row
+  logic out_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (port_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_last_q <= port_last_q;
+    out_data_q <= port_data_q;
   end
 
   assign switch_valid = out_valid_q;
