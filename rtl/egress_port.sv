@@ -125,10 +125,30 @@ module egress_port
     end
   end
 
+  logic                 head_last;
+  logic [FLIT_BITS-1:0] head_data;
+
+  always_comb begin
+    case (row_read_q)
+      2'd1: begin
+        head_last = row_last[1];
+        head_data = row_data[1];
+      end
+      2'd2: begin
+        head_last = row_last[2];
+        head_data = row_data[2];
+      end
+      default: begin
+        head_last = row_last[0];
+        head_data = row_data[0];
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (out_free) begin
-      out_last_q <= row_pop ? row_last[row_read_q] : in_last_q;
-      out_data_q <= row_pop ? row_data[row_read_q] : in_data_q;
+      out_last_q <= row_pop ? head_last : in_last_q;
+      out_data_q <= row_pop ? head_data : in_data_q;
     end
   end
 
