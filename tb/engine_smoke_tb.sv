@@ -218,6 +218,31 @@ module engine_smoke_tb;
     peer_tlast[peer]  = 1'b0;
   endtask
 
+  // Peer pairs sit above the pair cap, so each dense word they reach holds
+  // the one peer value and nothing local
+  logic [15:0] peer_values [int];
+  int          peer_tile_index = 0;
+
+  task automatic send_peer_pairs(input int peer, input logic [TILE_BITS-1:0] tile, input int tile_index);
+    @(negedge clk);
+    peer_tvalid[peer] = 1'b1;
+    peer_tlast[peer]  = 1'b0;
+    peer_tdata[peer]  = '0;
+    peer_tdata[peer][511:480] = {6'b0, 4'b0000, tile, 4'd10};
+    for (int k = 0; k < 10; k++) begin
+      logic [13:0] element;
+      logic [15:0] pair_value;
+      element    = 14'(32 * (100 + 16 * peer + k) + 8 * (k % 4) + peer);
+      pair_value = random_bf16();
+      peer_tdata[peer][48*k +: 48] = {tile, element, pair_value};
+      peer_values[tile_index * 16384 + int'(element)] = pair_value;
+    end
+    while (!peer_tready[peer]) begin
+      @(negedge clk);
+    end
+    @(posedge clk);
+  endtask
+
   task automatic send_peer_ends(input logic [TILE_BITS-1:0] tile);
     fork
       send_peer_end(0, tile);
@@ -226,11 +251,26 @@ module engine_smoke_tb;
     join
   endtask
 
+  task automatic send_peer_flits(input int peer, input logic [TILE_BITS-1:0] tile, input int tile_index);
+    send_peer_pairs(peer, tile, tile_index);
+    send_peer_end(peer, tile);
+  endtask
+
+  task automatic send_peer_tile(input logic [TILE_BITS-1:0] tile);
+    fork
+      send_peer_flits(0, tile, peer_tile_index);
+      send_peer_flits(1, tile, peer_tile_index);
+      send_peer_flits(2, tile, peer_tile_index);
+    join
+    peer_tile_index++;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Dense monitor
   // ---------------------------------------------------------------------------
   int dense_beat     = 0;
   int dense_tiles    = 0;
+  int dense_index    = 0;
   int dense_errors   = 0;
   bit dense_checking = 1'b1;
 
@@ -246,6 +286,9 @@ module engine_smoke_tb;
             int          offset;
             offset   = dense_beat * 8 + l;
             expected = (offset < expected_caps[0]) ? expected_beats[0][128*s + 16*l +: 16] : 16'h0;
+            if (peer_values.exists(dense_index * 16384 + dense_beat * 32 + 8 * s + l)) begin
+              expected = peer_values[dense_index * 16384 + dense_beat * 32 + 8 * s + l];
+            end
             if (dense_tdata[128*s + 16*l +: 16] != expected) begin
               dense_errors++;
             end
@@ -262,6 +305,7 @@ module engine_smoke_tb;
       if (dense_beat == BEATS_PER_TILE) begin
         dense_beat = 0;
         dense_tiles++;
+        dense_index++;
         if (expected_caps.size() != 0) begin
           void'(expected_caps.pop_front());
         end
@@ -349,20 +393,28 @@ module engine_smoke_tb;
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
+  // Each step is its own process, which keeps the simulator's generated
+  // functions small enough to build
+  int          step = 0;
   logic [31:0] value;
   time         write_done_time;
   time         core_release_time;
 
+  // Power up
   initial begin
-    // Power-up reset of both domains
+    wait (step == 0);
     wait_clk(20);
     rst_n = 1'b1;
     @(posedge hclk);
     hresetn = 1'b1;
     wait (!u_engine.core_rst);
     core_in_reset = 1'b0;
+    step = 1;
+  end
 
-    // Register reset values and read-back
+  // Register reset values
+  initial begin
+    wait (step == 1);
     ahb_expect(32'h00, 32'h5343_0001, "ID");
     ahb_expect(32'h0C, 32'h0000_3C00, "THRESHOLD_INIT");
     ahb_expect(32'h10, 32'd252, "TARGET_COUNT");
@@ -371,8 +423,12 @@ module engine_smoke_tb;
     ahb_expect(32'h1C, 32'h0302_0100, "RANK");
     ahb_expect(32'h20, 32'h0, "CREDIT_FLOOR");
     ahb_expect(32'h80, 32'h0, "unmapped");
+    step = 2;
+  end
 
-    // Configuration transfers, each held until the core takes it
+  // Configuration transfers
+  initial begin
+    wait (step == 2);
     ahb_write(32'h0C, 32'h0);
     check(last_stall > 0, "a core-field write stalls");
     check(u_engine.threshold_init == 15'h0, "core has THRESHOLD_INIT when the write ends");
@@ -384,8 +440,12 @@ module engine_smoke_tb;
     ahb_expect(32'h08, 32'd100, "TILE_START");
     ahb_write(32'h80, 32'hFFFF_FFFF);
     check(last_stall == 0, "an unmapped write does not stall");
+    step = 3;
+  end
 
-    // Start only after tile_start_load
+  // Start on load
+  initial begin
+    wait (step == 3);
     wait_status(0);
     wait_clk(50);
     check(!host_tready, "host_tready low before tile_start_load");
@@ -394,8 +454,12 @@ module engine_smoke_tb;
     wait_status(1);
     wait_clk(4);
     check(host_tready, "host_tready high after tile_start_load");
+    step = 4;
+  end
 
-    // Three tiles, with a gap before the third so that two estimates are ready
+  // Three tiles
+  initial begin
+    wait (step == 4);
     fork
       begin
         send_tile(63);
@@ -404,8 +468,8 @@ module engine_smoke_tb;
         send_tile(63);
       end
       begin
-        send_peer_ends(18'd100);
-        send_peer_ends(18'd101);
+        send_peer_tile(18'd100);
+        send_peer_tile(18'd101);
         send_peer_ends(18'd102);
       end
     join
@@ -414,13 +478,18 @@ module engine_smoke_tb;
     check(dense_errors == 0, $sformatf("dense beats of three tiles, %0d errors", dense_errors));
     check(egress_tiles == 3 && egress_errors == 0, $sformatf("egress closes three tiles, %0d seen", egress_tiles));
     check(egress_pairs <= 3 * SLICES * MAX_PAIR_CAP, "egress pairs within the cap");
+    check(peer_values.size() == 60, "peer pairs sent on two tiles");
     check(tile_thresholds.size() == 3, "three tiles reached the slices");
     check(tile_thresholds[0] == 15'h0 && tile_thresholds[1] == 15'h0, "tiles 0 and 1 use threshold_init");
     check(estimates.size() >= 2, "estimates made for tiles 0 and 1");
     check(tile_thresholds[2] == estimates[0], "tile 2 uses the estimate from tile 0 after a gap");
     ahb_expect(32'h44, 32'd103, "CURRENT_TILE");
+    step = 5;
+  end
 
-    // Core reset alone in mid-tile, with a write to a core field during it
+  // Core reset alone
+  initial begin
+    wait (step == 5);
     fork
       send_tile(63);
       send_peer_ends(18'd103);
@@ -478,8 +547,12 @@ module engine_smoke_tb;
     join
     wait (dense_tiles == 2);
     check(dense_errors == 0, $sformatf("dense beats after core reset, %0d errors", dense_errors));
+    step = 6;
+  end
 
-    // Fabric reset alone while the core streams a tile
+  // Fabric reset alone
+  initial begin
+    wait (step == 6);
     dense_checking = 1'b0;
     fork
       send_tile(62);
@@ -506,7 +579,11 @@ module engine_smoke_tb;
     ahb_read(32'h40, value);
     check(value[1:0] == 2'b11, "STATUS shows the core still started after fabric reset");
     ahb_expect(32'h44, 32'd203, "CURRENT_TILE after fabric reset");
+    step = 7;
+  end
 
+  initial begin
+    wait (step == 7);
     $display("engine smoke: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "engine smoke test failed");
