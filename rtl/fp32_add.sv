@@ -89,11 +89,11 @@ module fp32_add (
   // Equal exponents and a larger mantissa in b: swap the operands, so the
   // subtraction never goes negative. The shift is zero in that case.
   logic        reverse;
-  logic [26:0] left_operand;
+  logic [23:0] left_mantissa;
   logic [26:0] right_operand;
 
   assign reverse       = (a[30:23] == b[30:23]) && (a_mantissa < b_mantissa);
-  assign left_operand  = reverse ? small_extended : {large_mantissa, 3'b000};
+  assign left_mantissa = reverse ? small_mantissa : large_mantissa;
   assign right_operand = reverse ? {large_mantissa, 3'b000} : small_aligned;
 
   // Special results
@@ -108,7 +108,7 @@ module fp32_add (
   logic        s1_sign_q;
   logic        s1_subtract_q;
   logic [7:0]  s1_exponent_q;
-  logic [26:0] s1_left_q;
+  logic [23:0] s1_left_q;
   logic [26:0] s1_right_q;
   logic        s1_nan_q;
   logic        s1_inf_q;
@@ -119,7 +119,7 @@ module fp32_add (
       s1_sign_q     <= reverse ? small_sign : large_sign;
       s1_subtract_q <= a[31] ^ b[31];
       s1_exponent_q <= large_exponent;
-      s1_left_q     <= left_operand;
+      s1_left_q     <= left_mantissa;
       s1_right_q    <= right_operand;
       s1_nan_q      <= nan_result;
       s1_inf_q      <= inf_result;
@@ -138,7 +138,7 @@ module fp32_add (
 
   // The carry-in rides in an extra low bit, so the adder has two rows
   assign right_inverted = {1'b0, s1_right_q} ^ {28{s1_subtract_q}};
-  assign carry_in_sum   = {1'b0, s1_left_q, 1'b1} + {right_inverted, s1_subtract_q};
+  assign carry_in_sum   = {1'b0, s1_left_q, 3'b000, 1'b1} + {right_inverted, s1_subtract_q};
   assign raw_sum        = carry_in_sum[28:1];
 
   // Leading zeros below the carry bit, 27 when the sum is zero
