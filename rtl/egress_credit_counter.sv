@@ -11,19 +11,19 @@ module egress_credit_counter
   input  logic [1:0] take,
   input  logic       credit_return,
 
-  output logic [3:0] credits_next
+  output logic [3:0] credits
 );
 
   logic [3:0] credits_q;
-
-  assign credits_next = credits_q + 4'(credit_return) - 4'(take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credits_q <= 4'(EGRESS_CREDITS);
     end else begin
-      credits_q <= credits_next;
+      credits_q <= credits_q + 4'(credit_return) - 4'(take);
     end
   end
+
+  assign credits = credits_q;
 
 endmodule

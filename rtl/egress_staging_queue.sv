@@ -11,13 +11,14 @@ module egress_staging_queue
 
   input  logic                                 write,
   input  logic [3:0]                           write_count,
-  input  logic [LANES*(LOCAL_WORD_BITS+1)-1:0] write_entries,
+  input  logic [LANES*(LOCAL_WORD_BITS-1)-1:0] write_entries,
 
   output logic                                 local_pair_valid,
   output logic [LOCAL_WORD_BITS-1:0]           local_pair_data
 );
 
-  localparam int ENTRY_BITS = LOCAL_WORD_BITS + 1;
+  localparam int ENTRY_BITS = LOCAL_WORD_BITS - 1;
+  localparam int SLICE_LSB  = BF16_BITS + 3;
   localparam int BANKS      = LANES;
   localparam int ROWS       = 8;
   localparam int BANK_BITS  = $clog2(BANKS);
@@ -29,14 +30,15 @@ module egress_staging_queue
   // ---------------------------------------------------------------------------
   // Pointers
   // ---------------------------------------------------------------------------
-  logic [PTR_BITS-1:0]   tail_q;
-  logic [PTR_BITS-1:0]   head_q;
-  logic [PTR_BITS:0]     count_q;
-  logic                  marker_pending_q;
-  logic [TILE_BITS-1:0]  marker_tile_q;
-  logic [3:0]            accepted;
-  logic                  pop;
-  logic [ENTRY_BITS-1:0] head_entry;
+  logic [PTR_BITS-1:0]        tail_q;
+  logic [PTR_BITS-1:0]        head_q;
+  logic [PTR_BITS:0]          count_q;
+  logic                       marker_pending_q;
+  logic [TILE_BITS-1:0]       marker_tile_q;
+  logic [3:0]                 accepted;
+  logic                       pop;
+  logic [ENTRY_BITS-1:0]      head_entry;
+  logic [LOCAL_WORD_BITS-1:0] head_word;
 
   assign accepted = write ? write_count : 4'd0;
   assign pop      = !marker_pending_q && (count_q != '0);
@@ -62,7 +64,7 @@ module egress_staging_queue
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      marker_tile_q <= head_entry[TILE_LSB +: TILE_BITS];
+      marker_tile_q <= head_word[TILE_LSB +: TILE_BITS];
     end
   end
 
@@ -70,19 +72,22 @@ module egress_staging_queue
   // Banked storage
   // ---------------------------------------------------------------------------
   // Entry j of a beat goes to bank (tail + j) mod BANKS, so every bank takes at
-  // most one write per cycle.
+  // most one write per cycle. All BANKS rows after the tail are written, also
+  // past write_count, to keep the entry count off the row clock gates. This is
+  // safe only because write is raised for beats that hold an egress credit,
+  // which leaves at most 56 entries stored, so the extra rows never reach an
+  // unread entry.
+
   logic [ENTRY_BITS-1:0] bank_entry [BANKS][ROWS];
 
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic [BANK_BITS-1:0]  position;
     logic [BANK_BITS:0]    slot;
-    logic                  bank_write;
     logic [ROW_BITS-1:0]   row;
     logic [ENTRY_BITS-1:0] data;
 
     assign position   = BANK_BITS'(k) - tail_q[BANK_BITS-1:0];
     assign slot       = {1'b0, tail_q[BANK_BITS-1:0]} + {1'b0, position};
-    assign bank_write = write && (4'(position) < write_count);
     assign row        = tail_q[PTR_BITS-1:BANK_BITS] + ROW_BITS'(slot[BANK_BITS]);
     assign data       = write_entries[ENTRY_BITS*position +: ENTRY_BITS];
 
@@ -92,7 +97,7 @@ module egress_staging_queue
 
       clock_gate u_row_gate (
         .clk         (clk),
-        .enable      (bank_write && (row == ROW_BITS'(r))),
+        .enable      (write && (row == ROW_BITS'(r))),
         .test_enable (scan_en),
         .gated_clk   (row_clk)
       );
@@ -106,13 +111,14 @@ module egress_staging_queue
   end
 
   assign head_entry = bank_entry[head_q[BANK_BITS-1:0]][head_q[PTR_BITS-1:BANK_BITS]];
+  assign head_word  = {head_entry[ENTRY_BITS-2:SLICE_LSB], 2'b00, head_entry[SLICE_LSB-1:0]};
 
   // ---------------------------------------------------------------------------
   // Output word
   // ---------------------------------------------------------------------------
   always_comb begin
     local_pair_valid = marker_pending_q || (count_q != '0);
-    local_pair_data  = head_entry[LOCAL_WORD_BITS-1:0];
+    local_pair_data  = head_word;
     if (marker_pending_q) begin
       local_pair_data                        = '0;
       local_pair_data[LOCAL_WORD_BITS-1]     = 1'b1;

@@ -39,9 +39,10 @@ module ingress_buffer
   assign empty    = count_q == '0;
   assign in_entry = {in_last, in_threshold, in_data};
 
-  // An arriving beat goes straight to the head when nothing is stored, and is
-  // stored only if it is not taken in the same cycle.
-  assign push = in_valid && !(empty && pop);
+  // Every arriving beat is stored, also when it goes straight on as the head
+  // of an empty buffer, so the entry clock gates do not wait for the issue
+  // decision. Such a beat is popped in the same cycle and leaves no entry.
+  assign push = in_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -52,10 +53,10 @@ module ingress_buffer
       if (push) begin
         write_pointer_q <= write_pointer_q + 1'b1;
       end
-      if (pop && !empty) begin
+      if (pop) begin
         read_pointer_q <= read_pointer_q + 1'b1;
       end
-      count_q <= count_q + (PTR_BITS+1)'(push) - (PTR_BITS+1)'(pop && !empty);
+      count_q <= count_q + (PTR_BITS+1)'(push) - (PTR_BITS+1)'(pop);
     end
   end
 

@@ -20,16 +20,16 @@ module pair_compactor
 
   output logic [LANES-1:0]                     kept,
   output logic                                 kept_any,
-  output logic [3:0]                           kept_count,
 
   output logic [3:0]                           word_count,
   output logic [(LANES+1)*QUEUE_WORD_BITS-1:0] words,
 
   output logic [3:0]                           entry_count,
-  output logic [LANES*(LOCAL_WORD_BITS+1)-1:0] entries
+  output logic [LANES*(LOCAL_WORD_BITS-1)-1:0] entries
 );
 
-  localparam int ENTRY_BITS = LOCAL_WORD_BITS + 1;
+  localparam int ENTRY_BITS = LOCAL_WORD_BITS - 1;
+  localparam int SLICE_LSB  = BF16_BITS + 3;
 
   // ---------------------------------------------------------------------------
   // Tile number and cap
@@ -63,6 +63,7 @@ module pair_compactor
   // ---------------------------------------------------------------------------
   logic [3:0] rank [LANES];
   logic [3:0] selected_count;
+  logic [3:0] kept_count;
 
   always_comb begin
     selected_count = '0;
@@ -130,9 +131,10 @@ module pair_compactor
   // ---------------------------------------------------------------------------
   // Entries for the staging queue
   // ---------------------------------------------------------------------------
-  // Entry {marker_follows, group_last, end, pair}. The end marker of a tile
-  // rides as a flag on the beat's last pair, so a beat never needs more than
-  // LANES entries. A last beat without pairs stores the marker itself.
+  // Entry {marker_follows, group_last, end, pair} without element bits 4:3,
+  // which are zero. The end marker of a tile rides as a flag on the beat's
+  // last pair, so a beat never needs more than LANES entries. A last beat
+  // without pairs stores the marker itself.
   always_comb begin
     entry_count = kept_count;
     for (int j = 0; j < LANES; j++) begin
@@ -140,13 +142,14 @@ module pair_compactor
         last && (4'(j + 1) == kept_count),
         4'(j + 1) == kept_count,
         1'b0,
-        ordered[j]
+        ordered[j][PAIR_BITS-1:SLICE_LSB+2],
+        ordered[j][SLICE_LSB-1:0]
       };
     end
 
     if (last && (kept_count == '0)) begin
       entry_count              = 4'd1;
-      entries[0 +: ENTRY_BITS] = {1'b0, 1'b1, marker};
+      entries[0 +: ENTRY_BITS] = {1'b0, 1'b1, marker[QUEUE_WORD_BITS-1:SLICE_LSB+2], marker[SLICE_LSB-1:0]};
     end
   end
 

@@ -24,6 +24,9 @@ module residual_banks
   // ---------------------------------------------------------------------------
   // Clearing after reset
   // ---------------------------------------------------------------------------
+  // The clearing pass writes write_data as it stands, which the caller must
+  // hold at zero from reset until ready. This keeps a mux off the wide macro
+  // data inputs.
   logic [8:0] clear_address_q;
   logic       clearing;
 
@@ -83,7 +86,7 @@ module residual_banks
         .ce    (macro_enable),
         .we    (macro_write),
         .addr  (macro_address),
-        .wdata (clearing ? 64'h0 : write_data[64*k +: 64]),
+        .wdata (write_data[64*k +: 64]),
         .rdata (row_data[r][k])
       );
     end

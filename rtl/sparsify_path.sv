@@ -36,6 +36,7 @@ module sparsify_path
 );
 
   localparam int META_BITS = BEAT_BITS + 1 + THRESHOLD_BITS;
+  localparam int SLICE_LSB = BF16_BITS + 3;
 
   // ---------------------------------------------------------------------------
   // Pipeline control
@@ -171,9 +172,11 @@ module sparsify_path
   logic [QUARTER_BITS-1:0] gradient1_q;
   logic [META_BITS-1:0]    meta1_q;
 
+  // The head is loaded whenever the pipeline moves, issued or not, to keep the
+  // issue decision off the clock gate enable.
   clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (advance_q && head_valid),
     .test_enable (scan_en),
     .gated_clk   (stage1_clk)
   );
@@ -258,11 +261,10 @@ module sparsify_path
   logic                                 last6_q;
   logic [LANES-1:0]                     kept;
   logic                                 kept_any;
-  logic [3:0]                           kept_count;
   logic [3:0]                           word_count;
   logic [(LANES+1)*QUEUE_WORD_BITS-1:0] words;
   logic [3:0]                           entry_count;
-  logic [LANES*(LOCAL_WORD_BITS+1)-1:0] entries;
+  logic [LANES*(LOCAL_WORD_BITS-1)-1:0] entries;
 
   clock_gate u_meta6_gate (
     .clk         (clk),
@@ -289,7 +291,6 @@ module sparsify_path
     .last              (last6_q),
     .kept              (kept),
     .kept_any          (kept_any),
-    .kept_count        (kept_count),
     .word_count        (word_count),
     .words             (words),
     .entry_count       (entry_count),
@@ -312,7 +313,7 @@ module sparsify_path
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .write            (compact),
+    .write            (compact && (kept_any || last6_q)),
     .write_count      (entry_count),
     .write_entries    (entries),
     .local_pair_valid (local_pair_valid),
@@ -325,11 +326,13 @@ module sparsify_path
   logic                                 compact_clk;
   logic                                 local_beat_valid_q;
   logic [3:0]                           local_beat_count_q;
-  logic [(LANES+1)*QUEUE_WORD_BITS-1:0] local_beat_words_q;
+  logic [QUEUE_WORD_BITS-3:0]           local_word_q [LANES+1];
 
+  // The residual write data is zero from reset on, which is what the clearing
+  // pass of the residual banks writes.
   clock_gate u_compact_gate (
     .clk         (clk),
-    .enable      (compact),
+    .enable      (compact || rst),
     .test_enable (scan_en),
     .gated_clk   (compact_clk)
   );
@@ -337,9 +340,16 @@ module sparsify_path
   always_ff @(posedge compact_clk) begin
     write_beat_q       <= beat6_q;
     local_beat_count_q <= word_count;
-    local_beat_words_q <= words;
+    for (int j = 0; j <= LANES; j++) begin
+      local_word_q[j] <= {words[QUEUE_WORD_BITS*j + SLICE_LSB + 2 +: QUEUE_WORD_BITS - SLICE_LSB - 2],
+                          words[QUEUE_WORD_BITS*j +: SLICE_LSB]};
+    end
     for (int l = 0; l < LANES; l++) begin
-      residual_write_q[FP32_BITS*l +: FP32_BITS] <= kept[l] ? '0 : lane_sum[FP32_BITS*l +: FP32_BITS];
+      if (rst || kept[l]) begin
+        residual_write_q[FP32_BITS*l +: FP32_BITS] <= '0;
+      end else begin
+        residual_write_q[FP32_BITS*l +: FP32_BITS] <= lane_sum[FP32_BITS*l +: FP32_BITS];
+      end
     end
   end
 
@@ -353,13 +363,22 @@ module sparsify_path
 
   assign local_beat_valid = local_beat_valid_q;
   assign local_beat_count = local_beat_count_q;
-  assign local_beat_words = local_beat_words_q;
+  // Element bits 4:3 are zero in every word and are not registered
+  always_comb begin
+    for (int j = 0; j <= LANES; j++) begin
+      local_beat_words[QUEUE_WORD_BITS*j +: QUEUE_WORD_BITS] = {
+        local_word_q[j][QUEUE_WORD_BITS-3:SLICE_LSB],
+        2'b00,
+        local_word_q[j][SLICE_LSB-1:0]
+      };
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Egress credits
   // ---------------------------------------------------------------------------
   logic [1:0] credit_take;
-  logic [3:0] credits_next;
+  logic [3:0] credits;
 
   assign credit_take = compact ? 2'(kept_any) + 2'(last6_q) : 2'd0;
 
@@ -368,24 +387,36 @@ module sparsify_path
     .rst           (rst),
     .take          (credit_take),
     .credit_return (egress_credit_return),
-    .credits_next  (credits_next)
+    .credits       (credits)
   );
 
   // ---------------------------------------------------------------------------
   // Advance, one cycle ahead
   // ---------------------------------------------------------------------------
   // advance_q is computed a cycle early so that the clock gates, the valid
-  // bits and the macro enables see a flop. The beat that reaches compaction in
-  // the next cycle is judged on its registered selection when the pipeline
-  // holds, and on the worst case (one pair group, LANES pairs) when it moves up
-  // from the adders. Credit returns of the next cycle are not counted.
-  // local_queue_free must count every word pushed before the current cycle,
-  // so the words pushed now and those compacted now are taken off it.
-  logic [1:0]  next_need;
-  logic [3:0]  next_words;
-  logic [3:0]  words_now;
-  logic [3:0]  words_in_flight;
-  logic [9:0]  queue_room;
+  // bits and the macro enables see a flop. The beat due at compaction in the
+  // next cycle is judged on its registered selection while the pipeline holds,
+  // and on the worst case (a pair group of LANES words) when it moves up from
+  // the adders. The credits and queue words of the beat compacting now are
+  // taken from the reservation made for it a cycle earlier, which is never
+  // below what it uses, so every input here is a flop. A held pipeline is
+  // judged exactly, so a conservative stall lasts one cycle at most.
+  // local_queue_free counts every word presented before the current cycle.
+  logic [1:0] next_need;
+  logic [3:0] next_words;
+  logic [1:0] need_reserved_q;
+  logic [3:0] words_reserved_q;
+  logic [3:0] selected_count;
+  logic [4:0] credit_estimate;
+  logic [3:0] words_in_flight;
+  logic [9:0] queue_room;
+
+  always_comb begin
+    selected_count = '0;
+    for (int l = 0; l < LANES; l++) begin
+      selected_count = selected_count + 4'(lane_selected[l]);
+    end
+  end
 
   always_comb begin
     if (advance_q) begin
@@ -393,15 +424,23 @@ module sparsify_path
       next_words = valid5_q ? 4'(LANES + 1) : 4'd0;
     end else begin
       next_need  = valid6_q ? 2'(kept_any) + 2'(last6_q) : 2'd0;
-      next_words = valid6_q ? kept_count + 4'd1 : 4'd0;
+      next_words = valid6_q ? selected_count + 4'd1 : 4'd0;
     end
   end
 
-  assign words_now       = compact ? word_count : 4'd0;
-  assign words_in_flight = local_beat_valid_q ? local_beat_count_q : 4'd0;
-  assign queue_room      = {2'b00, local_queue_free} - 10'(words_in_flight) - 10'(words_now);
+  always_ff @(posedge clk) begin
+    need_reserved_q  <= next_need;
+    words_reserved_q <= next_words;
+  end
 
-  assign advance_next = (credits_next >= 4'(next_need))
+  assign credit_estimate = {1'b0, credits} + 5'(egress_credit_return)
+                           - (compact ? 5'(need_reserved_q) : 5'd0);
+  assign words_in_flight = local_beat_valid_q ? local_beat_count_q : 4'd0;
+  assign queue_room      = {2'b00, local_queue_free} - 10'(words_in_flight)
+                           - (compact ? 10'(words_reserved_q) : 10'd0);
+
+  assign advance_next = !credit_estimate[4]
+                        && (credit_estimate[3:0] >= 4'(next_need))
                         && !queue_room[9]
                         && (queue_room[8:0] >= 9'(next_words));
 
