@@ -134,15 +134,41 @@ module accumulator_banks
 
   assign head = queue[queue_read_pointer];
 
+  // ---------------------------------------------------------------------------
+  // Pending write
+  // ---------------------------------------------------------------------------
+
+  // The queue head is copied into a register before it goes to the macros, so
+  // the wide write data leaves a flop and not the queue's read mux.
+  logic    pending_valid;
+  logic    pending_clk;
+  logic    load_pending;
+  write_t  pending;
+
+  assign load_pending = (!pending_valid || write_go) && queue_count != '0;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (load_pending),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending <= head;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_write_pointer <= '0;
       queue_read_pointer  <= '0;
       queue_count         <= '0;
+      pending_valid       <= 1'b0;
     end else begin
       queue_write_pointer <= queue_write_pointer + QUEUE_BITS'(push);
-      queue_read_pointer  <= queue_read_pointer + QUEUE_BITS'(write_go);
-      queue_count         <= queue_count + (QUEUE_BITS + 1)'(push) - (QUEUE_BITS + 1)'(write_go);
+      queue_read_pointer  <= queue_read_pointer + QUEUE_BITS'(load_pending);
+      queue_count         <= queue_count + (QUEUE_BITS + 1)'(push) - (QUEUE_BITS + 1)'(load_pending);
+      pending_valid       <= load_pending || (pending_valid && !write_go);
     end
   end
 
@@ -167,12 +193,12 @@ module accumulator_banks
 
   // A word of the tile after the one being read out is written only once the
   // readout has passed its group. The readout wins a bank conflict.
-  logic head_passed;
+  logic pending_passed;
   logic bank_taken;
 
-  assign head_passed = head.tile == read_tile || head.word[WORD_BITS-1:2] < read_group;
-  assign bank_taken  = read_go && read_group[0] == head.word[2];
-  assign write_go    = queue_count != '0 && head_passed && !bank_taken;
+  assign pending_passed = pending.tile == read_tile || pending.word[WORD_BITS-1:2] < read_group;
+  assign bank_taken     = read_go && read_group[0] == pending.word[2];
+  assign write_go       = pending_valid && pending_passed && !bank_taken;
 
   // ---------------------------------------------------------------------------
   // Macros
@@ -185,14 +211,14 @@ module accumulator_banks
     logic       write_select;
 
     assign read_select  = read_go && read_group[0] == 1'(b / 4);
-    assign write_select = write_go && head.word[2:0] == 3'(b);
+    assign write_select = write_go && pending.word[2:0] == 3'(b);
 
     sram_256x64 u_bank (
       .clk   (clk),
       .ce    (read_select | write_select),
       .we    (write_select),
-      .addr  (read_select ? read_group[8:1] : head.word[WORD_BITS-1:3]),
-      .wdata (head.data),
+      .addr  (read_select ? read_group[8:1] : pending.word[WORD_BITS-1:3]),
+      .wdata (pending.data),
       .rdata (bank_rdata[b])
     );
   end
@@ -225,7 +251,7 @@ module accumulator_banks
         written[read_group] <= 4'b0000;
       end
       if (write_go) begin
-        written[head.word[WORD_BITS-1:2]][head.word[1:0]] <= 1'b1;
+        written[pending.word[WORD_BITS-1:2]][pending.word[1:0]] <= 1'b1;
       end
     end
   end
@@ -241,7 +267,11 @@ module accumulator_banks
   // ---------------------------------------------------------------------------
 
   always_comb begin
-    if (queue_count != '0) begin
+    if (pending_valid) begin
+      oldest_valid = 1'b1;
+      oldest_tile  = pending.tile;
+      oldest_group = pending.word[WORD_BITS-1:2];
+    end else if (queue_count != '0) begin
       oldest_valid = 1'b1;
       oldest_tile  = head.tile;
       oldest_group = head.word[WORD_BITS-1:2];
