@@ -122,16 +122,17 @@ module local_queue
   // Occupancy
   // ---------------------------------------------------------------------------
 
-  logic [3:0]             written;
-  logic [POINTER_BITS:0]  count_next;
-  logic [POINTER_BITS:0]  incoming;
+  logic [3:0]  written;
+  logic [7:0]  incoming;
+  logic [7:0]  free_before_take;
 
-  assign written    = beat_q_valid ? beat_q_count : 4'd0;
-  assign count_next = count + (POINTER_BITS + 1)'(written) - (POINTER_BITS + 1)'(take_count);
-  assign incoming   = beat_valid ? (POINTER_BITS + 1)'(beat_count) : '0;
+  assign written          = beat_q_valid ? beat_q_count : 4'd0;
+  assign incoming         = beat_valid ? 8'(beat_count) : 8'd0;
+  assign free_before_take = free - incoming;
 
   // The free count already excludes the beat arriving this cycle, so the
-  // sparsify side only has to count the beats it issues after it.
+  // sparsify side only has to count the beats it issues after it. It is kept
+  // as its own counter so the late take count only adds at the end.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
@@ -141,8 +142,8 @@ module local_queue
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(written);
       read_pointer  <= read_pointer + POINTER_BITS'(take_count);
-      count         <= count_next;
-      free          <= 8'(DEPTH) - 8'(count_next) - 8'(incoming);
+      count         <= count + (POINTER_BITS + 1)'(written) - (POINTER_BITS + 1)'(take_count);
+      free          <= free_before_take + 8'(take_count);
     end
   end
 

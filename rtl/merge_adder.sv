@@ -42,15 +42,24 @@ module merge_adder
   logic [STREAMS-1:0][BF16_BITS-1:0]   ranked_value;
   logic [STREAMS-1:0][FP32_BITS-1:0]   widened;
 
+  // Decoded ranks are registered, so the rank field is off the operand path.
+  logic [STREAMS-1:0][STREAMS-1:0] rank_select;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < STREAMS; r++) begin
+      for (int i = 0; i < STREAMS; i++) begin
+        rank_select[r][i] <= config_rank[2*i +: 2] == 2'(r);
+      end
+    end
+  end
+
   always_comb begin
     ranked_present = '0;
     ranked_value   = '0;
     for (int r = 0; r < STREAMS; r++) begin
       for (int i = 0; i < STREAMS; i++) begin
-        if (config_rank[2*i +: 2] == 2'(r)) begin
-          ranked_present[r] = ranked_present[r] | in_present[i];
-          ranked_value[r]   = ranked_value[r] | in_value[i];
-        end
+        ranked_present[r] = ranked_present[r] | (rank_select[r][i] & in_present[i]);
+        ranked_value[r]   = ranked_value[r] | ({BF16_BITS{rank_select[r][i]}} & in_value[i]);
       end
     end
   end

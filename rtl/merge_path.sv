@@ -36,9 +36,9 @@ module merge_path
   // Merge tile and start
   // ---------------------------------------------------------------------------
 
-  // A tile load sets both tile counters. The heads are classified again in
-  // the next cycle, and the merge and the readout start one cycle after that,
-  // once the merge floor has seen the new classification.
+  // A tile load sets the merge tile, and the next cycle sets the tile after
+  // it and classifies the heads again. The merge and the readout start one
+  // cycle later, once the merge floor has seen the new classification.
   logic                  started;
   logic                  load_accepted;
   logic                  reclassify;
@@ -64,8 +64,9 @@ module merge_path
       end
 
       if (load_accepted) begin
-        merge_tile      <= config_tile_start;
-        merge_tile_next <= config_tile_start + 1'b1;
+        merge_tile <= config_tile_start;
+      end else if (reclassify) begin
+        merge_tile_next <= merge_tile + 1'b1;
       end else if (tile_advance) begin
         merge_tile      <= merge_tile_next;
         merge_tile_next <= merge_tile_next + 1'b1;
