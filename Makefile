@@ -33,7 +33,8 @@ model-test:
 # Unit testbenches
 # -----------------------------------------------------------------------------
 MERGE_CASES := $(notdir $(wildcard tests/cases/merge_*.svh))
-MERGE_FILES := rtl/are_pkg.sv rtl/merge_unit.sv rtl/head_filter.sv tb/merge_unit_tb.sv
+MERGE_FILES := rtl/are_pkg.sv rtl/clock_gate.sv rtl/fp32_add.sv rtl/bf16_to_fp32.sv rtl/merge_adder.sv \
+               rtl/head_filter.sv rtl/merge_unit.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/merge_unit_tb.sv
 ADDER_FILES := rtl/fp32_add.sv tb/fp32_add_tb.sv
 SWITCH_UNIT_FILES := rtl/are_pkg.sv rtl/clock_gate.sv rtl/regfile_64x64.sv \
                      $(filter-out rtl/are_pkg.sv rtl/clock_gate.sv rtl/regfile_64x64.sv rtl/pair_switch.sv, \
