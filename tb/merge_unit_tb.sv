@@ -23,7 +23,7 @@ module merge_unit_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Device under test: four head filters and the merge unit
+  // Device under test: four head filters, the merge unit and the adder tree
   // ---------------------------------------------------------------------------
 
   logic [TILE_BITS-1:0]                 tile_q;
@@ -97,6 +97,33 @@ module merge_unit_tb;
     .out_value    (out_value),
     .tile_done    (tile_done),
     .floor_offset (floor_offset)
+  );
+
+  // Sums follow the outputs in order through the adder tree.
+  logic                    sum_valid;
+  logic [OFFSET_BITS-1:0]  sum_offset;
+  logic [FP32_BITS-1:0]    sum_value;
+
+  merge_adder u_merge_adder (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (1'b0),
+    .config_rank  (RANK),
+    .in_valid     (out_valid),
+    .in_offset    (out_offset),
+    .in_tile      (1'b0),
+    .in_present   (out_present),
+    .in_value     (out_value),
+    .sum_valid    (sum_valid),
+    .sum_offset   (sum_offset),
+    // verilator lint_off PINCONNECTEMPTY
+    .sum_tile     (),
+    .busy         (),
+    .oldest_valid (),
+    .oldest_tile  (),
+    .oldest_group (),
+    // verilator lint_on PINCONNECTEMPTY
+    .sum_value    (sum_value)
   );
 
   // ---------------------------------------------------------------------------
@@ -174,6 +201,7 @@ module merge_unit_tb;
   int                   out_index;
   int                   done_index;
   int                   drop_index;
+  int                   sum_index;
   logic [OFFSET_BITS:0] floor_last;
   logic                 done_last;
 
@@ -244,6 +272,18 @@ module merge_unit_tb;
         report($sformatf("stale_drop %b, expected %b", stale_drop, expect_drop));
       end
     end
+
+    if (!rst && sum_valid === 1'b1) begin
+      if (sum_index >= N_OUT) begin
+        report("sum after the last output");
+      end else begin
+        if (sum_offset !== OUT_OFFSET[sum_index] || sum_value !== OUT_SUM[sum_index]) begin
+          report($sformatf("sum %0d: offset %h value %h, expected %h %h", sum_index, sum_offset,
+                           sum_value, OUT_OFFSET[sum_index], OUT_SUM[sum_index]));
+        end
+        sum_index++;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -256,10 +296,11 @@ module merge_unit_tb;
     out_index  = 0;
     done_index = 0;
     drop_index = 0;
+    sum_index  = 0;
     repeat (4) @(posedge clk);
     #1 rst = 1'b0;
 
-    while (cycle <= END_CYCLE && cycle < TIMEOUT_CYCLES) begin
+    while (cycle <= END_CYCLE + 10 && cycle < TIMEOUT_CYCLES) begin
       @(posedge clk);
     end
     #1;
@@ -269,9 +310,9 @@ module merge_unit_tb;
         report($sformatf("stream %0d consumed %0d of %0d words", i, consumed[i], N_IN[i]));
       end
     end
-    if (out_index != N_OUT || done_index != N_DONE || drop_index != N_DROP) begin
-      report($sformatf("events seen: outputs %0d/%0d, tiles %0d/%0d, drops %0d/%0d", out_index,
-                       N_OUT, done_index, N_DONE, drop_index, N_DROP));
+    if (out_index != N_OUT || done_index != N_DONE || drop_index != N_DROP || sum_index != N_OUT) begin
+      report($sformatf("events seen: outputs %0d/%0d, tiles %0d/%0d, drops %0d/%0d, sums %0d", out_index,
+                       N_OUT, done_index, N_DONE, drop_index, N_DROP, sum_index));
     end
 
     if (errors == 0) begin
