@@ -155,6 +155,7 @@ module threshold_estimator
   // above it reaches target_count.
   logic [TOTAL_BITS-1:0] total_low_q;
   logic [TOTAL_BITS-1:0] total_high_q;
+  logic [TOTAL_BITS-1:0] total_q;
   logic [TOTAL_BITS:0]   remain;
   logic [TOTAL_BITS-1:0] remain_q;
   logic                  below_target_q;
@@ -168,10 +169,16 @@ module threshold_estimator
     end
   end
 
-  assign remain = {1'b0, total_low_q + total_high_q} - {1'b0, target_count};
-
   always_ff @(posedge clk) begin
     if (state_q == TOTAL) begin
+      total_q <= total_low_q + total_high_q;
+    end
+  end
+
+  assign remain = {1'b0, total_q} - {1'b0, target_count};
+
+  always_ff @(posedge clk) begin
+    if (state_q == REMAIN) begin
       remain_q       <= remain[TOTAL_BITS-1:0];
       below_target_q <= remain[TOTAL_BITS];
     end
@@ -226,21 +233,23 @@ module threshold_estimator
   // ---------------------------------------------------------------------------
   // Smoothing and lowering window
   // ---------------------------------------------------------------------------
-  logic [8:0]                    cand_sum;
-  logic [7:0]                    cand_exponent;
-  logic                          cand_valid_q;
-  logic [THRESHOLD_BITS-1:0]     cand_q;
-  logic signed [THRESHOLD_BITS:0] diff;
-  logic [3:0]                    low_run_next;
-  logic                          step_valid_q;
-  logic                          apply_q;
-  logic signed [THRESHOLD_BITS:0] step_q;
-  logic [3:0]                    low_run_step_q;
-  logic [THRESHOLD_BITS-1:0]     cur_q;
-  logic [3:0]                    low_run_q;
-  logic [THRESHOLD_BITS-1:0]     cur_next;
-  logic                          push_q;
-  logic [THRESHOLD_BITS-1:0]     push_value_q;
+  logic [8:0]                      cand_sum;
+  logic [7:0]                      cand_exponent;
+  logic                            cand_valid_q;
+  logic [THRESHOLD_BITS-1:0]       cand_q;
+  logic signed [THRESHOLD_BITS:0]  diff;
+  logic                            diff_valid_q;
+  logic signed [THRESHOLD_BITS:0]  diff_q;
+  logic [3:0]                      low_run_next;
+  logic                            step_valid_q;
+  logic                            apply_q;
+  logic signed [THRESHOLD_BITS:0]  step_q;
+  logic [3:0]                      low_run_step_q;
+  logic [THRESHOLD_BITS-1:0]       cur_q;
+  logic [3:0]                      low_run_q;
+  logic [THRESHOLD_BITS-1:0]       cur_next;
+  logic                            push_q;
+  logic [THRESHOLD_BITS-1:0]       push_value_q;
 
   assign cand_sum      = {1'b0, hist_base} + {4'b0, cand_bucket_q};
   assign cand_exponent = (cand_sum > 9'd254) ? 8'd254 : cand_sum[7:0];
@@ -252,9 +261,15 @@ module threshold_estimator
   assign diff         = $signed({1'b0, cand_q}) - $signed({1'b0, cur_q});
   assign low_run_next = (low_run_q == 4'd15) ? 4'd15 : low_run_q + 1'b1;
 
+  // The difference is registered before the shift, because a 16-bit subtract
+  // followed by the arithmetic shift does not fit one cycle
   always_ff @(posedge clk) begin
-    step_q <= diff >>> smooth_shift;
-    if (diff >= 0) begin
+    diff_q <= diff;
+  end
+
+  always_ff @(posedge clk) begin
+    step_q <= diff_q >>> smooth_shift;
+    if (diff_q >= 0) begin
       apply_q        <= 1'b1;
       low_run_step_q <= 4'd0;
     end else begin
@@ -268,19 +283,22 @@ module threshold_estimator
   always_ff @(posedge clk) begin
     if (rst) begin
       cand_valid_q <= 1'b0;
+      diff_valid_q <= 1'b0;
       step_valid_q <= 1'b0;
       push_q       <= 1'b0;
       cur_q        <= THRESHOLD_INIT_RESET;
       low_run_q    <= '0;
     end else if (restart) begin
       cand_valid_q <= 1'b0;
+      diff_valid_q <= 1'b0;
       step_valid_q <= 1'b0;
       push_q       <= 1'b0;
       cur_q        <= threshold_init;
       low_run_q    <= '0;
     end else begin
       cand_valid_q <= scan_done_q;
-      step_valid_q <= cand_valid_q;
+      diff_valid_q <= cand_valid_q;
+      step_valid_q <= diff_valid_q;
       push_q       <= step_valid_q;
 
       if (step_valid_q) begin
