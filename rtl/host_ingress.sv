@@ -165,6 +165,7 @@ module host_ingress
   // Beat 0 of a tile waits until the estimator has the tile's threshold
   logic [BEAT_BITS-1:0]      beat_q;
   logic [TILE_BITS-1:0]      tile_q;
+  logic [TILE_BITS-1:0]      tile_plus_q;
   logic [THRESHOLD_BITS-1:0] tile_threshold_q;
   logic                      first_beat;
   logic                      final_beat;
@@ -186,7 +187,7 @@ module host_ingress
       end else if (issue) begin
         beat_q <= beat_q + 1'b1;
         if (final_beat) begin
-          tile_q <= tile_q + 1'b1;
+          tile_q <= tile_plus_q;
         end
       end
 
@@ -196,6 +197,12 @@ module host_ingress
         tlast_error_q <= 1'b0;
       end
     end
+  end
+
+  // The next tile number is ready a cycle after tile_q changes, and tile_q
+  // changes at most once in 512 beats
+  always_ff @(posedge clk) begin
+    tile_plus_q <= tile_q + 1'b1;
   end
 
   always_ff @(posedge clk) begin
