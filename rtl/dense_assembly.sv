@@ -147,8 +147,9 @@ module dense_assembly
     end
   end
 
+  // The skid row loads on every pop, so only the output row sees the port
   always_ff @(posedge clk) begin
-    if (!out_free && pop) begin
+    if (pop) begin
       skid_last_q <= (&head_last);
       skid_data_q <= head_data;
     end
