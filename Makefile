@@ -41,6 +41,11 @@ SWITCH_UNIT_FILES := rtl/are_pkg.sv rtl/clock_gate.sv rtl/regfile_64x64.sv \
                        $(shell $(PYTHON) scripts/design_files.py pair_switch)) \
                      rtl/pair_switch.sv tb/models/fakeregfile_64x64.sv \
                      tb/models/ICGx1_ASAP7_75t_L.sv tb/pair_switch_unit_tb.sv
+MERGE_PATH_FILES := rtl/are_pkg.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/fp32_add.sv \
+                    rtl/bf16_to_fp32.sv rtl/fp32_to_bf16.sv rtl/merge_unit.sv rtl/head_filter.sv \
+                    rtl/peer_head_queue.sv rtl/local_queue.sv rtl/merge_adder.sv \
+                    rtl/accumulator_banks.sv rtl/dense_readout.sv rtl/merge_path.sv \
+                    tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/merge_path_tb.sv
 SPARSIFY_UNIT_FILES := rtl/are_pkg.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/fp32_add.sv \
                        rtl/bf16_to_fp32.sv rtl/fp32_to_bf16.sv rtl/ingress_buffer.sv \
                        rtl/sparsify_lane.sv rtl/residual_banks.sv rtl/magnitude_histogram.sv \
@@ -57,6 +62,7 @@ unit-test:
 	$(call simulate,fp32_add_tb,$(ADDER_FILES),) | tail -2
 	$(call simulate,pair_switch_unit_tb,$(SWITCH_UNIT_FILES),) | tail -2
 	$(call simulate,slice_unit_tb,$(SPARSIFY_UNIT_FILES),) | tail -2
+	$(call simulate,merge_path_tb,$(MERGE_PATH_FILES),) | tail -2
 
 test: model-test unit-test
 
