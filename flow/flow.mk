@@ -1,0 +1,94 @@
+# =============================================================================
+# flow.mk - synthesis, floorplan and placement of the three levels
+# =============================================================================
+
+PROJECT_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD_DIR    := $(PROJECT_DIR)/build
+FLOW_THREADS ?= 8
+FLOW_LEVELS  := slice pair_switch engine
+export PROJECT_DIR BUILD_DIR
+PYTHON       ?= python3
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+rtl_files = $(addprefix $(PROJECT_DIR)/,$(shell cd $(PROJECT_DIR) && $(PYTHON) scripts/design_files.py $(1)))
+
+level_dir   = $(BUILD_DIR)/$(1)/base
+results_dir = $(BUILD_DIR)/$(1)/base/orfs/results/asap7/$(1)/base
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# The engine sees its partitions through the slow views of their placed layouts
+BLOCK_LIBS_slice       :=
+BLOCK_LIBS_pair_switch :=
+BLOCK_LIBS_engine      := $(BUILD_DIR)/slice/base/views/slice_slow.lib \
+                          $(BUILD_DIR)/pair_switch/base/views/pair_switch_slow.lib
+
+define synth_rule
+$(BUILD_DIR)/$(1)/base/synth/$(1).v: $(call rtl_files,$(1)) $(PROJECT_DIR)/constraints/$(1)_func.sdc \
+                                     $(PROJECT_DIR)/tools/synth.tcl $(BLOCK_LIBS_$(1))
+	mkdir -p $$(dir $$@)
+	$$(call synthesize,$(1),$(PROJECT_DIR)/constraints/$(1)_func.sdc,$$(dir $$@),$(call rtl_files,$(1)),$(BLOCK_LIBS_$(1)))
+	$(PYTHON) $(PROJECT_DIR)/flow/scripts/cell_counts.py $$@ > $$(dir $$@)cell_counts.txt
+
+synth-$(1): $(BUILD_DIR)/$(1)/base/synth/$(1).v
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call synth_rule,$(level))))
+
+.PHONY: $(addprefix synth-,$(FLOW_LEVELS))
+
+# -----------------------------------------------------------------------------
+# Floorplan and placement
+# -----------------------------------------------------------------------------
+# The platform bars SDF* and ICG*: ICGx1 must stay usable for the RTL's clock
+# gates, and DFFHQx4 is barred because it has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFF*_R DFF*_SL
+
+orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+       PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+       WORK_HOME=$(BUILD_DIR)/$(1)/base/orfs FLOW_VARIANT=base \
+       NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+       $(call flow_netlist,$(1),$(call results_dir,$(1)))
+
+.PHONY: $(addprefix floorplan-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS))
+$(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: synth-%
+	mkdir -p $(call results_dir,$*)
+	cp $(BUILD_DIR)/$*/base/synth/$*.v $(call results_dir,$*)/1_2_yosys.v
+	cp $(PROJECT_DIR)/constraints/$*_func.sdc $(call results_dir,$*)/1_2_yosys.sdc
+	$(call orfs,$*) floorplan
+
+$(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
+	$(call orfs,$*) place
+	mkdir -p $(call level_dir,$*)/place
+	cd $(call level_dir,$*)/place && LEVEL=$* RESULTS_DIR=$(call results_dir,$*) \
+	  SDC_FILE=$(PROJECT_DIR)/constraints/$*_func.sdc \
+	  $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/report_place.tcl > report_place.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Partition views
+# -----------------------------------------------------------------------------
+# One session per corner, so each view keeps its own clock-to-output times
+VIEW_CORNERS := slow typical fast
+
+.PHONY: views-slice views-pair_switch
+views-slice views-pair_switch: views-%:
+	mkdir -p $(call level_dir,$*)/views
+	for corner in $(VIEW_CORNERS); do \
+	  cd $(call level_dir,$*)/views && LEVEL=$* CORNER_NAME=$$corner \
+	    RESULTS_DIR=$(call results_dir,$*) SDC_FILE=$(PROJECT_DIR)/constraints/$*_func.sdc \
+	    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/write_views.tcl > views_$$corner.log 2>&1 || exit 1; \
+	done
+
+$(BUILD_DIR)/slice/base/views/slice_slow.lib: | views-slice
+$(BUILD_DIR)/pair_switch/base/views/pair_switch_slow.lib: | views-pair_switch
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+# Drawn by the open-source OpenROAD, which reads the placed DEF
+.PHONY: $(addprefix picture-,$(FLOW_LEVELS))
+$(addprefix picture-,$(FLOW_LEVELS)): picture-%:
+	cd $(call level_dir,$*)/place && LEVEL=$* QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/picture.tcl > picture.log 2>&1

@@ -1,0 +1,49 @@
+# =============================================================================
+# config.mk - pair switch partition
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+export DESIGN_NAME     = pair_switch
+export DESIGN_NICKNAME = pair_switch
+export PLATFORM        = asap7
+export VERILOG_FILES   = $(BUILD_DIR)/pair_switch/base/synth/pair_switch.v
+export SDC_FILE        = $(PROJECT_DIR)/constraints/pair_switch_func.sdc
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Full height of the slice array (2 x 190.08 + 12). The width holds the
+# 9,018 um2 of cells and macros after the scan swap at 56 %.
+export DIE_AREA  = 0 0 43.47 392.04
+export CORE_AREA = 1.08 1.08 42.39 390.96
+
+export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pair_switch/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pair_switch/macros.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/scripts/partition_pdn.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/after_global_place.tcl
+
+export SCAN_CHAIN_CLOCKS        = clk clk
+export SCAN_FIRST_STAGE_PATTERN = *.meta*
+export SPARE_GROUPS             = 12
