@@ -237,6 +237,7 @@ module engine_tb;
   int             errors = 0;
   logic           finished = 1'b0;
   logic           stop_requested = 1'b0;
+  logic           judging = 1'b0;
 
   engine_config_t fabric_config;
   engine_config_t core_config;
@@ -640,6 +641,7 @@ module engine_tb;
         PEER_CAP:     wanted = PAIR_LIMIT;
         PEER_LAST:    wanted = PAIR_LIMIT;
         PEER_DRIBBLE: wanted = 12;
+        PEER_CANCEL:  wanted = PAIR_LIMIT;
         PEER_RANDOM:  wanted = data_rand(PAIR_LIMIT + 1);
         default:      wanted = data_rand(41);
       endcase
@@ -649,6 +651,13 @@ module engine_tb;
       end
       marked = 0;
       tries  = 0;
+
+      // Every local offset, so that most sums have four terms
+      if (mode == PEER_CANCEL) begin
+        for (int n = 0; n < local_count[slot][s]; n++) begin
+          mark_offset(offset_of(int'(local_pairs[slot][s][n][29:16])), marked, wanted);
+        end
+      end
       while ((marked < wanted) && (tries < 4000)) begin
         int draw;
         tries = tries + 1;
@@ -917,7 +926,7 @@ module engine_tb;
     int          slot;
     host_beats_total = host_beats_total + 1;
     if (host_dummy || !epoch_active || (host_queue.size() == 0)) begin
-      if (rst_n && (core_reset_low == 0)) begin
+      if (judging && rst_n && (core_reset_low == 0)) begin
         fail("host beat accepted before a tile_start_load");
       end
       return;
@@ -1176,14 +1185,14 @@ module engine_tb;
       egress_waiting = 1'b0;
       return;
     end
-    if (egress_waiting && (!egress_tvalid || (egress_tdata != egress_held) || (egress_tlast != egress_held_last))) begin
+    if (judging && egress_waiting && (!egress_tvalid || (egress_tdata != egress_held) || (egress_tlast != egress_held_last))) begin
       fail("egress flit withdrawn or changed before it was taken");
     end
     if (egress_tvalid && !egress_waiting) begin
       note_latency(egress_tdata, cycle + 1);
     end
     fire = egress_tvalid && ready;
-    if (fire) begin
+    if (fire && judging) begin
       check_egress_flit(egress_tdata, egress_tlast);
     end
     egress_waiting   = egress_tvalid && !ready;
@@ -1246,11 +1255,11 @@ module engine_tb;
       dense_waiting = 1'b0;
       return;
     end
-    if (dense_waiting && (!dense_tvalid || (dense_tdata != dense_held) || (dense_tlast != dense_held_last))) begin
+    if (judging && dense_waiting && (!dense_tvalid || (dense_tdata != dense_held) || (dense_tlast != dense_held_last))) begin
       fail("dense beat withdrawn or changed before it was taken");
     end
     fire = dense_tvalid && ready;
-    if (fire) begin
+    if (fire && judging) begin
       check_dense_beat(dense_tdata, dense_tlast);
     end
     dense_waiting   = dense_tvalid && !ready;
@@ -1516,12 +1525,20 @@ module engine_tb;
   // ---------------------------------------------------------------------------
   // Every queued host beat belongs to the tiles the reset ends; the peers
   // stream on and send what they hold at once.
+  // Nothing the engine does before its first reset is judged
   function automatic void core_reset_begin();
+    judging         = 1'b1;
     rst_n           = 1'b0;
     core_reset_fall = rising_edges;
     epoch_active = 1'b0;
     host_queue.delete();
     host_dummy   = 1'b1;
+    if (peer_garbage) begin
+      peer_garbage = 1'b0;
+      for (int p = 0; p < 3; p++) begin
+        peer_tvalid[p] = 1'b0;
+      end
+    end
     for (int p = 0; p < 3; p++) begin
       for (int n = peer_head[p]; n < peer_tail[p]; n++) begin
         peer_buffer[p][n % PEER_BUFFER].release_beat = 0;
@@ -1690,6 +1707,7 @@ module engine_tb;
   // Both resets from power-on, each at its minimum length, then an access in
   // the first fabric cycle after the later release
   task automatic power_on();
+    judging = 1'b1;
     rst_n   = 1'b0;
     hresetn = 1'b0;
     fork
@@ -1877,9 +1895,11 @@ module engine_tb;
     // Traffic into tile 2, then the core alone is reset
     prepare_tiles(4);
     wait_host_beats(epoch_base_beats + 2 * TILE_BEATS + 300);
+    restart_tile = tile_add(config_value.tile_start, 4);
     core_reset_pulse();
     reset_end = cycle;
-    check_register(REG_PAIR_CAP, 32'(config_value.pair_cap), 32'h0000_003F, "PAIR_CAP after core reset", 1'b1);
+    ahb_write(REG_TILE_START, 32'(restart_tile), 1'b1);
+    check_register(REG_PAIR_CAP, 32'(config_value.pair_cap), 32'h0000_003F, "PAIR_CAP after core reset");
     poll_register(REG_STATUS, 32'h0000_0004, 32'h0000_0006, "STATUS core_reset_seen, not started");
     poll_register(REG_CURRENT_THRESHOLD, 32'h0000_3C00, 32'h0000_7FFF, "CURRENT_THRESHOLD after core reset");
 
@@ -1888,7 +1908,7 @@ module engine_tb;
       @(negedge clk);
     end
     check_register(REG_STATUS, 32'h0000_0005, 32'h0000_0007, "STATUS before the load");
-    restart_tile = tile_add(config_value.tile_start, 4);
+    check_register(REG_TILE_START, 32'(restart_tile), 32'h0003_FFFF, "TILE_START written during the reload");
     start_tiles(restart_tile);
     run_tiles(3);
     check_register(REG_STATUS, 32'h0000_00F7, 32'h0000_01F7, "STATUS stale drops and core_reset_seen");
@@ -1914,8 +1934,8 @@ module engine_tb;
     run_tiles(8);
     check_register(REG_CURRENT_THRESHOLD, 32'(estimator.current), 32'h0000_7FFF, "CURRENT_THRESHOLD");
     check_register(REG_CURRENT_TILE, 32'(tile_add(config_value.tile_start, 8)), 32'h0003_FFFF, "CURRENT_TILE");
-    for (int k = 0; k < 8; k++) begin
-      $display("INFO tile %0d threshold %04h", k, slot_threshold[k % RING]);
+    for (int k = 2; k < 8; k++) begin
+      $display("INFO tile %0d threshold %04h", k, estimate_after[k - 2]);
     end
   endtask
 
@@ -2070,7 +2090,6 @@ module engine_tb;
     host_dummy   = 1'b1;
     peer_garbage = 1'b1;
     wait_cycles(80);
-    peer_garbage = 1'b0;
     both_reset_pulse();
     check_register(REG_ID, ENGINE_ID_VALUE, 32'hFFFF_FFFF, "ID after both resets", 1'b1);
     check_config(reset_config());
