@@ -321,6 +321,7 @@ module engine_tb;
 
   // Latency
   int             latency_max = 0;
+  int             latency_min = 1000000;
   int             latency_count = 0;
 
   // Resets
@@ -329,7 +330,6 @@ module engine_tb;
   logic           reset_fault_reported = 1'b0;
 
   // AHB-Lite
-  logic           ahb_busy = 1'b0;
   longint         transfer_cycles = 0;
 
   // ---------------------------------------------------------------------------
@@ -989,10 +989,9 @@ module engine_tb;
   // ---------------------------------------------------------------------------
   // Peer ports
   // ---------------------------------------------------------------------------
-  // The peers run ahead of or behind this node's host; once the host has no
-  // more beats to send, whatever they hold is due.
-  // A peer's own host does not wait for this node, so a host held off for a
-  // while releases the peers as well.
+  // Peer flits are paced by this node's host beats. A peer's own host never
+  // waits for this node, so a host that has finished or has been held off
+  // for a while releases every flit the peers hold.
   function automatic logic host_finished();
     if (stall_run >= 32) begin
       return 1'b1;
@@ -1082,6 +1081,9 @@ module engine_tb;
           latency_count             = latency_count + 1;
           if (edge_cycle - accept_cycle[slot][beat] > longint'(latency_max)) begin
             latency_max = int'(edge_cycle - accept_cycle[slot][beat]);
+          end
+          if (edge_cycle - accept_cycle[slot][beat] < longint'(latency_min)) begin
+            latency_min = int'(edge_cycle - accept_cycle[slot][beat]);
           end
         end
       end
@@ -1377,7 +1379,6 @@ module engine_tb;
       end
       start = cycle;
       if (hresetn) begin
-        ahb_busy   = 1'b1;
         ahb_hsel   = 1'b1;
         ahb_htrans = 2'b10;
         ahb_haddr  = address;
@@ -1418,7 +1419,6 @@ module engine_tb;
           fail($sformatf("AHB transfer at %02h not finished after %0d cycles", address,
                          cycle - start));
         end
-        ahb_busy = 1'b0;
       end
       done_count = done_count + 1;
     end
@@ -1523,16 +1523,16 @@ module engine_tb;
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
-  // Every queued host beat belongs to the tiles the reset ends; the peers
-  // stream on and send what they hold at once.
-  // Nothing the engine does before its first reset is judged
+  // Every queued host beat belongs to the tiles the reset ends, while the
+  // peers stream on and send what they hold at once. Nothing the engine does
+  // before its first reset is judged.
   function automatic void core_reset_begin();
     judging         = 1'b1;
     rst_n           = 1'b0;
     core_reset_fall = rising_edges;
-    epoch_active = 1'b0;
+    epoch_active    = 1'b0;
+    host_dummy      = 1'b1;
     host_queue.delete();
-    host_dummy   = 1'b1;
     if (peer_garbage) begin
       peer_garbage = 1'b0;
       for (int p = 0; p < 3; p++) begin
@@ -1664,7 +1664,7 @@ module engine_tb;
   task automatic set_defaults();
     watchdog_cycles   = 60000;
     gradient_mode     = GRADIENT_NORMAL;
-    gradient_top      = 8'h79;
+    gradient_top      = 121;
     cluster_slice     = 2;
     extra_tlast_tile  = -1;
     peer_enable       = 1'b1;
@@ -1825,7 +1825,7 @@ module engine_tb;
     while (egress_tiles_done < 3) begin
       @(negedge clk);
     end
-    $display("INFO %0d probes measured", latency_count);
+    $display("INFO %0d probes measured, %0d to %0d cycles", latency_count, latency_min, latency_max);
     $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_count < 40) begin
       fail($sformatf("only %0d latency probes measured", latency_count));
@@ -2066,14 +2066,10 @@ module engine_tb;
     // one that survived the reset is ignored, and both used the same tile.
     start_tiles(tile);
     if (verbose) begin
-      logic [31:0] value;
+      logic [31:0] word;
       wait_cycles(200);
-      ahb_read(REG_TILE_START, value);
-      $display("INFO TILE_START %08h", value);
-      ahb_read(REG_CURRENT_TILE, value);
-      $display("INFO CURRENT_TILE %08h", value);
-      ahb_read(REG_STATUS, value);
-      $display("INFO STATUS %08h", value);
+      ahb_read(REG_CURRENT_TILE, word);
+      $display("INFO 200 cycles later CURRENT_TILE reads %08h", word);
     end
     poll_register(REG_CURRENT_THRESHOLD, 32'(expected), 32'h0000_7FFF,
                   $sformatf("CURRENT_THRESHOLD after reset kind %0d at %0d cycles", kind, delay), 20);

@@ -35,12 +35,6 @@ package engine_tb_pkg;
 
   localparam logic [31:0] ENGINE_ID_VALUE = 32'h5343_0001;
 
-  localparam int STATUS_CORE_READY = 0;
-  localparam int STATUS_STARTED    = 1;
-  localparam int STATUS_RESET_SEEN = 2;
-  localparam int STATUS_STALE_LSB  = 4;
-  localparam int STATUS_TLAST      = 8;
-
   // ---------------------------------------------------------------------------
   // Engine configuration as the core uses it
   // ---------------------------------------------------------------------------
