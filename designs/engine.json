@@ -96,7 +96,9 @@
   "model": "model/engine.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "slice",
+    "pair_switch"
   ],
   "platform": "asap7",
   "flow": {
