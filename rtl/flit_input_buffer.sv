@@ -5,40 +5,55 @@
 module flit_input_buffer
   import are_pkg::*;
 (
-  input  logic                     clk,
-  input  logic                     rst,
-  input  logic                     scan_en,
+  input  logic                                    clk,
+  input  logic                                    rst,
+  input  logic                                    scan_en,
 
-  input  logic                     peer_valid,
+  input  logic                                    peer_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [FLIT_BITS-1:0]     peer_data,
+  input  logic [FLIT_BITS-1:0]                    peer_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic                     peer_credit,
+  output logic                                    peer_credit,
 
-  output logic                     head_valid,
-  output logic [FLIT_END_LSB+3:0]  head_flit,
-  input  logic                     pop,
+  output logic                                    head_valid,
+  output logic                                    head_sequence,
+  output logic [SLICES-1:0][FLIT_PAIRS-1:0]       head_slice_pairs,
+  output logic [SLICES-1:0]                       head_end_flags,
+  output logic [TILE_BITS-1:0]                    head_tile,
+  output logic [FLIT_PAIRS-1:0][PAIR_BITS-1:0]    head_pairs,
+  input  logic                                    pop,
 
-  output logic [TILE_BITS-1:0]     status_tile,
-  output logic                     status_seen
+  output logic [TILE_BITS-1:0]                    status_tile,
+  output logic                                    status_seen
 );
 
   localparam int KEPT_BITS = FLIT_END_LSB + SLICES;
   localparam int SLICE_LSB = BF16_BITS + 3;
+  localparam int ENTRIES   = PEER_FLIT_CREDITS;
 
   // ---------------------------------------------------------------------------
   // Flit entries
   // ---------------------------------------------------------------------------
   // The entries are the port register for peer_data. Bits above the end flags
-  // are zero by format and are not kept.
-  logic [2:0]                                  write_pointer_q;
-  logic [PEER_FLIT_CREDITS-1:0][KEPT_BITS-1:0] entry;
-  logic [PEER_FLIT_CREDITS-1:0]                entry_clk;
+  // are zero by format and are not kept. peer_valid meets only the one-hot
+  // write slot, the entry gates and the arrival flop, because the unpacker
+  // sits far from the peer pins.
+  logic [ENTRIES-1:0]                write_slot_q;
+  logic [ENTRIES-1:0][KEPT_BITS-1:0] entry;
+  logic [ENTRIES-1:0]                entry_clk;
 
-  for (genvar i = 0; i < PEER_FLIT_CREDITS; i++) begin : gen_entry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot_q <= ENTRIES'(1);
+    end else if (peer_valid) begin
+      write_slot_q <= {write_slot_q[ENTRIES-2:0], write_slot_q[ENTRIES-1]};
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (peer_valid && (write_pointer_q[1:0] == 2'(i))),
+      .enable      (peer_valid && write_slot_q[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
@@ -53,46 +68,94 @@ module flit_input_buffer
   end
 
   // ---------------------------------------------------------------------------
-  // Pointers
+  // Occupancy
   // ---------------------------------------------------------------------------
-  // The read pointer is held in eleven equal copies: one selects the header
-  // and the steering bits, and one per pair slot selects that slot's 48 bits.
-  // Each copy then drives a small load and the select needs no buffer tree
-  // on the unpacker's path. Keep all copies.
-  logic [2:0]                  read_pointer_q;
-  logic [2:0]                  read_pointer_next;
-  logic [2:0]                  write_pointer_next;
-  logic [1:0]                  steer_pointer_q;
-  logic [FLIT_PAIRS-1:0][1:0]  pair_pointer_q;
-
-  assign write_pointer_next = write_pointer_q + 3'(peer_valid);
-  assign read_pointer_next  = read_pointer_q + 3'(pop);
+  // The held count leaves out the flit written in the last cycle, which the
+  // arrival flop stands for, so the port valid reaches no adder.
+  logic       arrival_q;
+  logic [2:0] held_count_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer_q <= '0;
-      read_pointer_q  <= '0;
-      steer_pointer_q <= '0;
-      pair_pointer_q  <= '0;
+      arrival_q    <= 1'b0;
+      held_count_q <= '0;
     end else begin
-      write_pointer_q <= write_pointer_next;
-      read_pointer_q  <= read_pointer_next;
-      if (pop) begin
-        steer_pointer_q <= steer_pointer_q + 2'd1;
+      arrival_q    <= peer_valid;
+      held_count_q <= held_count_q + 3'(arrival_q) - 3'(pop);
+    end
+  end
+
+  assign head_valid = arrival_q || (held_count_q != '0);
+
+  // ---------------------------------------------------------------------------
+  // Head pointers
+  // ---------------------------------------------------------------------------
+  // The head is held in several equal copies, each with a small load: two
+  // one-hot copies select the steering masks, a binary one selects the tile,
+  // and one per pair of slots selects those slots' 96 bits. Keep all copies.
+  localparam int SELECT_COPIES = 2;
+  localparam int PAIR_COPIES   = FLIT_PAIRS / 2;
+
+  logic [SELECT_COPIES-1:0][ENTRIES-1:0] head_slot_q;
+  logic [1:0]                            tile_pointer_q;
+  logic [PAIR_COPIES-1:0][1:0]           pair_pointer_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_slot_q    <= {SELECT_COPIES{ENTRIES'(1)}};
+      tile_pointer_q <= '0;
+      pair_pointer_q <= '0;
+    end else if (pop) begin
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        head_slot_q[c] <= {head_slot_q[c][ENTRIES-2:0], head_slot_q[c][ENTRIES-1]};
+      end
+      tile_pointer_q <= tile_pointer_q + 2'd1;
+      for (int c = 0; c < PAIR_COPIES; c++) begin
+        pair_pointer_q[c] <= pair_pointer_q[c] + 2'd1;
+      end
+    end
+  end
+
+  assign head_sequence = tile_pointer_q[0];
+
+  // ---------------------------------------------------------------------------
+  // Head fields
+  // ---------------------------------------------------------------------------
+  // The slice of every pair is decoded in each entry before the head select,
+  // so only an AND-OR lies between the head copies and the unpacker.
+  logic [ENTRIES-1:0][SLICES-1:0][FLIT_PAIRS-1:0] entry_slice_pairs;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int s = 0; s < SLICES; s++) begin
         for (int k = 0; k < FLIT_PAIRS; k++) begin
-          pair_pointer_q[k] <= pair_pointer_q[k] + 2'd1;
+          entry_slice_pairs[i][s][k] = (4'(k) < entry[i][FLIT_COUNT_LSB +: 4])
+                                       && (entry[i][k * PAIR_BITS + SLICE_LSB +: 2] == 2'(s));
         end
       end
     end
   end
 
-  assign head_valid = write_pointer_q != read_pointer_q;
+  always_comb begin
+    head_slice_pairs = '0;
+    head_end_flags   = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (head_slot_q[s / 2][i]) begin
+          head_slice_pairs[s] = head_slice_pairs[s] | entry_slice_pairs[i][s];
+        end
+      end
+      if (head_slot_q[0][i]) begin
+        head_end_flags = head_end_flags | entry[i][FLIT_END_LSB +: SLICES];
+      end
+    end
+  end
+
+  assign head_tile = entry[tile_pointer_q][FLIT_TILE_LSB +: TILE_BITS];
 
   always_comb begin
-    head_flit = entry[steer_pointer_q];
     for (int k = 0; k < FLIT_PAIRS; k++) begin
-      head_flit[k * PAIR_BITS +: PAIR_BITS] = entry[pair_pointer_q[k]][k * PAIR_BITS +: PAIR_BITS];
-      head_flit[k * PAIR_BITS + SLICE_LSB +: 2] = entry[steer_pointer_q][k * PAIR_BITS + SLICE_LSB +: 2];
+      head_pairs[k] = entry[pair_pointer_q[k / 2]][k * PAIR_BITS +: PAIR_BITS];
     end
   end
 
@@ -114,15 +177,26 @@ module flit_input_buffer
   // ---------------------------------------------------------------------------
   // Last tile seen
   // ---------------------------------------------------------------------------
+  // The tile is taken from the entry a cycle after the write, which keeps the
+  // port valid off the 18 enables.
+  logic [ENTRIES-1:0]   status_slot_q;
   logic [TILE_BITS-1:0] status_tile_q;
   logic                 status_seen_q;
+
+  always_ff @(posedge clk) begin
+    status_slot_q <= write_slot_q;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       status_tile_q <= '0;
       status_seen_q <= 1'b0;
-    end else if (peer_valid) begin
-      status_tile_q <= peer_data[FLIT_TILE_LSB +: TILE_BITS];
+    end else if (arrival_q) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (status_slot_q[i]) begin
+          status_tile_q <= entry[i][FLIT_TILE_LSB +: TILE_BITS];
+        end
+      end
       status_seen_q <= 1'b1;
     end
   end

@@ -81,51 +81,67 @@ module pair_switch
   // ---------------------------------------------------------------------------
   // Peer flit entries
   // ---------------------------------------------------------------------------
-  logic [PEERS-1:0]                          flit_valid;
-  logic [PEERS-1:0][FLIT_END_LSB+SLICES-1:0] flit;
-  logic [PEERS-1:0]                          flit_pop;
-  logic [PEERS-1:0][TILE_BITS-1:0]           peer_tile;
+  logic [PEERS-1:0]                                  flit_valid;
+  logic [PEERS-1:0]                                  flit_sequence;
+  logic [PEERS-1:0][SLICES-1:0][FLIT_PAIRS-1:0]      flit_slice_pairs;
+  logic [PEERS-1:0][SLICES-1:0]                      flit_end_flags;
+  logic [PEERS-1:0][TILE_BITS-1:0]                   flit_tile;
+  logic [PEERS-1:0][FLIT_PAIRS-1:0][PAIR_BITS-1:0]   flit_pairs;
+  logic [PEERS-1:0]                                  flit_pop;
+  logic [PEERS-1:0][TILE_BITS-1:0]                   peer_tile;
 
   flit_input_buffer u_flit_input_buffer_0 (
-    .clk         (clk),
-    .rst         (rst_q),
-    .scan_en     (scan_en),
-    .peer_valid  (peer0_valid),
-    .peer_data   (peer0_data),
-    .peer_credit (peer0_credit),
-    .head_valid  (flit_valid[0]),
-    .head_flit   (flit[0]),
-    .pop         (flit_pop[0]),
-    .status_tile (peer_tile[0]),
-    .status_seen (status_peer_seen[0])
+    .clk              (clk),
+    .rst              (rst_q),
+    .scan_en          (scan_en),
+    .peer_valid       (peer0_valid),
+    .peer_data        (peer0_data),
+    .peer_credit      (peer0_credit),
+    .head_valid       (flit_valid[0]),
+    .head_sequence    (flit_sequence[0]),
+    .head_slice_pairs (flit_slice_pairs[0]),
+    .head_end_flags   (flit_end_flags[0]),
+    .head_tile        (flit_tile[0]),
+    .head_pairs       (flit_pairs[0]),
+    .pop              (flit_pop[0]),
+    .status_tile      (peer_tile[0]),
+    .status_seen      (status_peer_seen[0])
   );
 
   flit_input_buffer u_flit_input_buffer_1 (
-    .clk         (clk),
-    .rst         (rst_q),
-    .scan_en     (scan_en),
-    .peer_valid  (peer1_valid),
-    .peer_data   (peer1_data),
-    .peer_credit (peer1_credit),
-    .head_valid  (flit_valid[1]),
-    .head_flit   (flit[1]),
-    .pop         (flit_pop[1]),
-    .status_tile (peer_tile[1]),
-    .status_seen (status_peer_seen[1])
+    .clk              (clk),
+    .rst              (rst_q),
+    .scan_en          (scan_en),
+    .peer_valid       (peer1_valid),
+    .peer_data        (peer1_data),
+    .peer_credit      (peer1_credit),
+    .head_valid       (flit_valid[1]),
+    .head_sequence    (flit_sequence[1]),
+    .head_slice_pairs (flit_slice_pairs[1]),
+    .head_end_flags   (flit_end_flags[1]),
+    .head_tile        (flit_tile[1]),
+    .head_pairs       (flit_pairs[1]),
+    .pop              (flit_pop[1]),
+    .status_tile      (peer_tile[1]),
+    .status_seen      (status_peer_seen[1])
   );
 
   flit_input_buffer u_flit_input_buffer_2 (
-    .clk         (clk),
-    .rst         (rst_q),
-    .scan_en     (scan_en),
-    .peer_valid  (peer2_valid),
-    .peer_data   (peer2_data),
-    .peer_credit (peer2_credit),
-    .head_valid  (flit_valid[2]),
-    .head_flit   (flit[2]),
-    .pop         (flit_pop[2]),
-    .status_tile (peer_tile[2]),
-    .status_seen (status_peer_seen[2])
+    .clk              (clk),
+    .rst              (rst_q),
+    .scan_en          (scan_en),
+    .peer_valid       (peer2_valid),
+    .peer_data        (peer2_data),
+    .peer_credit      (peer2_credit),
+    .head_valid       (flit_valid[2]),
+    .head_sequence    (flit_sequence[2]),
+    .head_slice_pairs (flit_slice_pairs[2]),
+    .head_end_flags   (flit_end_flags[2]),
+    .head_tile        (flit_tile[2]),
+    .head_pairs       (flit_pairs[2]),
+    .pop              (flit_pop[2]),
+    .status_tile      (peer_tile[2]),
+    .status_seen      (status_peer_seen[2])
   );
 
   assign status_peer_tile = peer_tile;
@@ -138,36 +154,48 @@ module pair_switch
   logic [PEERS-1:0][SLICES-1:0][QUEUE_WORD_BITS-1:0] fifo_write_word;
 
   peer_unpacker u_peer_unpacker_0 (
-    .clk         (clk),
-    .rst         (rst_q),
-    .head_valid  (flit_valid[0]),
-    .head_flit   (flit[0]),
-    .pop         (flit_pop[0]),
-    .fifo_full   (fifo_full[0]),
-    .write_valid (fifo_write_valid[0]),
-    .write_word  (fifo_write_word[0])
+    .clk              (clk),
+    .rst              (rst_q),
+    .head_valid       (flit_valid[0]),
+    .head_sequence    (flit_sequence[0]),
+    .head_slice_pairs (flit_slice_pairs[0]),
+    .head_end_flags   (flit_end_flags[0]),
+    .head_tile        (flit_tile[0]),
+    .head_pairs       (flit_pairs[0]),
+    .pop              (flit_pop[0]),
+    .fifo_full        (fifo_full[0]),
+    .write_valid      (fifo_write_valid[0]),
+    .write_word       (fifo_write_word[0])
   );
 
   peer_unpacker u_peer_unpacker_1 (
-    .clk         (clk),
-    .rst         (rst_q),
-    .head_valid  (flit_valid[1]),
-    .head_flit   (flit[1]),
-    .pop         (flit_pop[1]),
-    .fifo_full   (fifo_full[1]),
-    .write_valid (fifo_write_valid[1]),
-    .write_word  (fifo_write_word[1])
+    .clk              (clk),
+    .rst              (rst_q),
+    .head_valid       (flit_valid[1]),
+    .head_sequence    (flit_sequence[1]),
+    .head_slice_pairs (flit_slice_pairs[1]),
+    .head_end_flags   (flit_end_flags[1]),
+    .head_tile        (flit_tile[1]),
+    .head_pairs       (flit_pairs[1]),
+    .pop              (flit_pop[1]),
+    .fifo_full        (fifo_full[1]),
+    .write_valid      (fifo_write_valid[1]),
+    .write_word       (fifo_write_word[1])
   );
 
   peer_unpacker u_peer_unpacker_2 (
-    .clk         (clk),
-    .rst         (rst_q),
-    .head_valid  (flit_valid[2]),
-    .head_flit   (flit[2]),
-    .pop         (flit_pop[2]),
-    .fifo_full   (fifo_full[2]),
-    .write_valid (fifo_write_valid[2]),
-    .write_word  (fifo_write_word[2])
+    .clk              (clk),
+    .rst              (rst_q),
+    .head_valid       (flit_valid[2]),
+    .head_sequence    (flit_sequence[2]),
+    .head_slice_pairs (flit_slice_pairs[2]),
+    .head_end_flags   (flit_end_flags[2]),
+    .head_tile        (flit_tile[2]),
+    .head_pairs       (flit_pairs[2]),
+    .pop              (flit_pop[2]),
+    .fifo_full        (fifo_full[2]),
+    .write_valid      (fifo_write_valid[2]),
+    .write_word       (fifo_write_word[2])
   );
 
   // ---------------------------------------------------------------------------
