@@ -12,6 +12,26 @@ module fp32_add (
 
   localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
 
+  // Position of the lowest one as a balanced tree of pair merges, five mux
+  // levels deep. The argument always holds a one.
+  function automatic logic [4:0] trailing_zeros(input logic [31:0] bits);
+    logic [31:0]      found;
+    logic [31:0][4:0] position;
+    found    = bits;
+    position = '0;
+    for (int level = 0; level < 5; level++) begin
+      for (int j = 0; j < (16 >> level); j++) begin
+        if (found[2*j]) begin
+          position[j] = position[2*j];
+        end else begin
+          position[j] = position[2*j+1] | 5'(1 << level);
+        end
+        found[j] = found[2*j] | found[2*j+1];
+      end
+    end
+    return position[0];
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Stage 1: classify, order by exponent, align
   // ---------------------------------------------------------------------------
@@ -39,62 +59,75 @@ module fp32_add (
   assign a_mantissa = a_zero ? 24'h0 : {1'b1, a[22:0]};
   assign b_mantissa = b_zero ? 24'h0 : {1'b1, b[22:0]};
 
-  // Both exponent differences in parallel, so the shift amount does not wait
-  // for the order decision.
+  // Both exponent differences in parallel, and each operand aligned by its
+  // own difference, so neither shifter waits for the order decision.
   logic [8:0]  a_minus_b;
   logic [7:0]  b_minus_a;
   logic        a_first;
-  logic [7:0]  distance;
-  logic        far;
+  logic        exponent_equal;
 
-  assign a_minus_b = {1'b0, a[30:23]} - {1'b0, b[30:23]};
-  assign b_minus_a = b[30:23] - a[30:23];
-  assign a_first   = !a_minus_b[8];
-  assign distance  = a_first ? a_minus_b[7:0] : b_minus_a;
-  assign far       = distance[7:5] != '0;
+  assign a_minus_b      = {1'b0, a[30:23]} - {1'b0, b[30:23]};
+  assign b_minus_a      = b[30:23] - a[30:23];
+  assign a_first        = !a_minus_b[8];
+  assign exponent_equal = a[30:23] == b[30:23];
 
-  logic        large_sign;
-  logic        small_sign;
-  logic [7:0]  large_exponent;
-  logic [23:0] large_mantissa;
-  logic [23:0] small_mantissa;
+  // Sticky is set when the lowest one of the shifted operand falls below the
+  // guard position. Its trailing zero count is ready long before the
+  // difference, so this is a short compare instead of a masked OR.
+  logic [4:0]  a_lowest_one;
+  logic [4:0]  b_lowest_one;
+  logic        a_sticky;
+  logic        b_sticky;
 
-  assign large_sign     = a_first ? a[31] : b[31];
-  assign small_sign     = a_first ? b[31] : a[31];
-  assign large_exponent = a_first ? a[30:23] : b[30:23];
-  assign large_mantissa = a_first ? a_mantissa : b_mantissa;
-  assign small_mantissa = a_first ? b_mantissa : a_mantissa;
+  assign a_lowest_one = trailing_zeros({8'hFF, a_mantissa}) + 5'd3;
+  assign b_lowest_one = trailing_zeros({8'hFF, b_mantissa}) + 5'd3;
+  assign a_sticky     = !a_zero && (b_minus_a > 8'(a_lowest_one));
+  assign b_sticky     = !b_zero && (a_minus_b[7:0] > 8'(b_lowest_one));
 
-  // Align with guard, round and sticky bits. A distance of 32 or more is
-  // applied after the shifter, to keep its decode off the shift path.
-  logic [26:0] small_extended;
-  logic [26:0] small_shifted;
-  logic [26:0] lost_mask;
-  logic        sticky;
-  logic [26:0] small_aligned;
+  // Align with guard, round and sticky bits. A difference of 32 or more
+  // leaves only the sticky bit.
+  logic [26:0] a_shifted;
+  logic [26:0] b_shifted;
+  logic [26:0] a_aligned;
+  logic [26:0] b_aligned;
 
-  assign small_extended = {small_mantissa, 3'b000};
-  assign small_shifted  = small_extended >> distance[4:0];
-  assign lost_mask      = ~(27'h7FF_FFFF << distance[4:0]);
-  assign sticky         = (small_extended & lost_mask) != '0;
+  assign a_shifted = {a_mantissa, 3'b000} >> b_minus_a[4:0];
+  assign b_shifted = {b_mantissa, 3'b000} >> a_minus_b[4:0];
 
   always_comb begin
-    if (far) begin
-      small_aligned = {26'h0, small_mantissa != '0};
+    if (b_minus_a[7:5] != '0) begin
+      a_aligned = {26'h0, !a_zero};
     end else begin
-      small_aligned = {small_shifted[26:1], small_shifted[0] | sticky};
+      a_aligned = {a_shifted[26:1], a_shifted[0] | a_sticky};
+    end
+
+    if (a_minus_b[7:5] != '0) begin
+      b_aligned = {26'h0, !b_zero};
+    end else begin
+      b_aligned = {b_shifted[26:1], b_shifted[0] | b_sticky};
     end
   end
 
-  // Equal exponents and a larger mantissa in b: swap the operands, so the
-  // subtraction never goes negative. The shift is zero in that case.
+  // Equal exponents and a larger mantissa in b: b becomes the left operand,
+  // so the subtraction never goes negative. The shift is zero in that case.
   logic        reverse;
+  logic        a_left;
   logic [23:0] left_mantissa;
   logic [26:0] right_operand;
 
-  assign reverse       = (a[30:23] == b[30:23]) && (a_mantissa < b_mantissa);
-  assign left_mantissa = reverse ? small_mantissa : large_mantissa;
-  assign right_operand = reverse ? {large_mantissa, 3'b000} : small_aligned;
+  assign reverse       = exponent_equal && (a[22:0] < b[22:0]);
+  assign a_left        = a_first && !reverse;
+  assign left_mantissa = a_left ? a_mantissa : b_mantissa;
+
+  always_comb begin
+    if (reverse) begin
+      right_operand = {a_mantissa, 3'b000};
+    end else if (a_first) begin
+      right_operand = b_aligned;
+    end else begin
+      right_operand = a_aligned;
+    end
+  end
 
   // Special results
   logic       nan_result;
@@ -116,9 +149,9 @@ module fp32_add (
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      s1_sign_q     <= reverse ? small_sign : large_sign;
+      s1_sign_q     <= a_left ? a[31] : b[31];
       s1_subtract_q <= a[31] ^ b[31];
-      s1_exponent_q <= large_exponent;
+      s1_exponent_q <= a_first ? a[30:23] : b[30:23];
       s1_left_q     <= left_mantissa;
       s1_right_q    <= right_operand;
       s1_nan_q      <= nan_result;
@@ -142,16 +175,17 @@ module fp32_add (
   assign raw_sum        = carry_in_sum[28:1];
 
   // Leading zeros below the carry bit, 27 when the sum is zero
-  logic [4:0] leading_zeros;
+  logic [31:0] sum_reversed;
+  logic [4:0]  leading_zeros;
 
   always_comb begin
-    leading_zeros = 5'd27;
+    sum_reversed = '1;
     for (int i = 0; i < 27; i++) begin
-      if (raw_sum[i]) begin
-        leading_zeros = 5'(26 - i);
-      end
+      sum_reversed[i] = raw_sum[26 - i];
     end
   end
+
+  assign leading_zeros = trailing_zeros(sum_reversed);
 
   logic        s2_sign_q;
   logic        s2_subtract_q;
@@ -200,18 +234,23 @@ module fp32_add (
   assign round_up = normalized[2] && (normalized[1] || normalized[0] || normalized[3]);
   assign rounded  = {1'b0, normalized[26:3]} + 25'(round_up);
 
-  // Biased exponent, signed, before and after a rounding carry
+  // Biased exponent, signed, with the range checks made for both outcomes
+  // of the rounding carry, which is the last bit to settle.
   logic signed [9:0] exponent;
-  logic signed [9:0] final_exponent;
+  logic signed [9:0] exponent_carried;
+  logic              tiny;
+  logic              huge;
+  logic [7:0]        final_exponent;
+  logic [22:0]       fraction;
 
-  assign exponent       = carry_out ? $signed({2'b00, s2_exponent_q}) + 10'sd1
-                                      : $signed({2'b00, s2_exponent_q})
-                                        - $signed({5'b00000, s2_leading_zeros_q});
-  assign final_exponent = exponent + $signed(10'(rounded[24]));
-
-  logic [22:0] fraction;
-
-  assign fraction = rounded[24] ? rounded[23:1] : rounded[22:0];
+  assign exponent         = carry_out ? $signed({2'b00, s2_exponent_q}) + 10'sd1
+                                        : $signed({2'b00, s2_exponent_q})
+                                          - $signed({5'b00000, s2_leading_zeros_q});
+  assign exponent_carried = exponent + 10'sd1;
+  assign tiny             = rounded[24] ? exponent_carried < 10'sd1 : exponent < 10'sd1;
+  assign huge             = rounded[24] ? exponent_carried > 10'sd254 : exponent > 10'sd254;
+  assign final_exponent   = rounded[24] ? exponent_carried[7:0] : exponent[7:0];
+  assign fraction         = rounded[24] ? rounded[23:1] : rounded[22:0];
 
   logic [31:0] result;
 
@@ -223,12 +262,12 @@ module fp32_add (
     end else if (sum_zero) begin
       // x + (-x) is +0, (-0) + (-0) is -0
       result = {s2_sign_q && !s2_subtract_q, 31'h0};
-    end else if (final_exponent < 10'sd1) begin
+    end else if (tiny) begin
       result = {s2_sign_q, 31'h0};
-    end else if (final_exponent > 10'sd254) begin
+    end else if (huge) begin
       result = {s2_sign_q, 8'hFF, 23'h0};
     end else begin
-      result = {s2_sign_q, final_exponent[7:0], fraction};
+      result = {s2_sign_q, final_exponent, fraction};
     end
   end
 
