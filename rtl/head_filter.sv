@@ -69,27 +69,23 @@ module head_filter
   logic                        prefetch_full;
   logic [QUEUE_WORD_BITS-1:0]  prefetch_word;
 
+  logic  fresh_any;
   logic  drop;
   logic  head_free;
-  logic  prefetch_to_head;
-  logic  fresh_to_head;
-  logic  prefetch_keep;
-  logic  prefetch_from_stored;
-  logic  prefetch_from_fresh0;
-  logic  prefetch_from_fresh1;
 
-  assign drop             = head_full & head_class.earlier & enable;
-  assign head_free        = ~head_full | pop | drop;
-  assign prefetch_to_head = head_free & prefetch_full;
-  assign fresh_to_head    = head_free & ~prefetch_full & ~stored_valid & (fresh_count != 2'd0);
+  assign fresh_any = fresh_count != 2'd0;
+  assign drop      = head_full & head_class.earlier & enable;
+  assign head_free = ~head_full | pop | drop;
 
-  assign prefetch_keep        = prefetch_full & ~head_free;
-  assign prefetch_from_stored = ~prefetch_keep & stored_valid;
-  assign prefetch_from_fresh0 = ~prefetch_keep & ~stored_valid & ~fresh_to_head & (fresh_count != 2'd0);
-  assign prefetch_from_fresh1 = ~prefetch_keep & ~stored_valid & fresh_to_head & (fresh_count == 2'd2);
+  // Both outcomes of head_free are prepared from registered inputs, so the
+  // merge loop only reaches the last mux of each register and the take count.
+  logic [1:0]  take_if_free;
+  logic [1:0]  take_if_held;
 
-  assign take_count = {1'b0, fresh_to_head}
-                    + {1'b0, prefetch_from_stored | prefetch_from_fresh0 | prefetch_from_fresh1};
+  assign take_if_free = (prefetch_full | stored_valid) ? {1'b0, stored_valid | fresh_any}
+                      : {1'b0, fresh_any} + {1'b0, fresh_count == 2'd2};
+  assign take_if_held = {1'b0, ~prefetch_full & (stored_valid | fresh_any)};
+  assign take_count   = head_free ? take_if_free : take_if_held;
 
   // ---------------------------------------------------------------------------
   // Classification against the tile of the next cycle
@@ -101,7 +97,6 @@ module head_filter
   head_class_t fresh_after;
   head_class_t head_reload;
   head_class_t head_after;
-  head_class_t head_class_next;
 
   assign prefetch_now   = classify(prefetch_word, tile);
   assign prefetch_after = classify(prefetch_word, tile_next);
@@ -110,23 +105,75 @@ module head_filter
   assign head_reload    = classify(head_word, tile);
   assign head_after     = classify(head_word, tile_next);
 
+  // Selected as an AND-OR of one-hot terms, so that synthesis keeps the six
+  // compares ahead of the late selects instead of muxing their operands.
+  logic        free_from_prefetch;
+  logic        free_from_fresh;
+  logic        free_keep;
+  head_class_t class_if_free;
+  head_class_t class_if_held;
+  head_class_t head_class_next;
+
+  assign free_from_prefetch = prefetch_full;
+  assign free_from_fresh    = ~prefetch_full & ~stored_valid & fresh_any;
+  assign free_keep          = ~free_from_prefetch & ~free_from_fresh;
+
   always_comb begin
-    if (prefetch_to_head) begin
-      head_class_next = tile_advance ? prefetch_after : prefetch_now;
-    end else if (fresh_to_head) begin
-      head_class_next = tile_advance ? fresh_after : fresh_now;
-    end else if (tile_advance) begin
-      head_class_next = head_after;
-    end else if (reclassify) begin
-      head_class_next = head_reload;
-    end else begin
-      head_class_next = head_class;
-    end
+    class_if_held = ({3{tile_advance}} & head_after)
+                  | ({3{~tile_advance & reclassify}} & head_reload)
+                  | ({3{~tile_advance & ~reclassify}} & head_class);
+    class_if_free = ({3{free_from_prefetch & tile_advance}} & prefetch_after)
+                  | ({3{free_from_prefetch & ~tile_advance}} & prefetch_now)
+                  | ({3{free_from_fresh & tile_advance}} & fresh_after)
+                  | ({3{free_from_fresh & ~tile_advance}} & fresh_now)
+                  | ({3{free_keep}} & class_if_held);
+    head_class_next = head_free ? class_if_free : class_if_held;
   end
 
   // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
+
+  logic                        full_if_free;
+  logic                        prefetch_full_if_free;
+  logic                        prefetch_full_if_held;
+  logic [QUEUE_WORD_BITS-1:0]  head_if_free;
+  logic [QUEUE_WORD_BITS-1:0]  prefetch_if_free;
+  logic [QUEUE_WORD_BITS-1:0]  prefetch_if_held;
+
+  assign full_if_free          = prefetch_full | free_from_fresh;
+  assign prefetch_full_if_free = stored_valid | (prefetch_full ? fresh_any : fresh_count == 2'd2);
+  assign prefetch_full_if_held = prefetch_full | stored_valid | fresh_any;
+
+  always_comb begin
+    if (prefetch_full) begin
+      head_if_free = prefetch_word;
+    end else if (free_from_fresh) begin
+      head_if_free = fresh_word0;
+    end else begin
+      head_if_free = head_word;
+    end
+
+    if (stored_valid) begin
+      prefetch_if_free = stored_word;
+    end else if (prefetch_full && fresh_any) begin
+      prefetch_if_free = fresh_word0;
+    end else if (!prefetch_full && fresh_count == 2'd2) begin
+      prefetch_if_free = fresh_word1;
+    end else begin
+      prefetch_if_free = prefetch_word;
+    end
+
+    if (prefetch_full) begin
+      prefetch_if_held = prefetch_word;
+    end else if (stored_valid) begin
+      prefetch_if_held = stored_word;
+    end else if (fresh_any) begin
+      prefetch_if_held = fresh_word0;
+    end else begin
+      prefetch_if_held = prefetch_word;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -134,27 +181,15 @@ module head_filter
       prefetch_full <= 1'b0;
       head_class    <= '0;
     end else begin
-      head_full     <= prefetch_to_head | fresh_to_head | ~head_free;
-      prefetch_full <= prefetch_keep | prefetch_from_stored | prefetch_from_fresh0
-                     | prefetch_from_fresh1;
+      head_full     <= head_free ? full_if_free : 1'b1;
+      prefetch_full <= head_free ? prefetch_full_if_free : prefetch_full_if_held;
       head_class    <= head_class_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (prefetch_to_head) begin
-      head_word <= prefetch_word;
-    end else if (fresh_to_head) begin
-      head_word <= fresh_word0;
-    end
-
-    if (prefetch_from_stored) begin
-      prefetch_word <= stored_word;
-    end else if (prefetch_from_fresh0) begin
-      prefetch_word <= fresh_word0;
-    end else if (prefetch_from_fresh1) begin
-      prefetch_word <= fresh_word1;
-    end
+    head_word     <= head_free ? head_if_free : head_word;
+    prefetch_word <= head_free ? prefetch_if_free : prefetch_if_held;
   end
 
   // ---------------------------------------------------------------------------
