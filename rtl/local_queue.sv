@@ -122,17 +122,43 @@ module local_queue
   // Occupancy
   // ---------------------------------------------------------------------------
 
-  logic [3:0]  written;
-  logic [7:0]  incoming;
-  logic [7:0]  free_before_take;
+  logic [3:0]                  written;
+  logic [7:0]                  incoming;
+  logic [7:0]                  free_before_take;
+  logic [POINTER_BITS:0]       count_before_take;
+  logic [POINTER_BITS-1:0]     read_pointer_next;
+  logic [POINTER_BITS:0]       count_next;
+  logic [7:0]                  free_next;
 
-  assign written          = beat_q_valid ? beat_q_count : 4'd0;
-  assign incoming         = beat_valid ? 8'(beat_count) : 8'd0;
-  assign free_before_take = free - incoming;
+  assign written           = beat_q_valid ? beat_q_count : 4'd0;
+  assign incoming          = beat_valid ? 8'(beat_count) : 8'd0;
+  assign free_before_take  = free - incoming;
+  assign count_before_take = count + (POINTER_BITS + 1)'(written);
+
+  // The take count comes late from the merge loop, so each register picks
+  // one of three sums prepared from early inputs.
+  always_comb begin
+    case (take_count)
+      2'd1: begin
+        read_pointer_next = read_pointer + POINTER_BITS'(1);
+        count_next        = count_before_take - (POINTER_BITS + 1)'(1);
+        free_next         = free_before_take + 8'd1;
+      end
+      2'd2: begin
+        read_pointer_next = read_pointer + POINTER_BITS'(2);
+        count_next        = count_before_take - (POINTER_BITS + 1)'(2);
+        free_next         = free_before_take + 8'd2;
+      end
+      default: begin
+        read_pointer_next = read_pointer;
+        count_next        = count_before_take;
+        free_next         = free_before_take;
+      end
+    endcase
+  end
 
   // The free count already excludes the beat arriving this cycle, so the
-  // sparsify side only has to count the beats it issues after it. It is kept
-  // as its own counter so the late take count only adds at the end.
+  // sparsify side only has to count the beats it issues after it.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
@@ -141,9 +167,42 @@ module local_queue
       free          <= 8'(DEPTH);
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(written);
-      read_pointer  <= read_pointer + POINTER_BITS'(take_count);
-      count         <= count + (POINTER_BITS + 1)'(written) - (POINTER_BITS + 1)'(take_count);
-      free          <= free_before_take + 8'(take_count);
+      read_pointer  <= read_pointer_next;
+      count         <= count_next;
+      free          <= free_next;
+    end
+  end
+
+  // Read side copies of the pointer: a row select per bank and a bank select
+  // per quarter of the word, each with a small fanout.
+  localparam int READ_SLICES = 4;
+  localparam int SLICE_WIDTH = (QUEUE_WORD_BITS + READ_SLICES - 1) / READ_SLICES;
+
+  logic [BANKS-1:0][ROW_BITS-1:0]        read_row;
+  logic [READ_SLICES-1:0][BANK_BITS-1:0] read_bank;
+  logic [BANKS-1:0][QUEUE_WORD_BITS-1:0] bank_head;
+  logic [QUEUE_WORD_BITS-1:0]            stored_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_row  <= '0;
+      read_bank <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        read_row[b] <= read_pointer_next[POINTER_BITS-1:BANK_BITS];
+      end
+      for (int q = 0; q < READ_SLICES; q++) begin
+        read_bank[q] <= read_pointer_next[BANK_BITS-1:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_head[b] = storage[int'(read_row[b])*BANKS + b];
+    end
+    for (int i = 0; i < QUEUE_WORD_BITS; i++) begin
+      stored_word[i] = bank_head[read_bank[i / SLICE_WIDTH]][i];
     end
   end
 
@@ -166,7 +225,7 @@ module local_queue
     .tile_next    (tile_next),
     .tile_advance (tile_advance),
     .stored_valid (count != '0),
-    .stored_word  (storage[read_pointer]),
+    .stored_word  (stored_word),
     .fresh_count  (fresh_count),
     .fresh_word0  (beat_q_words[0]),
     .fresh_word1  (beat_q_words[1]),
