@@ -256,9 +256,49 @@ module accumulator_banks
     end
   end
 
+  // The readout takes its bits from a copy of the eight groups around
+  // read_group instead of a 512-way mux. The copy follows every clear and
+  // write of its groups, and loads the next eight (with this cycle's write)
+  // when the readout leaves the last group of the row.
+  localparam int ROW_GROUPS = 8;
+  localparam int ROWS       = GROUPS / ROW_GROUPS;
+
+  logic [$clog2(ROWS)-1:0]     next_row;
+  logic [ROW_GROUPS-1:0][3:0]  written_row;
+  logic [ROW_GROUPS-1:0][3:0]  upcoming_row;
+  logic                        row_moves;
+  logic [8:0]                  write_group;
+
+  assign row_moves   = read_go && (&read_group[2:0]);
+  assign write_group = pending.word[WORD_BITS-1:2];
+
+  always_comb begin
+    upcoming_row = written[int'(next_row)*ROW_GROUPS +: ROW_GROUPS];
+    if (write_go && write_group[8:3] == next_row) begin
+      upcoming_row[write_group[2:0]][pending.word[1:0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_row    <= 6'd1;
+      written_row <= '0;
+    end else if (row_moves) begin
+      next_row    <= next_row + 1'b1;
+      written_row <= upcoming_row;
+    end else begin
+      if (read_go) begin
+        written_row[read_group[2:0]] <= 4'b0000;
+      end
+      if (write_go && write_group[8:3] == read_group[8:3]) begin
+        written_row[write_group[2:0]][pending.word[1:0]] <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (read_go) begin
-      read_written <= written[read_group];
+      read_written <= written_row[read_group[2:0]];
     end
   end
 
