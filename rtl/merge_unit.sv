@@ -142,7 +142,9 @@ module merge_unit
     end
   end
 
-  // Lowest index wins a tie, so exactly one bit of floor_wins is set.
+  // Lowest index wins a tie, so exactly one bit of floor_wins is set. Every
+  // pairing of a popped bound, an end and a head offset is compared straight
+  // from the registers, and the head classes only pick the result.
   logic [STREAMS-1:0][STREAMS-1:0] floor_less;
 
   always_comb begin
@@ -150,9 +152,29 @@ module merge_unit
     floor_wins = '1;
     for (int i = 0; i < STREAMS; i++) begin
       for (int j = i + 1; j < STREAMS; j++) begin
-        floor_less[j][i] = stream_floor[j] < stream_floor[i];
-        floor_wins[i]    = floor_wins[i] & ~floor_less[j][i];
-        floor_wins[j]    = floor_wins[j] & floor_less[j][i];
+        logic bound_bound;
+        logic bound_head;
+        logic head_bound;
+        logic head_head;
+        logic bound_open;
+        bound_bound = popped_bound[j] < popped_bound[i];
+        bound_head  = popped_bound[j] < {1'b0, head_offset[i]};
+        head_bound  = {1'b0, head_offset[j]} < popped_bound[i];
+        head_head   = ~offset_less[i][j] & ~offset_equal[i][j];
+        bound_open  = ~popped_bound[j][OFFSET_BITS];
+        if (!head_valid[j]) begin
+          floor_less[j][i] = !head_valid[i] ? bound_bound
+                           : head_end[i]    ? bound_open
+                           :                  bound_head;
+        end else if (head_end[j]) begin
+          floor_less[j][i] = 1'b0;
+        end else begin
+          floor_less[j][i] = !head_valid[i] ? head_bound
+                           : head_end[i]    ? 1'b1
+                           :                  head_head;
+        end
+        floor_wins[i] = floor_wins[i] & ~floor_less[j][i];
+        floor_wins[j] = floor_wins[j] & floor_less[j][i];
       end
     end
   end
