@@ -52,20 +52,17 @@ module peer_fifo
   logic [5:0]  write_pointer_q;
   logic [5:0]  read_pointer_q;
   logic [6:0]  stored_count_q;
-  logic [6:0]  occupancy_q;
-  logic [6:0]  occupancy_next;
-  logic        full_q;
+  logic [6:0]  stored_count_next;
   logic        read;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Occupancy counts the staged word as well, so full is a register
   always_comb begin
-    unique case ({write_valid, read})
-      2'b10:   occupancy_next = occupancy_q + 7'd1;
-      2'b01:   occupancy_next = occupancy_q - 7'd1;
-      default: occupancy_next = occupancy_q;
+    unique case ({staged_valid_q, read})
+      2'b10:   stored_count_next = stored_count_q + 7'd1;
+      2'b01:   stored_count_next = stored_count_q - 7'd1;
+      default: stored_count_next = stored_count_q;
     endcase
   end
 
@@ -74,8 +71,6 @@ module peer_fifo
       write_pointer_q <= '0;
       read_pointer_q  <= '0;
       stored_count_q  <= '0;
-      occupancy_q     <= '0;
-      full_q          <= 1'b0;
     end else begin
       if (staged_valid_q) begin
         write_pointer_q <= write_pointer_q + 6'd1;
@@ -83,14 +78,40 @@ module peer_fifo
       if (read) begin
         read_pointer_q <= read_pointer_q + 6'd1;
       end
-      stored_count_q <= stored_count_q + 7'(staged_valid_q) - 7'(read);
-      occupancy_q    <= occupancy_next;
-      full_q         <= !read && ((occupancy_q == 7'(PEER_FIFO_DEPTH))
-                                  || (write_valid && (occupancy_q == 7'(PEER_FIFO_DEPTH - 1))));
+      stored_count_q <= stored_count_next;
     end
   end
 
-  assign full = full_q;
+  // ---------------------------------------------------------------------------
+  // Full flag
+  // ---------------------------------------------------------------------------
+  // Full counts the staged word as well. Its two compares are registered here
+  // and the unpacker's write of the last cycle is applied after the flops,
+  // because the unpacker sits far from this FIFO and its write arrives late.
+  logic at_depth;
+  logic below_depth;
+  logic full_at_depth_q;
+  logic full_below_depth_q;
+  logic full_write_q;
+
+  assign at_depth    = staged_valid_q ? (stored_count_q == 7'(PEER_FIFO_DEPTH - 1))
+                                      : (stored_count_q == 7'(PEER_FIFO_DEPTH));
+  assign below_depth = staged_valid_q ? (stored_count_q == 7'(PEER_FIFO_DEPTH - 2))
+                                      : (stored_count_q == 7'(PEER_FIFO_DEPTH - 1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full_at_depth_q    <= 1'b0;
+      full_below_depth_q <= 1'b0;
+      full_write_q       <= 1'b0;
+    end else begin
+      full_at_depth_q    <= !read && at_depth;
+      full_below_depth_q <= !read && below_depth;
+      full_write_q       <= write_valid;
+    end
+  end
+
+  assign full = full_at_depth_q || (full_write_q && full_below_depth_q);
 
   regfile_64x64 u_regfile (
     .clk          (clk),
