@@ -53,16 +53,25 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
        $(call flow_netlist,$(1),$(call results_dir,$(1)))
 
 .PHONY: $(addprefix floorplan-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS))
+# The stock makefile is told to take its netlist as it stands (-o), so a new
+# netlist or SDC clears its stages here, and the layout starts again
 $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: synth-%
 	mkdir -p $(call results_dir,$*)
-	cp $(BUILD_DIR)/$*/base/synth/$*.v $(call results_dir,$*)/1_2_yosys.v
-	cp $(PROJECT_DIR)/constraints/$*_func.sdc $(call results_dir,$*)/1_2_yosys.sdc
+	cd $(call results_dir,$*) && \
+	if ! cmp -s $(BUILD_DIR)/$*/base/synth/$*.v 1_2_yosys.v || \
+	   ! cmp -s $(PROJECT_DIR)/constraints/$*_func.sdc 1_2_yosys.sdc; then \
+	  rm -f 1_synth.* 2_* 3_*; \
+	  cp $(BUILD_DIR)/$*/base/synth/$*.v 1_2_yosys.v; \
+	  cp $(PROJECT_DIR)/constraints/$*_func.sdc 1_2_yosys.sdc; \
+	fi
 	$(call orfs,$*) floorplan
 
+# Placement ends with the stock timing repair on the legal placement
 $(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
-	$(call orfs,$*) place
+	$(call orfs,$*) place place_repair_timing
 	mkdir -p $(call level_dir,$*)/place
-	cd $(call level_dir,$*)/place && LEVEL=$* RESULTS_DIR=$(call results_dir,$*) \
+	cd $(call level_dir,$*)/place && LEVEL=$* \
+	  PLACED_ODB=$(call results_dir,$*)/3_6_place_repair_timing.odb \
 	  SDC_FILE=$(PROJECT_DIR)/constraints/$*_func.sdc \
 	  $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/report_place.tcl > report_place.log 2>&1
 
@@ -77,7 +86,7 @@ views-slice views-pair_switch: views-%:
 	mkdir -p $(call level_dir,$*)/views
 	for corner in $(VIEW_CORNERS); do \
 	  cd $(call level_dir,$*)/views && LEVEL=$* CORNER_NAME=$$corner \
-	    RESULTS_DIR=$(call results_dir,$*) SDC_FILE=$(PROJECT_DIR)/constraints/$*_func.sdc \
+	    PLACED_ODB=$(call results_dir,$*)/3_6_place_repair_timing.odb SDC_FILE=$(PROJECT_DIR)/constraints/$*_func.sdc \
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/write_views.tcl > views_$$corner.log 2>&1 || exit 1; \
 	done
 

@@ -32,6 +32,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export DIE_AREA  = 0 0 500.04 417.15
 export CORE_AREA = 1.08 1.08 498.96 416.07
 
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/engine/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/engine/macros.tcl
@@ -45,8 +46,9 @@ export MAX_ROUTING_LAYER = M7
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.55
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/after_global_place.tcl
+export PLACE_DENSITY                    = 0.55
+export POST_GLOBAL_PLACE_TCL            = $(PROJECT_DIR)/flow/scripts/after_global_place.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
 
 export SCAN_CHAIN_CLOCKS        = clk clk clk clk clk clk clk clk hclk
 export SCAN_FIRST_STAGE_PATTERN = *.meta*

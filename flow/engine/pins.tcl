@@ -20,11 +20,25 @@ set_io_pin_constraint -region bottom:2-90 \
 set_io_pin_constraint -region bottom:100-[expr {$width / 2}] \
   -pin_names [get_ports {scan_* test_mode}]
 
-# host gradients over the west slice column, dense results over the east one
-set_io_pin_constraint -region top:12-[expr {$width / 2 - 20}] \
-  -pin_names [get_ports host_*]
-set_io_pin_constraint -region top:[expr {$width / 2 - 20}]-[expr {$width - 50}] \
-  -pin_names [get_ports dense_*]
+# Host and dense bits 128s to 128s+127 belong to slice s, so each quarter
+# sits over the column of its slice, in bit order: slices 0 and 2 (west
+# column) and slices 1 and 3 (east column). Valid, last and ready go between
+# the columns.
+set column_x {12.0 229.2}
+foreach slice {0 1 2 3} offset {0 0 100 100} {
+  set x [expr {[lindex $column_x [expr {$slice % 2}]] + $offset}]
+  foreach bus {host_tdata dense_tdata} start {0 50} {
+    set names {}
+    for {set bit [expr {128 * $slice}]} {$bit < 128 * ($slice + 1)} {incr bit} {
+      lappend names "$bus\[$bit\]"
+    }
+    set_io_pin_constraint -region top:[expr {$x + $start}]-[expr {$x + $start + 46}] \
+      -pin_names [get_ports $names]
+    set_io_pin_constraint -group -order -pin_names [get_ports $names]
+  }
+}
+set_io_pin_constraint -region top:205-240 \
+  -pin_names [get_ports {host_tvalid host_tlast host_tready dense_tvalid dense_tlast dense_tready}]
 
 # peer and egress flits, a quarter of the east edge each
 set quarter [expr {$height / 4}]

@@ -28,6 +28,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export DIE_AREA  = 0 0 43.47 392.04
 export CORE_AREA = 1.08 1.08 42.39 390.96
 
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pair_switch/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pair_switch/macros.tcl
@@ -41,8 +42,9 @@ export MAX_ROUTING_LAYER = M6
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/after_global_place.tcl
+export PLACE_DENSITY                    = 0.62
+export POST_GLOBAL_PLACE_TCL            = $(PROJECT_DIR)/flow/scripts/after_global_place.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
 
 export SCAN_CHAIN_CLOCKS        = clk clk
 export SCAN_FIRST_STAGE_PATTERN = *.meta*

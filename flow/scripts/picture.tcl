@@ -16,6 +16,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# At most 800 pixels along the longer side
+# At most 600 pixels along the longer side
 set die [[ord::get_db_block] getDieArea]
-save_image -width [expr {int(800.0 * [$die dx] / max([$die dx], [$die dy]))}] ${level}_placed.png
+save_image -width [expr {int(600.0 * [$die dx] / max([$die dx], [$die dy]))}] ${level}_placed.png

@@ -8,7 +8,7 @@ set name   $::env(CORNER_NAME)
 set corner [dict get {slow SS typical TT fast FF} $name]
 
 read_corner_libraries $corner
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(PLACED_ODB)
 
 # The port driver of the partition SDC would count into every arc of the
 # view, and the top gives the real driver, so that line is left out here
