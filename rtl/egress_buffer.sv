@@ -63,13 +63,38 @@ module egress_buffer
   end
 
   // ---------------------------------------------------------------------------
+  // Stage view at the macro
+  // ---------------------------------------------------------------------------
+  // The head stage sits by the packer and the macro by the slice pins, far
+  // apart. The macro side keeps its own count of the stage that leaves out
+  // the packer's pop of the last cycle, and takes that pop from a flop at the
+  // packer, so no pop and no stage count crosses in the cycle it is made.
+  logic       arrive;
+  logic       popped_q;
+  logic [1:0] stage_view_q;
+  logic [1:0] stage_view;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      popped_q     <= 1'b0;
+      stage_view_q <= '0;
+    end else begin
+      popped_q     <= pop;
+      stage_view_q <= stage_view + 2'(arrive);
+    end
+  end
+
+  assign stage_view = stage_view_q - 2'(popped_q);
+
+  // ---------------------------------------------------------------------------
   // Storage pointers
   // ---------------------------------------------------------------------------
   logic [5:0]  write_pointer_q;
   logic [5:0]  read_pointer_q;
   logic [6:0]  stored_count_q;
+  logic        stored_none_q;
+  logic [6:0]  stored_count_next;
   logic        read_pending_q;
-  logic [1:0]  stage_count_q;
   logic        bypass;
   logic        store;
   logic        read;
@@ -77,18 +102,29 @@ module egress_buffer
   logic [63:0] read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // A word skips the macro only when nothing older is stored or being read
-  assign bypass = local_valid_q && (stored_count_q == '0) && !read_pending_q
-                  && (stage_count_q != 2'(STAGE_DEPTH));
+  // A word skips the macro only when nothing older is stored or being read.
+  // That is registered, because the bypass crosses to the stage.
+  logic macro_empty_q;
+
+  assign bypass = local_valid_q && macro_empty_q && (stage_view != 2'(STAGE_DEPTH));
   assign store  = local_valid_q && !bypass;
-  assign read   = (stored_count_q != '0)
-                  && ((3'(stage_count_q) + 3'(read_pending_q)) < 3'(STAGE_DEPTH));
+  assign read   = !stored_none_q
+                  && ((3'(stage_view) + 3'(read_pending_q)) < 3'(STAGE_DEPTH));
+
+  always_comb begin
+    unique case ({store, read})
+      2'b10:   stored_count_next = stored_count_q + 7'd1;
+      2'b01:   stored_count_next = stored_count_q - 7'd1;
+      default: stored_count_next = stored_count_q;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer_q <= '0;
       read_pointer_q  <= '0;
       stored_count_q  <= '0;
+      stored_none_q   <= 1'b1;
       read_pending_q  <= 1'b0;
     end else begin
       if (store) begin
@@ -97,8 +133,17 @@ module egress_buffer
       if (read) begin
         read_pointer_q <= read_pointer_q + 6'd1;
       end
-      stored_count_q <= stored_count_q + 7'(store) - 7'(read);
+      stored_count_q <= stored_count_next;
+      stored_none_q  <= !store && (read ? (stored_count_q == 7'd1) : stored_none_q);
       read_pending_q <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      macro_empty_q <= 1'b1;
+    end else begin
+      macro_empty_q <= !read && !store && stored_none_q;
     end
   end
 
@@ -112,10 +157,26 @@ module egress_buffer
     .read_data    (read_data)
   );
 
+  // Words still in the macro or on their way out, registered for the packer.
+  // This is the complement of macro_empty_q, kept apart so that each flop can
+  // sit by its own loads.
+  logic macro_words_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      macro_words_q <= 1'b0;
+    end else begin
+      macro_words_q <= read || store || !stored_none_q;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Head stage
   // ---------------------------------------------------------------------------
-  logic                       arrive;
+  // The stage keeps its own copy of the pending read, so the word select is
+  // made by the stage and the macro and port words cross without logic.
+  logic                       stage_read_q;
+  logic [1:0]                 stage_count_q;
   logic [LOCAL_WORD_BITS-1:0] arrive_word;
   logic [1:0]                 arrive_slot;
   logic [STAGE_DEPTH-1:0][LOCAL_WORD_BITS-1:0] stage;
@@ -123,8 +184,16 @@ module egress_buffer
   logic [STAGE_DEPTH-1:0]     stage_clk;
   logic [LOCAL_WORD_BITS-1:0] stage_next [STAGE_DEPTH];
 
-  assign arrive      = read_pending_q || bypass;
-  assign arrive_word = read_pending_q ? read_data[LOCAL_WORD_BITS-1:0] : stamped_word;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_read_q <= 1'b0;
+    end else begin
+      stage_read_q <= read;
+    end
+  end
+
+  assign arrive      = stage_read_q || bypass;
+  assign arrive_word = stage_read_q ? read_data[LOCAL_WORD_BITS-1:0] : stamped_word;
   assign arrive_slot = stage_count_q - 2'(pop);
 
   always_comb begin
@@ -167,7 +236,7 @@ module egress_buffer
 
   assign head_valid = stage_count_q != '0;
   assign head_word  = stage[0];
-  assign more_words = (stage_count_q > 2'd1) || read_pending_q || (stored_count_q != '0);
+  assign more_words = (stage_count_q > 2'd1) || macro_words_q;
 
   // ---------------------------------------------------------------------------
   // Credit return
