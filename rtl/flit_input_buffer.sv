@@ -177,21 +177,31 @@ module flit_input_buffer
   // ---------------------------------------------------------------------------
   // Last tile seen
   // ---------------------------------------------------------------------------
-  // The tile is taken from the entry a cycle after the write, which keeps the
-  // port valid off the 18 enables.
+  // The status pins are at the far edge, so the tile is taken from the entry
+  // two cycles after the write. A ring of its own follows the written slot,
+  // which keeps the write slot and the arrival flop by their loads.
+  logic                 status_load_q;
   logic [ENTRIES-1:0]   status_slot_q;
   logic [TILE_BITS-1:0] status_tile_q;
   logic                 status_seen_q;
 
   always_ff @(posedge clk) begin
-    status_slot_q <= write_slot_q;
+    if (rst) begin
+      status_load_q <= 1'b0;
+      status_slot_q <= ENTRIES'(1);
+    end else begin
+      status_load_q <= arrival_q;
+      if (status_load_q) begin
+        status_slot_q <= {status_slot_q[ENTRIES-2:0], status_slot_q[ENTRIES-1]};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       status_tile_q <= '0;
       status_seen_q <= 1'b0;
-    end else if (arrival_q) begin
+    end else if (status_load_q) begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (status_slot_q[i]) begin
           status_tile_q <= entry[i][FLIT_TILE_LSB +: TILE_BITS];

@@ -89,6 +89,7 @@ module pair_switch
   logic [PEERS-1:0][FLIT_PAIRS-1:0][PAIR_BITS-1:0]   flit_pairs;
   logic [PEERS-1:0]                                  flit_pop;
   logic [PEERS-1:0][TILE_BITS-1:0]                   peer_tile;
+  logic [PEERS-1:0]                                  peer_seen;
 
   flit_input_buffer u_flit_input_buffer_0 (
     .clk              (clk),
@@ -105,7 +106,7 @@ module pair_switch
     .head_pairs       (flit_pairs[0]),
     .pop              (flit_pop[0]),
     .status_tile      (peer_tile[0]),
-    .status_seen      (status_peer_seen[0])
+    .status_seen      (peer_seen[0])
   );
 
   flit_input_buffer u_flit_input_buffer_1 (
@@ -123,7 +124,7 @@ module pair_switch
     .head_pairs       (flit_pairs[1]),
     .pop              (flit_pop[1]),
     .status_tile      (peer_tile[1]),
-    .status_seen      (status_peer_seen[1])
+    .status_seen      (peer_seen[1])
   );
 
   flit_input_buffer u_flit_input_buffer_2 (
@@ -141,10 +142,27 @@ module pair_switch
     .head_pairs       (flit_pairs[2]),
     .pop              (flit_pop[2]),
     .status_tile      (peer_tile[2]),
-    .status_seen      (status_peer_seen[2])
+    .status_seen      (peer_seen[2])
   );
 
-  assign status_peer_tile = peer_tile;
+  // Status port register, by the status pins
+  logic [PEERS*TILE_BITS-1:0] status_peer_tile_q;
+  logic [PEERS-1:0]           status_peer_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      status_peer_seen_q <= '0;
+    end else begin
+      status_peer_seen_q <= peer_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    status_peer_tile_q <= peer_tile;
+  end
+
+  assign status_peer_tile = status_peer_tile_q;
+  assign status_peer_seen = status_peer_seen_q;
 
   // ---------------------------------------------------------------------------
   // Peer unpackers
