@@ -12,7 +12,7 @@ from .tiles import BEATS_PER_TILE, LANES, OFFSETS_PER_SLICE
 
 BUCKETS = 32
 EGRESS_BUFFER_DEPTH = 64
-EGRESS_CREDITS = EGRESS_BUFFER_DEPTH // LANES
+EGRESS_CREDITS = EGRESS_BUFFER_DEPTH
 
 
 @dataclass(frozen=True)
@@ -117,7 +117,7 @@ class EgressRun:
 
 
 def credits_needed(pairs, last):
-    return (1 if pairs else 0) + (1 if last else 0)
+    return pairs + (1 if last else 0)
 
 
 def run_egress(beats, drain, revision="base", credit_floor=2, link_latency=3,
@@ -186,8 +186,7 @@ def run_egress(beats, drain, revision="base", credit_floor=2, link_latency=3,
         if buffer and drain(cycle):
             word = buffer.popleft()
             read_words.append(word)
-            if word[3]:
-                returns.append(cycle + return_latency)
+            returns.append(cycle + return_latency)
 
         occupancy = len(staging) + len(link) + len(buffer)
         max_occupancy = max(max_occupancy, occupancy)

@@ -60,7 +60,8 @@ package are_pkg;
   localparam int PEER_HEAD_DEPTH     = 8;
   localparam int LOCAL_QUEUE_DEPTH   = 128;
   localparam int EGRESS_BUFFER_DEPTH = 64;
-  localparam int EGRESS_CREDITS      = EGRESS_BUFFER_DEPTH / LANES;
+  // One egress credit is one word of the slice's egress buffer
+  localparam int EGRESS_CREDITS      = EGRESS_BUFFER_DEPTH;
   localparam int PEER_FIFO_DEPTH     = 64;
   localparam int PEER_FLIT_CREDITS   = 4;
   localparam int EGRESS_FLIT_CREDITS = 4;

@@ -21,7 +21,6 @@ module egress_buffer
   input  logic                       pop
 );
 
-  localparam int GROUP_LAST_BIT = LOCAL_WORD_BITS - 1;
   localparam int END_BIT        = QUEUE_WORD_BITS - 1;
   localparam int SLICE_LSB      = BF16_BITS + 3;
   localparam int STAGE_DEPTH    = 3;
@@ -239,7 +238,7 @@ module egress_buffer
   assign more_words = (stage_count_q > 2'd1) || macro_words_q;
 
   // ---------------------------------------------------------------------------
-  // Credit return
+  // Credit return, one for each word read
   // ---------------------------------------------------------------------------
   logic credit_q;
 
@@ -247,7 +246,7 @@ module egress_buffer
     if (rst) begin
       credit_q <= 1'b0;
     end else begin
-      credit_q <= pop && stage[0][GROUP_LAST_BIT];
+      credit_q <= pop;
     end
   end
 

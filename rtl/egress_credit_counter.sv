@@ -1,5 +1,5 @@
 // =============================================================================
-// egress_credit_counter.sv - beat credits for the egress buffer
+// egress_credit_counter.sv - word credits for the egress buffer
 // =============================================================================
 
 module egress_credit_counter
@@ -8,19 +8,19 @@ module egress_credit_counter
   input  logic       clk,
   input  logic       rst,
 
-  input  logic [1:0] take,
+  input  logic [3:0] take,
   input  logic       credit_return,
 
-  output logic [3:0] credits
+  output logic [6:0] credits
 );
 
-  logic [3:0] credits_q;
+  logic [6:0] credits_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      credits_q <= 4'(EGRESS_CREDITS);
+      credits_q <= 7'(EGRESS_CREDITS);
     end else begin
-      credits_q <= credits_q + 4'(credit_return) - 4'(take);
+      credits_q <= credits_q + 7'(credit_return) - 7'(take);
     end
   end
 

@@ -377,10 +377,11 @@ module sparsify_path
   // ---------------------------------------------------------------------------
   // Egress credits
   // ---------------------------------------------------------------------------
-  logic [1:0] credit_take;
-  logic [3:0] credits;
+  // Each pair and each end marker takes the egress buffer word it will fill
+  logic [3:0] credit_take;
+  logic [6:0] credits;
 
-  assign credit_take = compact ? 2'(kept_any) + 2'(last6_q) : 2'd0;
+  assign credit_take = compact ? word_count : 4'd0;
 
   egress_credit_counter u_credit_counter (
     .clk           (clk),
@@ -402,12 +403,10 @@ module sparsify_path
   // below what it uses, so every input here is a flop. A held pipeline is
   // judged exactly, so a conservative stall lasts one cycle at most.
   // local_queue_free counts every word presented before the current cycle.
-  logic [1:0] next_need;
   logic [3:0] next_words;
-  logic [1:0] need_reserved_q;
   logic [3:0] words_reserved_q;
   logic [3:0] selected_count;
-  logic [4:0] credit_estimate;
+  logic [7:0] credit_estimate;
   logic [3:0] words_in_flight;
   logic [9:0] queue_room;
 
@@ -420,27 +419,24 @@ module sparsify_path
 
   always_comb begin
     if (advance_q) begin
-      next_need  = valid5_q ? 2'd1 + 2'(meta5_q[THRESHOLD_BITS]) : 2'd0;
       next_words = valid5_q ? 4'(LANES + 1) : 4'd0;
     end else begin
-      next_need  = valid6_q ? 2'(kept_any) + 2'(last6_q) : 2'd0;
       next_words = valid6_q ? selected_count + 4'd1 : 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    need_reserved_q  <= next_need;
     words_reserved_q <= next_words;
   end
 
-  assign credit_estimate = {1'b0, credits} + 5'(egress_credit_return)
-                           - (compact ? 5'(need_reserved_q) : 5'd0);
+  assign credit_estimate = {1'b0, credits} + 8'(egress_credit_return)
+                           - (compact ? 8'(words_reserved_q) : 8'd0);
   assign words_in_flight = local_beat_valid_q ? local_beat_count_q : 4'd0;
   assign queue_room      = {2'b00, local_queue_free} - 10'(words_in_flight)
                            - (compact ? 10'(words_reserved_q) : 10'd0);
 
-  assign advance_next = !credit_estimate[4]
-                        && (credit_estimate[3:0] >= 4'(next_need))
+  assign advance_next = !credit_estimate[7]
+                        && (credit_estimate[6:0] >= 7'(next_words))
                         && !queue_room[9]
                         && (queue_room[8:0] >= 9'(next_words));
 

@@ -34,7 +34,6 @@ module pair_switch_unit_tb;
   localparam int                   EXPECTED_LATENCY = 3;
 
   localparam int END_BIT        = QUEUE_WORD_BITS - 1;
-  localparam int GROUP_LAST_BIT = LOCAL_WORD_BITS - 1;
   localparam int TILE_LSB       = PAIR_BITS - TILE_BITS;
   localparam int SLICE_LSB      = BF16_BITS + 3;
   localparam int FIFOS          = PEERS * SLICES;
@@ -338,7 +337,6 @@ module pair_switch_unit_tb;
   // ---------------------------------------------------------------------------
   logic                       latency_phase;
   int                         local_credits [SLICES];
-  logic [SLICES-1:0]          group_open;
   int                         latency_start;
   logic [PAIR_BITS-1:0]       latency_pair;
 
@@ -349,7 +347,6 @@ module pair_switch_unit_tb;
 
       if (rst) begin
         local_credits[s] = EGRESS_CREDITS;
-        group_open[s]    = 1'b0;
         local_valid[s]  <= 1'b0;
       end else begin
         local_credits[s] += int'(local_credit[s]);
@@ -358,14 +355,11 @@ module pair_switch_unit_tb;
         end
         send = (local_queue[s].size() != 0)
                && (latency_phase || (int'($urandom_range(99)) < local_rate[s]))
-               && (group_open[s] || (local_credits[s] != 0));
+               && (local_credits[s] != 0);
         local_valid[s] <= send;
         if (send) begin
           word = LOCAL_WORD_BITS'(local_queue[s].pop());
-          if (!group_open[s]) begin
-            local_credits[s]--;
-          end
-          group_open[s]  = !word[GROUP_LAST_BIT];
+          local_credits[s]--;
           local_data[s] <= word;
           if (latency_phase && !word[END_BIT]) begin
             latency_start = cycle;

@@ -439,9 +439,8 @@ module slice_unit_tb;
       end
 
       if ((egress_group_last.size() > 0) && ($urandom_range(0, 99) < drain_percent)) begin
-        if (egress_group_last.pop_front()) begin
-          return_delay[0] <= 1'b1;
-        end
+        void'(egress_group_last.pop_front());
+        return_delay[0] <= 1'b1;
       end
     end
   end
@@ -495,7 +494,7 @@ module slice_unit_tb;
         errors++;
         $error("beat held at the residual read");
       end
-      assert (dut.u_credit_counter.credits_q <= 4'(EGRESS_CREDITS))
+      assert (dut.u_credit_counter.credits_q <= 7'(EGRESS_CREDITS))
       else begin
         errors++;
         $error("egress credit count %0d", dut.u_credit_counter.credits_q);
@@ -565,7 +564,7 @@ module slice_unit_tb;
     end
     repeat (20) @(posedge clk);
 
-    if (dut.u_credit_counter.credits_q != 4'(EGRESS_CREDITS)) begin
+    if (dut.u_credit_counter.credits_q != 7'(EGRESS_CREDITS)) begin
       errors++;
       $display("ERROR %0d egress credits after the drain", dut.u_credit_counter.credits_q);
     end

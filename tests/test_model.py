@@ -276,24 +276,24 @@ def test_base_beat_without_pairs_passes_at_zero_credits():
 
 
 def test_eco_floor_holds_beat_and_residual_write():
-    beats = [(8, False)] * 6 + [(0, False)] * 3
+    beats = [(8, False)] * 7 + [(5, False)] + [(0, False)] * 3
     base = run_egress(beats, drain=lambda cycle: cycle >= 100, revision="base")
-    eco = run_egress(beats, drain=lambda cycle: cycle >= 100, revision="eco", credit_floor=3)
-    assert base.beat_cycle == list(range(9))
-    assert eco.beat_cycle[:6] == list(range(6))
-    assert min(eco.beat_cycle[6:]) > 100
+    eco = run_egress(beats, drain=lambda cycle: cycle >= 100, revision="eco", credit_floor=4)
+    assert base.beat_cycle == list(range(11))
+    assert eco.beat_cycle[:8] == list(range(8))
+    assert min(eco.beat_cycle[8:]) > 100
 
 
 def test_eco_floor_zero_acts_as_one():
-    beats = [(1, False)] * 10
-    zero = run_egress(beats, drain=lambda cycle: cycle >= 50, revision="eco", credit_floor=0)
-    one = run_egress(beats, drain=lambda cycle: cycle >= 50, revision="eco", credit_floor=1)
+    beats = [(1, False)] * 70
+    zero = run_egress(beats, drain=lambda cycle: cycle >= 100, revision="eco", credit_floor=0)
+    one = run_egress(beats, drain=lambda cycle: cycle >= 100, revision="eco", credit_floor=1)
     assert zero.beat_cycle == one.beat_cycle
     assert zero.min_credits == 0
 
 
 def test_last_beat_needs_marker_credit():
-    beats = [(8, False)] * 7 + [(3, True)]
+    beats = [(8, False)] * 7 + [(8, True)]
     run = run_egress(beats, drain=lambda cycle: cycle >= 40)
     assert run.beat_cycle[:7] == list(range(7))
     assert run.beat_cycle[7] > 40
