@@ -5,7 +5,8 @@ Scamper-ARE Design Review
 The table below keeps the faults that the design reviews found, each with a
 worked failing case, its fix and the testbench run or flow check that covers
 it. DR-1 to DR-13 come from the review of the architecture before design
-work, and R2-1 to R2-5 from a second review of the revised design. The
+work, R2-1 to R2-5 from a second review of the revised design, and R3-1 from
+the first simulation of the whole engine. The
 results of the runs are recorded in runs/.
 
 .. list-table::
@@ -180,8 +181,32 @@ results of the runs are recorded in runs/.
        for it is in the adders, the combining register, the write queue or a
        pending write.
      - engine_tb +test=readout_race.
+   * - R3-1
+     - high
+     - Egress credits counted in beats of LANES words, eight of them, with a
+       round trip of about ten cycles. In tiles where most beats select one
+       pair the host was held off, and the workload run measured 31.25
+       elements per cycle, 0.977 of 32.
+     - Credits count egress buffer words (64). A beat takes one credit for
+       each pair and one for the end marker, and every word read returns
+       one.
+     - engine_tb +test=workload (32.0 elements per cycle after the change).
 
 Two risks were noted without a failing case. Hold buffers on about 2,000 port
 inputs will add several thousand cells to the top, and the slice macros alone
 draw about 1.9 W/mm2, so the top's 2 % share of the IR drop needs a dense M8
 and M9 mesh.
+
+The following weaknesses were found during implementation and are not fixed
+in this revision:
+
+* A clear_status command held across a core reset is sent again after the
+  reload and clears the core_reset_seen bit that the reset has just set.
+  Software should rely on STATUS.started = 0 after a core reset.
+* The group_last bit of the local pair word is no longer used by the pair
+  switch since credits count words.
+* The sparsify path reserves worst-case local queue room for a beat that moves
+  up from the adders, so a full two-tile backlog of peer pairs can stall it for
+  a few cycles near the end of a tile.
+* The pair switch status outputs (peer tiles) follow the flits three cycles
+  later than the first revision did.

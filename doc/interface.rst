@@ -573,7 +573,7 @@ to clk, and every one is registered inside the slice.
    * - egress_credit_return
      - in
      - 1
-     - pulse, one beat credit returned (a group drained)
+     - pulse, one word credit returned (a word left the egress buffer)
    * - peer_pair_valid
      - in
      - 3
@@ -656,7 +656,7 @@ synchronous to clk.
    * - sliceS_egress_credit
      - out
      - 1
-     - pulse, the last word of a group was read from egress buffer S
+     - pulse, a word was read from egress buffer S
    * - sliceS_peer_valid
      - out
      - 3

@@ -88,7 +88,7 @@ The slice contains the units in the table below, in data-flow order.
      - Flip-flop FIFO that takes a whole compacted beat in one cycle and sends
        one word per cycle to the slice's egress buffer in the pair switch
    * - egress credit counter
-     - Beat credits for the staging queue and egress buffer (Section 6.3)
+     - Word credits for the egress buffer (Section 6.3)
    * - local queue
      - Flip-flop FIFO of the slice's own pairs for the merge, 128 words
    * - peer head queues
@@ -214,8 +214,8 @@ table below.
      - bit 48 set, tile in 47:30, all other bits zero
    * - local pair word
      - 50
-     - {group_last, queue word}, where group_last marks the last word of an
-       egress credit group
+     - {group_last, queue word}, where group_last marks the last word of a
+       beat (the pair switch does not use it)
 
 Every stream of words is in tile order, and within a tile in offset order. A
 tile's words from one source end with that tile's end marker, which is sent
@@ -458,7 +458,7 @@ for each size.
    * - egress buffer (4)
      - pair switch
      - 64 words
-     - 64 / LANES = 8 beat credits of LANES words
+     - 64 word credits
    * - egress staging queue
      - slice
      - at least 57 words
@@ -530,25 +530,33 @@ cycles of host beats.
 6.3 Egress Credits
 ------------------
 
-The slice holds EGRESS_CREDITS = 64 / LANES = 8 beat credits, one for each
-LANES entries of its egress buffer. The rules are these:
+The slice holds EGRESS_CREDITS = 64 word credits, one for each entry of its
+egress buffer. The rules are these:
 
-* A beat that selects at least one pair takes one credit at the compaction
-  stage. A beat without a pair takes none.
-* The end marker of a tile takes a credit of its own, and its group is the
-  marker alone.
-* The last beat of a tile waits until the credits cover its pairs, if any,
-  and the marker.
+* A beat takes one credit for each pair it emits at the compaction stage. A
+  beat without a pair takes none.
+* The end marker of a tile takes a credit of its own.
+* The last beat of a tile waits until the credits cover its pairs and the
+  marker.
 * The sparsify pipeline stalls as a whole while the beat at the compaction
   stage lacks the credits it needs, or while the local queue cannot take the
   compacted beat and a marker, counting the words already in flight.
-* A credit returns when the pair switch reads the last word of its group from
-  the egress buffer (egress_credit_return).
+* A credit returns each time the pair switch reads a word from the egress
+  buffer (egress_credit_return).
+
+The plan counted credits in beats of LANES words. With about ten cycles from
+the spending of a credit to its return and only eight beat credits, a run of
+beats that each select one pair held the host off (0.977 of full throughput in
+the workload run), so the credits count words instead. The stall decision is
+made a cycle ahead and takes the worst case of LANES + 1 words for a beat that
+moves up from the adders, so the pipeline runs freely while at least 9 credits
+remain.
 
 The staging queue sends one word per cycle as soon as it holds one, because
 the credits guarantee room in the egress buffer. Its worst case comes from
 eight consecutive beats of LANES pairs. They bring 64 words in 8 cycles while
-7 words leave, so the queue must hold at least 57 words at LANES = 8.
+7 words leave, so the queue must hold at least 57 words at LANES = 8, and the
+64 credits never admit more.
 
 6.4 Deadlock Freedom
 --------------------
