@@ -102,6 +102,7 @@ module config_bridge
   logic                   config_seen_q;
   logic                   config_ack_sync;
   logic                   reload_q;
+  logic                   reload_report_q;
   logic                   reload_sync;
 
   logic [STATUS_BITS-1:0] status_hold_q;
@@ -141,7 +142,7 @@ module config_bridge
 
   sync_cell u_reload_sync (
     .clk (hclk),
-    .d   (reload_q),
+    .d   (reload_report_q),
     .q   (reload_sync)
   );
 
@@ -299,17 +300,50 @@ module config_bridge
   // ---------------------------------------------------------------------------
   // Core status sender
   // ---------------------------------------------------------------------------
+  logic [4:0] status_wait_q;
+  logic       status_send;
+  logic       status_loaded_q;
+
+  // Hold off the first load for 31 cycles after the release. In reset the
+  // request follows the acknowledge, so a request edge can still be on its way
+  // to the fabric, which would then sample the hold while it changes. At the
+  // 2.0 ns fabric clock one pass through both synchronizers is about 16 cycles.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      status_wait_q <= '1;
+    end else if (status_wait_q != '0) begin
+      status_wait_q <= status_wait_q - 1'b1;
+    end
+  end
+
+  assign status_send = (status_wait_q == '0) && (status_ack_sync == status_req_q);
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       status_req_q <= status_ack_sync;
-    end else if (status_ack_sync == status_req_q) begin
+    end else if (status_send) begin
       status_req_q <= !status_req_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst && (status_ack_sync == status_req_q)) begin
+    if (!core_rst && status_send) begin
       status_hold_q <= core_status;
+    end
+  end
+
+  // Keep the reload flag up until the reload is in and the first status taken
+  // after the reset has been acknowledged. The fabric masks core_ready and
+  // started with it and would otherwise show them from before the reset.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      status_loaded_q <= 1'b0;
+      reload_report_q <= 1'b1;
+    end else if (status_send) begin
+      status_loaded_q <= 1'b1;
+      if (status_loaded_q && !reload_q) begin
+        reload_report_q <= 1'b0;
+      end
     end
   end
 

@@ -122,9 +122,12 @@ module reset_control
     end
   end
 
+  // started is reported from the cycle after the load pulse, when the tile
+  // counter and the estimator hold the loaded values. Otherwise one status
+  // sample can pair started with the tile from before the load.
   assign tile_load       = tile_load_q;
   assign core_ready      = ready_q;
-  assign started         = started_q;
+  assign started         = started_q && !tile_load_q;
   assign core_reset_seen = reset_seen_q;
   assign host_enable     = host_enable_q;
 
