@@ -677,8 +677,10 @@ Configuration and status cross between hclk and clk as whole vectors. The
 fabric holds every read-write field and the command bits, and a transfer
 passes the held vector to the core, where it is captured at once. Status
 crosses back the same way, continuously, so every read of the RO registers
-returns values from one core cycle. A status change in the core reaches the
-fabric copy within about ten hclk cycles (estimate).
+returns values from one core cycle. STATUS.started is set in the same core
+cycle in which CURRENT_TILE and CURRENT_THRESHOLD take the loaded values. A
+status change in the core reaches the fabric copy within about ten hclk cycles
+(estimate).
 
 The rules seen at the register port are these:
 
