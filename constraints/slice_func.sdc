@@ -22,7 +22,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Drivers, loads and derates
 # -----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [all_outputs]
+# Every output drives about 35 fF of channel wire to the top's flop, so the
+# port drivers are sized for 40 fF rather than a pin load
+set_load 40 [all_outputs]
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
