@@ -12,6 +12,7 @@ SIGNOFF_CORES ?= 4
 
 include flow/flow.mk
 include tools/sim.mk
+include tools/equiv.mk
 
 .PHONY: all check test model-test unit-test lock bench mutants early flow \
         floorplan-check equivalence signoff clean
