@@ -22,6 +22,23 @@ name = "shift"
 sdc  = ["constraints/engine_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets beside the locked ones
+# -----------------------------------------------------------------------------
+# The tester holds the scan ports still in functional mode
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+# Shift runs at 10 ns, and every port keeps a 3 ns budget there
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# -----------------------------------------------------------------------------
 # Macros inside the partitions
 # -----------------------------------------------------------------------------
 [[macro]]
