@@ -2,8 +2,10 @@
 # equiv.mk - equivalence of the layout netlists with the RTL
 # =============================================================================
 
+# A level that needs longer than the budget is split by unit rather than
+# given more time
 EQUIV_THREADS ?= 4
-EQUIV_WALL_S  ?= 1800
+EQUIV_WALL_S  ?= 600
 
 equiv_comma := ,
 equiv_list   = $(subst ' ','$(equiv_comma) ',$(patsubst %,'%',$(strip $(1))))
