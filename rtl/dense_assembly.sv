@@ -21,6 +21,8 @@ module dense_assembly
 );
 
   localparam int POINTER_BITS = $clog2(DENSE_CREDITS);
+  localparam int GROUPS       = 2;
+  localparam int GROUP_BITS   = QUARTER_BITS / GROUPS;
 
   // ---------------------------------------------------------------------------
   // Boundary registers
@@ -57,24 +59,18 @@ module dense_assembly
   logic [SLICES*QUARTER_BITS-1:0] head_data;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_fifo
-    logic [POINTER_BITS-1:0] write_q;
-    logic [POINTER_BITS-1:0] read_q;
-    logic [POINTER_BITS:0]   count_q;
-    logic                    row_last [DENSE_CREDITS];
-    logic [QUARTER_BITS-1:0] row_data [DENSE_CREDITS];
+    logic [POINTER_BITS-1:0]  write_q;
+    logic [POINTER_BITS:0]    count_q;
+    logic [DENSE_CREDITS-1:0] row_last;
+    logic [QUARTER_BITS-1:0]  row_data [DENSE_CREDITS];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         write_q <= '0;
-        read_q  <= '0;
         count_q <= '0;
       end else begin
         if (in_valid_q[s]) begin
           write_q <= write_q + 1'b1;
-        end
-
-        if (pop) begin
-          read_q <= read_q + 1'b1;
         end
 
         count_q <= count_q + {{POINTER_BITS{1'b0}}, in_valid_q[s]} - {{POINTER_BITS{1'b0}}, pop};
@@ -105,23 +101,46 @@ module dense_assembly
       assign row_data[r] = data_q;
     end
 
-    assign fifo_ready[s]                              = (count_q != '0);
-    assign head_last[s]                               = row_last[read_q];
-    assign head_data[s*QUARTER_BITS +: QUARTER_BITS] = row_data[read_q];
+    // Head read as an AND-OR of one-hot row selects, one copy per 64 bits,
+    // so that no decoded pointer fans out to the whole quarter
+    for (genvar g = 0; g < GROUPS; g++) begin : g_read
+      logic [DENSE_CREDITS-1:0] read_select_q;
+      logic [GROUP_BITS-1:0]    group_data;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          read_select_q <= DENSE_CREDITS'(1);
+        end else if (pop) begin
+          read_select_q <= {read_select_q[DENSE_CREDITS-2:0], read_select_q[DENSE_CREDITS-1]};
+        end
+      end
+
+      always_comb begin
+        group_data = '0;
+        for (int r = 0; r < DENSE_CREDITS; r++) begin
+          group_data = group_data | ({GROUP_BITS{read_select_q[r]}} & row_data[r][g*GROUP_BITS +: GROUP_BITS]);
+        end
+      end
+
+      assign head_data[s*QUARTER_BITS + g*GROUP_BITS +: GROUP_BITS] = group_data;
+    end
+
+    assign fifo_ready[s] = (count_q != '0);
+    assign head_last[s]  = |(g_read[0].read_select_q & row_last);
   end
 
   // ---------------------------------------------------------------------------
   // Output register and skid
   // ---------------------------------------------------------------------------
-  // dense_tready steers only these two registers. The FIFOs pop against the
-  // skid being empty, which is a flop, so the port input reaches no deeper.
-  logic                 out_valid_q;
-  logic                 out_last_q;
-  logic [FLIT_BITS-1:0] out_data_q;
-  logic                 skid_valid_q;
-  logic                 skid_last_q;
-  logic [FLIT_BITS-1:0] skid_data_q;
-  logic                 out_free;
+  // dense_tready reaches only the clock gate enables of the output row, not
+  // the load selects of its 512 flops. The FIFOs pop against the skid being
+  // empty, which is a flop, so the port input reaches no deeper.
+  logic              out_valid_q;
+  logic              out_last_q;
+  logic              skid_valid_q;
+  logic              skid_last_q;
+  logic [SLICES-1:0] skid_copy_q;
+  logic              out_free;
 
   assign pop      = (&fifo_ready) && !skid_valid_q;
   assign out_free = !out_valid_q || dense_tready;
@@ -130,12 +149,15 @@ module dense_assembly
     if (rst) begin
       out_valid_q  <= 1'b0;
       skid_valid_q <= 1'b0;
+      skid_copy_q  <= '0;
     end else begin
       if (out_free) begin
         out_valid_q  <= skid_valid_q || pop;
         skid_valid_q <= 1'b0;
+        skid_copy_q  <= '0;
       end else if (pop) begin
         skid_valid_q <= 1'b1;
+        skid_copy_q  <= '1;
       end
     end
   end
@@ -143,20 +165,49 @@ module dense_assembly
   always_ff @(posedge clk) begin
     if (out_free) begin
       out_last_q <= skid_valid_q ? skid_last_q : (&head_last);
-      out_data_q <= skid_valid_q ? skid_data_q : head_data;
+    end
+
+    if (pop) begin
+      skid_last_q <= (&head_last);
     end
   end
 
-  // The skid row loads on every pop, so only the output row sees the port
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      skid_last_q <= (&head_last);
-      skid_data_q <= head_data;
+  // Gated rows, one quarter each
+  logic [FLIT_BITS-1:0] out_data;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_out
+    logic                    out_clk;
+    logic                    skid_clk;
+    logic [QUARTER_BITS-1:0] out_data_q;
+    logic [QUARTER_BITS-1:0] skid_data_q;
+
+    clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (out_free),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
+    clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (pop),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_data_q <= skid_copy_q[s] ? skid_data_q : head_data[s*QUARTER_BITS +: QUARTER_BITS];
     end
+
+    always_ff @(posedge skid_clk) begin
+      skid_data_q <= head_data[s*QUARTER_BITS +: QUARTER_BITS];
+    end
+
+    assign out_data[s*QUARTER_BITS +: QUARTER_BITS] = out_data_q;
   end
 
   assign dense_tvalid = out_valid_q;
   assign dense_tlast  = out_last_q;
-  assign dense_tdata  = out_data_q;
+  assign dense_tdata  = out_data;
 
 endmodule

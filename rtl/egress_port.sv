@@ -22,7 +22,9 @@ module egress_port
 
   // The port register is one of the EGRESS_FLIT_CREDITS entries, and a credit
   // goes back when a flit leaves the port.
-  localparam int ROWS = EGRESS_FLIT_CREDITS - 1;
+  localparam int ROWS       = EGRESS_FLIT_CREDITS - 1;
+  localparam int GROUPS     = 4;
+  localparam int GROUP_BITS = FLIT_BITS / GROUPS;
 
   // ---------------------------------------------------------------------------
   // Boundary register
@@ -54,7 +56,6 @@ module egress_port
   logic [FLIT_BITS-1:0] row_data [ROWS];
   logic                 out_valid_q;
   logic                 out_last_q;
-  logic [FLIT_BITS-1:0] out_data_q;
   logic                 out_free;
   logic                 fire;
   logic                 row_push;
@@ -145,16 +146,41 @@ module egress_port
     endcase
   end
 
+  // While out_free is high, row_pop equals a non-empty row count, so the
+  // data select comes from flops and egress_tready reaches only the gate
+  // enables of the port row
+  logic                 from_rows;
+  logic [FLIT_BITS-1:0] out_data;
+
+  assign from_rows = (row_count_q != 2'd0);
+
   always_ff @(posedge clk) begin
     if (out_free) begin
-      out_last_q <= row_pop ? head_last : in_last_q;
-      out_data_q <= row_pop ? head_data : in_data_q;
+      out_last_q <= from_rows ? head_last : in_last_q;
     end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_out
+    logic                  out_clk;
+    logic [GROUP_BITS-1:0] out_data_q;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (out_free),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_data_q <= from_rows ? head_data[g*GROUP_BITS +: GROUP_BITS] : in_data_q[g*GROUP_BITS +: GROUP_BITS];
+    end
+
+    assign out_data[g*GROUP_BITS +: GROUP_BITS] = out_data_q;
   end
 
   assign switch_credit = credit_q;
   assign egress_tvalid = out_valid_q;
   assign egress_tlast  = out_last_q;
-  assign egress_tdata  = out_data_q;
+  assign egress_tdata  = out_data;
 
 endmodule
