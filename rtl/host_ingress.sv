@@ -34,6 +34,8 @@ module host_ingress
 );
 
   localparam int CREDIT_BITS = $clog2(INGRESS_CREDITS + 1);
+  localparam int GROUP_BITS  = 64;
+  localparam int GROUPS      = FLIT_BITS / GROUP_BITS;
 
   // ---------------------------------------------------------------------------
   // Port register
@@ -79,7 +81,6 @@ module host_ingress
   assign head_from_skid = (skid_count_q != 2'd0);
   assign head_valid     = head_from_skid || port_valid_q;
   assign head_last      = head_from_skid ? skid_last[skid_read_q] : port_last_q;
-  assign head_data      = head_from_skid ? skid_data[skid_read_q] : port_data_q;
 
   assign skid_push       = port_valid_q && (head_from_skid || !issue);
   assign skid_pop        = head_from_skid && issue;
@@ -127,6 +128,31 @@ module host_ingress
 
     assign skid_last[r] = row_last_q;
     assign skid_data[r] = row_data_q;
+  end
+
+  // The data select runs from one copy of head_from_skid and skid_read_q per
+  // 64 bits, so that no select flop fans out to the whole beat
+  for (genvar g = 0; g < GROUPS; g++) begin : g_head
+    logic from_skid_q;
+    logic read_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        from_skid_q <= 1'b0;
+        read_q      <= 1'b0;
+      end else begin
+        from_skid_q <= (skid_count_next != 2'd0);
+
+        if (skid_pop) begin
+          read_q <= !read_q;
+        end
+      end
+    end
+
+    assign head_data[g*GROUP_BITS +: GROUP_BITS] =
+      !from_skid_q ? port_data_q[g*GROUP_BITS +: GROUP_BITS] :
+      read_q       ? skid_data[1][g*GROUP_BITS +: GROUP_BITS] :
+                     skid_data[0][g*GROUP_BITS +: GROUP_BITS];
   end
 
   assign host_tready = host_tready_q;
