@@ -17,6 +17,8 @@ include tools/equiv.mk
 .PHONY: all check test model-test unit-test lock bench mutants early flow \
         floorplan-check equivalence signoff clean
 
+.DEFAULT_GOAL := all
+
 all: test
 
 # -----------------------------------------------------------------------------
