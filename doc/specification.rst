@@ -1066,21 +1066,21 @@ slice has four chains and the pair switch two. The top chain c = 2k + j
    * - Chain
      - Clock
      - Path from scan_in[c] to scan_out[c]
-   * - 0
-     - core
-     - u_slice_0 chains 0 and 1, u_pair_switch chain 0, top flops
-   * - 1
-     - core
-     - u_slice_0 chains 2 and 3, u_pair_switch chain 1, top flops
-   * - 2 to 7
+   * - 0, 1, 4 to 7
      - core
      - u_slice_k chains 2j and 2j + 1, top flops
+   * - 2, 3
+     - core
+     - u_slice_1 chains 2j and 2j + 1, u_pair_switch chain j, top flops
    * - 8
      - fabric
      - top flops of the fabric domain
 
 The flow stitches the partitions' chains and inserts the top's own flops in
 front of scan_out, and in the RTL every partition drives its scan_out to zero.
+The pair switch chains follow u_slice_1, its neighbour, because a chain from
+u_slice_0 crossed the die and missed the functional-mode clock by 68 ps in the
+top placement.
 No chain ends on the first stage of a synchronizer. This keeps a captured
 metastable value one shift away from a scan output. The scan_en net is
 buffered as a tree, since it reaches every scan flop and every clock gate.

@@ -597,7 +597,7 @@ module engine
     .clk                  (clk),
     .rst                  (switch_rst),
     .scan_en              (scan_en),
-    .scan_in              ({slice_scan_out[0][3], slice_scan_out[0][1]}),
+    .scan_in              ({slice_scan_out[1][3], slice_scan_out[1][1]}),
     .scan_out             (switch_scan_out),
     .config_clear_status  (switch_clear_q),
     .status_peer_tile     (switch_peer_tile),
@@ -649,9 +649,10 @@ module engine
   assign unused_signals = ^{scan_in[8], slice_merge_tile[0], slice_merge_tile[1],
                             slice_merge_tile[2], slice_merge_tile[3]};
 
-  assign scan_out[1:0] = switch_scan_out;
-  assign scan_out[2]   = slice_scan_out[1][1];
-  assign scan_out[3]   = slice_scan_out[1][3];
+  assign scan_out[0]   = slice_scan_out[0][1];
+  assign scan_out[1]   = slice_scan_out[0][3];
+  assign scan_out[2]   = switch_scan_out[0];
+  assign scan_out[3]   = switch_scan_out[1];
   assign scan_out[4]   = slice_scan_out[2][1];
   assign scan_out[5]   = slice_scan_out[2][3];
   assign scan_out[6]   = slice_scan_out[3][1];
