@@ -312,7 +312,7 @@ class Checker:
         first_stage = re.compile(pattern.replace(".", r"\.").replace("*", ".*") + "$")
         expected = CHAINS[self.level]
         if len(clocks) != expected:
-            self.fail(f"the flow stitches {len(clocks)} chains, the contract has {expected}")
+            self.fail(f"the flow stitches {len(clocks)} chains, the specification has {expected}")
         complete = 0
         for chain in range(expected):
             start = pin_net.get(("PIN", f"scan_in[{chain}]")) or pin_net.get(("PIN", f"scan_in\\[{chain}\\]"))
