@@ -24,7 +24,7 @@ all: test
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-check: lock test bench flow early equivalence floorplan-check
+check: lock test bench mutants flow early equivalence floorplan-check
 
 # -----------------------------------------------------------------------------
 # Reference model
