@@ -82,12 +82,16 @@ bench:
 	  test $${PIPESTATUS[0]} -eq 0; \
 	done
 
+# The three levels run side by side, each on its own cores
 mutants:
-	@set -e; for level in $(LEVELS); do \
+	@mkdir -p build/signoff
+	@pids=""; for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only mutants \
-	    --out build/signoff/$$level.mutants | tail -25; \
-	  test $${PIPESTATUS[0]} -eq 0; \
-	done
+	    --out build/signoff/$$level.mutants > build/signoff/$$level.mutants.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do tail -25 build/signoff/$$level.mutants.log; done; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Layout through placement
@@ -95,12 +99,15 @@ mutants:
 flow: place-slice place-pair_switch views-slice views-pair_switch place-engine
 
 early:
-	@set -e; for level in $(LEVELS); do \
+	@mkdir -p build/signoff
+	@pids=""; for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) \
 	    --early build/$$level/base/place/$$level.def \
-	    --out build/signoff/$$level.early | tail -25; \
-	  test $${PIPESTATUS[0]} -eq 0; \
-	done
+	    --out build/signoff/$$level.early > build/signoff/$$level.early.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do tail -25 build/signoff/$$level.early.log; done; \
+	exit $$status
 
 floorplan-check:
 	@set -e; for level in $(LEVELS); do \
