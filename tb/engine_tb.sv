@@ -1494,6 +1494,21 @@ module engine_tb;
     check_register(REG_THRESHOLD_INIT, 32'(config_value.threshold_init), 32'h0000_7FFF, "THRESHOLD_INIT");
   endtask
 
+  // Only exact once the peers have sent every flit of the tiles prepared
+  task automatic check_peer_tiles(input string when);
+    for (int p = 0; p < 3; p++) begin
+      poll_register(REG_PEER0_TILE + 32'(4 * p), {1'b1, 13'h0, peer_last_tile[p]}, 32'h8003_FFFF,
+                    $sformatf("PEER%0d_TILE %s", p, when), 40);
+    end
+  endtask
+
+  task automatic check_peers_unseen(input string when);
+    for (int p = 0; p < 3; p++) begin
+      poll_register(REG_PEER0_TILE + 32'(4 * p), 32'h0, 32'h8000_0000,
+                    $sformatf("PEER%0d_TILE seen bit %s", p, when), 40);
+    end
+  endtask
+
   // Restart tile, load command, then wait until the host may send
   task automatic start_tiles(input logic [17:0] start_tile);
     ahb_write(REG_TILE_START, 32'(start_tile));
@@ -1802,10 +1817,7 @@ module engine_tb;
     bring_up(config_value);
     run_tiles(6);
     report_throughput(0, 5);
-    for (int p = 0; p < 3; p++) begin
-      check_register(REG_PEER0_TILE + 32'(4 * p), {1'b1, 13'h0, peer_last_tile[p]}, 32'h8003_FFFF,
-                     $sformatf("PEER%0d_TILE", p));
-    end
+    check_peer_tiles("after the workload");
     check_register(REG_CURRENT_TILE, 32'(tile_add(config_value.tile_start, 6)), 32'h0003_FFFF, "CURRENT_TILE");
     check_register(REG_CURRENT_THRESHOLD, 32'(estimator.current), 32'h0000_7FFF, "CURRENT_THRESHOLD");
     check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS");
@@ -1821,6 +1833,7 @@ module engine_tb;
     peer_enable   = 1'b0;
     power_on();
     bring_up(config_value);
+    check_peers_unseen("before any peer flit");
     prepare_tiles(3);
     while (egress_tiles_done < 3) begin
       @(negedge clk);
@@ -1835,6 +1848,7 @@ module engine_tb;
     end
     peer_enable = 1'b1;
     wait_drained(3);
+    check_peer_tiles("after the latency probes");
   endtask
 
   task automatic test_egress_block();
@@ -1859,6 +1873,7 @@ module engine_tb;
         egress_ready_mode = READY_ODD_RUNS;
       end
     join
+    check_peer_tiles("after the egress blocks");
   endtask
 
   task automatic test_tile_order();
@@ -1875,6 +1890,7 @@ module engine_tb;
     bring_up(config_value);
     run_tiles(4);
     check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS");
+    check_peer_tiles("with the peers a tile ahead");
   endtask
 
   task automatic test_core_reset();
@@ -1934,6 +1950,7 @@ module engine_tb;
     run_tiles(8);
     check_register(REG_CURRENT_THRESHOLD, 32'(estimator.current), 32'h0000_7FFF, "CURRENT_THRESHOLD");
     check_register(REG_CURRENT_TILE, 32'(tile_add(config_value.tile_start, 8)), 32'h0003_FFFF, "CURRENT_TILE");
+    check_peer_tiles("after the threshold gaps");
     for (int k = 2; k < 8; k++) begin
       $display("INFO tile %0d threshold %04h", k, estimate_after[k - 2]);
     end
@@ -1951,6 +1968,7 @@ module engine_tb;
     power_on();
     bring_up(config_value);
     run_tiles(4);
+    check_peer_tiles("after the stalls");
   endtask
 
   task automatic test_last_offsets();
@@ -1964,6 +1982,7 @@ module engine_tb;
     bring_up(config_value);
     run_tiles(5);
     report_throughput(0, 4);
+    check_peer_tiles("after the last offsets");
   endtask
 
   task automatic test_tile_wrap();
@@ -1974,9 +1993,12 @@ module engine_tb;
     peer_lead = '{-TILE_BEATS, 0, 20};
     power_on();
     bring_up(config_value);
-    run_tiles(4);
+    run_tiles(1);
+    check_peer_tiles("at tile 3FFFE");
+    run_tiles(3);
     check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS with no stale drop");
     check_register(REG_CURRENT_TILE, 32'h0000_0002, 32'h0003_FFFF, "CURRENT_TILE after the wrap");
+    check_peer_tiles("after the wrap");
   endtask
 
   task automatic test_readout_race();
@@ -1991,6 +2013,7 @@ module engine_tb;
     bring_up(config_value);
     run_tiles(4);
     check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS with no stale drop");
+    check_peer_tiles("after the readout race");
   endtask
 
   // Reset swept across a configuration transfer; kind 0 core, 1 fabric,
@@ -2060,6 +2083,7 @@ module engine_tb;
       wait_cycles(400);
       check_register(REG_STATUS, 32'h0000_0004, 32'h0000_0004,
                      $sformatf("STATUS after a core reset %0d cycles into the load command", delay));
+      check_peers_unseen("after a core reset");
     end
 
     // The core must use what the register reads back. A load repeated after
