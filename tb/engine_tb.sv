@@ -156,7 +156,8 @@ module engine_tb;
     PEER_LAST,
     PEER_SPECIAL,
     PEER_CANCEL,
-    PEER_DRIBBLE
+    PEER_DRIBBLE,
+    PEER_BLOCKS
   } peer_mode_t;
 
   typedef enum int {
@@ -639,6 +640,7 @@ module engine_tb;
         PEER_NONE:    wanted = 0;
         PEER_LIGHT:   wanted = data_rand(7);
         PEER_CAP:     wanted = PAIR_LIMIT;
+        PEER_BLOCKS:  wanted = PAIR_LIMIT;
         PEER_LAST:    wanted = PAIR_LIMIT;
         PEER_DRIBBLE: wanted = 12;
         PEER_CANCEL:  wanted = PAIR_LIMIT;
@@ -704,11 +706,13 @@ module engine_tb;
       end
     end
 
-    // Flits in offset order across the slices, end flags at the end of the tile
+    // Flits in offset order across the slices, or slice by slice in block
+    // mode, end flags at the end of the tile
     total        = count[0] + count[1] + count[2] + count[3];
     placed       = 0;
     pending      = 4'hF;
-    flags_early  = (mode == PEER_SPECIAL || mode == PEER_RANDOM) && (data_rand(2) == 1);
+    flags_early  = ((mode == PEER_SPECIAL || mode == PEER_RANDOM) && (data_rand(2) == 1))
+                   || (mode == PEER_BLOCKS);
     separate_end = (data_rand(3) == 0);
     while ((placed < total) || (pending != 4'h0)) begin
       entry.data  = '0;
@@ -725,9 +729,11 @@ module engine_tb;
       while ((pairs < capacity) && (placed < total)) begin
         int best;
         best = -1;
-        for (int s = 0; s < 4; s++) begin
+        for (int n = 0; n < 4; n++) begin
+          int s;
+          s = (mode == PEER_BLOCKS) ? (n + k + p) % 4 : n;
           if (pointer[s] < count[s]) begin
-            if ((best < 0) || (offsets[s][pointer[s]] < offsets[best][pointer[best]])) begin
+            if ((best < 0) || ((mode != PEER_BLOCKS) && (offsets[s][pointer[s]] < offsets[best][pointer[best]]))) begin
               best = s;
             end
           end
@@ -1891,6 +1897,16 @@ module engine_tb;
     run_tiles(4);
     check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS");
     check_peer_tiles("with the peers a tile ahead");
+
+    // Peers two tiles ahead and one slice at a time. The first slice of each
+    // tile finds the previous tile still in its FIFO, so one FIFO per peer
+    // fills to its depth while the unpacker has more words for it, and the
+    // first slice rotates so that all twelve do over four tiles.
+    peer_mode = '{PEER_BLOCKS, PEER_BLOCKS, PEER_BLOCKS};
+    peer_lead = '{-2 * TILE_BEATS, -2 * TILE_BEATS, -2 * TILE_BEATS};
+    run_tiles(5);
+    check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS after the peer FIFOs filled");
+    check_peer_tiles("after the peer FIFOs filled");
   endtask
 
   task automatic test_core_reset();
