@@ -14,7 +14,7 @@ include flow/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 
-.PHONY: all check test model-test unit-test lock bench mutants early flow \
+.PHONY: all check test model-test unit-test lock bench mutants early flow placed-slack \
         floorplan-check equivalence signoff clean
 
 .DEFAULT_GOAL := all
@@ -24,7 +24,7 @@ all: test
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-check: lock test bench mutants flow early equivalence floorplan-check
+check: lock test bench mutants flow placed-slack early equivalence floorplan-check
 
 # -----------------------------------------------------------------------------
 # Reference model
@@ -97,6 +97,12 @@ mutants:
 # Layout through placement
 # -----------------------------------------------------------------------------
 flow: place-slice place-pair_switch views-slice views-pair_switch place-engine
+
+# Negative placed slack fails unless signoff/pending lists it
+placed-slack:
+	@status=0; for level in $(LEVELS); do \
+	  $(PYTHON) scripts/check_placed_slack.py $$level build/$$level/base/place/report_place.log || status=1; \
+	done; exit $$status
 
 early:
 	@mkdir -p build/signoff
