@@ -145,7 +145,8 @@ module engine_tb;
     GRADIENT_CLUSTER,
     GRADIENT_SPECIAL,
     GRADIENT_CANCEL,
-    GRADIENT_SPARSE
+    GRADIENT_SPARSE,
+    GRADIENT_HISTOGRAM
   } gradient_mode_t;
 
   typedef enum int {
@@ -538,6 +539,42 @@ module engine_tb;
               gradient[beat * 32 + j] = big_value();
             end
           end
+        end
+      end
+
+      // Tiles in sixes: every bucket but 0 equally full, the same sums
+      // doubled, two tiles that cancel every residual, nearly all sums in
+      // bucket 1, and those doubled. The residuals stay exact in BF16, so
+      // the sums land in the buckets chosen here.
+      GRADIENT_HISTOGRAM: begin
+        for (int e = 0; e < TILE_ELEMENTS; e++) begin
+          int          bucket;
+          int          exponent;
+          logic [31:0] carried;
+          bucket   = 1 + (13 * (e >> 5) + (e & 7)) % 31;
+          exponent = int'(core_config.hist_base) + bucket;
+          carried  = residual[e];
+          if (carried[15:0] != 0) begin
+            fail($sformatf("histogram tile %0d: residual %08h of element %0d is not a BF16 value", k, carried, e));
+          end
+          case (k % 6)
+            0: gradient[e] = {1'(data_rand(2)), 8'(exponent), 7'(data_rand(128))};
+            4: begin
+              if ((13 * (e >> 5) + (e & 7)) % 41 == 0) begin
+                gradient[e] = 16'h0000;
+              end else begin
+                gradient[e] = {1'(data_rand(2)), 8'(int'(core_config.hist_base) + 1), 7'(data_rand(128))};
+              end
+            end
+            1, 5: begin
+              if (carried[30:0] == 0) begin
+                gradient[e] = {1'(data_rand(2)), 8'(int'(core_config.hist_base) + 1), 7'(data_rand(128))};
+              end else begin
+                gradient[e] = carried[31:16];
+              end
+            end
+            default: gradient[e] = {~carried[31], carried[30:16]};
+          endcase
         end
       end
 
@@ -1970,6 +2007,32 @@ module engine_tb;
     for (int k = 2; k < 8; k++) begin
       $display("INFO tile %0d threshold %04h", k, estimate_after[k - 2]);
     end
+
+    // Histograms shaped so that the candidate bucket moves when a bucket
+    // above 0 loses its counts or gains a lane's worth. The estimator
+    // follows the candidate at once, and its state is read in the middle of
+    // the next tile, after the update and before the following one.
+    core_reset_pulse();
+    config_value                = reset_config();
+    config_value.hist_base      = 8'h00;
+    config_value.target_count   = 15'd16128;
+    config_value.smooth_shift   = 3'd0;
+    config_value.lower_window   = 4'd1;
+    config_value.threshold_init = 15'h0080;
+    write_config(config_value);
+    gradient_mode = GRADIENT_HISTOGRAM;
+    host_gap_mode = GAP_NONE;
+    peer_mode     = '{PEER_LIGHT, PEER_LIGHT, PEER_LIGHT};
+    start_tiles(18'(data_rand(TILE_MODULUS)));
+    prepare_tiles(6);
+    for (int k = 0; k < 5; k++) begin
+      wait_host_beats(epoch_base_beats + longint'((k + 1) * TILE_BEATS + TILE_BEATS / 2));
+      check_register(REG_CURRENT_THRESHOLD, 32'(estimate_after[k]), 32'h0000_7FFF,
+                     $sformatf("CURRENT_THRESHOLD after histogram tile %0d", k));
+    end
+    wait_drained(6);
+    check_register(REG_CURRENT_THRESHOLD, 32'(estimator.current), 32'h0000_7FFF,
+                   "CURRENT_THRESHOLD after the histogram tiles");
   endtask
 
   task automatic test_stalls();
