@@ -158,7 +158,8 @@ module engine_tb;
     PEER_SPECIAL,
     PEER_CANCEL,
     PEER_DRIBBLE,
-    PEER_BLOCKS
+    PEER_BLOCKS,
+    PEER_ROUND
   } peer_mode_t;
 
   typedef enum int {
@@ -450,6 +451,19 @@ module engine_tb;
     endcase
   endfunction
 
+  // Peers 0 to 2 send 1, 2^-8 and 2^-18 of one sign, so that the FP32 sum has
+  // bits 15 and 5 of its fraction set and rounds up to BF16 only because of
+  // bit 5
+  function automatic logic [15:0] round_value(int p, int offset);
+    logic sign;
+    sign = 1'(offset ^ (offset >> 4));
+    case (p)
+      0:       return {sign, 15'h3F80};
+      1:       return {sign, 15'h3B80};
+      default: return {sign, 15'h3680};
+    endcase
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Gradients of one tile
   // ---------------------------------------------------------------------------
@@ -678,6 +692,7 @@ module engine_tb;
         PEER_LIGHT:   wanted = data_rand(7);
         PEER_CAP:     wanted = PAIR_LIMIT;
         PEER_BLOCKS:  wanted = PAIR_LIMIT;
+        PEER_ROUND:   wanted = 40;
         PEER_LAST:    wanted = PAIR_LIMIT;
         PEER_DRIBBLE: wanted = 12;
         PEER_CANCEL:  wanted = PAIR_LIMIT;
@@ -690,6 +705,13 @@ module engine_tb;
       end
       marked = 0;
       tries  = 0;
+
+      // The same offsets on every peer
+      if (mode == PEER_ROUND) begin
+        for (int n = 0; n < 64; n++) begin
+          mark_offset(hot_offset[s][n], marked, wanted);
+        end
+      end
 
       // Every local offset, so that most sums have four terms
       if (mode == PEER_CANCEL) begin
@@ -732,6 +754,7 @@ module engine_tb;
           case (mode)
             PEER_SPECIAL: value = (data_rand(3) == 0) ? special_value() : gradient_like(top);
             PEER_CANCEL:  value = cancel_value();
+            PEER_ROUND:   value = round_value(p, offset);
             default:      value = gradient_like(top);
           endcase
           offsets[s][count[s]] = offset;
@@ -2093,6 +2116,11 @@ module engine_tb;
     run_tiles(4);
     check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS with no stale drop");
     check_peer_tiles("after the readout race");
+
+    // Three-term sums whose BF16 rounding depends on a low fraction bit of
+    // the accumulated word
+    peer_mode = '{PEER_ROUND, PEER_ROUND, PEER_ROUND};
+    run_tiles(2);
   endtask
 
   // Reset swept across a configuration transfer; kind 0 core, 1 fabric,
