@@ -71,13 +71,13 @@ set_input_delay  {*}$core -max 256 $egress_in
 set_input_delay  {*}$core -min 0   $egress_in
 
 # Scan chains 0 to 7. The tester holds the scan pins still while scan_en is
-# low, so no time is given outside, and the whole period covers the wire from
-# the south edge to the far slices.
+# low, so only 64 ps go outside, and the rest of the period covers the wire
+# from the south edge to the far slices.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay  {*}$core -max 0 $core_scan_in
+set_input_delay  {*}$core -max 64 $core_scan_in
 set_input_delay  {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max 64 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # core reset
@@ -98,9 +98,9 @@ set_output_delay {*}$fabric -max 900 $ahb_out
 set_output_delay {*}$fabric -min 0   $ahb_out
 
 # scan chain 8, held still like the others
-set_input_delay  {*}$fabric -max 0 [get_ports {scan_in[8]}]
+set_input_delay  {*}$fabric -max 64 [get_ports {scan_in[8]}]
 set_input_delay  {*}$fabric -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$fabric -max 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric -max 64 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 
 # fabric reset

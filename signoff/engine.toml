@@ -24,12 +24,13 @@ sdc  = ["constraints/engine_shift.sdc"]
 # -----------------------------------------------------------------------------
 # Port budgets beside the locked ones
 # -----------------------------------------------------------------------------
-# The tester holds the scan ports still in functional mode
+# The tester holds the scan ports still in functional mode, so they get a
+# tenth of the core period outside
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.064]
+output_ns = [0.0, 0.064]
 
 # Shift runs at 10 ns, and every port keeps a 3 ns budget there
 [[timing.port]]
