@@ -159,7 +159,8 @@ module engine_tb;
     PEER_CANCEL,
     PEER_DRIBBLE,
     PEER_BLOCKS,
-    PEER_ROUND
+    PEER_ROUND,
+    PEER_PAIRED
   } peer_mode_t;
 
   typedef enum int {
@@ -464,6 +465,17 @@ module engine_tb;
     endcase
   endfunction
 
+  // The streams of ranks 2 and 3 send x and -x at even offsets and x twice
+  // at odd ones, so s23 alone makes the sum and is +0 at every even offset
+  function automatic logic [15:0] paired_value(int rank, int offset);
+    logic [15:0] value;
+    value = {1'(offset >> 1), 8'(100 + offset % 20), 7'(offset)};
+    if ((rank == 3) && (offset % 2 == 0)) begin
+      value[15] = ~value[15];
+    end
+    return value;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Gradients of one tile
   // ---------------------------------------------------------------------------
@@ -693,6 +705,7 @@ module engine_tb;
         PEER_CAP:     wanted = PAIR_LIMIT;
         PEER_BLOCKS:  wanted = PAIR_LIMIT;
         PEER_ROUND:   wanted = 40;
+        PEER_PAIRED:  wanted = (stream_rank(slot_config[slot], p + 1) >= 2) ? 40 : 0;
         PEER_LAST:    wanted = PAIR_LIMIT;
         PEER_DRIBBLE: wanted = 12;
         PEER_CANCEL:  wanted = PAIR_LIMIT;
@@ -707,7 +720,7 @@ module engine_tb;
       tries  = 0;
 
       // The same offsets on every peer
-      if (mode == PEER_ROUND) begin
+      if ((mode == PEER_ROUND) || (mode == PEER_PAIRED)) begin
         for (int n = 0; n < 64; n++) begin
           mark_offset(hot_offset[s][n], marked, wanted);
         end
@@ -755,6 +768,7 @@ module engine_tb;
             PEER_SPECIAL: value = (data_rand(3) == 0) ? special_value() : gradient_like(top);
             PEER_CANCEL:  value = cancel_value();
             PEER_ROUND:   value = round_value(p, offset);
+            PEER_PAIRED:  value = paired_value(stream_rank(slot_config[slot], p + 1), offset);
             default:      value = gradient_like(top);
           endcase
           offsets[s][count[s]] = offset;
@@ -2120,6 +2134,18 @@ module engine_tb;
     // Three-term sums whose BF16 rounding depends on a low fraction bit of
     // the accumulated word
     peer_mode = '{PEER_ROUND, PEER_ROUND, PEER_ROUND};
+    run_tiles(2);
+
+    // Sums that cancel to zero in the rank 2 and 3 adder alone, with the
+    // local stream at rank 0 so that two peers hold those ranks
+    config_value.rank_local = 2'd0;
+    config_value.rank_peer0 = 2'd2;
+    config_value.rank_peer1 = 2'd1;
+    config_value.rank_peer2 = 2'd3;
+    ahb_write(REG_RANK, rank_word(config_value));
+    fabric_config = config_value;
+    core_config   = config_value;
+    peer_mode = '{PEER_PAIRED, PEER_PAIRED, PEER_PAIRED};
     run_tiles(2);
   endtask
 
