@@ -106,6 +106,37 @@ fixes.
      - n/a
      - trial_placement
 
+   * - 86ea513 (CI)
+     - slice
+     - placed
+     - 14.8
+     - 0
+     - 2.0
+     - n/a
+     - n/a
+     - 65 %
+     - trial_placement
+   * - 86ea513 (CI)
+     - pair_switch
+     - placed
+     - 18.4
+     - 0
+     - 15.6
+     - n/a
+     - n/a
+     - 61 %
+     - trial_placement
+   * - 86ea513 (CI)
+     - engine
+     - placed
+     - 21.2
+     - 0
+     - 8.4
+     - n/a
+     - n/a
+     - n/a
+     - trial_placement
+
 Runs of the testbench and the reference model:
 
 .. list-table::
@@ -120,6 +151,9 @@ Runs of the testbench and the reference model:
      - 16 of 16 items; 32.0 elements per cycle, latency 20 cycles
    * - 940bc4e (CI) bench
      - 15, 15 and 16 of 15, 15 and 16 items at slice, pair_switch and engine
+   * - 86ea513 (CI) bench
+     - 15, 15 and 16 of 15, 15 and 16 items; early checks PARTIAL with no
+       failure at every level; placed netlists proved equal to the RTL
    * - 940bc4e (CI) mutants
      - slice 21 of 30 caught (70 %); the pair switch caught 20 of 30 (66.7 %)
        in the first run on the working tree of 21:10

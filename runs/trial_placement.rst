@@ -80,7 +80,13 @@ at placement and is not judged here.
      - -307
      - placement with commit ac59957, before the scan chain change
 
-The CI run of the final commit gives the figures in the run table
-(runs/README.rst). Placement moved slack by 30 to 40 ps between runs of
+The engine then still missed by 42.9 ps in the CI run of commit 940bc4e:
+global placement put the dense output registers of slices 2 and 3 next to
+their FIFOs in the middle channel, up to 285 um from their north-edge pins,
+and repair strung buffers along the wire against the 300 ps output budget. A
+hook after global placement (flow/engine/after_global_place.tcl) now moves
+each dense output register to its pin, and detailed placement legalizes it.
+In the CI run of commit 86ea513 every level meets setup at placement: slice
++14.8 ps, pair switch +18.4 ps and engine +21.2 ps (runs/README.rst). Placement moved slack by 30 to 40 ps between runs of
 nearly equal RTL, so a level within a few picoseconds of the target can miss
 it in the next run.

@@ -9,6 +9,6 @@ with the supply wires left out, and was written by::
     make picture-LEVEL
 
 which runs ``flow/scripts/picture.tcl`` in OpenROAD on
-``build/LEVEL/base/place/LEVEL.def``. The images come from the placement run
-made with the flow of commit 8500935. Standard cells are too small to show at
+``build/LEVEL/base/place/LEVEL.def``. The images come from the placement run of the CI flow
+at commit 86ea513. Standard cells are too small to show at
 this size, so the images show the die, the macros or partitions, and the pins.

@@ -21,7 +21,29 @@ clock trees, routing, GDS and the full sign-off run are not done yet.
 
 ## Targets and measured results
 
-@RESULTS@
+The table below compares the targets with the measured results. Timing
+figures are at the slow corner (SS, 0.63 V, 100 C) after placement with ideal
+clocks, 5 % OCV and 20 ps setup uncertainty; nothing has been routed, so no
+figure here is a sign-off figure.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock | 640 ps (1.5625 GHz) | placed WNS: slice +14.8 ps, pair_switch +18.4 ps, engine +21.2 ps | placement, CI run of 86ea513 |
+| Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) | engine_tb +test=workload, 86ea513 |
+| LANES | 4 to 8 | 8 | are_pkg.sv |
+| Latency, ingress to egress | at most 20 cycles | 20 cycles | engine_tb +test=latency, 86ea513 |
+| Merge trace against the model | equal cycle for cycle | 7 of 7 trace cases equal | merge_unit_tb, 86ea513 |
+| Size | about 320,000 cells, 80 macros | 332,179 synthesized cells, 80 macros | runs/trial_synthesis.rst |
+| Slice size | about 67,000 cells | 67,050 | runs/trial_synthesis.rst |
+| Starting utilization | slice 62 %, pair switch 56 % | slice 65 %, pair switch 61 % at placement, after the scan swap | placement, 86ea513 |
+| Top aspect ratio | 1.2 : 1 | 500.04 x 417.15 um (1.199 : 1) | flow/engine/config.mk |
+| SLVT share | at most 25 % at every level | 10.6 %, 9.3 %, 3.3 % after synthesis | runs/trial_synthesis.rst |
+| Equivalence of placed netlists and RTL | proved | proved at all three levels | make equivalence, 86ea513 |
+| Clock insertion and skew | 645 ps; 120 ps and 60 ps | not measured: no clock tree yet | |
+| Static IR drop | 3 % per rail (1 % + 2 %) | not measured | |
+| Hold at SS and FF | met | not judged: no hold repair yet | |
+| Sign-off | SIGNOFF PASS at every level, both revisions | not run past the early checks; the late change is not built | |
+
 
 ## Repository
 
