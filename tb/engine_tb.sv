@@ -635,12 +635,21 @@ module engine_tb;
         end
       end
 
+      // The last beat of a tile keeps 1, 4 or 5 pairs in each slice, so the
+      // end marker follows the pair at several positions of the beat
       default: begin
         for (int e = 0; e < TILE_ELEMENTS; e++) begin
           gradient[e] = background_value();
         end
         for (int n = 0; n < 48; n++) begin
           gradient[data_rand(TILE_ELEMENTS)] = big_value();
+        end
+        for (int slice = 0; slice < 4; slice++) begin
+          int count;
+          count = ((k + slice) % 3 == 0) ? 1 : 3 + (k + slice) % 3;
+          for (int lane = 0; lane < 8; lane++) begin
+            gradient[(TILE_BEATS - 1) * 32 + slice * 8 + lane] = (lane < count) ? big_value() : background_value();
+          end
         end
       end
     endcase
