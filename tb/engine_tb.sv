@@ -571,7 +571,9 @@ module engine_tb;
       // Tiles in sixes: every bucket but 0 equally full, the same sums
       // doubled, two tiles that cancel every residual, nearly all sums in
       // bucket 1, and those doubled. The residuals stay exact in BF16, so
-      // the sums land in the buckets chosen here.
+      // the sums land in the buckets chosen here. The first tile also puts
+      // an infinity in lane b of beat b for b up to 6, where the pair cap
+      // keeps every one of them.
       GRADIENT_HISTOGRAM: begin
         for (int e = 0; e < TILE_ELEMENTS; e++) begin
           int          bucket;
@@ -584,7 +586,13 @@ module engine_tb;
             fail($sformatf("histogram tile %0d: residual %08h of element %0d is not a BF16 value", k, carried, e));
           end
           case (k % 6)
-            0: gradient[e] = {1'(data_rand(2)), 8'(exponent), 7'(data_rand(128))};
+            0: begin
+              if (((e >> 5) < 7) && ((e & 7) == (e >> 5))) begin
+                gradient[e] = {1'(data_rand(2)), 8'hFF, 7'h00};
+              end else begin
+                gradient[e] = {1'(data_rand(2)), 8'(exponent), 7'(data_rand(128))};
+              end
+            end
             4: begin
               if ((13 * (e >> 5) + (e & 7)) % 41 == 0) begin
                 gradient[e] = 16'h0000;
