@@ -1950,6 +1950,7 @@ module engine_tb;
 
   task automatic test_egress_block();
     engine_config_t config_value;
+    int             first_tile;
     watchdog_cycles = 16000;
     config_value            = reset_config();
     config_value.tile_start = 18'(data_rand(TILE_MODULUS));
@@ -1971,6 +1972,25 @@ module engine_tb;
       end
     join
     check_peer_tiles("after the egress blocks");
+
+    // Pairs crowd the last beats of slice 0. With the egress blocked from
+    // late in one tile, slice 0 runs out of egress credits in the next tile
+    // while the other slices still hold credits, so it stalls alone.
+    gradient_mode     = GRADIENT_CLUSTER;
+    cluster_slice     = 0;
+    egress_ready_mode = READY_ALWAYS;
+    first_tile        = epoch_tiles_prepared;
+    fork
+      run_tiles(3);
+      begin
+        wait_host_beats(epoch_base_beats + longint'(first_tile * TILE_BEATS + 400));
+        egress_ready_mode = READY_BLOCKED;
+        wait_host_beats(epoch_base_beats + longint'((first_tile + 1) * TILE_BEATS + 440));
+        wait_cycles(400);
+        egress_ready_mode = READY_ALWAYS;
+      end
+    join
+    check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS after slice 0 stalled alone");
   endtask
 
   task automatic test_tile_order();
