@@ -2061,7 +2061,7 @@ module engine_tb;
 
   task automatic test_threshold_gaps();
     engine_config_t config_value;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
     config_value                = reset_config();
     config_value.tile_start     = 18'(data_rand(TILE_MODULUS));
     config_value.target_count   = 15'd90;
@@ -2107,6 +2107,21 @@ module engine_tb;
     wait_drained(6);
     check_register(REG_CURRENT_THRESHOLD, 32'(estimator.current), 32'h0000_7FFF,
                    "CURRENT_THRESHOLD after the histogram tiles");
+
+    // Sixteen tiles below a high threshold that falls slowly, so the count
+    // of low tiles reaches 15 and must stay there for the last tile
+    core_reset_pulse();
+    config_value                = reset_config();
+    config_value.threshold_init = 15'h7000;
+    config_value.smooth_shift   = 3'd7;
+    config_value.lower_window   = 4'd15;
+    write_config(config_value);
+    gradient_mode = GRADIENT_NORMAL;
+    peer_mode     = '{PEER_NONE, PEER_NONE, PEER_NONE};
+    start_tiles(18'(data_rand(TILE_MODULUS)));
+    run_tiles(16);
+    check_register(REG_CURRENT_THRESHOLD, 32'(estimator.current), 32'h0000_7FFF,
+                   "CURRENT_THRESHOLD after sixteen low tiles");
   endtask
 
   task automatic test_stalls();
