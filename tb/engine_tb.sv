@@ -2137,6 +2137,7 @@ module engine_tb;
     bring_up(config_value);
     run_tiles(4);
     check_peer_tiles("after the stalls");
+    check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS after the stalls");
   endtask
 
   task automatic test_last_offsets();
@@ -2382,6 +2383,7 @@ module engine_tb;
     power_on();
     bring_up(config_value);
     run_tiles(3);
+    check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS with host gaps");
 
     // Unmapped addresses
     ahb_write(32'h0000_0030, 32'hFFFF_FFFF);
@@ -2394,6 +2396,7 @@ module engine_tb;
     fabric_config = config_value;
     core_config   = config_value;
     run_tiles(2);
+    check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS with pair cap 0");
 
     // Cap 63, new ranks, sums whose value depends on the order
     config_value          = random_rank(config_value);
