@@ -157,3 +157,8 @@ Runs of the testbench and the reference model:
    * - 940bc4e (CI) mutants
      - slice 21 of 30 caught (70 %); the pair switch caught 20 of 30 (66.7 %)
        in the first run on the working tree of 21:10
+   * - de9b2fb mutants
+     - after the testbench answered survivors: slice 25 of 30 (control 18 of
+       20), pair_switch 25 of 30 (control 19 of 20), both open (85 % needed);
+       engine 28 of 30 (control 17 of 20) in the run of commit a15fed5, which
+       has the same testbench and RTL
