@@ -38,6 +38,7 @@ figure here is a sign-off figure.
 | Starting utilization | slice 62 %, pair switch 56 % | slice 65 %, pair switch 61 % at placement, after the scan swap | placement, 86ea513 |
 | Top aspect ratio | 1.2 : 1 | 500.04 x 417.15 um (1.199 : 1) | flow/engine/config.mk |
 | SLVT share | at most 25 % at every level | 10.6 %, 9.3 %, 3.3 % after synthesis | runs/trial_synthesis.rst |
+| Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | slice 83.3 % and 90 %, pair_switch 83.3 % and 95 % (open items), engine 93.3 % and 85 % | mutant check, de9b2fb and a15fed5 |
 | Equivalence of placed netlists and RTL | proved | proved at all three levels | make equivalence, 86ea513 |
 | Clock insertion and skew | 645 ps; 120 ps and 60 ps | not measured: no clock tree yet | |
 | Static IR drop | 3 % per rail (1 % + 2 %) | not measured | |
