@@ -69,19 +69,41 @@ def read_lefs(paths):
     return sizes
 
 
-def read_def(path):
+class LayoutError(Exception):
+    pass
+
+
+def read_def(path, sections=("COMPONENTS", "PINS", "NETS", "SPECIALNETS"), strict=False):
+    # strict: a missing header line, section or count, or an entry that does not parse, raises LayoutError
     with open(path) as handle:
         text = handle.read()
-    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "rows": []}
-    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design = {"components": {}, "pins": {}, "pin_layers": {}, "pin_use": {}, "nets": {},
+              "special_layers": set(), "rows": []}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if strict and not (units and die):
+        raise LayoutError(f"{path} has no {'UNITS' if not units else 'DIEAREA'} line")
+    design["units"] = int(units.group(1))
     design["die"] = tuple(int(v) for v in die.groups())
     for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         design["rows"].append(tuple(int(v) for v in row.groups()))
 
     def section(name):
-        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
-        return match.group(1).split(";") if match else []
+        if name not in sections:
+            return []
+        match = re.search(rf"^{name} (\d+) ;(.*?)^END {name}", text, re.M | re.S)
+        if not match:
+            if strict:
+                raise LayoutError(f"{path} has no {name} section")
+            return []
+        entries = [entry for entry in match.group(2).split(";") if entry.strip()]
+        if strict:
+            for entry in entries:
+                if not re.match(r"\s*- \S+ \S+", entry):
+                    raise LayoutError(f"{path}: unparsed {name} entry '{' '.join(entry.split())[:80]}'")
+            if len(entries) != int(match.group(1)):
+                raise LayoutError(f"{path}: {name} announces {match.group(1)} entries and holds {len(entries)}")
+        return entries
 
     for entry in section("COMPONENTS"):
         words = entry.split()
@@ -95,11 +117,14 @@ def read_def(path):
         if len(words) < 2 or words[0] != "-":
             continue
         placed = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
-        layer = re.search(r"\+ LAYER (\S+)", entry)
+        layers = re.findall(r"\+ LAYER (\S+)", entry)
+        use = re.search(r"\+ USE (\S+)", entry)
         design["pins"][words[1]] = (
             (int(placed.group(2)), int(placed.group(3))) if placed else None,
-            layer.group(1) if layer else None,
+            layers[0] if layers else None,
         )
+        design["pin_layers"][words[1]] = set(layers)
+        design["pin_use"][words[1]] = use.group(1) if use else "SIGNAL"
     for entry in section("NETS"):
         words = entry.split()
         if len(words) < 2 or words[0] != "-":
@@ -109,6 +134,47 @@ def read_def(path):
     for entry in section("SPECIALNETS"):
         design["special_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(M\d|Pad)", entry))
     return design
+
+
+def is_physical(master):
+    return master.startswith(("TAPCELL", "FILLER", "DECAP"))
+
+
+def core_area(design, sizes):
+    # Bounding box of the rows, macro gaps included
+    rows = design["rows"]
+    if not rows:
+        return None
+    xs = [x for x, _, _, _, _, _ in rows] + [x + n * step for x, _, n, _, step, _ in rows]
+    ys = [y for _, y, _, _, _, _ in rows]
+    row_height = round(sizes.get("TAPCELL_ASAP7_75t_L", (0, 0.27))[1] * design["units"])
+    return (max(xs) - min(xs)) * (max(ys) + row_height - min(ys))
+
+
+def judge_pin(level, die, units, port, location):
+    """The floorplan rule that names a pin, and whether the pin keeps to it; (None, False) without a rule."""
+    x0, y0, x1, y1 = die
+    x, y = location
+    edges = {
+        "left": abs(x - x0) <= units,
+        "right": abs(x - x1) <= units,
+        "bottom": abs(y - y0) <= units,
+        "top": abs(y - y1) <= units,
+    }
+    bare = re.sub(r"\\?\[\d+\\?\]$", "", port)
+    for pattern, side in PIN_SIDES[level]:
+        if not re.match(pattern, bare):
+            continue
+        if side == "right-north":
+            good = edges["right"] and y > (y0 + y1) / 2
+        elif side == "left-middle":
+            good = edges["left"] and abs(y - (y0 + y1) / 2) <= 5 * units
+        elif side == "southwest":
+            good = (edges["left"] or edges["bottom"]) and x - x0 <= 100 * units and y - y0 <= 100 * units
+        else:
+            good = edges[side]
+        return (pattern, side), good
+    return None, False
 
 
 class Checker:
@@ -139,17 +205,13 @@ class Checker:
     # Utilization
     # -------------------------------------------------------------------------
     def utilization(self):
-        rows = self.design["rows"]
-        if not rows:
+        core = core_area(self.design, self.sizes)
+        if not core:
             self.fail("no rows in the layout")
             return
-        xs = [x for x, _, _, _, _, _ in rows] + [x + n * step for x, _, n, _, step, _ in rows]
-        ys = [y for _, y, _, _, _, _ in rows]
-        row_height = round(self.sizes.get("TAPCELL_ASAP7_75t_L", (0, 0.27))[1] * self.units)
-        core = (max(xs) - min(xs)) * (max(ys) + row_height - min(ys))
         area = 0
         for name, (master, location) in self.design["components"].items():
-            if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            if is_physical(master):
                 continue
             if master not in self.sizes:
                 self.fail(f"no LEF size for {master}")
@@ -211,39 +273,18 @@ class Checker:
     # Pins
     # -------------------------------------------------------------------------
     def pin_sides(self):
-        x0, y0, x1, y1 = self.design["die"]
-        near = self.units
         for port, (location, layer) in self.design["pins"].items():
             if port in ("VDD", "VSS"):
                 continue
             if location is None:
                 self.fail(f"pin {port} is not placed")
                 continue
-            x, y = location
-            edges = {
-                "left": abs(x - x0) <= near,
-                "right": abs(x - x1) <= near,
-                "bottom": abs(y - y0) <= near,
-                "top": abs(y - y1) <= near,
-            }
-            bare = re.sub(r"\\?\[\d+\\?\]$", "", port)
-            for pattern, side in PIN_SIDES[self.level]:
-                if not re.match(pattern, bare):
-                    continue
-                if side == "right-north":
-                    good = edges["right"] and y > (y0 + y1) / 2
-                elif side == "left-middle":
-                    good = edges["left"] and abs(y - (y0 + y1) / 2) <= 5 * self.units
-                elif side == "southwest":
-                    good = (edges["left"] or edges["bottom"]) and x - x0 <= 100 * self.units \
-                        and y - y0 <= 100 * self.units
-                else:
-                    good = edges[side]
-                if not good:
-                    self.fail(f"pin {port} at ({x / self.units:.1f}, {y / self.units:.1f}) is not on the {side} edge")
-                break
-            else:
+            rule, good = judge_pin(self.level, self.design["die"], self.units, port, location)
+            if rule is None:
                 self.fail(f"pin {port} has no side in the floorplan")
+            elif not good:
+                x, y = location
+                self.fail(f"pin {port} at ({x / self.units:.1f}, {y / self.units:.1f}) is not on the {rule[1]} edge")
 
     # -------------------------------------------------------------------------
     # Routing layers
