@@ -37,7 +37,8 @@ foreach block $blocks {
     exit 1
   }
 }
-report_parasitic_annotation
+with_output_to_variable annotation {report_parasitic_annotation}
+puts -nonewline $annotation
 
 # -----------------------------------------------------------------------------
 # Constraints
@@ -190,6 +191,26 @@ set prefix [expr {$top eq "engine" ? "flat" : "flat-$top"}]
 set status 0
 if {$missing} {
   puts "FAIL: $missing clock pins of core_clk have no arrival"
+  set status 1
+}
+
+# A net whose loads are not all joined to its driver is timed without part
+# of its wire, which happens where the top and a partition SPEF do not meet
+set key $prefix-parasitics-$name-$mode
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "$key: FAIL, no count of partially annotated drivers"
+  set status 1
+} elseif {$partial == 0} {
+  if {[dict exists $listed $key]} {
+    puts "$key: FAIL, every driver reaches its loads but $key is listed as open: remove the row"
+    set status 1
+  } else {
+    puts "$key: PASS, every driver reaches its loads through the SPEF"
+  }
+} elseif {[dict exists $listed $key]} {
+  puts "$key: OPEN, $partial drivers reach only some of their loads, listed as $key"
+} else {
+  puts "$key: FAIL, $partial drivers reach only some of their loads and no $key row in $pending_file"
   set status 1
 }
 foreach {check side} {setup max hold min} {
