@@ -1,0 +1,62 @@
+# =============================================================================
+# test_targets.py - target checks on good and faulty excerpts
+# =============================================================================
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+GOOD = os.path.join(ROOT, "tests", "cases", "targets_good")
+BAD = os.path.join(ROOT, "tests", "cases", "targets_bad")
+MISSING = os.path.join(BAD, "missing.def")
+
+
+def run(script, *args):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", script), *args],
+                            capture_output=True, text=True, check=False)
+    return result.returncode, result.stdout + result.stderr
+
+
+def line(report, level, name):
+    """Status word of one item line."""
+    for text in report.splitlines():
+        if text.startswith(level) and name in text:
+            return text.split()[-1]
+    raise AssertionError(f"no line for {level} {name}:\n{report}")
+
+
+def good(name):
+    return os.path.join(GOOD, name)
+
+
+def bad(name):
+    return os.path.join(BAD, name)
+
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+def utilization(netlist, layout):
+    return run("check_utilization.py", "slice", "--netlist", netlist, "--def", layout, "--lef", good("cells.lef"))
+
+
+def test_utilization_good():
+    status, report = utilization(good("slice.v"), good("slice.def"))
+    assert status == 0, report
+    assert "62.4 %" in report and line(report, "slice", "floorplan utilization") == "PASS"
+    assert "64.4 %" in report and line(report, "slice", "final utilization") == "INFO"
+
+
+def test_utilization_over_target_fails():
+    status, report = utilization(bad("slice.v"), good("slice.def"))
+    assert status == 1, report
+    assert line(report, "slice", "floorplan utilization") == "FAIL"
+
+
+def test_utilization_unreadable_inputs_fail():
+    for netlist, layout in ((good("slice.v"), bad("truncated.def")), (good("slice.v"), MISSING),
+                            (bad("missing.v"), good("slice.def"))):
+        status, report = utilization(netlist, layout)
+        assert status == 1, report
+        assert "FAIL" in report
