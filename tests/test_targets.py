@@ -60,3 +60,29 @@ def test_utilization_unreadable_inputs_fail():
         status, report = utilization(netlist, layout)
         assert status == 1, report
         assert "FAIL" in report
+
+
+# -----------------------------------------------------------------------------
+# Channels
+# -----------------------------------------------------------------------------
+def test_channels_good():
+    status, report = run("check_channels.py", good("engine.def"), "--lef", good("views.lef"))
+    assert status == 0, report
+    for name in ("west channel", "between slice columns", "between slice rows", "before the pair switch"):
+        assert line(report, "engine", name) == "PASS"
+    assert "12.00 um" in report
+
+
+def test_channels_wide_or_turned_fail():
+    status, report = run("check_channels.py", bad("engine.def"), "--lef", good("views.lef"))
+    assert status == 1, report
+    assert line(report, "engine", "between slice columns") == "FAIL"
+    assert line(report, "engine", "before the pair switch") == "FAIL"
+    assert line(report, "engine", "partition orientation") == "FAIL"
+    assert line(report, "engine", "pair switch height") == "FAIL"
+    assert line(report, "engine", "west channel") == "PASS"
+
+
+def test_channels_missing_layout_fails():
+    status, report = run("check_channels.py", MISSING, "--lef", good("views.lef"))
+    assert status == 1 and "cannot read" in report, report
