@@ -86,3 +86,34 @@ def test_channels_wide_or_turned_fail():
 def test_channels_missing_layout_fails():
     status, report = run("check_channels.py", MISSING, "--lef", good("views.lef"))
     assert status == 1 and "cannot read" in report, report
+
+
+# -----------------------------------------------------------------------------
+# SLVT share
+# -----------------------------------------------------------------------------
+def slvt(slice_def, pair_switch_def=None, engine_def=None):
+    return run("check_slvt.py", "--def", f"slice={slice_def}",
+               "--def", f"pair_switch={pair_switch_def or good('pair_switch.def')}",
+               "--def", f"engine={engine_def or good('engine.def')}")
+
+
+def test_slvt_good_leaves_fill_out():
+    status, report = slvt(good("slice.def"))
+    assert status == 0, report
+    assert "12.5 % (1 of 8)" in report
+    assert "25.0 % (1 of 4)" in report
+    assert re.search(r"hierarchy .* 15\.0 % \(6 of 40\)", report)
+
+
+def test_slvt_over_share_fails():
+    status, report = slvt(bad("slice.def"))
+    assert status == 1, report
+    assert line(report, "slice", "SLVT share") == "FAIL"
+    assert line(report, "hierarchy", "SLVT share") == "FAIL"
+
+
+def test_slvt_unreadable_level_fails():
+    for layouts in ((bad("truncated.def"),), (good("slice.def"), None, MISSING)):
+        status, report = slvt(*layouts)
+        assert status == 1, report
+        assert line(report, "hierarchy", "SLVT share") == "FAIL"
