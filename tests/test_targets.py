@@ -117,3 +117,29 @@ def test_slvt_unreadable_level_fails():
         status, report = slvt(*layouts)
         assert status == 1, report
         assert line(report, "hierarchy", "SLVT share") == "FAIL"
+
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+def test_pins_good():
+    for level, layout in (("slice", good("slice.def")), ("engine", good("engine.def"))):
+        status, report = run("check_pins.py", level, layout)
+        assert status == 0, report
+    assert "supply pin VSS layers" in run("check_pins.py", "slice", good("slice.def"))[1]
+
+
+def test_pins_off_their_edges_fail():
+    status, report = run("check_pins.py", "slice", bad("slice.def"))
+    assert status == 1, report
+    assert line(report, "slice", "pins ingress_") == "FAIL"
+    assert line(report, "slice", "pins local_pair_") == "FAIL"
+    assert line(report, "slice", "pins clk$") == "FAIL"
+    assert line(report, "slice", "without a floorplan edge") == "FAIL"
+    assert line(report, "slice", "supply pin VSS layers") == "FAIL"
+    assert line(report, "slice", "supply pin VDD layers") == "PASS"
+
+
+def test_pins_missing_section_fails():
+    status, report = run("check_pins.py", "pair_switch", good("pair_switch.def"))
+    assert status == 1 and "no PINS section" in report, report
