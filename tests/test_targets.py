@@ -143,3 +143,35 @@ def test_pins_off_their_edges_fail():
 def test_pins_missing_section_fails():
     status, report = run("check_pins.py", "pair_switch", good("pair_switch.def"))
     assert status == 1 and "no PINS section" in report, report
+
+
+# -----------------------------------------------------------------------------
+# IR drop budget
+# -----------------------------------------------------------------------------
+def ir(slice_report, pair_switch_report, engine_report):
+    return run("check_ir_budget.py", "--report", f"slice={slice_report}",
+               "--report", f"pair_switch={pair_switch_report}", "--report", f"engine={engine_report}")
+
+
+def test_ir_budget_good():
+    status, report = ir(good("ir_slice.json"), good("ir_pair_switch.json"), good("ir_engine.json"))
+    assert status == 0, report
+    assert "1.6 + 0.62 = 2.22 %" in report
+    assert line(report, "rail", "VSS drop") == "PASS"
+
+
+def test_ir_budget_loose_bar_and_overdrawn_rail_fail():
+    status, report = ir(bad("ir_slice.json"), good("ir_pair_switch.json"), bad("ir_engine.json"))
+    assert status == 1, report
+    assert line(report, "slice", "ir drop bar") == "FAIL"
+    assert "1.6 + 1.5 = 3.1 %" in report
+    assert line(report, "rail", "VDD drop") == "FAIL"
+
+
+def test_ir_budget_missing_figure_or_report_fails():
+    for reports in ((good("ir_slice.json"), bad("ir_pair_switch.json"), good("ir_engine.json")),
+                    (good("ir_slice.json"), good("ir_pair_switch.json"), bad("missing.json")),
+                    (good("ir_slice.json"), good("ir_pair_switch.json"), good("engine.def"))):
+        status, report = ir(*reports)
+        assert status == 1, report
+        assert line(report, "rail", "ir drop") == "FAIL"
