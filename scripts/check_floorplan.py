@@ -152,7 +152,11 @@ def core_area(design, sizes):
 
 
 def judge_pin(level, die, units, port, location):
-    """The floorplan rule that names a pin, and whether the pin keeps to it; (None, False) without a rule."""
+    """The floorplan rule that names a pin, and whether the pin keeps to it; an unplaced pin keeps to none."""
+    bare = re.sub(r"\\?\[\d+\\?\]$", "", port)
+    rule = next(((pattern, side) for pattern, side in PIN_SIDES[level] if re.match(pattern, bare)), None)
+    if rule is None or location is None:
+        return rule, False
     x0, y0, x1, y1 = die
     x, y = location
     edges = {
@@ -161,20 +165,14 @@ def judge_pin(level, die, units, port, location):
         "bottom": abs(y - y0) <= units,
         "top": abs(y - y1) <= units,
     }
-    bare = re.sub(r"\\?\[\d+\\?\]$", "", port)
-    for pattern, side in PIN_SIDES[level]:
-        if not re.match(pattern, bare):
-            continue
-        if side == "right-north":
-            good = edges["right"] and y > (y0 + y1) / 2
-        elif side == "left-middle":
-            good = edges["left"] and abs(y - (y0 + y1) / 2) <= 5 * units
-        elif side == "southwest":
-            good = (edges["left"] or edges["bottom"]) and x - x0 <= 100 * units and y - y0 <= 100 * units
-        else:
-            good = edges[side]
-        return (pattern, side), good
-    return None, False
+    side = rule[1]
+    if side == "right-north":
+        return rule, edges["right"] and y > (y0 + y1) / 2
+    if side == "left-middle":
+        return rule, edges["left"] and abs(y - (y0 + y1) / 2) <= 5 * units
+    if side == "southwest":
+        return rule, (edges["left"] or edges["bottom"]) and x - x0 <= 100 * units and y - y0 <= 100 * units
+    return rule, edges[side]
 
 
 class Checker:
