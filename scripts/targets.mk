@@ -4,7 +4,9 @@
 
 VARIANT        ?= base
 PYTHON         ?= python3
-TARGET_REPORTS ?= build/signoff
+
+# Sign-off report of each level, LEVEL standing for its name
+TARGET_REPORT  ?= build/signoff/LEVEL/report.json
 
 target_level = build/$(1)/$(VARIANT)
 target_def   = $(call target_level,$(1))/final/$(1).def
@@ -24,7 +26,7 @@ TARGETS_PINS = $(foreach level,slice pair_switch engine, \
   $(PYTHON) scripts/check_pins.py $(level) $(call target_def,$(level)) || status=1;)
 
 TARGETS_IR = $(PYTHON) scripts/check_ir_budget.py \
-  $(foreach level,slice pair_switch engine,--report $(level)=$(TARGET_REPORTS)/$(level)/report.json) || status=1;
+  $(foreach level,slice pair_switch engine,--report $(level)=$(subst LEVEL,$(level),$(TARGET_REPORT))) || status=1;
 
 .PHONY: targets targets-utilization targets-channels targets-slvt targets-pins targets-ir targets-test
 
