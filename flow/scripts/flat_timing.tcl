@@ -149,7 +149,7 @@ foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
   set kind register
   if {[get_property $instance is_memory] || [get_property $instance is_macro]} {
     set kind macro
-  } elseif {[dict exists $port_registers $cell_name]} {
+  } elseif {$partition eq "-" && [dict exists $port_registers $cell_name]} {
     set kind port_register
   }
 
