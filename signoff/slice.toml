@@ -63,3 +63,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+# Bits 20:19 of each peer pair word are the element's slice number, which the
+# pair switch has already matched to this slice, so the queues drop them
+[[allow]]
+what   = "unread_input"
+names  = ["peer_pair_data[19]", "peer_pair_data[20]", "peer_pair_data[68]",
+          "peer_pair_data[69]", "peer_pair_data[117]", "peer_pair_data[118]"]
+reason = "bits 20:19 of each 49-bit peer word repeat the receiving slice's number"
