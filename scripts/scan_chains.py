@@ -422,6 +422,9 @@ def trace_level(design, clocks, block_chains, first_stage):
         chains.append(chain)
         net = design.net(scan_in[index])
         inverted = False
+        if net not in design.port_of or design.net(scan_out[index]) not in design.port_of:
+            chain.error = f"has no port {scan_in[index]} or {scan_out[index]}"
+            continue
         while True:
             found = successors(design, net, chain_ports)
             if not found:
