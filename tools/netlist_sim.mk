@@ -91,7 +91,7 @@ endef
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-.PHONY: scan-shift four-state scan-shift-fault four-state-fault \
+.PHONY: scan-shift four-state scan-shift-fault four-state-fault clock-gate-model \
         $(addprefix scan-shift-,$(NETSIM_LEVELS)) $(addprefix four-state-,$(NETSIM_LEVELS))
 
 # Every level runs, and the target fails if any level failed
@@ -154,3 +154,13 @@ four-state-fault:
 	  echo "four-state-fault: FAIL, the run passed without a reset"; exit 1; fi; \
 	$(call netsim_show,$(NETSIM_DIR)/pair_switch/four_state_fault.log); \
 	echo "four-state-fault: PASS, the run failed on unknown outputs without a reset"
+
+# The project's clock gate model, used by the RTL testbenches, against the
+# kit's ICGx1 and ICGx8DC under enables that change in both clock phases
+clock-gate-model:
+	@mkdir -p $(NETSIM_DIR)/clock_gate
+	@cd $(NETSIM_DIR)/clock_gate && $(NETSIM_SIMULATE) --top icg_model_tb $(firstword $(NETSIM_KIT)) \
+	  $(PROJECT_DIR)/tb/models/ICGx1_ASAP7_75t_L.sv $(NETSIM_TB)/icg_model_tb.sv > model.log 2>&1 \
+	  && status=0 || status=$$?; \
+	$(call netsim_show,$(NETSIM_DIR)/clock_gate/model.log); \
+	exit $$status
