@@ -661,10 +661,12 @@ def report(level, chains, errors, notes):
             print(f"{level}: chain {chain.index} path: {chain.port_in} > {path} > {chain.port_out}")
     for note in notes:
         print(f"{level}: {note}")
-    for error in errors[:50]:
-        print(f"{level}: ERROR {error}")
-    if len(errors) > 50:
-        print(f"{level}: ERROR and {len(errors) - 50} more")
+    unchained = [error for error in errors if error.endswith(" is on no chain")]
+    for error in errors:
+        if error not in unchained[50:]:
+            print(f"{level}: ERROR {error}")
+    if len(unchained) > 50:
+        print(f"{level}: ERROR and {len(unchained) - 50} more flops on no chain")
 
 
 def write_svh(path, top, chains):
