@@ -37,11 +37,10 @@ module pair_switch_four_state_tb;
   int errors = 0;
 
   task automatic check_known(input int cycle);
-    logic [31:0] control;
-    control = {status_peer_seen, peer0_credit, peer1_credit, peer2_credit, egress_valid, egress_last,
-               slice0_egress_credit, slice1_egress_credit, slice2_egress_credit, slice3_egress_credit,
-               slice0_peer_valid, slice1_peer_valid, slice2_peer_valid, slice3_peer_valid};
-    if ($isunknown(control) || $isunknown(status_peer_tile)) begin
+    if ($isunknown({status_peer_seen, status_peer_tile, peer0_credit, peer1_credit, peer2_credit,
+                    egress_valid, egress_last, slice0_egress_credit, slice1_egress_credit,
+                    slice2_egress_credit, slice3_egress_credit, slice0_peer_valid, slice1_peer_valid,
+                    slice2_peer_valid, slice3_peer_valid})) begin
       errors++;
       if (errors <= 10) begin
         $error("cycle %0d after reset: unknown control output: status_peer_seen %b status_peer_tile %h peer credits %b%b%b egress_valid %b egress_last %b slice egress credits %b%b%b%b slice peer valids %b %b %b %b",

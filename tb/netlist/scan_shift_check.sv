@@ -2,6 +2,8 @@
 // scan_shift_check.sv - drive and compare scan chains of one clock
 // =============================================================================
 
+`timescale 1ns/1ps
+
 module scan_shift_check #(
   parameter int TOTAL_CHAINS             = 1,
   parameter int LENGTH [TOTAL_CHAINS]    = '{default: 1},

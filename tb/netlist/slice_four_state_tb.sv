@@ -44,10 +44,8 @@ module slice_four_state_tb;
   int ready_cycle = -1;
 
   task automatic check_known(input int cycle);
-    logic [31:0] control;
-    control = {status_ready, status_stale_drop, ingress_credit, histogram_valid, histogram_last,
-               dense_valid, dense_last, local_pair_valid, peer_pair_credit};
-    if ($isunknown(control) || $isunknown(status_merge_tile)) begin
+    if ($isunknown({status_ready, status_stale_drop, status_merge_tile, ingress_credit, histogram_valid,
+                    histogram_last, dense_valid, dense_last, local_pair_valid, peer_pair_credit})) begin
       errors++;
       if (errors <= 10) begin
         $error("cycle %0d after reset: unknown control output: status_ready %b stale_drop %b merge_tile %h ingress_credit %b histogram_valid %b histogram_last %b dense_valid %b dense_last %b local_pair_valid %b peer_pair_credit %b",
