@@ -58,7 +58,7 @@ NETSIM_FIRST_STAGE      := *.meta*
 define netsim_prepare
 @mkdir -p $(NETSIM_DIR)/$(1)
 @for part in $(NETSIM_PARTS_$(1)); do \
-  netlist=$(BUILD_DIR)/$$part/base/final/$$part.v; \
+  netlist=$(call netsim_netlist,$$part); \
   test -f $$netlist || { echo "$(1): FAIL, no netlist at $$netlist"; exit 1; }; \
   cp $$netlist $(NETSIM_DIR)/$(1)/$$part.v; \
 done
@@ -140,7 +140,7 @@ scan-shift-fault:
 	  $(NETSIM_FAULT_DIR)/pair_switch.v --swap 1000 3000
 	@if $(call netsim_trace,pair_switch,$(NETSIM_FAULT_DIR)/pair_switch.v,$(NETSIM_FAULT_DIR)/broken_chains.svh,$(NETSIM_FAULT_DIR)/broken_chains.log); then \
 	  echo "scan-shift-fault: FAIL, the trace passed a broken chain"; exit 1; fi; \
-	grep ERROR $(NETSIM_FAULT_DIR)/broken_chains.log | head -4; \
+	grep -m 4 ERROR $(NETSIM_FAULT_DIR)/broken_chains.log; \
 	if $(call netsim_run,pair_switch,$(NETSIM_FAULT_DIR),pair_switch_shift_tb,$(NETSIM_FAULT_DIR)/scan_shift.log,+seed=$(NETSIM_SEED)); then \
 	  echo "scan-shift-fault: FAIL, the simulation passed a broken chain"; exit 1; fi; \
 	$(call netsim_show,$(NETSIM_FAULT_DIR)/scan_shift.log); \
