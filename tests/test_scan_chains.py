@@ -114,3 +114,31 @@ def test_missing_netlist_fails():
     result = trace("scan_missing.v")
     assert result.returncode == 1
     assert "cannot read" in result.stdout
+
+
+# -----------------------------------------------------------------------------
+# Faults made from an intact netlist
+# -----------------------------------------------------------------------------
+BREAK = os.path.join(ROOT, "tb", "netlist", "break_chain.py")
+
+
+def broken_copy(tmp_path, *args):
+    output = tmp_path / "broken.v"
+    command = [sys.executable, BREAK, os.path.join(CASES, "scan_good.v"), str(output), *args]
+    result = subprocess.run(command, capture_output=True, text=True, check=False)
+    assert result.returncode == 0, result.stdout
+    return output
+
+
+def test_cut_copy_fails(tmp_path):
+    output = broken_copy(tmp_path, "--cut", "3")
+    result = subprocess.run([sys.executable, SCRIPT, str(output), "--top", "tiny", "--clocks", "clk,clk"],
+                            capture_output=True, text=True, check=False)
+    fails_with(result, "chain 1: broken after u_c.state_q$_DFF_P_")
+
+
+def test_swapped_copy_fails(tmp_path):
+    output = broken_copy(tmp_path, "--swap", "1", "2")
+    result = subprocess.run([sys.executable, SCRIPT, str(output), "--top", "tiny", "--clocks", "clk,clk"],
+                            capture_output=True, text=True, check=False)
+    fails_with(result, "chain 0: ends at scan_out[1] instead of scan_out[0]")
