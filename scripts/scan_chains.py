@@ -259,6 +259,8 @@ class Design:
             bit_pins = {}
             for pin, bits in pins.items():
                 names = pin_bits(cell, pin, len(bits), blocks)
+                if len(names) != len(bits):
+                    raise NetlistError(f"{name}/{pin}: {len(bits)} bits connected to a {len(names)}-bit pin")
                 for pin_bit, net in zip(names, bits):
                     bit_pins[pin_bit] = self.find(net)
                     end = (name, pin_bit)
