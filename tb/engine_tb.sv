@@ -146,7 +146,8 @@ module engine_tb;
     GRADIENT_SPECIAL,
     GRADIENT_CANCEL,
     GRADIENT_SPARSE,
-    GRADIENT_HISTOGRAM
+    GRADIENT_HISTOGRAM,
+    GRADIENT_FOLLOW
   } gradient_mode_t;
 
   typedef enum int {
@@ -273,6 +274,7 @@ module engine_tb;
   logic           stream_present [RING][4][4][SLICE_OFFSETS];
   longint         accept_cycle   [RING][TILE_BEATS];
   logic           probe_pending  [RING][TILE_BEATS];
+  logic           follow_due     [RING][TILE_BEATS];
 
   longint         tile_begin_cycle [int];
   longint         tile_end_cycle   [int];
@@ -327,6 +329,14 @@ module engine_tb;
   int             latency_max = 0;
   int             latency_min = 1000000;
   int             latency_count = 0;
+
+  // Dense beats that must follow their host beats closely
+  localparam int  FOLLOW_RUNS  = 2;
+  localparam int  FOLLOW_LIMIT = 56;
+  int             follow_first [FOLLOW_RUNS] = '{24, 60};
+  int             follow_last  [FOLLOW_RUNS] = '{41, 77};
+  int             follow_max   = 0;
+  int             follow_count = 0;
 
   // Resets
   int             core_reset_low = 0;
@@ -643,6 +653,23 @@ module engine_tb;
         end
       end
 
+      // Every slice gets a pair in beat 0 and two runs of one pair per beat
+      // in lane 7. The second run is the last pair of the tile, 434 beats
+      // before its end.
+      GRADIENT_FOLLOW: begin
+        for (int e = 0; e < TILE_ELEMENTS; e++) begin
+          gradient[e] = background_value();
+        end
+        for (int slice = 0; slice < 4; slice++) begin
+          gradient[slice * 8 + 3] = big_value();
+          for (int n = 0; n < FOLLOW_RUNS; n++) begin
+            for (beat = follow_first[n]; beat <= follow_last[n]; beat++) begin
+              gradient[beat * 32 + slice * 8 + 7] = big_value();
+            end
+          end
+        end
+      end
+
       // The last beat of a tile keeps 1, 4 or 5 pairs in each slice, so the
       // end marker follows the pair at several positions of the beat
       default: begin
@@ -896,6 +923,13 @@ module engine_tb;
     end
     for (int beat = 0; beat < TILE_BEATS; beat++) begin
       probe_pending[slot][beat] = 1'b0;
+      follow_due[slot][beat]    = 1'b0;
+    end
+    if (gradient_mode == GRADIENT_FOLLOW) begin
+      for (int n = 0; n < FOLLOW_RUNS; n++) begin
+        follow_due[slot][follow_last[n] - 1] = 1'b1;
+        follow_due[slot][follow_last[n]]     = 1'b1;
+      end
     end
 
     if (k < 2) begin
@@ -1336,6 +1370,21 @@ module engine_tb;
     end
     if (last != (dense_beat == TILE_BEATS - 1)) begin
       fail($sformatf("dense_tlast %0d on beat %0d of tile %05h", last, dense_beat, slot_tile[slot]));
+    end
+
+    // The readout follows the merge word by word, so these beats leave a
+    // pipeline delay after their host beats, not after the next pair
+    if (follow_due[slot][dense_beat]) begin
+      longint delay;
+      delay        = cycle + 1 - accept_cycle[slot][dense_beat];
+      follow_count = follow_count + 1;
+      if (delay > longint'(follow_max)) begin
+        follow_max = int'(delay);
+      end
+      if (delay > longint'(FOLLOW_LIMIT)) begin
+        fail($sformatf("dense beat %0d of tile %05h left %0d cycles after its host beat, limit %0d",
+                       dense_beat, slot_tile[slot], delay, FOLLOW_LIMIT));
+      end
     end
     dense_beat = dense_beat + 1;
     if (dense_beat == TILE_BEATS) begin
@@ -2200,6 +2249,24 @@ module engine_tb;
     core_config   = config_value;
     peer_mode = '{PEER_PAIRED, PEER_PAIRED, PEER_PAIRED};
     run_tiles(2);
+
+    // A new epoch of local pair runs, with peers that send only end markers
+    // a tile ahead. Each tile starts late, so the readout waits at group 0
+    // for the local pair of beat 0.
+    core_reset_pulse();
+    gradient_mode = GRADIENT_FOLLOW;
+    peer_mode     = '{PEER_NONE, PEER_NONE, PEER_NONE};
+    peer_lead     = '{-TILE_BEATS, -TILE_BEATS, -TILE_BEATS};
+    peer_gap      = '{2, 2, 2};
+    host_gap_mode = GAP_TILES;
+    tile_gap      = '{60, 520, 0, 0, 0, 0, 0, 0};
+    start_tiles(18'(data_rand(TILE_MODULUS)));
+    run_tiles(2);
+    $display("INFO %0d dense beats left at most %0d cycles after their host beats", follow_count, follow_max);
+    if (follow_count != 4 * FOLLOW_RUNS) begin
+      fail($sformatf("%0d dense beats timed, expected %0d", follow_count, 4 * FOLLOW_RUNS));
+    end
+    check_peer_tiles("after the local pair runs");
   endtask
 
   // Reset swept across a configuration transfer; kind 0 core, 1 fabric,
