@@ -35,10 +35,16 @@ module flit_input_buffer
   // Flit entries
   // ---------------------------------------------------------------------------
   // The entries are the port register for peer_data. Bits above the end flags
-  // are zero by format and are not kept. peer_valid meets only the one-hot
-  // write slot, the entry gates and the arrival flop, because the unpacker
-  // sits far from the peer pins.
+  // are zero by format and are not kept. peer_valid meets only the write
+  // slot, the room flop and the arrival flop, because the unpacker sits far
+  // from the peer pins.
+  //
+  // The gate of the write slot is open whenever its entry is free, with or
+  // without a flit, so that no port reaches a gate enable. A gate is clocked
+  // about 150 ps ahead of its registers, which a port path cannot spare. A
+  // free entry takes idle data harmlessly, and only a flit moves the slot.
   logic [ENTRIES-1:0]                write_slot_q;
+  logic                              room_q;
   logic [ENTRIES-1:0][KEPT_BITS-1:0] entry;
   logic [ENTRIES-1:0]                entry_clk;
 
@@ -53,7 +59,7 @@ module flit_input_buffer
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (peer_valid && write_slot_q[i]),
+      .enable      (room_q && write_slot_q[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
@@ -75,13 +81,19 @@ module flit_input_buffer
   logic       arrival_q;
   logic [2:0] held_count_q;
 
+  logic [2:0] held_count_next;
+
+  assign held_count_next = held_count_q + 3'(arrival_q) - 3'(pop);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       arrival_q    <= 1'b0;
       held_count_q <= '0;
+      room_q       <= 1'b1;
     end else begin
       arrival_q    <= peer_valid;
-      held_count_q <= held_count_q + 3'(arrival_q) - 3'(pop);
+      held_count_q <= held_count_next;
+      room_q       <= (4'(held_count_next) + 4'(peer_valid)) < 4'(ENTRIES);
     end
   end
 
