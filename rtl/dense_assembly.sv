@@ -162,13 +162,19 @@ module dense_assembly
     end
   end
 
+  // The last flags are reset, and the output flag loads only with a word,
+  // so that dense_tlast is known while dense_tvalid is low
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_last_q <= skid_valid_q ? skid_last_q : (&head_last);
-    end
-
-    if (pop) begin
-      skid_last_q <= (&head_last);
+    if (rst) begin
+      out_last_q  <= 1'b0;
+      skid_last_q <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_last_q <= skid_valid_q ? skid_last_q : (pop && (&head_last));
+      end
+      if (pop) begin
+        skid_last_q <= (&head_last);
+      end
     end
   end
 

@@ -130,8 +130,12 @@ module dense_readout
     end
   end
 
+  // The last flags are reset so that dense_last is known while no word is
+  // valid
   always_ff @(posedge clk) begin
-    if (read_go) begin
+    if (rst) begin
+      read_last <= 1'b0;
+    end else if (read_go) begin
       read_last <= read_group == LAST_GROUP;
     end
   end
@@ -146,8 +150,15 @@ module dense_readout
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
+    if (rst) begin
+      dense_last <= 1'b0;
+    end else if (read_valid) begin
       dense_last <= read_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
       for (int l = 0; l < SLICE_ELEMENTS; l++) begin
         dense_data[BF16_BITS*l +: BF16_BITS] <= read_written[l / 2] ? rounded[l] : 16'h0000;
       end
