@@ -87,6 +87,7 @@ cd -P $(3) && { eqcheck --config equiv_job.yaml > eqcheck.out 2>&1 && status=0 |
   echo "$(1): $$(grep -h -m1 'Verdict' eqcheck.out || tail -1 eqcheck.out)"; exit $$status; }
 endef
 
+final_db = $(call level_dir,$(1))/final/$(1).odb
 place_db = $(call results_dir,$(1))/3_place.odb
 synth_db = $(call results_dir,$(1))/1_synth.odb
 
@@ -94,15 +95,20 @@ synth_db = $(call results_dir,$(1))/1_synth.odb
 # Targets
 # -----------------------------------------------------------------------------
 .PHONY: $(addprefix equivalence-,$(FLOW_LEVELS)) $(addprefix equivalence-synth-,$(FLOW_LEVELS)) \
+        $(addprefix equivalence-place-,$(FLOW_LEVELS)) \
         equivalence-fault
 
 # Levels run one after another to stay within the thread budget
+# The last netlist of the flow is the routed one
 equivalence:
-	$(call equiv_run,pair_switch,$(call place_db,pair_switch),$(call level_dir,pair_switch)/equiv/place)
-	$(call equiv_run,slice,$(call place_db,slice),$(call level_dir,slice)/equiv/place)
-	$(call equiv_run,engine,$(call place_db,engine),$(call level_dir,engine)/equiv/place)
+	$(call equiv_run,pair_switch,$(call final_db,pair_switch),$(call level_dir,pair_switch)/equiv/final)
+	$(call equiv_run,slice,$(call final_db,slice),$(call level_dir,slice)/equiv/final)
+	$(call equiv_run,engine,$(call final_db,engine),$(call level_dir,engine)/equiv/final)
 
 $(addprefix equivalence-,$(FLOW_LEVELS)): equivalence-%:
+	$(call equiv_run,$*,$(call final_db,$*),$(call level_dir,$*)/equiv/final)
+
+$(addprefix equivalence-place-,$(FLOW_LEVELS)): equivalence-place-%:
 	$(call equiv_run,$*,$(call place_db,$*),$(call level_dir,$*)/equiv/place)
 
 $(addprefix equivalence-synth-,$(FLOW_LEVELS)): equivalence-synth-%:

@@ -8,6 +8,12 @@
 export OPENROAD_EXE := $(shell command -v laypnr)
 LAYOUT_RUN           = $(OPENROAD_EXE) -no_init -exit -threads $(FLOW_THREADS)
 
+# The tree builder spends skew on data paths unless it is bounded, and the
+# partitions may have 60 ps of skew in all
+export CTS_ARGS = -max_skew 40
+
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/after_detail_route.tcl
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
