@@ -82,11 +82,12 @@ $(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
 VIEW_CORNERS := slow typical fast
 
 .PHONY: views-slice views-pair_switch
-views-slice views-pair_switch: views-%:
+views-slice views-pair_switch: views-%: final-%
 	mkdir -p $(call level_dir,$*)/views
+	test $(call level_dir,$*)/views/$*_fast.lib -nt $(call level_dir,$*)/final/$*.odb || \
 	for corner in $(VIEW_CORNERS); do \
 	  cd $(call level_dir,$*)/views && LEVEL=$* CORNER_NAME=$$corner \
-	    PLACED_ODB=$(call results_dir,$*)/3_6_place_repair_timing.odb SDC_FILE=$(PROJECT_DIR)/constraints/$*_func.sdc \
+	    FINAL_ODB=$(call level_dir,$*)/final/$*.odb SDC_FILE=$(PROJECT_DIR)/constraints/$*_func.sdc \
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/write_views.tcl > views_$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -101,3 +102,27 @@ $(BUILD_DIR)/pair_switch/base/views/pair_switch_slow.lib: | views-pair_switch
 $(addprefix picture-,$(FLOW_LEVELS)): picture-%:
 	cd $(call level_dir,$*)/place && LEVEL=$* QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/picture.tcl > picture.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# -----------------------------------------------------------------------------
+.PHONY: $(addprefix final-,$(FLOW_LEVELS))
+$(addprefix final-,$(FLOW_LEVELS)): final-%: place-%
+	$(call orfs,$*) finish
+	mkdir -p $(call level_dir,$*)/final
+	for kind in v def gds odb sdc; do \
+	  cmp -s $(call results_dir,$*)/6_final.$$kind $(call level_dir,$*)/final/$*.$$kind || \
+	    cp $(call results_dir,$*)/6_final.$$kind $(call level_dir,$*)/final/$*.$$kind; \
+	done
+
+# -----------------------------------------------------------------------------
+# Routed timing
+# -----------------------------------------------------------------------------
+# Extracted setup and hold at the slow and fast corner, one session each
+.PHONY: $(addprefix report-,$(FLOW_LEVELS))
+$(addprefix report-,$(FLOW_LEVELS)): report-%: final-%
+	for corner in slow fast; do \
+	  cd $(call level_dir,$*)/final && LEVEL=$* CORNER_NAME=$$corner \
+	    FINAL_ODB=$(call level_dir,$*)/final/$*.odb SDC_FILE=$(PROJECT_DIR)/constraints/$*_func.sdc \
+	    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/report_final.tcl > report_$$corner.log 2>&1 || exit 1; \
+	done

@@ -53,3 +53,15 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.t
 export SCAN_CHAIN_CLOCKS        = clk clk clk clk clk clk clk clk hclk
 export SCAN_FIRST_STAGE_PATTERN = *.meta*
 export SPARE_GROUPS             = 24
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# -----------------------------------------------------------------------------
+# The partitions' routed views of each corner
+export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export FAST_MACRO_LIBS = $(BUILD_DIR)/slice/base/views/slice_fast.lib \
+                         $(BUILD_DIR)/pair_switch/base/views/pair_switch_fast.lib
+
+# The platform gives M8 and M9 no resistance, which stops the final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/engine/upper_layers_rc.tcl
+include $(PROJECT_DIR)/flow/stages.mk

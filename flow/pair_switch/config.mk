@@ -49,3 +49,11 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.t
 export SCAN_CHAIN_CLOCKS        = clk clk
 export SCAN_FIRST_STAGE_PATTERN = *.meta*
 export SPARE_GROUPS             = 12
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# -----------------------------------------------------------------------------
+# The register files have one typical view, used at both corners
+export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
+include $(PROJECT_DIR)/flow/stages.mk

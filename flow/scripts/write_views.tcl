@@ -1,5 +1,5 @@
 # =============================================================================
-# write_views.tcl - abstract and timing view of a placed partition
+# write_views.tcl - abstract and timing view of a routed partition
 # =============================================================================
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 
@@ -8,7 +8,15 @@ set name   $::env(CORNER_NAME)
 set corner [dict get {slow SS typical TT fast FF} $name]
 
 read_corner_libraries $corner
-read_db $::env(PLACED_ODB)
+read_db $::env(FINAL_ODB)
+
+source $platform_dir/setRC.tcl
+# The layout program times with extracted wires only once they are read
+# back as SPEF, so the extraction goes through a file. The port delays
+# count from the mean clock arrival, so the wires come before the SDC.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(LEVEL)_$::env(CORNER_NAME).spef
+read_spef $::env(LEVEL)_$::env(CORNER_NAME).spef
 
 # The port driver of the partition SDC would count into every arc of the
 # view, and the top gives the real driver, so that line is left out here
@@ -18,10 +26,9 @@ close $constraints
 set view_sdc [open view.sdc w]
 puts $view_sdc [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}] \n]
 close $view_sdc
+set ::clock_tree_built 1
 read_sdc view.sdc
-
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_$name ${level}_$name.lib
 if {$name eq "slow"} {

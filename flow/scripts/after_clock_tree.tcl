@@ -1,0 +1,16 @@
+# =============================================================================
+# after_clock_tree.tcl - port budgets and timing repair on the built tree
+# =============================================================================
+
+# Port delays count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the constraints are read again.
+# The arrivals are taken with wires, so parasitics come first.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
