@@ -15,9 +15,13 @@ set macro_width  8.36
 set macro_height 28.0
 set west_x [expr {$centre - $channel / 2 - $macro_width}]
 set east_x [expr {$centre + $channel / 2}]
-# Bands of 56 um from the north end, slice 0 first, each band's top 66 um
-# below the one before
-# Bands from the north end, as for the slice pins
+
+# The two macros of a column stand 1.08 um apart, because abutted M4 edge
+# shapes broke the spacing rule in the router's check
+set row_gap 1.08
+
+# Bands from the north end, as for the slice pins, slice 0 first, each
+# band's top 66 um below the one before
 set band_top [lmap slice {0 1 2 3} { expr {[$die dy] / 1000.0 - 7 - 66 * $slice} }]
 
 # Slot of each queue in its slice's band: column and row
@@ -43,7 +47,7 @@ foreach inst [$block getInsts] {
   }
   lassign [dict get $slots $queue] column row
   set x [expr {$column eq "west" ? $west_x : $east_x}]
-  set y [expr {[lindex $band_top $slice] - ($row + 1) * $macro_height}]
+  set y [expr {[lindex $band_top $slice] - ($row + 1) * $macro_height - $row * $row_gap}]
   set orientation [expr {$column eq "west" ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   incr placed
