@@ -152,6 +152,11 @@ dict for {clock insts} $flops {
 
     $scan_out disconnect
     $scan_out connect $previous
+    # The net that reached the port through a partition keeps the port's
+    # name, which a written netlist would merge with the port again
+    if {$tied eq 0} {
+      $out_net rename "scan_chain_${chain}_entry"
+    }
     if {$tied ne 0 && [$out_net getITermCount] == 1 && [$out_net getBTermCount] == 0} {
       odb::dbInst_destroy $tied
       odb::dbNet_destroy $out_net
