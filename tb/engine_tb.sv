@@ -1998,8 +1998,10 @@ module engine_tb;
   endtask
 
   task automatic test_egress_block();
+    localparam int  DRAIN_LIMIT = 100;
     engine_config_t config_value;
     int             first_tile;
+    longint         release_cycle;
     watchdog_cycles = 16000;
     config_value            = reset_config();
     config_value.tile_start = 18'(data_rand(TILE_MODULUS));
@@ -2014,6 +2016,18 @@ module engine_tb;
         wait_host_beats(epoch_base_beats + 1);
         wait_cycles(TILE_BEATS + 700);
         egress_ready_mode = READY_ALWAYS;
+
+        // Tile 0 is held in the egress buffers, at most 64 words a slice,
+        // and the packer reads one word per cycle from each buffer
+        release_cycle = cycle;
+        while (egress_tiles_done == 0) begin
+          @(negedge clk);
+        end
+        $display("INFO tile 0 left the egress %0d cycles after the block", cycle - release_cycle);
+        if (cycle - release_cycle > DRAIN_LIMIT) begin
+          fail($sformatf("tile 0 left the egress %0d cycles after the block, limit %0d", cycle - release_cycle,
+                         DRAIN_LIMIT));
+        end
         wait_host_beats(epoch_base_beats + 2 * TILE_BEATS + 90);
         egress_ready_mode = READY_BLOCKED;
         wait_cycles(TILE_BEATS + 100);
