@@ -510,6 +510,13 @@ module engine_tb;
             gradient[e] = gradient_like(top);
           end
         end
+
+        // Lanes 1 and 2 of beat 2 carry residuals that overflow to infinity
+        // and fall below the smallest normal number on the next tile
+        for (int slice = 0; slice < 4; slice++) begin
+          gradient[64 + slice * 8 + 1] = 16'h7F7F;
+          gradient[64 + slice * 8 + 2] = (k % 2 == 0) ? 16'h00C0 : 16'h8080;
+        end
       end
 
       GRADIENT_PROBES: begin
