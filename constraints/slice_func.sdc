@@ -15,8 +15,12 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
-# Scan shift is off in functional mode
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is off in functional mode. The layout flow leaves scan_en free,
+# because the timer puts no slew on a constant net and the repair then left
+# the enable tree unbuffered, which broke the slew limit in both modes.
+if {![info exists ::env(LAYOUT_FREE_SCAN_ENABLE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # -----------------------------------------------------------------------------
 # Drivers, loads and derates

@@ -10,6 +10,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
 
+# The functional SDC holds scan_en at 0 except in the layout steps, so that
+# repair buffers the enable tree
+export LAYOUT_FREE_SCAN_ENABLE = 1
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
