@@ -15,8 +15,12 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
-# Scan shift is off in functional mode
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is off in functional mode. The layout flow leaves scan_en free,
+# because the timer puts no slew on a constant net and the repair then left
+# the enable tree unbuffered, which broke the slew limit in both modes.
+if {![info exists ::env(LAYOUT_FREE_SCAN_ENABLE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # -----------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -38,12 +42,13 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 # -----------------------------------------------------------------------------
 # Ports
 # -----------------------------------------------------------------------------
-# Every pair switch port has a flop on both sides of the boundary. Inside, a
-# port meets only its flop and a port buffer, so 256 ps stay inside and 384 ps
-# go to the top's boundary flop and the channel wire, in and out alike.
+# Every pair switch port has a flop on both sides of the boundary, and the
+# period is split evenly, in and out alike. Each peer data pin feeds four
+# gated entries whose clocks differ from the mean arrival by up to 30 ps, so
+# the hold padding inside needs more than the slice's 256 ps.
 source /opt/signoff/sdc.tcl
 set core    [at_mean_arrival core_clk]
-set outside 384
+set outside 320
 
 # peer flits, east edge
 set peer_in  [get_ports {peer*_valid peer*_last peer*_data*}]
