@@ -31,6 +31,9 @@ read_sdc view.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_$name ${level}_$name.lib
+# Grown and merged shapes touched the edge pins and left one pair switch pin
+# without an access point at the top, so each occupied layer is blocked
+# whole and the pins are left open
 if {$name eq "slow"} {
-  write_abstract_lef $level.lef
+  write_abstract_lef -bloat_occupied_layers $level.lef
 }
