@@ -13,9 +13,11 @@ SIGNOFF_CORES ?= 4
 include flow/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
+include tools/netlist_sim.mk
+include scripts/targets.mk
 
 .PHONY: all check test model-test unit-test lock bench mutants early flow placed-slack \
-        floorplan-check equivalence signoff clean
+        routed-checks floorplan-check equivalence signoff clean
 
 .DEFAULT_GOAL := all
 
@@ -24,7 +26,7 @@ all: test
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-check: lock test bench mutants flow placed-slack early equivalence floorplan-check
+check: lock test bench mutants flow placed-slack routed-checks early equivalence floorplan-check
 
 # -----------------------------------------------------------------------------
 # Reference model
@@ -94,9 +96,19 @@ mutants:
 	exit $$status
 
 # -----------------------------------------------------------------------------
-# Layout through placement
+# Layout to GDS
 # -----------------------------------------------------------------------------
-flow: place-slice place-pair_switch views-slice views-pair_switch place-engine
+# The partitions are routed first, and the top reads their routed views
+flow: final-slice final-pair_switch views-slice views-pair_switch final-engine \
+      report-slice report-pair_switch report-engine
+
+# Negative routed slack or a router violation fails unless signoff/pending
+# lists it
+routed-checks:
+	@status=0; for level in $(LEVELS); do \
+	  $(PYTHON) scripts/check_routed.py $$level build/$$level/base/final \
+	    build/$$level/base/orfs/reports/asap7/$$level/base/5_route_drc.rpt || status=1; \
+	done; exit $$status
 
 # Negative placed slack fails unless signoff/pending lists it
 placed-slack:
@@ -119,6 +131,24 @@ floorplan-check:
 	@set -e; for level in $(LEVELS); do \
 	  $(PYTHON) scripts/check_floorplan.py $$level build/$$level/base/place/$$level.def; \
 	done
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every level in full, one after another because a whole run takes most of
+# the memory, then the project's own scripts for the targets that the
+# command does not measure
+SIGNOFF_SCRIPTS := scan-shift four-state targets
+
+signoff: flow
+	@mkdir -p build/signoff
+	@status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level \
+	    > build/signoff/$$level.log 2>&1 || status=1; \
+	  tail -40 build/signoff/$$level.log; \
+	done; \
+	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf build/*
