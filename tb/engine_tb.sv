@@ -19,10 +19,12 @@ module engine_tb;
   // ---------------------------------------------------------------------------
   // Ports
   // ---------------------------------------------------------------------------
+  // The resets start high, so that the first reset pulse has a falling edge
+  // that the asynchronous reset synchronizers see at once, as in hardware
   logic         clk           = 1'b0;
-  logic         rst_n         = 1'b0;
+  logic         rst_n         = 1'b1;
   logic         hclk          = 1'b0;
-  logic         hresetn       = 1'b0;
+  logic         hresetn       = 1'b1;
 
   logic         host_tvalid   = 1'b0;
   logic         host_tlast    = 1'b0;
