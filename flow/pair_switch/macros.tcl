@@ -20,9 +20,12 @@ set east_x [expr {$centre + $channel / 2}]
 # shapes broke the spacing rule in the router's check
 set row_gap 1.08
 
-# Bands from the north end, as for the slice pins, slice 0 first, each
-# band's top 66 um below the one before
-set band_top [lmap slice {0 1 2 3} { expr {[$die dy] / 1000.0 - 7 - 66 * $slice} }]
+# Bands from the north end in the order of the slice pins, each band's top
+# 66 um below the one before
+set band_order {1 0 2 3}
+set band_top [lmap slice {0 1 2 3} {
+  expr {[$die dy] / 1000.0 - 7 - 66 * [lsearch $band_order $slice]}
+}]
 
 # Slot of each queue in its slice's band: column and row
 set slots {

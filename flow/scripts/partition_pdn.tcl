@@ -19,9 +19,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macros: their M4 rails meet M5 stripes; unrotated orientations only
+# Macros: their M4 rails meet M5 stripes; unrotated orientations only. A
+# level may draw the stripes closer: the 8.36 um register files met only one
+# or two at 5.4 um and dropped 1.7 % of the supply.
+set macro_pitch [expr {[info exists ::env(MACRO_STRAP_PITCH)] ? $::env(MACRO_STRAP_PITCH) : 5.4}]
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
   -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_pitch -offset 1.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
