@@ -20,6 +20,7 @@ export LAYOUT_FREE_SCAN_ENABLE = 1
 # Port delays follow the built tree, so the stock repair inside the tree step
 # is skipped and after_clock_tree.tcl repairs once the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_ROUTING_LAYERS   = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export LEVEL_SDC              = $(SDC_FILE)
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/before_clock_tree.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/after_clock_tree.tcl

@@ -13,7 +13,7 @@ PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHANNEL = 12.0
 
 # Strips of top logic around the array, reported beside the plan's sizes
-STRIPS = {"north strip": 15.0, "east strip": 10.0, "south strip": 10.0}
+STRIPS = {"north strip": 23.0, "east strip": 20.0, "south strip": 10.0}
 
 # The pair switch runs the full array height, to within this much at either end
 SPAN_SLACK = 1.0

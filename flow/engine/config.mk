@@ -21,16 +21,21 @@ export ADDITIONAL_LEFS = $(BUILD_DIR)/slice/base/views/slice.lef \
 export ADDITIONAL_LIBS = $(BUILD_DIR)/slice/base/views/slice_slow.lib \
                          $(BUILD_DIR)/pair_switch/base/views/pair_switch_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(BUILD_DIR)/slice/base/final/slice.gds \
+                         $(BUILD_DIR)/pair_switch/base/final/pair_switch.gds
 
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
 # 12 um west channel, two 205.2 um slices with a 12 um channel, another
-# 12 um channel, the 43.47 um pair switch and a 10 um east strip across;
+# 12 um channel, the 43.47 um pair switch and a 20 um east strip across;
 # a 10 um south strip, two 190.08 um slices with a 12 um channel and a
-# 15 um north strip up. That is 500.04 by 417.15 um, 1.2 to 1.
-export DIE_AREA  = 0 0 500.04 417.15
-export CORE_AREA = 1.08 1.08 498.96 416.07
+# 23 um north strip up. That is 510.12 by 425.1 um, 1.2 to 1. The east
+# strip holds about 5,700 cells of port registers, and at 10 um the egress
+# port's 2,600 spilled round the south end of the pair switch, where global
+# routing overflowed.
+export DIE_AREA  = 0 0 510.12 425.1
+export CORE_AREA = 1.08 1.08 509.04 424.02
 
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/engine/pins.tcl
@@ -61,6 +66,25 @@ export SPARE_GROUPS             = 24
 export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export FAST_MACRO_LIBS = $(BUILD_DIR)/slice/base/views/slice_fast.lib \
                          $(BUILD_DIR)/pair_switch/base/views/pair_switch_fast.lib
+
+# Clock nets above the leaves on M6 and M7, which have about 40 % less
+# resistance than M4 and M5, because the tree crosses the whole die
+export MIN_CLK_ROUTING_LAYER = M6
+
+# The builder's own choice of cells put BUFx2 and INVx2 stages on long wires
+# and took the top's tree to 750 ps from the root; strong LVT buffers alone
+# took it to 450 ps
+export CTS_ARGS += -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                   -root_buf BUFx24_ASAP7_75t_L
+
+# The partitions are fed by a trunk and H-tree of the top's own
+export LEVEL_CLOCK_TREE_TCL = $(PROJECT_DIR)/flow/engine/clock_tree.tcl
+
+# Global routing reads the channel between the slice columns about 10 %
+# over its capacity, which it counts with the platform's 25 % reduction of
+# every layer, so its result goes on to the detailed router
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                           -allow_congestion -verbose
 
 # The platform gives M8 and M9 no resistance, which stops the final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/engine/upper_layers_rc.tcl

@@ -40,9 +40,17 @@ foreach slice {0 1 2 3} offset {0 0 100 100} {
 set_io_pin_constraint -region top:205-240 \
   -pin_names [get_ports {host_tvalid host_tlast host_tready dense_tvalid dense_tlast dense_tready}]
 
-# peer and egress flits, a quarter of the east edge each
-set quarter [expr {$height / 4}]
-set from    0
+# Peer and egress flits on the east edge, each group level with its quarter
+# of the pair switch's east edge, so that the flit buses cross the east
+# strip straight through their port registers. The pair switch stands on
+# the 10 um south strip.
+set switch_master [[ord::get_db] findMaster pair_switch]
+if {$switch_master eq "NULL"} {
+  utl::error FLW 921 "no pair_switch abstract to align the east pins with"
+}
+set switch_height [expr {[$switch_master getHeight] / 1000.0}]
+set quarter [expr {$switch_height / 4}]
+set from    10.0
 foreach group {egress peer2 peer1 peer0} {
   set_io_pin_constraint -region right:[expr {$from + 2}]-[expr {$from + $quarter - 2}] \
     -pin_names [get_ports ${group}_*]

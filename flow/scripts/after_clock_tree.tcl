@@ -2,6 +2,11 @@
 # after_clock_tree.tcl - port budgets and timing repair on the built tree
 # =============================================================================
 
+# Steps of the level's own after the tree builder
+if {[info exists ::env(LEVEL_CLOCK_TREE_TCL)]} {
+  clock_tree_after
+}
+
 # Port delays count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the constraints are read again.
 # The arrivals are taken with wires, so parasitics come first.

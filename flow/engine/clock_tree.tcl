@@ -1,0 +1,268 @@
+# =============================================================================
+# clock_tree.tcl - partition clock trunk and H-tree of the top
+# =============================================================================
+
+# The clk pin is at the southwest corner. Built by the tree builder with the
+# partitions as sinks, the tree ran along the south strip and back through
+# the channels, 24 levels and 900 ps deep, because the partitions cover most
+# of the die, and built from the pin without them it still reached the north
+# strip only after 970 ps. A trunk is therefore laid by hand up the west
+# channel and along the channel between the slice rows to a root at the
+# centroid of the four slice clock pins. The builder clocks the top's own
+# registers from the root, and an H-tree in the channels feeds the
+# partitions from the same root. The slice legs are padded until the slices'
+# registers meet the pair switch's, and whichever of the top's tree and the
+# partitions is earlier is padded at the root until both meet.
+
+set ::clock_buffer_master BUFx16f_ASAP7_75t_L
+
+proc partition_insts {} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in {slice pair_switch}} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# A clock buffer at x, y in um, from net in_net to a new net
+proc clock_buffer {name x y in_net} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_buffer_master]
+  set buffer [odb::dbInst_create $block $master $name]
+  set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+  $buffer setLocation [expr {int($x * $dbu) - [$master getWidth] / 2}] [expr {int($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $in_net
+  set out_net [odb::dbNet_create $block ${name}_net]
+  $out_net setSigType CLOCK
+  [$buffer findITerm Y] connect $out_net
+  assign_ndr -ndr clock_trunk -net ${name}_net
+  lappend ::clock_trunk_cells $name
+  return $out_net
+}
+
+# Late arrival of the rising clock edge at a pin, slow corner, in ps
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 931 "no core_clk arrival at $pin"
+  }
+  return $late
+}
+
+# Mean internal clock latency of a partition view, from its clock tree path
+# arcs at a clock slew of about 20 ps (second table entry)
+proc view_latency {cell} {
+  foreach path $::env(SLOW_MACRO_LIBS) {
+    if {[string match "*/${cell}_slow.lib" $path]} {
+      set file [open $path]
+      set text [read $file]
+      close $file
+      set values {}
+      foreach kind {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $kind;\[^\"\]*values\\(\"(\[^\"\]*)\"" $text -> row]} {
+          utl::error FLW 932 "no $kind in $path"
+        }
+        lappend values [lindex [split $row ,] 1]
+      }
+      return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    }
+  }
+  utl::error FLW 933 "no slow view of $cell among the macro libraries"
+}
+
+# -----------------------------------------------------------------------------
+# Before the tree builder
+# -----------------------------------------------------------------------------
+proc clock_tree_before {} {
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set ::clock_trunk_cells {}
+
+  # Trunk wires at twice the width and spacing on M6 and M7, where M5 wires
+  # gave about 50 ps for every 100 um
+  create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+
+  set ::partition_clock_pins {}
+  foreach inst [partition_insts] {
+    set iterm [$inst findITerm clk]
+    lappend ::partition_clock_pins [$inst getName]
+    $iterm disconnect
+  }
+
+  # Slice clock pins, channels and the root
+  set xs {}
+  set lefts {}
+  set bottoms {}
+  set tops {}
+  foreach inst [partition_insts] {
+    if {[[$inst getMaster] getName] ne "slice"} {
+      continue
+    }
+    set box [[$inst findITerm clk] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set outline [$inst getBBox]
+    lappend lefts   [expr {[$outline xMin] / double($dbu)}]
+    lappend bottoms [expr {[$outline yMin] / double($dbu)}]
+    lappend tops    [expr {[$outline yMax] / double($dbu)}]
+  }
+  set core [$block getCoreArea]
+  set ::trunk_west_x    [expr {([$core xMin] / double($dbu) + [tcl::mathfunc::min {*}$lefts]) / 2}]
+  set ::trunk_east_x    [expr {[tcl::mathfunc::max {*}$lefts] - 6.0}]
+  set ::trunk_channel_y [expr {([lindex [lsort -real $tops] 0] + [lindex [lsort -real $bottoms] end]) / 2}]
+  set ::trunk_root_x    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+
+  set port_net [[$block findBTerm clk] getNet]
+  set port_box [[$block findBTerm clk] getBBox]
+  set ::trunk_port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+  set sinks [$port_net getITerms]
+
+  # Trunk up the west channel and along the channel between the slice rows
+  set west_x $::trunk_west_x
+  set port_y $::trunk_port_y
+  set channel_y $::trunk_channel_y
+  set net [clock_buffer core_clock_trunk_0 $west_x [expr {$port_y + 2}] $port_net]
+  set net [clock_buffer core_clock_trunk_1 $west_x [expr {($port_y + $channel_y) / 2}] $net]
+  set net [clock_buffer core_clock_trunk_2 $west_x [expr {$channel_y - 2}] $net]
+  set net [clock_buffer core_clock_trunk_3 [expr {($west_x + $::trunk_root_x) / 2}] $channel_y $net]
+  set ::root_net [clock_buffer core_clock_root $::trunk_root_x $channel_y $net]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $::root_net
+  }
+
+  # The builder starts where the clock is defined, so for this step the
+  # clock is defined at the root
+  set clock [get_clocks core_clk]
+  set ::core_clock_period [get_property $clock period]
+  create_clock -name core_clk -period $::core_clock_period [get_pins core_clock_root/Y]
+  puts [format "core clock trunk to the root at %.1f %.1f um, partitions %s off the net" \
+    $::trunk_root_x $channel_y $::partition_clock_pins]
+}
+
+# -----------------------------------------------------------------------------
+# After the tree builder
+# -----------------------------------------------------------------------------
+proc clock_tree_after {} {
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  create_clock -name core_clk -period $::core_clock_period [get_ports clk]
+  set_propagated_clock [all_clocks]
+
+  set west_x    $::trunk_west_x
+  set east_x    $::trunk_east_x
+  set channel_y $::trunk_channel_y
+  set root_x    $::trunk_root_x
+  set tree_inputs {}
+  foreach iterm [$::root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tree_inputs $iterm
+    }
+  }
+
+  # H-tree: a west and an east branch in the row channel, one leg up and
+  # one down each column channel to the slice pins
+  set slice_pins {}
+  foreach inst [partition_insts] {
+    set box [[$inst findITerm clk] getBBox]
+    set pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    if {[[$inst getMaster] getName] eq "pair_switch"} {
+      set switch_inst $inst
+      set switch_pin $pin
+    } else {
+      dict set slice_pins [$inst getName] $pin
+    }
+  }
+  set west [clock_buffer core_clock_west [expr {$west_x + 2}] [expr {$channel_y + 2}] $::root_net]
+  set east [clock_buffer core_clock_east $east_x $channel_y $::root_net]
+  set branch_inputs [list [[$block findInst core_clock_west] findITerm A] \
+                          [[$block findInst core_clock_east] findITerm A]]
+  set leg_nets {}
+  foreach {name pin} $slice_pins {
+    lassign $pin x y
+    set branch [expr {$x < $root_x ? $west : $east}]
+    set leg_x  [expr {$x < $root_x ? $west_x + 2 : $east_x}]
+    set leg [clock_buffer ${name}_clock_leg $leg_x [expr {$y + 1}] $branch]
+    [[$block findInst $name] findITerm clk] connect $leg
+    dict set leg_nets $name $leg
+  }
+
+  # Pair switch: on from the east branch along the row channel
+  lassign $switch_pin switch_x switch_y
+  set net [clock_buffer core_clock_switch_0 [expr {($east_x + $switch_x) / 2}] $channel_y $east]
+  set net [clock_buffer core_clock_switch_1 [expr {$switch_x - 4}] $switch_y $net]
+  [$switch_inst findITerm clk] connect $net
+
+  estimate_parasitics -placement
+
+  # Pad the slice legs until the slices' registers are no earlier than the
+  # pair switch's, since the pair switch's own tree is deeper
+  set slice_latency  [view_latency slice]
+  set switch_latency [view_latency pair_switch]
+  set switch_time [expr {[clock_arrival [$switch_inst getName]/clk] + $switch_latency}]
+  foreach {name leg} $leg_nets {
+    lassign [dict get $slice_pins $name] x y
+    set leg_x [expr {$x < $root_x ? $west_x + 2 : $east_x}]
+    for {set pad 0} {$pad < 8} {incr pad} {
+      set slice_time [expr {[clock_arrival $name/clk] + $slice_latency}]
+      if {$slice_time >= $switch_time - 10} {
+        break
+      }
+      set iterm [[$block findInst $name] findITerm clk]
+      $iterm disconnect
+      set padded [clock_buffer ${name}_clock_pad_$pad $leg_x [expr {$y + 2 + $pad}] $leg]
+      $iterm connect $padded
+      set leg $padded
+      estimate_parasitics -placement
+    }
+    puts [format "%s: registers at %.1f ps, pair switch at %.1f ps, %d padding buffers" \
+      $name $slice_time $switch_time $pad]
+  }
+
+  # The top's tree against the partitions' registers: the earlier side gets
+  # buffers between the root and its first cells
+  set samples {}
+  set count 0
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if {[incr count] % 25 == 0 && ![string match u_slice_* $name] && ![string match u_pair_switch* $name]} {
+      lappend samples $name
+    }
+  }
+  for {set pad 0} {$pad < 12} {incr pad} {
+    set partition_times [list [expr {[clock_arrival [$switch_inst getName]/clk] + $switch_latency}]]
+    foreach {name pin} $slice_pins {
+      lappend partition_times [expr {[clock_arrival $name/clk] + $slice_latency}]
+    }
+    set partition_time [expr {[tcl::mathop::+ {*}$partition_times] / [llength $partition_times]}]
+    set top_time [expr {[tcl::mathop::+ {*}[lmap pin $samples {clock_arrival $pin}]] / [llength $samples]}]
+    if {abs($top_time - $partition_time) <= 15} {
+      break
+    }
+    if {$top_time < $partition_time} {
+      set inputs $tree_inputs
+      set name core_clock_top_pad_$pad
+    } else {
+      set inputs $branch_inputs
+      set name core_clock_partition_pad_$pad
+    }
+    set driver [[lindex $inputs 0] getNet]
+    foreach iterm $inputs {
+      $iterm disconnect
+    }
+    set padded [clock_buffer $name [expr {$root_x + 2 + $pad}] [expr {$channel_y - 2}] $driver]
+    foreach iterm $inputs {
+      $iterm connect $padded
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "top registers at %.1f ps, partitions' registers at %.1f ps, %d padding buffers" \
+    $top_time $partition_time $pad]
+
+  # The trunk stays as laid: repairs may neither size nor remove it
+  set_dont_touch [get_cells $::clock_trunk_cells]
+  detailed_placement
+}
