@@ -15,8 +15,9 @@ include tools/sim.mk
 include tools/equiv.mk
 include tools/netlist_sim.mk
 include scripts/targets.mk
+include flow/flat_timing.mk
 
-.PHONY: all check test model-test unit-test lock bench mutants early flow placed-slack \
+.PHONY: all check test model-test unit-test lock bench coverage mutants early flow placed-slack \
         routed-checks floorplan-check equivalence signoff clean
 
 .DEFAULT_GOAL := all
@@ -26,7 +27,7 @@ all: test
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-check: lock test bench mutants flow placed-slack routed-checks early equivalence floorplan-check
+check: lock test bench coverage mutants flow placed-slack routed-checks early equivalence floorplan-check
 
 # -----------------------------------------------------------------------------
 # Reference model
@@ -84,6 +85,14 @@ bench:
 	  test $${PIPESTATUS[0]} -eq 0; \
 	done
 
+# Line and branch coverage of every level, from RTL freeze on
+coverage:
+	@set -e; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only coverage \
+	    --out build/signoff/$$level.coverage | tail -6; \
+	  test $${PIPESTATUS[0]} -eq 0; \
+	done
+
 # The three levels run side by side, each on its own cores
 mutants:
 	@mkdir -p build/signoff
@@ -138,7 +147,7 @@ floorplan-check:
 # Every level in full, one after another because a whole run takes most of
 # the memory, then the project's own scripts for the targets that the
 # command does not measure
-SIGNOFF_SCRIPTS := scan-shift four-state targets
+SIGNOFF_SCRIPTS := scan-shift four-state targets flat-timing clock-tree-check
 
 signoff: flow
 	@mkdir -p build/signoff
