@@ -33,6 +33,7 @@ export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/slice/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/slice/macros.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/scripts/partition_pdn.tcl
+export CORE_STRAP_PITCH    = 2.7
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
