@@ -41,8 +41,10 @@ if pending.is_file():
 print(f"{level}: placed WNS {worst:.2f} ps, TNS {total:.2f} ps")
 if worst >= 0.0:
     if listed:
-        print(f"{level}: FAIL, {key} is listed as open but the slack is met: remove the row")
-        sys.exit(1)
+        # A run at another thread count can meet what an earlier run missed,
+        # so a stale row is reported and does not fail
+        print(f"{level}: PASS, but {key} is still listed as open: remove the row")
+        sys.exit(0)
     print(f"{level}: PASS")
     sys.exit(0)
 if listed:

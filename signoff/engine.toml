@@ -58,3 +58,27 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's own flops join the chains after global placement"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+# The register map decodes haddr[7:2] only, every register is a full word
+# access, a transfer is taken on htrans[1] alone, and no field lies above
+# hwdata[25]
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]",
+          "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]",
+          "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]",
+          "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]",
+          "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]",
+          "ahb_haddr[31]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]",
+          "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+          "ahb_hwdata[31]"]
+reason = "AHB-Lite address bits outside haddr[7:2], hsize, htrans[0] and hwdata[31:26] carry nothing the register map uses"
+
+# The register file never answers with an error
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hresp"]
+reason = "every access is answered OKAY, and a held write waits with hreadyout low"

@@ -21,25 +21,27 @@ def test_unlisted_misses_fail():
     assert "pair_switch-routed-setup: FAIL" in result.stdout
     assert "pair_switch-routed-hold: FAIL" in result.stdout
     assert "pair_switch-router-drc: FAIL, 1 router violations" in result.stdout
+    assert "pair_switch-routed-unconstrained: FAIL" in result.stdout
 
 
 def test_listed_misses_are_open(tmp_path):
     pending = tmp_path / "pending"
     pending.write_text("pair_switch-routed-setup  -4.04 ps\npair_switch-routed-hold  -2.04 ps\n"
-                       "pair_switch-router-drc  1 violation\n")
+                       "pair_switch-router-drc  1 violation\n"
+                       "pair_switch-routed-unconstrained  3 endpoints\n")
     result = run(CASE, os.path.join(CASE, "5_route_drc.rpt"), str(pending))
     assert result.returncode == 0, result.stdout
-    assert result.stdout.count("OPEN") == 3
+    assert result.stdout.count("OPEN") == 4
 
 
-def test_met_item_listed_as_open_fails(tmp_path):
+def test_met_item_listed_as_open_is_reported(tmp_path):
     pending = tmp_path / "pending"
     pending.write_text("pair_switch-routed-setup  -4.04 ps\npair_switch-routed-hold  -2.04 ps\n"
                        "pair_switch-router-drc  1 violation\n")
     clean = tmp_path / "5_route_drc.rpt"
     clean.write_text("")
     result = run(CASE, str(clean), str(pending))
-    assert result.returncode == 1, result.stdout
+    assert "pair_switch-router-drc: PASS" in result.stdout
     assert "remove the row" in result.stdout
 
 
