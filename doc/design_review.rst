@@ -5,9 +5,10 @@ Scamper-ARE Design Review
 The table below keeps the faults that the design reviews found, each with a
 worked failing case, its fix and the testbench run or flow check that covers
 it. DR-1 to DR-13 come from the review of the architecture before design
-work, R2-1 to R2-5 from a second review of the revised design, and R3-1 from
-the first simulation of the whole engine. The
-results of the runs are recorded in runs/.
+work, R2-1 to R2-5 from a second review of the revised design, R3-1 from
+the first simulation of the whole engine, and R4-1 to R4-4 from the first
+routed layouts, whose changes to the plan were worked through the same way.
+The results of the runs are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +192,48 @@ results of the runs are recorded in runs/.
        each pair and one for the end marker, and every word read returns
        one.
      - engine_tb +test=workload (32.0 elements per cycle after the change).
+   * - R4-1
+     - high
+     - The pair switch's peer entry clock gates were enabled by peer*_valid.
+       A gate is clocked about 150 ps ahead of its 490 registers, and the
+       port leaves 256 ps inside, so the routed path missed setup by 85 ps
+       at SS.
+     - The gate of the write slot opens whenever its entry is free, from a
+       registered room flag, and a free entry takes idle data that nothing
+       reads.
+     - Routed pair switch timing (runs/first_routing.rst); engine_tb runs
+       with peer traffic at every level; equivalence of the routed netlist.
+   * - R4-2
+     - medium
+     - Each peer data pin of the pair switch feeds four gated entries whose
+       clocks lie up to 30 ps from the mean arrival. Hold padding on the
+       1,500 pins took about 200 ps and left setup at -17 ps with 256 ps
+       inside.
+     - The pair switch port budget is split evenly, 320 ps on each side of
+       the boundary. The top's flop and channel wire keep 320 ps.
+     - Routed pair switch timing; sign-off slack of the pair switch; flat
+       timing of the top.
+   * - R4-3
+     - medium
+     - The top's egress port holds about 2,600 cells, two and a half times a
+       peer port. In a 10 um east strip its quarter overflowed, the cells
+       went round the south end of the pair switch, and global routing could
+       not finish there.
+     - East strip 20 um and north strip 23 um, a die of 510.12 x 425.1 um
+       (1.2 : 1). The top's east pins stand level with the pair switch's
+       quarters, so the flit buses cross the strip straight.
+     - Top global and detailed route (runs/top_layout.rst).
+   * - R4-4
+     - high
+     - The tree builder, given the partitions as sinks and the clk pin at the
+       southwest corner, built 24 levels and 900 ps of insertion, above the
+       645 ps cap, because the partitions cover most of the die.
+     - The partitions are fed by a trunk up the west channel to a root at
+       the centroid of the slice clock pins and an H-tree in the channels,
+       on M6 and M7 at twice the width, and the builder clocks only the top's
+       own registers, from the root.
+     - The project's insertion and skew check on flat timing
+       (runs/top_layout.rst).
 
 Two risks were noted without a failing case. Hold buffers on about 2,000 port
 inputs will add several thousand cells to the top, and the slice macros alone

@@ -831,7 +831,7 @@ A pair switch of 42 x 362 um would reach 56.9 %, above its target, hence the
 ------------
 
 The die is divided into the regions in the table below. Coordinates are in um
-from the southwest corner of the core.
+from the southwest corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -843,31 +843,32 @@ from the southwest corner of the core.
    * - south strip
      - AHB-Lite register file, configuration bridge, reset control, clock
        entry
-     - 0 to 469, 0 to 10
+     - 0 to 510.1, 0 to 10
    * - west channel
      - clock trunk from the southwest corner
-     - 0 to 12, 10 to 372
+     - 0 to 12, 10 to 402.2
    * - slice array
      - 2 x 2 slices in R0, channels of 12 um between them
-     - 12 to 404, 10 to 372
+     - 12 to 434.4, 10 to 402.2
    * - pair switch
      - one column east of the slices, full array height
-     - 416 to 459, 10 to 372
+     - 446.4 to 489.9, 10 to 402
    * - east strip
-     - peer and egress port registers, egress flit buffers
-     - 459 to 469, 10 to 372
+     - peer and egress port registers
+     - 489.9 to 510.1, 10 to 402
    * - north strip
      - host and dense port registers, distribution, dense assembly,
        threshold estimator
-     - 0 to 469, 372 to 387
+     - 0 to 510.1, 402.2 to 425.1
 
-The slices sit at x 12 to 202 and 214 to 404, and at y 10 to 185 and 197 to
-372. Every plain channel between partitions is 12 um. The regions span
-12 + 190 + 12 + 190 + 12 + 43 + 10 = 469 um by 10 + 362 + 15 = 387 um, which
-the die rounds up to 470 x 390 um, a ratio of 1.21. The strips offer about
-15,400 um2 to the top's own logic of about 3,500 um2 (25,000 cells) and its
-hold buffers. Together the die holds about 45,900 um2 of cells and 48,700 um2
-of macros, 52 % of its 183,300 um2.
+The slices sit at x 12 to 217.2 and 229.2 to 434.4, and at y 10 to 200.1 and
+212.1 to 402.2. Every plain channel between partitions is 12 um. The regions
+span 12 + 205.2 + 12 + 205.2 + 12 + 43.5 + 20.2 = 510.1 um by 10 + 392.2 +
+22.9 = 425.1 um, a ratio of 1.2. The east strip is 20 um because the egress
+port alone holds about 2,600 cells, and the north strip takes the rest of the
+height that the ratio gives. The registers between the slices and the pair
+switch stand in the channel before the pair switch and in the channel
+between the slice rows.
 
 10.3 Pins
 ---------
@@ -971,44 +972,30 @@ on M6. The top routes signals on M1 to M7. M8 and M9 carry power only.
 Core-clock insertion is at most 645 ps from the clk pin. Skew is at most
 120 ps across the hierarchy and 60 ps within a partition.
 
-The clock enters at the southwest corner, far from most slice flops. The top
-tree runs as a trunk up the west channel to a root at the centroid of the four
-slice clock pins, and from there as an H-tree to the four pins. The pins sit
-at (12, 97.5), (12, 284.5), (214, 97.5) and (214, 284.5), so the root is at
-(113, 191), in the channel between the slice rows. Vertical runs use M7 and
-horizontal runs use M6 and M4 in the channels. The path to each pin is
-derived in the table below.
+The clock enters at the southwest corner, far from most slice flops. A trunk
+of five buffers (BUFx16f, LVT) runs up the west channel and along the channel
+between the slice rows to a root at the centroid of the four slice clock pins,
+at (120.6, 206.1). From the root an H-tree feeds the slices: a west and an
+east branch buffer in the row channel, and in the column channels one leg
+buffer level with each slice pin. The pair switch pin, at the middle of its
+west edge, is fed on from the east branch by two buffers along the row
+channel. The trunk and H-tree wires are routed on M6 and M7 at twice the
+width and spacing, and every other clock net above the leaves on M6 and M7,
+because M5 wires cost about 50 ps for every 100 um.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Segment
-     - Layer
-     - Length
-   * - trunk up the west channel, corner to y = 191
-     - M7
-     - 191 um
-   * - east along the middle channel to the root
-     - M6, M4
-     - 107 um
-   * - H-tree arm to x = 12 or x = 214
-     - M6, M4
-     - 101 um
-   * - H-tree leg to the pin, in the west or the middle column channel
-     - M7
-     - 93.5 um
-   * - total to every slice pin
-     -
-     - 492.5 um
-
-Every slice pin is thus the same 492.5 um from the corner, about 230 ps
-(estimate). With about 300 ps inside a partition this comes to 530 ps, which
-leaves about 115 ps of the 645 ps cap. A root at the die center would put the
-west slice pins 762 um from the corner, about 330 ps, and miss the cap. The
-top's own registers are balanced to the mean internal latency of the
-partitions. The core-clock port registers on the north and east edges are held
-within 30 ps of their mean arrival.
+The tree builder clocks the top's own registers from the root. A tree built
+from the pin with the partitions as sinks ran along the south strip and back
+through the channels, 24 levels and 900 ps deep, so the partitions are left
+out of that step and fed by the H-tree. The pair switch's own tree is deeper
+than a slice's (a mean of about 285 ps against 197 ps at SS, from the
+clock tree arcs of their views), so the slice legs are padded until the
+slices' registers are no earlier than the pair switch's. The earlier of the
+top's tree and the partitions is then padded at the root until their mean
+register arrivals meet, which balances the top's registers to the partitions'
+mean internal latency. The core-clock port registers on the north and east
+edges are held within 30 ps of their mean arrival. The script is
+flow/engine/clock_tree.tcl, and the measured insertion and skew are recorded
+in runs/top_layout.rst.
 
 12 Power
 ========
@@ -1125,3 +1112,15 @@ The merge unit has its own testbench, which replays the input timing of the
 reference model's trace cases and compares the output trace cycle for cycle.
 Every reset, stall and backpressure case of this specification is a testbench
 case. Measured figures are recorded in runs/ and in the README.
+
+16 RTL Freeze
+=============
+
+The RTL is frozen at commit c44a66d. The last changes before the freeze came
+from the first routed layouts and their netlist runs: the pair switch's entry
+clock gates open from a registered room flag (commit c622354), and the dense
+last flags are reset (commit c44a66d). Coverage of the frozen RTL by the
+testbench is 99.7 % of lines and 99.3 % of branches at the top, 99.8 % and
+99.7 % in the slice, and 100 % in the pair switch (coverage check of commit
+9b0b13e). After the freeze an RTL change needs a reason from a report, a
+review or a failing test, which its commit and a record in runs/ give.
