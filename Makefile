@@ -144,6 +144,11 @@ floorplan-check:
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
+# Supply bump feed points of the top, from its routed DEF
+.PHONY: bumps
+bumps: final-engine
+	$(PYTHON) scripts/bump_sources.py build/engine/base/final/engine.def signoff/engine_bumps.toml
+
 # Every level in full, one after another because a whole run takes most of
 # the memory, then the project's own scripts for the targets that the
 # command does not measure

@@ -2,7 +2,7 @@
 # engine.toml - sign-off configuration of the engine top
 # =============================================================================
 
-include  = ["signoff/engine.limits.toml", "signoff/engine_$variant.toml"]
+include  = ["signoff/engine.limits.toml", "signoff/engine_$variant.toml", "signoff/engine_bumps.toml"]
 name     = "engine-$variant"
 design   = "designs/engine.json"
 patience = 3
