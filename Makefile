@@ -27,7 +27,8 @@ all: test
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-check: lock test bench coverage mutants flow placed-slack routed-checks early equivalence floorplan-check
+check: lock test bench coverage mutants flow placed-slack routed-checks early equivalence floorplan-check \
+       scan-shift four-state targets-utilization targets-channels targets-slvt targets-pins
 
 # -----------------------------------------------------------------------------
 # Reference model
