@@ -103,6 +103,11 @@ $(addprefix picture-,$(FLOW_LEVELS)): picture-%:
 	cd $(call level_dir,$*)/place && LEVEL=$* QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/picture.tcl > picture.log 2>&1
 
+.PHONY: $(addprefix routed-picture-,$(FLOW_LEVELS))
+$(addprefix routed-picture-,$(FLOW_LEVELS)): routed-picture-%:
+	cd $(call level_dir,$*)/final && LEVEL=$* PICTURE_STAGE=routed QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/picture.tcl > picture.log 2>&1
+
 # -----------------------------------------------------------------------------
 # Clock tree, routing and GDS
 # -----------------------------------------------------------------------------

@@ -2,13 +2,14 @@
 Layout Images
 =============
 
-The images ``slice_placed.png``, ``pair_switch_placed.png`` and
-``engine_placed.png`` are generated. Each shows the placed DEF of its level
+The images ``slice_routed.png``, ``pair_switch_routed.png`` and
+``engine_routed.png`` are generated. Each shows the routed DEF of its level
 with the supply wires left out, and was written by::
 
-    make picture-LEVEL
+    make routed-picture-LEVEL
 
 which runs ``flow/scripts/picture.tcl`` in OpenROAD on
-``build/LEVEL/base/place/LEVEL.def``. The images come from the placement run of the CI flow
-at commit 86ea513. Standard cells are too small to show at
-this size, so the images show the die, the macros or partitions, and the pins.
+``build/LEVEL/base/final/LEVEL.def``. They come from the CI-style run of
+commit 5443afd. The images ``LEVEL_placed.png`` (``make picture-LEVEL``, on
+the placed DEF) come from the placement run of the CI flow at commit 86ea513,
+with the earlier 500.04 x 417.15 um top.

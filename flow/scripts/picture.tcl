@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl - image of a placed level
+# picture.tcl - image of a placed or routed level
 # =============================================================================
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 
@@ -18,4 +18,5 @@ foreach net [[ord::get_db_block] getNets] {
 
 # At most 600 pixels along the longer side
 set die [[ord::get_db_block] getDieArea]
-save_image -width [expr {int(600.0 * [$die dx] / max([$die dx], [$die dy]))}] ${level}_placed.png
+set name [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "placed"}]
+save_image -width [expr {int(600.0 * [$die dx] / max([$die dx], [$die dy]))}] ${level}_$name.png
