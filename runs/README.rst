@@ -3,13 +3,16 @@ Run Table
 =========
 
 The table below lists the runs that decided something, with the stage each
-reached. Timing is at the slow corner with 5 % OCV derates, 20 ps setup
-uncertainty, scan flops and clock gates, and ideal clocks, after the
-post-placement repair. Hold is the fast-path slack at the slow corner before
-any hold repair. No run has reached global routing, so overflow and DRC count
-are not available (n/a). Utilization counts standard cells and macros over the
-core area. Each record named in the last column gives the paths and the
-fixes.
+reached. For placed runs, timing is at the slow corner with 5 % OCV derates,
+20 ps setup uncertainty, scan flops and clock gates, and ideal clocks, after
+the post-placement repair, and hold is the fast-path slack at the slow corner
+before any hold repair. For routed runs, WNS and TNS are the extracted setup
+slack at SS and hold the extracted hold slack at FF, from
+flow/scripts/report_final.tcl. Overflow counts congested gcell edges of the
+global route, and DRC the router's violations. Utilization counts standard
+cells and macros over the core area. Runs made on the working tree are named
+by their time (UTC, 23 Dec). Each record named in the last column gives the
+paths and the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +139,126 @@ fixes.
      - n/a
      - n/a
      - trial_placement
+   * - 00:39
+     - pair_switch
+     - routed
+     - -84.8
+     - -754
+     - 3.1
+     - 0
+     - 8
+     - n/a
+     - first_routing
+   * - 01:19
+     - pair_switch
+     - routed
+     - 5.5
+     - 0
+     - 3.1
+     - 0
+     - 0
+     - n/a
+     - first_routing
+   * - 01:40
+     - slice
+     - routed
+     - 7.3
+     - 0
+     - 7.0
+     - 0
+     - 0
+     - 68 %
+     - first_routing
+   * - 02:19
+     - pair_switch
+     - routed
+     - 4.7
+     - 0
+     - 3.1
+     - 0
+     - 0
+     - 69 %
+     - first_routing
+   * - 03:11
+     - slice
+     - routed
+     - 12.1
+     - 0
+     - 6.3
+     - 0
+     - 0
+     - 68 %
+     - first_routing
+   * - 01:37
+     - engine
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 40,901
+     - n/a
+     - n/a
+     - top_layout
+   * - 02:50
+     - engine
+     - routed
+     - n/a
+     - n/a
+     - n/a
+     - 9,124
+     - 1,443
+     - n/a
+     - top_layout
+   * - 03:30
+     - engine
+     - routed
+     - -86.2
+     - -520
+     - 0.8
+     - 2,640
+     - 1
+     - n/a
+     - top_layout
+   * - 5443afd (CI-style)
+     - slice
+     - routed
+     - 12.1
+     - 0
+     - 6.3
+     - 0
+     - 0
+     - 68 %
+     - first_routing
+   * - 5443afd (CI-style)
+     - pair_switch
+     - routed
+     - 4.7
+     - 0
+     - 3.1
+     - 0
+     - 0
+     - 69 %
+     - first_routing
+   * - 5443afd (CI-style)
+     - engine
+     - routed
+     - -86.2
+     - -520
+     - 0.8
+     - 2,640
+     - 1
+     - n/a
+     - top_layout
+   * - 5443afd (CI-style)
+     - hierarchy
+     - flat timing
+     - -102.3
+     - n/a
+     - 3.1
+     - n/a
+     - n/a
+     - n/a
+     - top_layout
 
 Runs of the testbench and the reference model:
 

@@ -81,10 +81,69 @@ about 10 % over; the detailed router closed it with no violation. Limits on
 the cells in the channels moved the congestion elsewhere each time and were
 dropped.
 
-3 Open
+3 Final layout
+==============
+
+The CI-style run of commit 5443afd (a clean checkout, ``make flow`` at 8
+threads) gave the same figures as the working-tree runs of 03:11 to 03:30.
+The tree step estimated the top's registers at 620 ps and the partitions' at
+618 ps, with seven padding buffers in each slice leg. Extracted timing and the
+flat run of the whole hierarchy (``make flat-timing clock-tree-check``) read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Measured
+     - Limit
+   * - top setup at SS, routed (top with partition views)
+     - -86.2 ps
+     - 0
+   * - flat setup at SS, functional mode
+     - -102.3 ps
+     - 0
+   * - flat setup, shift mode and FF
+     - +421.8 ps, +70.4 ps
+     - 0
+   * - flat hold at SS and FF, both modes
+     - +6.0 ps, +3.1 ps
+     - 0
+   * - core-clock insertion from the clk pin, SS
+     - 704.0 ps
+     - 645 ps
+   * - skew across the hierarchy, SS and FF
+     - 95.4 ps, 53.8 ps
+     - 120 ps
+   * - skew within a slice, SS
+     - 24.7 ps
+     - 60 ps
+   * - skew within the pair switch, SS
+     - 68.6 ps
+     - 60 ps
+   * - core-clock port registers from their mean, SS
+     - 27.4 ps
+     - 30 ps
+   * - router violations
+     - 1
+     - 0
+
+The failing setup paths run from egress_tready to out_valid_q and to the
+egress row clock gates, and from dense_tready to the dense output gates: as
+in the pair switch (R4-1), a port input reaches clock gate enables that the
+tree clocks about 100 ps ahead of their registers. The rst_n bound to the
+reset control register misses as well. The latest register is in the pair
+switch, whose own tree takes about 300 ps, and the slice legs are padded to
+meet it, so the insertion is set by the trunk to the pair switch and its
+internal tree.
+
+4 Open
 ======
 
-The insertion from the clk pin is at the 645 ps cap by the tree step's
-estimate: the trunk takes about 180 ps to the root, and the pair switch's own
-tree (285 ps mean) sets the latest partition registers. The slice legs carry
-seven or eight padding buffers to meet the pair switch.
+The items above stand in signoff/pending. Note that the top's tree step ran
+without the 40 ps skew bound of the partitions, because the top's own list of
+tree cells replaced the common tree arguments; the skew across the hierarchy
+measured 95.4 ps. The next changes are to take the port ready inputs off the
+clock gate enables in the top, as was done in the pair switch, to shorten the
+pair switch's own tree (its clock nets on M5 and M6), and then to cut the
+slice padding.
