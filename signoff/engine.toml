@@ -82,3 +82,39 @@ reason = "AHB-Lite address bits outside haddr[7:2], hsize, htrans[0] and hwdata[
 what   = "constant_output"
 names  = ["ahb_hresp"]
 reason = "every access is answered OKAY, and a held write waits with hreadyout low"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+# Configuration, status, their acknowledges and the reload report cross
+# between fabric_clk and core_clk bit by bit through two-flop sync_cells
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_bridge.config_hold_q", "u_config_bridge.config_req_q",
+          "u_config_bridge.config_seen_q", "u_config_bridge.reload_report_q",
+          "u_config_bridge.status_hold_q", "u_config_bridge.status_req_q",
+          "u_config_bridge.status_seen_q"]
+reason = "every crossing bit passes a two-flop sync_cell, and a held word stays stable until its request toggle has been seen on the far side"
+
+# Each asynchronous reset asserts at once and is released through its
+# synchronizer, whose output the reset register of the domain takes
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_reset_control.u_fabric_reset_sync.meta", "u_reset_control.u_fabric_reset_sync.sync"]
+modes  = ["func"]
+reason = "hresetn reaches only the asynchronous clears of the fabric reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_control.u_core_reset_sync.meta", "u_reset_control.u_core_reset_sync.sync"]
+modes  = ["func"]
+reason = "rst_n reaches only the asynchronous clears of the core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+to     = ["u_reset_control.rst_q", "u_reset_control.fabric_rst_q"]
+modes  = ["func"]
+reason = "the reset registers take the synchronizer outputs, which the raw resets clear at once; assertion may arrive in any cycle and lasts at least 16 core or 8 fabric cycles, and release is synchronized"
