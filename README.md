@@ -14,37 +14,47 @@ The design is hardened in three levels: `slice` (placed four times, 16
 single-port 256x64 SRAMs each), `pair_switch` (16 two-port 64x64 register
 files) and the `engine` top.
 
-![Engine after placement](doc/images/engine_placed.png)
+![Engine after routing](doc/images/engine_routed.png)
 
-The design is not signed off. This revision reaches placement at every level;
-clock trees, routing, GDS and the full sign-off run are not done yet.
+The design is not signed off. Every level is routed to GDS and has had the
+full sign-off run: the slice and the pair switch give SIGNOFF PASS, and the
+top's misses (setup and recovery at SS, one port buffer, the LVS reading of the
+pair switch cell, clock insertion) stand in signoff/pending with their
+figures. The late change is not built yet.
 
 ## Targets and measured results
 
-The table below compares the targets with the measured results. Timing
-figures are at the slow corner (SS, 0.63 V, 100 C) after placement with ideal
-clocks, 5 % OCV and 20 ps setup uncertainty; nothing has been routed, so no
-figure here is a sign-off figure.
+The table below compares the targets with the measured results. Timing is
+extracted, at SS (0.63 V, 100 C) for setup and FF for hold, with 5 % OCV and
+the specified uncertainties. The layout figures come from the CI-style run of
+commit 5443afd (a clean checkout, `make flow` at 8 threads), and the
+sign-off and flat timing figures from the runs on that build.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 640 ps (1.5625 GHz) | placed WNS: slice +14.8 ps, pair_switch +18.4 ps, engine +21.2 ps | placement, CI run of 86ea513 |
-| Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) | engine_tb +test=workload, 86ea513 |
+| Core clock, setup at SS | 640 ps, met | slice +12.1 ps, pair_switch +4.7 ps, engine -86.2 ps (open) | routed timing, 5443afd |
+| Hold at SS and FF | met | slice +6.3 ps, pair_switch +3.1 ps, engine +0.8 ps (FF) | routed timing, 5443afd |
+| Flat timing across the hierarchy | met at SS and FF, both modes | setup at SS in func -102.3 ps (open), met in shift and at FF; hold met everywhere (+6.0 ps SS, +3.1 ps FF) | make flat-timing, 5443afd |
+| Core-clock insertion from the clk pin | at most 645 ps | 704.0 ps at SS (open) | make clock-tree-check, 5443afd |
+| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 95.4 ps across; slices 24.7 ps, pair switch 68.6 ps at SS (open) | make clock-tree-check, 5443afd |
+| Core-clock port registers | within 30 ps of their mean | 27.4 ps at SS, 16.2 ps at FF | make clock-tree-check, 5443afd |
+| Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) | engine_tb +test=workload |
 | LANES | 4 to 8 | 8 | are_pkg.sv |
-| Latency, ingress to egress | at most 20 cycles | 20 cycles | engine_tb +test=latency, 86ea513 |
-| Merge trace against the model | equal cycle for cycle | 7 of 7 trace cases equal | merge_unit_tb, 86ea513 |
+| Latency, ingress to egress | at most 20 cycles | 20 cycles | engine_tb +test=latency |
+| Merge trace against the model | equal cycle for cycle | 7 of 7 trace cases equal | merge_unit_tb |
 | Size | about 320,000 cells, 80 macros | 332,179 synthesized cells, 80 macros | runs/trial_synthesis.rst |
-| Slice size | about 67,000 cells | 67,050 | runs/trial_synthesis.rst |
-| Starting utilization | slice 62 %, pair switch 56 % | slice 65 %, pair switch 61 % at placement, after the scan swap | placement, 86ea513 |
-| Top aspect ratio | 1.2 : 1 | 500.04 x 417.15 um (1.199 : 1) | flow/engine/config.mk |
-| SLVT share | at most 25 % at every level | 10.6 %, 9.3 %, 3.3 % after synthesis | runs/trial_synthesis.rst |
-| Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | slice 83.3 % and 90 %, pair_switch 83.3 % and 95 % (open items), engine 93.3 % and 85 % | mutant check, de9b2fb and a15fed5 |
-| Equivalence of placed netlists and RTL | proved | proved at all three levels | make equivalence, 86ea513 |
-| Clock insertion and skew | 645 ps; 120 ps and 60 ps | not measured: no clock tree yet | |
-| Static IR drop | 3 % per rail (1 % + 2 %) | not measured | |
-| Hold at SS and FF | met | not judged: no hold repair yet | |
-| Sign-off | SIGNOFF PASS at every level, both revisions | not run past the early checks; the late change is not built | |
+| Starting utilization | slice 62 %, pair switch 56 % | 62.9 % and 56.2 % at the floorplan; 68.2 % and 68.9 % routed | make targets-utilization, 5443afd |
+| Channels between partitions | at most 12 um | 12.0 um everywhere | make targets-channels, 5443afd |
+| Top aspect ratio | 1.2 : 1 | 510.12 x 425.1 um (1.2 : 1) | flow/engine/config.mk |
+| SLVT share | at most 25 % at every level | slice 13.2 %, pair_switch 11.2 %, engine 2.8 %, whole 11.4 % | make targets-slvt, 5443afd |
+| Static IR drop | 1 % in a partition, 2 % at the top | slice 0.50 %, pair_switch 0.99 %, engine passes its 2 % (bump sources on M9) | sign-off ir, 5443afd |
+| Coverage | 90 % of lines and branches | engine 99.7 % and 99.3 %, slice 99.8 % and 99.7 %, pair_switch 100 % | coverage check, 9b0b13e |
+| Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | slice 90 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, 9b0b13e and a15fed5 |
+| Equivalence of routed netlists and RTL | proved | proved at all three levels | make equivalence |
+| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels | make scan-shift four-state |
+| Sign-off | SIGNOFF PASS at every level, both revisions | slice SIGNOFF PASS, pair_switch SIGNOFF PASS, engine fails (items in signoff/pending); the late change is not built | signoff run, 5443afd |
 
+The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16).
 
 ## Repository
 
@@ -78,10 +88,15 @@ The test command, which CI runs through `.ci/run`:
     make check
 
 It runs the locked-limit check, the model tests, the unit testbenches, the
-sign-off source checks (`lock,design,bench`) at every level, synthesis and
-placement of every level at full size, the early constraint check on each
-placed layout, equivalence of each placed netlist with the RTL, and the
-floorplan and scan check. `make test` runs only the model tests and unit
-testbenches. Build results go to build/, which may be a link to a cache folder.
+sign-off source checks (`lock,design,bench`), coverage and mutants at every
+level, the flow of every level at full size to GDS (the partitions first, then
+the top on their routed views), the placed and routed slack checks, the early
+constraint check on each placed layout, equivalence of each routed netlist
+with the RTL, the floorplan and scan check, the scan shift and four-state
+netlist simulations, and the utilization, channel, SLVT and pin targets.
+`make signoff` runs the sign-off command in full at every level and the flat
+timing, clock tree and IR budget scripts. `make test` runs only the model
+tests and unit testbenches. Build results go to build/, which may be a link to
+a cache folder.
 
 Open items stand in signoff/pending, each with its figure.
