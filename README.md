@@ -50,8 +50,8 @@ sign-off and flat timing figures from the runs on that build.
 | Static IR drop | 1 % in a partition, 2 % at the top | slice 0.50 %, pair_switch 0.99 %, engine passes its 2 % (bump sources on M9) | sign-off ir, 5443afd |
 | Coverage | 90 % of lines and branches | engine 99.7 % and 99.3 %, slice 99.8 % and 99.7 %, pair_switch 100 % | coverage check, 9b0b13e |
 | Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | slice 90 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, 9b0b13e and a15fed5 |
-| Equivalence of routed netlists and RTL | proved | proved at all three levels | make equivalence |
-| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels | make scan-shift four-state |
+| Equivalence of routed netlists and RTL | proved | proved at all three levels | make equivalence, CI-style run of 39c580b (same layouts) |
+| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels | make scan-shift four-state, layouts of 5443afd |
 | Sign-off | SIGNOFF PASS at every level, both revisions | slice SIGNOFF PASS, pair_switch SIGNOFF PASS, engine fails (items in signoff/pending); the late change is not built | signoff run, 5443afd |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16).
