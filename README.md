@@ -52,7 +52,7 @@ sign-off and flat timing figures from the runs on that build.
 | Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | slice 90 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, 9b0b13e and a15fed5 |
 | Equivalence of routed netlists and RTL | proved | proved at all three levels | make equivalence, CI-style run of 39c580b (same layouts) |
 | Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels | make scan-shift four-state, layouts of 5443afd |
-| Sign-off | SIGNOFF PASS at every level, both revisions | slice SIGNOFF PASS, pair_switch SIGNOFF PASS, engine fails (items in signoff/pending); the late change is not built | signoff run, 5443afd |
+| Sign-off | SIGNOFF PASS at every level, both revisions | slice SIGNOFF PASS, pair_switch SIGNOFF PASS; engine fails on slack, electrical and LVS (signoff/pending), and its drc and mutant checks had not finished when this was recorded (runs/signoff/engine.txt); the late change is not built | signoff run, 5443afd |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16).
 
