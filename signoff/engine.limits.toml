@@ -94,3 +94,9 @@ max    = 8
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 20
+
+# outline: the 1.2:1 rectangle around the partitions at their starting
+# utilization, with channels of at most 12 um and the port strips
+[[goal]]
+figure = "die_area_um2"
+max    = 217000

@@ -30,3 +30,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.020]
+
+# outline at the starting utilization of 62% (standard cells and macros over
+# the core), from the floorplan area of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 39600
