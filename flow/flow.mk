@@ -45,7 +45,9 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call synth_rule,$(level))))
 # gates, and DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFF*_R DFF*_SL
 
-orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
+# The stock makefile makes some results as side effects of other steps, so it
+# runs serially even when the levels run side by side
+orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
        PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
        WORK_HOME=$(BUILD_DIR)/$(1)/base/orfs FLOW_VARIANT=base \
