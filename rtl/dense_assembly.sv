@@ -132,9 +132,8 @@ module dense_assembly
   // ---------------------------------------------------------------------------
   // Output register and skid
   // ---------------------------------------------------------------------------
-  // dense_tready reaches only the clock gate enables of the output row, not
-  // the load selects of its 512 flops. The FIFOs pop against the skid being
-  // empty, which is a flop, so the port input reaches no deeper.
+  // The FIFOs pop against the skid being empty, which is a flop, so
+  // dense_tready reaches no deeper than the output row.
   logic              out_valid_q;
   logic              out_last_q;
   logic              skid_valid_q;
@@ -178,8 +177,14 @@ module dense_assembly
     end
   end
 
-  // Gated rows, one quarter each
+  // Gated rows, one quarter each. The output gates open whenever a word is
+  // there to load, from flops only, and dense_tready selects between holding
+  // and loading at the flops, because the tree clocks the gates ahead of the
+  // flops and a port input on a gate enable loses that lead.
   logic [FLIT_BITS-1:0] out_data;
+  logic                 out_load;
+
+  assign out_load = skid_valid_q || (&fifo_ready);
 
   for (genvar s = 0; s < SLICES; s++) begin : g_out
     logic                    out_clk;
@@ -189,7 +194,7 @@ module dense_assembly
 
     clock_gate u_out_gate (
       .clk         (clk),
-      .enable      (out_free),
+      .enable      (out_load),
       .test_enable (scan_en),
       .gated_clk   (out_clk)
     );
@@ -202,7 +207,9 @@ module dense_assembly
     );
 
     always_ff @(posedge out_clk) begin
-      out_data_q <= skid_copy_q[s] ? skid_data_q : head_data[s*QUARTER_BITS +: QUARTER_BITS];
+      if (out_free) begin
+        out_data_q <= skid_copy_q[s] ? skid_data_q : head_data[s*QUARTER_BITS +: QUARTER_BITS];
+      end
     end
 
     always_ff @(posedge skid_clk) begin

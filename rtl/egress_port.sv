@@ -84,13 +84,16 @@ module egress_port
     end
   end
 
+  // A row gate opens for every arriving flit, pushed or not, so that
+  // egress_tready stays off the gate enables. The row at the write pointer is
+  // free unless every row is full.
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic                 row_write;
     logic                 row_clk;
     logic                 last_q;
     logic [FLIT_BITS-1:0] data_q;
 
-    assign row_write = row_push && (row_write_q == 2'(r));
+    assign row_write = in_valid_q && (row_count_q != 2'(ROWS)) && (row_write_q == 2'(r));
 
     clock_gate u_clock_gate (
       .clk         (clk),
@@ -146,13 +149,16 @@ module egress_port
     endcase
   end
 
-  // While out_free is high, row_pop equals a non-empty row count, so the
-  // data select comes from flops and egress_tready reaches only the gate
-  // enables of the port row
+  // The port row's gates open whenever a flit is there to load, from flops
+  // only, and egress_tready selects between holding and loading at the flops.
+  // The tree clocks the gates ahead of the flops, so a port input on a gate
+  // enable loses that lead from its budget.
   logic                 from_rows;
+  logic                 out_load;
   logic [FLIT_BITS-1:0] out_data;
 
   assign from_rows = (row_count_q != 2'd0);
+  assign out_load  = from_rows || in_valid_q;
 
   always_ff @(posedge clk) begin
     if (out_free) begin
@@ -166,13 +172,15 @@ module egress_port
 
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (out_free),
+      .enable      (out_load),
       .test_enable (scan_en),
       .gated_clk   (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
-      out_data_q <= from_rows ? head_data[g*GROUP_BITS +: GROUP_BITS] : in_data_q[g*GROUP_BITS +: GROUP_BITS];
+      if (out_free) begin
+        out_data_q <= from_rows ? head_data[g*GROUP_BITS +: GROUP_BITS] : in_data_q[g*GROUP_BITS +: GROUP_BITS];
+      end
     end
 
     assign out_data[g*GROUP_BITS +: GROUP_BITS] = out_data_q;
