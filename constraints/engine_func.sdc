@@ -84,9 +84,11 @@ set_input_delay  {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 64 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
-# core reset
-set_input_delay {*}$core -max 0 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+# core reset, counted from the clock's source edge: the pin bound below
+# ignores clock latency, and a launch at the mean register arrival would put
+# that latency into the bound
+set_input_delay -clock core_clk -max 0 [get_ports rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports rst_n]
 
 # -----------------------------------------------------------------------------
 # Fabric clock ports
@@ -107,9 +109,9 @@ set_input_delay  {*}$fabric -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric -max 64 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 
-# fabric reset
-set_input_delay {*}$fabric -max 0 [get_ports hresetn]
-set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# fabric reset, from the source edge as the core reset
+set_input_delay -clock fabric_clk -max 0 [get_ports hresetn]
+set_input_delay -clock fabric_clk -min 0 [get_ports hresetn]
 
 # -----------------------------------------------------------------------------
 # Asynchronous resets
