@@ -150,8 +150,22 @@ dict for {clock insts} $flops {
       set previous [$output getNet]
     }
 
+    # Port buffering runs before the chains exist, so the port gets its own
+    # buffer beside the pin here, kept from later repairs
+    set port_box [$scan_out getBBox]
+    set core_box [$block getCoreArea]
+    set master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set buffer   [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+    set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
     $scan_out disconnect
-    $scan_out connect $previous
+    $scan_out connect $port_net
     # The net that reached the port through a partition keeps the port's
     # name, which a written netlist would merge with the port again
     if {$tied eq 0} {
