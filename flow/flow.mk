@@ -117,10 +117,17 @@ $(addprefix routed-picture-,$(FLOW_LEVELS)): routed-picture-%:
 $(addprefix final-,$(FLOW_LEVELS)): final-%: place-%
 	$(call orfs,$*) finish
 	mkdir -p $(call level_dir,$*)/final
-	for kind in v def gds odb sdc; do \
+	for kind in v def odb sdc $(if $(filter engine,$*),gds); do \
 	  cmp -s $(call results_dir,$*)/6_final.$$kind $(call level_dir,$*)/final/$*.$$kind || \
 	    cp $(call results_dir,$*)/6_final.$$kind $(call level_dir,$*)/final/$*.$$kind; \
 	done
+	$(if $(filter engine,$*),,$(call partition_gds,$*))
+
+# A partition's generated via cells take its name, so that the top's GDS
+# merge cannot give two partitions one definition
+partition_gds = cd $(call level_dir,$(1))/final && \
+  $(PYTHON) $(PROJECT_DIR)/flow/scripts/gds_cell_names.py $(call results_dir,$(1))/6_final.gds $(1).gds.new $(1) && \
+  { cmp -s $(1).gds.new $(1).gds && rm $(1).gds.new || mv $(1).gds.new $(1).gds; }
 
 # -----------------------------------------------------------------------------
 # Routed timing
