@@ -73,9 +73,11 @@ export MIN_CLK_ROUTING_LAYER = M6
 
 # The builder's own choice of cells put BUFx2 and INVx2 stages on long wires
 # and took the top's tree to 750 ps from the root; strong LVT buffers alone
-# took it to 450 ps
-export CTS_ARGS += -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-                   -root_buf BUFx24_ASAP7_75t_L
+# took it to 450 ps. The stock flow reads the arguments from this file
+# alone, so the skew bound of every level is repeated here.
+export CTS_ARGS = -max_skew 40 \
+                  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                  -root_buf BUFx24_ASAP7_75t_L
 
 # The partitions are fed by a trunk and H-tree of the top's own
 export LEVEL_CLOCK_TREE_TCL = $(PROJECT_DIR)/flow/engine/clock_tree.tcl
