@@ -31,6 +31,26 @@ def figure(text, pattern, name, report):
         raise ValueError(f"{report}: unreadable {name} '{found[-1]}'")
 
 
+def listed_names(text, pattern, report, required=False):
+    """Names listed, two spaces in, under each header line that matches."""
+    lines = text.splitlines()
+    names = []
+    found = False
+    for index, line in enumerate(lines):
+        match = re.search(pattern, line)
+        if not match:
+            continue
+        found = True
+        count = int(match.group(1))
+        listed = [entry.strip() for entry in lines[index + 1:index + 1 + count] if entry.startswith("  ")]
+        if len(listed) != count:
+            raise ValueError(f"{report}: '{line.strip()}' lists {len(listed)} names")
+        names.extend(listed)
+    if required and not found:
+        raise ValueError(f"{report} has no line matching '{pattern}'")
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
@@ -49,10 +69,15 @@ def main():
             if not report.is_file():
                 raise ValueError(f"no timing report at {report}")
             text = report.read_text()
-            counts = re.findall(r"There (?:are|is) (\d+) unconstrained endpoints?", text)
-            unconstrained = sum(int(count) for count in counts)
-            items.append((f"{level}-routed-unconstrained", f"{unconstrained} unconstrained endpoints {corner}",
-                          unconstrained == 0))
+            endpoints = listed_names(text, r"There (?:are|is) (\d+) unconstrained endpoints?\.", report)
+            unread = listed_names(text, r"^unread input ports: (\d+)", report, required=True)
+            # An input that drives no cell is no endpoint, though the timer names it
+            unconstrained = sorted(set(endpoints) - set(unread))
+            items.append((f"{level}-routed-unconstrained",
+                          f"{len(unconstrained)} unconstrained endpoints {corner}"
+                          + (f" ({', '.join(unconstrained[:5])})" if unconstrained else "")
+                          + (f", {len(set(endpoints) & set(unread))} unread inputs left out" if unread else ""),
+                          not unconstrained))
             setup = figure(text, r"^worst slack max (\S+)", "worst slack max", report)
             hold = figure(text, r"^worst slack min (\S+)", "worst slack min", report)
             items.append((f"{level}-routed-setup", f"setup {corner} {setup:.2f} ps", setup >= 0.0))

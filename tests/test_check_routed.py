@@ -56,3 +56,39 @@ def test_unreadable_report_fails(tmp_path):
         (tmp_path / f"report_{corner}.log").write_text("worst slack max nan-ish\n")
     result = run(str(tmp_path), os.path.join(CASE, "5_route_drc.rpt"), os.path.join(CASE, "pending"))
     assert result.returncode == 1, result.stdout
+
+
+def test_unread_inputs_are_no_endpoints(tmp_path):
+    for corner in ("slow", "fast"):
+        (tmp_path / f"report_{corner}.log").write_text(
+            "worst slack max 10.0\nworst slack min 5.0\nunread input ports: 2\n  ahb_haddr[30]\n  ahb_haddr[31]\n"
+            "Warning: There are 2 unconstrained endpoints.\n  ahb_haddr[30]\n  ahb_haddr[31]\n")
+    clean = tmp_path / "5_route_drc.rpt"
+    clean.write_text("")
+    result = run(str(tmp_path), str(clean), str(tmp_path / "pending"))
+    assert result.returncode == 0, result.stdout
+    assert "pair_switch-routed-unconstrained: PASS" in result.stdout
+
+
+def test_read_input_without_constraint_fails(tmp_path):
+    result = run(CASE, os.path.join(CASE, "5_route_drc.rpt"), str(tmp_path / "pending"))
+    assert result.returncode == 1, result.stdout
+    assert "2 unconstrained endpoints fast" in result.stdout
+
+
+def test_report_without_unread_list_fails(tmp_path):
+    for corner in ("slow", "fast"):
+        (tmp_path / f"report_{corner}.log").write_text("worst slack max 10.0\nworst slack min 5.0\n")
+    result = run(str(tmp_path), os.path.join(CASE, "5_route_drc.rpt"), os.path.join(CASE, "pending"))
+    assert result.returncode == 1, result.stdout
+    assert "unread input ports" in result.stdout
+
+
+def test_short_name_list_fails(tmp_path):
+    for corner in ("slow", "fast"):
+        (tmp_path / f"report_{corner}.log").write_text(
+            "worst slack max 10.0\nworst slack min 5.0\nunread input ports: 0\n"
+            "Warning: There are 2 unconstrained endpoints.\n  ahb_haddr[30]\n")
+    result = run(str(tmp_path), os.path.join(CASE, "5_route_drc.rpt"), os.path.join(CASE, "pending"))
+    assert result.returncode == 1, result.stdout
+    assert "lists 1 names" in result.stdout

@@ -23,6 +23,19 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 check_setup -verbose
+
+# Inputs that drive no cell, which the timer also lists as unconstrained
+set unread {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [$net getITermCount] == 0)} {
+    lappend unread [$bterm getName]
+  }
+}
+puts "unread input ports: [llength $unread]"
+foreach name [lsort -dictionary $unread] {
+  puts "  $name"
+}
 report_design_area
 report_tns
 report_wns
