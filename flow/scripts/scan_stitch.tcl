@@ -160,12 +160,12 @@ dict for {clock insts} $flops {
     set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
     $scan_out disconnect
     $scan_out connect $port_net
+    $buffer setDoNotTouch 1
     # The net that reached the port through a partition keeps the port's
     # name, which a written netlist would merge with the port again
     if {$tied eq 0} {
