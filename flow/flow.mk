@@ -55,17 +55,28 @@ orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
        $(call flow_netlist,$(1),$(call results_dir,$(1)))
 
 .PHONY: $(addprefix floorplan-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS))
-# The stock makefile is told to take its netlist as it stands (-o), so a new
-# netlist or SDC clears its stages here, and the layout starts again
+# The stock makefile is told to take its netlist as it stands (-o), and it
+# follows file dates, not settings or hook scripts. A new netlist or SDC, or
+# a change to the level's settings and scripts, clears every stage here, and
+# the layout starts again.
+REPORT_SCRIPTS := report_final report_place flat_timing write_spef write_views picture
+layout_inputs = $(sort $(wildcard $(PROJECT_DIR)/flow/$(1)/*) $(PROJECT_DIR)/flow/stages.mk \
+                  $(filter-out $(REPORT_SCRIPTS:%=$(PROJECT_DIR)/flow/scripts/%.tcl), \
+                    $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl)) \
+                  $(wildcard $(PROJECT_DIR)/tools/hooks/*) $(PROJECT_DIR)/tools/tools.mk)
+
 $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: synth-%
 	mkdir -p $(call results_dir,$*)
 	cd $(call results_dir,$*) && \
+	{ cat $(call layout_inputs,$*); echo "$(FLOW_DONT_USE) $(FLOW_THREADS)"; } | sha1sum > settings.sha1.new && \
 	if ! cmp -s $(BUILD_DIR)/$*/base/synth/$*.v 1_2_yosys.v || \
-	   ! cmp -s $(PROJECT_DIR)/constraints/$*_func.sdc 1_2_yosys.sdc; then \
-	  rm -f 1_synth.* 2_* 3_*; \
+	   ! cmp -s $(PROJECT_DIR)/constraints/$*_func.sdc 1_2_yosys.sdc || \
+	   ! cmp -s settings.sha1.new settings.sha1; then \
+	  rm -f 1_synth.* 2_* 3_* 4_* 5_* 6_*; \
 	  cp $(BUILD_DIR)/$*/base/synth/$*.v 1_2_yosys.v; \
 	  cp $(PROJECT_DIR)/constraints/$*_func.sdc 1_2_yosys.sdc; \
-	fi
+	fi && \
+	mv settings.sha1.new settings.sha1
 	$(call orfs,$*) floorplan
 
 # Placement ends with the stock timing repair on the legal placement
