@@ -25,11 +25,12 @@ export LEVEL_SDC              = $(SDC_FILE)
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/before_clock_tree.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/after_clock_tree.tcl
 
-# Flat timing across the hierarchy reads hold inside a partition a few ps
-# worse than the partition alone, so repairs keep a little in hand. More
-# than that padded over 13,000 scan and port paths of a slice.
-export HOLD_SLACK_MARGIN  = 3
-export SETUP_SLACK_MARGIN = 5
+# Closing margins: flat timing must show 10 ps of setup and 5 ps of hold at
+# every level, and hold inside a partition reads a few ps worse there than
+# alone. The slice meets both with these; more hold margin padded over
+# 13,000 scan and port paths of a slice and cost it 28 ps of setup.
+export HOLD_SLACK_MARGIN  ?= 3
+export SETUP_SLACK_MARGIN ?= 5
 
 # The stock route step clears the margins above, so the repair after
 # detailed routing gets its own copies

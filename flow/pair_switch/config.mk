@@ -54,6 +54,20 @@ export SPARE_GROUPS             = 12
 # -----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # -----------------------------------------------------------------------------
+# A strip of 43 x 392 um with its clock pin halfway up: strong LVT buffers
+# on M5 and M6 took the tree from 285-321 ps to 270-286 ps, and the tighter
+# bound took the skew from 36 to 16 ps
+export CTS_ARGS = -max_skew 25 \
+                  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Routed hold was +3.1 ps at FF with the common margins, below the 5 ps
+# that flat timing must show. The register file inputs need about 50 ps of
+# hold each, and hold repair took the stock limit of 20 % of the cells.
+export HOLD_SLACK_MARGIN   = 8
+export SETUP_SLACK_MARGIN  = 12
+export HOLD_BUFFER_PERCENT = 40
+
 # The register files have one typical view, used at both corners
 export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)

@@ -16,6 +16,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
-repair_timing_helper
+# A level that sets a buffer limit of its own gives it to the repair
+if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
+  repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
