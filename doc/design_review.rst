@@ -6,8 +6,9 @@ The table below keeps the faults that the design reviews found, each with a
 worked failing case, its fix and the testbench run or flow check that covers
 it. DR-1 to DR-13 come from the review of the architecture before design
 work, R2-1 to R2-5 from a second review of the revised design, R3-1 from
-the first simulation of the whole engine, and R4-1 to R4-4 from the first
-routed layouts, whose changes to the plan were worked through the same way.
+the first simulation of the whole engine, R4-1 to R4-4 from the first
+routed layouts and R4-5 and R4-6 from the first sign-off of the top, whose
+changes to the plan were worked through the same way.
 The results of the runs are recorded in runs/.
 
 .. list-table::
@@ -234,6 +235,28 @@ The results of the runs are recorded in runs/.
        own registers, from the root.
      - The project's insertion and skew check on flat timing
        (runs/top_layout.rst).
+   * - R4-5
+     - high
+     - The top's egress_tready and dense_tready enabled the clock gates of
+       the output rows. The gates are clocked ahead of their registers, and
+       the ready budget counts from the registers' mean arrival, so the
+       routed top missed setup by 86 ps at SS (sign-off -88.8 ps).
+     - The output rows' gates open from flops whenever a word is there to
+       load, and ready selects between holding and loading at the flops.
+       The egress row gates open for every arriving flit unless all rows
+       are full.
+     - engine_tb at every level; routed top timing and sign-off slack
+       (runs/closure.rst); equivalence of the routed netlist.
+   * - R4-6
+     - medium
+     - Built from the root, the tree of the top's own registers took 450 ps
+       below the root to reach the north and east strips, and the
+       insertion reached 704 ps against the 645 ps cap.
+     - The north and east strips are fed by spines from the pin with a tap
+       every quarter strip, the builder grows a tree from every tap, and
+       the taps, the root and the partitions are balanced by padding.
+     - The project's insertion and skew check on flat timing
+       (runs/closure.rst).
 
 Two risks were noted without a failing case. Hold buffers on about 2,000 port
 inputs will add several thousand cells to the top, and the slice macros alone

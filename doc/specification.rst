@@ -983,19 +983,29 @@ channel. The trunk and H-tree wires are routed on M6 and M7 at twice the
 width and spacing, and every other clock net above the leaves on M6 and M7,
 because M5 wires cost about 50 ps for every 100 um.
 
-The tree builder clocks the top's own registers from the root. A tree built
-from the pin with the partitions as sinks ran along the south strip and back
-through the channels, 24 levels and 900 ps deep, so the partitions are left
-out of that step and fed by the H-tree. The pair switch's own tree is deeper
-than a slice's (a mean of about 285 ps against 197 ps at SS, from the
-clock tree arcs of their views), so the slice legs are padded until the
-slices' registers are no earlier than the pair switch's. The earlier of the
-top's tree and the partitions is then padded at the root until their mean
-register arrivals meet, which balances the top's registers to the partitions'
-mean internal latency. The core-clock port registers on the north and east
-edges are held within 30 ps of their mean arrival. The script is
+The north and east strips hold most of the top's port registers, 600 to
+900 um of wire from the clk pin by way of the channels, because the pair
+switch covers the full array height and M8 carries power. Built from the
+root, their tree took 450 ps below the root. Each strip is therefore fed by a
+spine of its own straight from the pin: the north spine leaves the trunk
+below the row channel, runs up the west channel and along the north strip,
+and the east spine runs along the south strip and up the east strip. Each
+spine has a tap at the middle of every quarter of its strip, 70 um between
+buffers, on the same wires as the trunk. The registers of each strip quarter
+hang on its tap, and the tree builder grows a tree from every tap and from the
+root, which keeps the top's remaining registers. A tree built from the pin
+with the partitions as sinks ran along the south strip and back through the
+channels, 24 levels and 900 ps deep, so the partitions are left out of the
+builder's step and fed by the H-tree.
+
+The pair switch's own tree is deeper than a slice's, so the slice legs are
+padded until the slices' registers are no earlier than the pair switch's.
+Then the root's tree, every tap's tree and the partitions are balanced: each
+group more than 8 ps ahead of the latest gets buffers in front of its first
+cell until it meets that group. The core-clock port registers on the north
+and east edges are held within 30 ps of their mean arrival. The script is
 flow/engine/clock_tree.tcl, and the measured insertion and skew are recorded
-in runs/top_layout.rst.
+in runs/closure.rst.
 
 12 Power
 ========

@@ -73,6 +73,39 @@ proc view_latency {cell} {
   utl::error FLW 933 "no slow view of $cell among the macro libraries"
 }
 
+# Sinks of a strip whose coordinate along the strip lies in [from, to)
+proc strip_members {sinks from to} {
+  set members {}
+  foreach item $sinks {
+    lassign $item iterm along
+    if {$along >= $from && $along < $to} {
+      lappend members $iterm
+    }
+  }
+  return $members
+}
+
+# Register clock pins among the sinks, as pin names, every few of them
+proc sampled_pins {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set step [expr {max(1, [llength $pins] / 40)}]
+  set sampled {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend sampled [lindex $pins $index]
+  }
+  return $sampled
+}
+
+proc mean_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival $pin}]] / [llength $pins]}
+}
+
 # -----------------------------------------------------------------------------
 # Before the tree builder
 # -----------------------------------------------------------------------------
@@ -133,11 +166,122 @@ proc clock_tree_before {} {
     $iterm connect $::root_net
   }
 
-  # The builder starts where the clock is defined, so for this step the
-  # clock is defined at the root
+  # The port registers in the north and east strips lie 600 to 900 um of wire
+  # from the pin, and a tree built from the root, where the partitions are
+  # balanced, took 450 ps below the root to reach them. Each strip is fed
+  # instead by a spine straight from the pin, the north one up the west
+  # channel and along the north strip, the east one along the south strip
+  # and up the east strip, with a tap every quarter of the strip. The
+  # builder grows a tree from each tap, and the taps are balanced afterwards.
+  set outline   [[lindex [lsort -command {apply {{a b} {expr {[[$b getBBox] yMax] - [[$a getBBox] yMax]}}}} [partition_insts]] 0] getBBox]
+  set north_y   [expr {[$outline yMax] / double($dbu)}]
+  set east_x    0.0
+  foreach inst [partition_insts] {
+    set east_x [expr {max($east_x, [[$inst getBBox] xMax] / double($dbu))}]
+  }
+  set die [$block getDieArea]
+  set die_x [expr {[$die xMax] / double($dbu)}]
+  set die_y [expr {[$die yMax] / double($dbu)}]
+  set strip_y [expr {($north_y + $die_y) / 2}]
+  set strip_x [expr {($east_x + $die_x) / 2}]
+  set south_y [expr {[$core yMin] / double($dbu) + 3.0}]
+
+  set north_sinks {}
+  set east_sinks {}
+  foreach iterm [$::root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    if {$x > $east_x} {
+      lappend east_sinks [list $iterm $y]
+    } elseif {$y > $north_y} {
+      lappend north_sinks [list $iterm $x]
+    }
+  }
+
+  set ::clock_taps {}
+  set step 70.0
+
+  # North spine: off the trunk below the row channel, up the west channel
+  set net [[$block findInst core_clock_trunk_1] findITerm Y]
+  set net [$net getNet]
+  set y [expr {($port_y + $channel_y) / 2}]
+  set index 0
+  while {$y + $step < $strip_y} {
+    set y [expr {$y + $step}]
+    set net [clock_buffer core_clock_north_[incr index] $west_x $y $net]
+  }
+  set quarter [expr {($die_x - $west_x) / 4}]
+  set x $west_x
+  for {set tap 0} {$tap < 4} {incr tap} {
+    set tap_x [expr {$west_x + ($tap + 0.5) * $quarter}]
+    while {$x + $step < $tap_x} {
+      set x [expr {$x + $step}]
+      set net [clock_buffer core_clock_north_[incr index] $x $strip_y $net]
+    }
+    set from [expr {$tap == 0 ? 0.0 : $west_x + $tap * $quarter}]
+    set to   [expr {$tap == 3 ? $die_x + 1 : $west_x + ($tap + 1) * $quarter}]
+    set members [strip_members $north_sinks $from $to]
+    dict set ::clock_taps core_clock_north_tap_$tap \
+      [list $tap_x [expr {$strip_y - 2}] $net $members]
+  }
+
+  # East spine: from the pin along the south strip and up the east strip
+  set net $port_net
+  set x [expr {$west_x + 2}]
+  set index 0
+  set net [clock_buffer core_clock_east_[incr index] $x $south_y $net]
+  while {$x + $step < $strip_x} {
+    set x [expr {$x + $step}]
+    set net [clock_buffer core_clock_east_[incr index] $x $south_y $net]
+  }
+  set bottom [expr {[$core yMin] / double($dbu)}]
+  set quarter [expr {($north_y - $bottom) / 4}]
+  set y $south_y
+  for {set tap 0} {$tap < 4} {incr tap} {
+    set tap_y [expr {$bottom + ($tap + 0.5) * $quarter}]
+    while {$y + $step < $tap_y} {
+      set y [expr {$y + $step}]
+      set net [clock_buffer core_clock_east_[incr index] $strip_x $y $net]
+    }
+    set from [expr {$bottom + $tap * $quarter}]
+    set to   [expr {$tap == 3 ? $die_y : $from + $quarter}]
+    if {$tap == 0} {
+      set from 0.0
+    }
+    set members [strip_members $east_sinks $from $to]
+    dict set ::clock_taps core_clock_east_tap_$tap \
+      [list [expr {$strip_x - 2}] $tap_y $net $members]
+  }
+
+  # Taps, each with its own clock for the builder
   set clock [get_clocks core_clk]
   set ::core_clock_period [get_property $clock period]
+  set ::tap_samples {}
+  dict for {name tap} $::clock_taps {
+    lassign $tap x y spine members
+    set tap_net [clock_buffer $name $x $y $spine]
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    dict set ::tap_samples $name [sampled_pins $members]
+    puts [format "%s at %.1f %.1f um: %d sinks" $name $x $y [llength $members]]
+  }
+  set ::root_samples [sampled_pins [lmap iterm [$::root_net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set iterm
+  }]]
+
+  # The builder starts where a clock is defined, so for this step the core
+  # clock is defined at the root and at each tap
   create_clock -name core_clk -period $::core_clock_period [get_pins core_clock_root/Y]
+  dict for {name tap} $::clock_taps {
+    create_clock -name ${name}_clk -period $::core_clock_period [get_pins $name/Y]
+  }
   puts [format "core clock trunk to the root at %.1f %.1f um, partitions %s off the net" \
     $::trunk_root_x $channel_y $::partition_clock_pins]
 }
@@ -148,6 +292,9 @@ proc clock_tree_before {} {
 proc clock_tree_after {} {
   set block [ord::get_db_block]
   set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict for {name tap} $::clock_taps {
+    delete_clock [get_clocks ${name}_clk]
+  }
   create_clock -name core_clk -period $::core_clock_period [get_ports clk]
   set_propagated_clock [all_clocks]
 
@@ -222,45 +369,67 @@ proc clock_tree_after {} {
       $name $slice_time $switch_time $pad]
   }
 
-  # The top's tree against the partitions' registers: the earlier side gets
-  # buffers between the root and its first cells
-  set samples {}
-  set count 0
-  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
-    set name [get_full_name $pin]
-    if {[incr count] % 25 == 0 && ![string match u_slice_* $name] && ![string match u_pair_switch* $name]} {
-      lappend samples $name
-    }
+  # The root's tree, each tap's tree and the partitions against one another:
+  # each group more than 8 ps ahead of the latest, as first estimated, gets
+  # buffers in front of its first cells until it meets that time
+  set groups [dict create partitions $branch_inputs root $tree_inputs]
+  dict for {name tap} $::clock_taps {
+    dict set groups $name [list [[$block findInst $name] findITerm A]]
   }
-  for {set pad 0} {$pad < 12} {incr pad} {
+  set pads [dict create]
+  for {set round 0} {$round < 16} {incr round} {
+    set times [dict create]
     set partition_times [list [expr {[clock_arrival [$switch_inst getName]/clk] + $switch_latency}]]
     foreach {name pin} $slice_pins {
       lappend partition_times [expr {[clock_arrival $name/clk] + $slice_latency}]
     }
-    set partition_time [expr {[tcl::mathop::+ {*}$partition_times] / [llength $partition_times]}]
-    set top_time [expr {[tcl::mathop::+ {*}[lmap pin $samples {clock_arrival $pin}]] / [llength $samples]}]
-    if {abs($top_time - $partition_time) <= 15} {
+    dict set times partitions [expr {[tcl::mathop::+ {*}$partition_times] / [llength $partition_times]}]
+    dict set times root [mean_arrival $::root_samples]
+    dict for {name samples} $::tap_samples {
+      if {[llength $samples]} {
+        dict set times $name [mean_arrival $samples]
+      }
+    }
+    if {$round == 0} {
+      set latest [tcl::mathfunc::max {*}[dict values $times]]
+      dict for {group time} $times {
+        puts [format "%s: registers at %.1f ps before padding" $group $time]
+      }
+    }
+    set padded 0
+    dict for {group time} $times {
+      if {$time >= $latest - 8} {
+        continue
+      }
+      set inputs [dict get $groups $group]
+      set driver [[lindex $inputs 0] getNet]
+      set first  [[lindex $inputs 0] getInst]
+      lassign [$first getLocation] x y
+      foreach iterm $inputs {
+        $iterm disconnect
+      }
+      dict incr pads $group
+      set pad_x [expr {$x / double($dbu) + 1.0 * [dict get $pads $group]}]
+      set pad_y [expr {$y / double($dbu) + 0.3}]
+      if {$group eq "partitions" || $group eq "root"} {
+        set pad_x [expr {$root_x + 2 + [dict get $pads $group]}]
+        set pad_y [expr {$channel_y - 2}]
+      }
+      set buffer [clock_buffer core_clock_${group}_pad_[dict get $pads $group] $pad_x $pad_y $driver]
+      foreach iterm $inputs {
+        $iterm connect $buffer
+      }
+      set padded 1
+    }
+    if {!$padded} {
       break
-    }
-    if {$top_time < $partition_time} {
-      set inputs $tree_inputs
-      set name core_clock_top_pad_$pad
-    } else {
-      set inputs $branch_inputs
-      set name core_clock_partition_pad_$pad
-    }
-    set driver [[lindex $inputs 0] getNet]
-    foreach iterm $inputs {
-      $iterm disconnect
-    }
-    set padded [clock_buffer $name [expr {$root_x + 2 + $pad}] [expr {$channel_y - 2}] $driver]
-    foreach iterm $inputs {
-      $iterm connect $padded
     }
     estimate_parasitics -placement
   }
-  puts [format "top registers at %.1f ps, partitions' registers at %.1f ps, %d padding buffers" \
-    $top_time $partition_time $pad]
+  dict for {group time} $times {
+    puts [format "%s: registers at %.1f ps, %d padding buffers" $group $time \
+      [expr {[dict exists $pads $group] ? [dict get $pads $group] : 0}]]
+  }
 
   # The trunk stays as laid: repairs may neither size nor remove it
   set_dont_touch [get_cells $::clock_trunk_cells]

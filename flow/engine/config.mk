@@ -79,6 +79,7 @@ export CTS_ARGS = -max_skew 40 \
                   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
                   -root_buf BUFx24_ASAP7_75t_L
 
+
 # The partitions are fed by a trunk and H-tree of the top's own
 export LEVEL_CLOCK_TREE_TCL = $(PROJECT_DIR)/flow/engine/clock_tree.tcl
 
