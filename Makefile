@@ -27,8 +27,22 @@ all: test
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-check: lock test bench coverage mutants flow placed-slack routed-checks early equivalence floorplan-check \
-       scan-shift four-state targets-utilization targets-channels targets-slvt targets-pins
+# The sign-off checks on the sources and the layout with its checks are
+# independent, so they run side by side: the layout on 8 threads a level,
+# the mutant runs on 3 cores each
+CHECK_SOURCES := bench coverage mutants
+CHECK_LAYOUT  := flow placed-slack routed-checks early equivalence floorplan-check scan-shift four-state \
+                 targets-utilization targets-channels targets-slvt targets-pins
+
+check: lock test
+	@mkdir -p build
+	@$(MAKE) --no-print-directory SIGNOFF_CORES=3 $(CHECK_SOURCES) > build/check_sources.log 2>&1 & sources=$$!; \
+	$(MAKE) --no-print-directory $(CHECK_LAYOUT) > build/check_layout.log 2>&1 & layout=$$!; \
+	wait $$sources; sources_status=$$?; wait $$layout; layout_status=$$?; \
+	grep -v '^\(make\|cd \|mkdir\)' build/check_sources.log | tail -120; \
+	grep -v '^\(make\|cd \|mkdir\)' build/check_layout.log | tail -200; \
+	echo "sign-off checks on the sources: exit $$sources_status, layout and its checks: exit $$layout_status"; \
+	test $$sources_status -eq 0 -a $$layout_status -eq 0
 
 # -----------------------------------------------------------------------------
 # Reference model
