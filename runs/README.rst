@@ -259,6 +259,56 @@ paths and the fixes.
      - n/a
      - n/a
      - top_layout
+   * - r4 (working tree)
+     - engine
+     - routed
+     - -151.1
+     - -46,371
+     - 1.4
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - r5 (working tree)
+     - slice
+     - routed
+     - +3.3
+     - 0
+     - 3.6
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - r5 (working tree)
+     - pair_switch
+     - routed
+     - +2.0
+     - 0
+     - 8.1
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - r5 (working tree)
+     - engine
+     - routed
+     - -152.5
+     - -96,205
+     - 0.5
+     - 2,706
+     - 1
+     - n/a
+     - closure
+   * - r5 (working tree)
+     - hierarchy
+     - flat timing
+     - -164.4
+     - n/a
+     - -5.4
+     - n/a
+     - n/a
+     - n/a
+     - closure
 
 Runs of the testbench and the reference model:
 

@@ -16,28 +16,29 @@ files) and the `engine` top.
 
 ![Engine after routing](doc/images/engine_routed.png)
 
-The design is not signed off. Every level is routed to GDS and has had the
-full sign-off run: the slice and the pair switch give SIGNOFF PASS, and the
-top's misses (setup and recovery at SS, one port buffer, the LVS reading of the
-pair switch cell, clock insertion) stand in signoff/pending with their
-figures. The late change is not built yet.
+The design is not signed off. Every level is routed to GDS. The slice and the
+pair switch gave SIGNOFF PASS on the build of commit 5443afd; the top misses
+setup at SS on its ready and peer port paths, and the clock tree misses its
+insertion cap (runs/closure.rst, signoff/pending). The late change is not
+built yet.
 
 ## Targets and measured results
 
 The table below compares the targets with the measured results. Timing is
 extracted, at SS (0.63 V, 100 C) for setup and FF for hold, with 5 % OCV and
-the specified uncertainties. The layout figures come from the CI-style run of
-commit 5443afd (a clean checkout, `make flow` at 8 threads), and the
-sign-off and flat timing figures from the runs on that build.
+the specified uncertainties. The layout, flat timing and clock figures come
+from run r5 of runs/closure.rst (the layout of the commit that adds that
+record, `make flow` at 8 threads); the sign-off figures from the runs that
+the last column names.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 640 ps, met | slice +12.1 ps, pair_switch +4.7 ps, engine -86.2 ps (open) | routed timing, 5443afd |
-| Hold at SS and FF | met | slice +6.3 ps, pair_switch +3.1 ps, engine +0.8 ps (FF) | routed timing, 5443afd |
-| Flat timing across the hierarchy | met at SS and FF, both modes | setup at SS in func -102.3 ps (open), met in shift and at FF; hold met everywhere (+6.0 ps SS, +3.1 ps FF) | make flat-timing, 5443afd |
-| Core-clock insertion from the clk pin | at most 645 ps | 704.0 ps at SS (open) | make clock-tree-check, 5443afd |
-| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 95.4 ps across; slices 24.7 ps, pair switch 68.6 ps at SS (open) | make clock-tree-check, 5443afd |
-| Core-clock port registers | within 30 ps of their mean | 27.4 ps at SS, 16.2 ps at FF | make clock-tree-check, 5443afd |
+| Core clock, setup at SS | 640 ps, met | slice +3.3 ps, pair_switch +2.0 ps, engine -152.5 ps (open) | routed timing, r5 |
+| Hold at SS and FF | met | slice +3.6 ps, pair_switch +8.1 ps, engine +0.5 ps (FF) | routed timing, r5 |
+| Flat timing across the hierarchy | met at SS and FF, both modes | setup at SS in func -164.4 ps (open), met in shift and at FF; hold +12.4 ps at SS, -5.4 ps at FF (open) | make flat-timing, r5 |
+| Core-clock insertion from the clk pin | at most 645 ps | 706.3 ps at SS at three host registers, 664.5 ps at every other (open) | make clock-tree-check, r5 |
+| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 127.8 ps across (open); slices 27.5 ps, pair switch 58.8 ps at SS | make clock-tree-check, r5 |
+| Core-clock port registers | within 30 ps of their mean | 24.1 ps at SS, 24.9 ps at FF | make clock-tree-check, r5 |
 | Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) | engine_tb +test=workload |
 | LANES | 4 to 8 | 8 | are_pkg.sv |
 | Latency, ingress to egress | at most 20 cycles | 20 cycles | engine_tb +test=latency |
@@ -50,11 +51,12 @@ sign-off and flat timing figures from the runs on that build.
 | Static IR drop | 1 % in a partition, 2 % at the top | slice 0.50 %, pair_switch 0.99 %, engine passes its 2 % (bump sources on M9) | sign-off ir, 5443afd |
 | Coverage | 90 % of lines and branches | engine 99.7 % and 99.3 %, slice 99.8 % and 99.7 %, pair_switch 100 % | coverage check, 9b0b13e |
 | Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | slice 90 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, 9b0b13e and a15fed5 |
-| Equivalence of routed netlists and RTL | proved | proved at all three levels | make equivalence, CI-style run of 39c580b (same layouts) |
-| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels | make scan-shift four-state, layouts of 5443afd |
-| Sign-off | SIGNOFF PASS at every level, both revisions | slice SIGNOFF PASS, pair_switch SIGNOFF PASS; engine fails on slack, electrical and LVS (signoff/pending), and its drc and mutant checks had not finished when this was recorded (runs/signoff/engine.txt); the late change is not built | signoff run, 5443afd |
+| Equivalence of routed netlists and RTL | proved | proved at all three levels | make equivalence, CI-style run of 39c580b |
+| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels | make scan-shift four-state, r5 |
+| Sign-off | SIGNOFF PASS at every level, both revisions | slice SIGNOFF PASS, pair_switch SIGNOFF PASS (5443afd); engine: port buffers, LVS and crossings pass (run r4, --only), slack fails (signoff/pending); the full run of the top was not made on r5; the late change is not built | signoff run, 5443afd and r4 |
 
-The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16).
+The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). One
+change followed from the top's sign-off run (commit 5c0b0a9, runs/closure.rst).
 
 ## Repository
 
