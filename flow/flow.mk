@@ -10,6 +10,7 @@ export PROJECT_DIR BUILD_DIR
 PYTHON       ?= python3
 
 include $(PROJECT_DIR)/tools/tools.mk
+include $(PROJECT_DIR)/eco/eco.mk
 
 rtl_files = $(addprefix $(PROJECT_DIR)/,$(shell cd $(PROJECT_DIR) && $(PYTHON) scripts/design_files.py $(1)))
 
@@ -25,6 +26,19 @@ BLOCK_LIBS_pair_switch :=
 BLOCK_LIBS_engine      := $(BUILD_DIR)/slice/base/views/slice_slow.lib \
                           $(BUILD_DIR)/pair_switch/base/views/pair_switch_slow.lib
 
+# The eco revision reads the patched copy, and its top sees the partitions
+# through the views of their layout ECOs
+BLOCK_LIBS_slice_eco       :=
+BLOCK_LIBS_pair_switch_eco :=
+BLOCK_LIBS_engine_eco      := $(BUILD_DIR)/slice/eco/views/slice_slow.lib \
+                              $(BUILD_DIR)/pair_switch/eco/views/pair_switch_slow.lib
+
+$(BLOCK_LIBS_engine_eco):
+	@echo "$@ is written by the layout ECO of its partition"
+	@false
+
+VARIANT ?= base
+
 define synth_rule
 $(BUILD_DIR)/$(1)/base/synth/$(1).v: $(call rtl_files,$(1)) $(PROJECT_DIR)/constraints/$(1)_func.sdc \
                                      $(PROJECT_DIR)/tools/synth.tcl $(BLOCK_LIBS_$(1))
@@ -32,7 +46,13 @@ $(BUILD_DIR)/$(1)/base/synth/$(1).v: $(call rtl_files,$(1)) $(PROJECT_DIR)/const
 	$$(call synthesize,$(1),$(PROJECT_DIR)/constraints/$(1)_func.sdc,$$(dir $$@),$(call rtl_files,$(1)),$(BLOCK_LIBS_$(1)))
 	$(PYTHON) $(PROJECT_DIR)/flow/scripts/cell_counts.py $$@ > $$(dir $$@)cell_counts.txt
 
-synth-$(1): $(BUILD_DIR)/$(1)/base/synth/$(1).v
+$(BUILD_DIR)/$(1)/eco/synth/$(1).v: $(call rtl_files,$(1)_eco) $(PROJECT_DIR)/constraints/$(1)_func.sdc \
+                                    $(PROJECT_DIR)/tools/synth.tcl $(BLOCK_LIBS_$(1)_eco)
+	mkdir -p $$(dir $$@)
+	$$(call synthesize,$(1),$(PROJECT_DIR)/constraints/$(1)_func.sdc,$$(dir $$@),$(call rtl_files,$(1)_eco),$(BLOCK_LIBS_$(1)_eco))
+	$(PYTHON) $(PROJECT_DIR)/flow/scripts/cell_counts.py $$@ > $$(dir $$@)cell_counts.txt
+
+synth-$(1): $(BUILD_DIR)/$(1)/$(VARIANT)/synth/$(1).v
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call synth_rule,$(level))))
 
@@ -58,6 +78,7 @@ orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 # The stock makefile is told to take its netlist as it stands (-o), so a new
 # netlist or SDC clears its stages here, and the layout starts again
 $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: synth-%
+	@test "$(VARIANT)" = base || { echo "the eco revision is laid out by an ECO on the base layout"; false; }
 	mkdir -p $(call results_dir,$*)
 	cd $(call results_dir,$*) && \
 	if ! cmp -s $(BUILD_DIR)/$*/base/synth/$*.v 1_2_yosys.v || \
