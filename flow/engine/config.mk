@@ -16,13 +16,14 @@ export SDC_FILE        = $(PROJECT_DIR)/constraints/engine_func.sdc
 # -----------------------------------------------------------------------------
 export CORNER          = WC
 export ASAP7_USE_VT    = LVT RVT SLVT
-export ADDITIONAL_LEFS = $(BUILD_DIR)/slice/base/views/slice.lef \
-                         $(BUILD_DIR)/pair_switch/base/views/pair_switch.lef
-export ADDITIONAL_LIBS = $(BUILD_DIR)/slice/base/views/slice_slow.lib \
-                         $(BUILD_DIR)/pair_switch/base/views/pair_switch_slow.lib
+# The ECO revision's top reads its partitions' ECO views and GDS
+export PARTITION_VARIANT ?= base
+SLICE_DIR  = $(BUILD_DIR)/slice/$(PARTITION_VARIANT)
+SWITCH_DIR = $(BUILD_DIR)/pair_switch/$(PARTITION_VARIANT)
+export ADDITIONAL_LEFS = $(SLICE_DIR)/views/slice.lef $(SWITCH_DIR)/views/pair_switch.lef
+export ADDITIONAL_LIBS = $(SLICE_DIR)/views/slice_slow.lib $(SWITCH_DIR)/views/pair_switch_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
-export ADDITIONAL_GDS  = $(BUILD_DIR)/slice/base/final/slice.gds \
-                         $(BUILD_DIR)/pair_switch/base/final/pair_switch.gds
+export ADDITIONAL_GDS  = $(SLICE_DIR)/final/slice.gds $(SWITCH_DIR)/final/pair_switch.gds
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -64,8 +65,7 @@ export SPARE_GROUPS             = 24
 # -----------------------------------------------------------------------------
 # The partitions' routed views of each corner
 export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
-export FAST_MACRO_LIBS = $(BUILD_DIR)/slice/base/views/slice_fast.lib \
-                         $(BUILD_DIR)/pair_switch/base/views/pair_switch_fast.lib
+export FAST_MACRO_LIBS = $(SLICE_DIR)/views/slice_fast.lib $(SWITCH_DIR)/views/pair_switch_fast.lib
 
 # Clock nets above the leaves on M6 and M7, which have about 40 % less
 # resistance than M4 and M5, because the tree crosses the whole die

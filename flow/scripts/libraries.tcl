@@ -19,9 +19,11 @@ proc read_corner_libraries {corner {blocks {}} {views_dir ""}} {
   # The SRAM macros have one typical view for every corner
   read_liberty $lib_dir/fakeram_256x64.lib
   read_liberty $lib_dir/fakeregfile_64x64.lib
+  # The ECO revision's top reads its partitions' ECO views
+  set variant [expr {[info exists ::env(PARTITION_VARIANT)] ? $::env(PARTITION_VARIANT) : "base"}]
   foreach block $blocks {
     set name [lindex [dict keys [dict filter $names value $corner]] 0]
-    read_liberty $views_dir/$block/base/views/${block}_$name.lib
+    read_liberty $views_dir/$block/$variant/views/${block}_$name.lib
   }
 }
 
@@ -33,7 +35,8 @@ proc read_layout_lefs {{blocks {}} {views_dir ""}} {
   }
   read_lef $platform_dir/lef/fakeram_256x64.lef
   read_lef $platform_dir/lef/fakeregfile_64x64.lef
+  set variant [expr {[info exists ::env(PARTITION_VARIANT)] ? $::env(PARTITION_VARIANT) : "base"}]
   foreach block $blocks {
-    read_lef $views_dir/$block/base/views/$block.lef
+    read_lef $views_dir/$block/$variant/views/$block.lef
   }
 }
