@@ -11,6 +11,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 
 include flow/flow.mk
+include flow/eco.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/netlist_sim.mk

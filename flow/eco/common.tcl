@@ -1,0 +1,529 @@
+# =============================================================================
+# common.tcl - steps shared by the ECO sessions of every level
+# =============================================================================
+source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
+
+namespace eval eco {
+  variable new_cells  {}
+  variable spares     {}
+  variable touched    [dict create]
+  variable changed    [dict create]
+  variable fillers    {}
+  variable statuses   [dict create]
+}
+
+# -----------------------------------------------------------------------------
+# Libraries of both corners
+# -----------------------------------------------------------------------------
+proc eco::read_libraries {blocks} {
+  global platform_dir
+  define_corners slow fast
+  set lib_dir $platform_dir/lib/NLDM
+  foreach corner {slow fast} code {SS FF} {
+    foreach flavour {LVT RVT SLVT} {
+      foreach file [list asap7sc7p5t_SEQ_${flavour}_${code}_nldm_220123.lib \
+                         asap7sc7p5t_INVBUF_${flavour}_${code}_nldm_220122.lib.gz \
+                         asap7sc7p5t_SIMPLE_${flavour}_${code}_nldm_211120.lib.gz \
+                         asap7sc7p5t_AO_${flavour}_${code}_nldm_211120.lib.gz \
+                         asap7sc7p5t_OA_${flavour}_${code}_nldm_211120.lib.gz] {
+        read_liberty -corner $corner $lib_dir/$file
+      }
+    }
+    # The SRAM macros have one typical view for every corner
+    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+    foreach block $blocks {
+      read_liberty -corner $corner $::env(BUILD_DIR)/$block/$::env(PARTITION_VARIANT)/views/${block}_$corner.lib
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Netlist dump for the patch
+# -----------------------------------------------------------------------------
+proc eco::dump {path} {
+  set block [ord::get_db_block]
+  set out [open $path w]
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        puts $out "M\t[$master getName]\t[$mterm getName]\t[$mterm getIoType]"
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    set box [$inst getBBox]
+    puts $out "I\t[$inst getName]\t[$master getName]\t[expr {([$box xMin] + [$box xMax]) / 2}]\t[expr {([$box yMin] + [$box yMax]) / 2}]\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      puts $out "P\t[[$iterm getMTerm] getName]\t[$net getName]"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    puts $out "B\t[$bterm getName]\t[$bterm getIoType]\t[expr {$net eq "NULL" ? "" : [$net getName]}]\t[expr {([$box xMin] + [$box xMax]) / 2}]\t[expr {([$box yMin] + [$box yMax]) / 2}]"
+  }
+  close $out
+}
+
+# -----------------------------------------------------------------------------
+# Patch commands
+# -----------------------------------------------------------------------------
+proc eco::touch {net} {
+  variable touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] 1
+  }
+}
+
+proc eco::find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 960 "the patch names net $name, which the design lacks"
+  }
+  return $net
+}
+
+proc eco::find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 961 "the patch names instance $name, which the design lacks"
+  }
+  return $inst
+}
+
+proc eco::net {name} {
+  set block [ord::get_db_block]
+  odb::dbNet_create $block $name
+}
+
+proc eco::port {name direction} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType $direction
+}
+
+proc eco::cell {name master x y} {
+  set block [ord::get_db_block]
+  variable new_cells
+  set lib_master [[ord::get_db] findMaster $master]
+  if {$lib_master eq "NULL"} {
+    utl::error FLW 962 "no master $master for $name"
+  }
+  set inst [odb::dbInst_create $block $lib_master $name]
+  $inst setLocation [expr {$x - [$lib_master getWidth] / 2}] [expr {$y - [$lib_master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend new_cells $name
+}
+
+# A spare takes the name of the cell that it becomes, and its tied inputs
+# are freed
+proc eco::spare {spare name} {
+  variable spares
+  set inst [find_inst $spare]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    $iterm disconnect
+    touch $net
+    # A tie cell left with nothing to drive goes with its net
+    set ends [$net getITerms]
+    if {[llength $ends] == 1 && [$net getBTermCount] == 0} {
+      set tie [[lindex $ends 0] getInst]
+      if {[[$tie getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}} {
+        odb::dbInst_destroy $tie
+      }
+    }
+  }
+  $inst rename $name
+  lappend spares [list $spare $name]
+}
+
+proc eco::connect {name pin net_name} {
+  set inst [find_inst $name]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 963 "$name has no pin $pin"
+  }
+  $inst setDoNotTouch 0
+  touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  set net [find_net $net_name]
+  $iterm connect $net
+  touch $net
+}
+
+proc eco::connect_port {name net_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  touch [$bterm getNet]
+  $bterm disconnect
+  set net [find_net $net_name]
+  $bterm connect $net
+  touch $net
+}
+
+proc eco::remove {name} {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+}
+
+# -----------------------------------------------------------------------------
+# Session steps
+# -----------------------------------------------------------------------------
+# Fillers are kept by name and place, so that those the new cells leave
+# alone come back as they were
+proc eco::take_fillers {} {
+  set block [ord::get_db_block]
+  variable fillers
+  set fillers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  remove_fillers
+  puts "eco: [llength $fillers] fillers taken out"
+}
+
+proc eco::restore_fillers {} {
+  set block [ord::get_db_block]
+  variable fillers
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {![string match CORE* $type] || $type eq "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set back 0
+  foreach filler $fillers {
+    lassign $filler name master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set right [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $rows $y]} {
+      foreach span [dict get $rows $y] {
+        lassign $span low high
+        if {$low < $right && $high > $x} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {$free} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr back
+    }
+  }
+  puts "eco: $back of [llength $fillers] fillers put back in place"
+  filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+}
+
+# Every cell that was placed stays where it is while the new ones are legalized
+proc eco::lock_placed {} {
+  set block [ord::get_db_block]
+  variable statuses
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set statuses [$inst getName] 1
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc eco::unlock_placed {free} {
+  set block [ord::get_db_block]
+  variable statuses
+  foreach name $free {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  dict for {name _} $statuses {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+proc eco::legalize {free} {
+  set block [ord::get_db_block]
+  lock_placed
+  foreach name $free {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  unlock_placed $free
+}
+
+# Wires of the touched nets are taken off, and nets left with no pin go
+proc eco::clear_touched {} {
+  set block [ord::get_db_block]
+  variable touched
+  set cleared 0
+  dict for {name _} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: wires cleared on $cleared nets, [dict size $touched] nets touched"
+  variable changed
+  set changed [dict merge $changed $touched]
+  set touched [dict create]
+}
+
+# The nets that the repair gave new pins, found by comparing the cells
+# before and after it
+proc eco::snapshot {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+proc eco::touch_changed {before} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+          touch [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $changed
+}
+
+# Repair reaches only the new cells and the touched nets: everything else
+# is dont_touch for the call, and the flags are restored after it
+proc eco::repair {free} {
+  set block [ord::get_db_block]
+  variable changed
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend kept [$inst getName]
+    }
+    $inst setDoNotTouch 1
+  }
+  foreach name $free {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 0
+    }
+  }
+  set open_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+    if {![dict exists $changed [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      $net setDoNotTouch 1
+      lappend open_nets $net
+    }
+  }
+
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -skip_cell_moves
+
+  foreach net $open_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach name $kept {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+proc eco::route {report} {
+  detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+
+# The layout program times with extracted wires only once they are read
+# back as SPEF, and the port delays count from the mean clock arrival, so
+# the constraints are read after the wires
+proc eco::time_extracted {stem} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $stem.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stem.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Worst setup and hold slack through the new and rewired cells
+proc eco::report_touched {label} {
+  variable new_cells
+  variable spares
+  set pins {}
+  foreach name [concat $new_cells [lmap pair $spares { lindex $pair 1 }]] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      lappend pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]]]
+    }
+  }
+  if {![llength $pins]} {
+    return
+  }
+  foreach corner {slow fast} {
+    set setup [get_property [lindex [find_timing_paths -through $pins -path_delay max -corner $corner] 0] slack]
+    set hold  [get_property [lindex [find_timing_paths -through $pins -path_delay min -corner $corner] 0] slack]
+    puts "eco: $label, worst through the change at $corner: setup $setup, hold $hold"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# The change
+# -----------------------------------------------------------------------------
+# LEVEL, ECO_NETLIST and ECO_DIR come from make; the level's script has
+# read the design and made its new ports before this
+proc eco::run {level hold ignored} {
+  set block [ord::get_db_block]
+  variable new_cells
+  variable spares
+  global platform_dir
+  set dir $::env(ECO_DIR)
+
+  # Patch from the new netlist
+  dump $dir/base_dump.txt
+  set liberty {}
+  foreach flavour {LVT RVT SLVT} {
+    lappend liberty {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*]
+  }
+  set command [list python3 $::env(PROJECT_DIR)/flow/scripts/eco_patch.py \
+    --dump $dir/base_dump.txt --netlist $::env(ECO_NETLIST) --top $level \
+    --liberty {*}$liberty --spares spare_* --out $dir/patch.tcl --report $dir/patch.txt]
+  foreach item $hold {
+    lappend command --hold $item
+  }
+  foreach item $ignored {
+    lappend command --ignore-output $item
+  }
+  if {[catch {exec {*}$command 2>@1} message]} {
+    puts $message
+    utl::error FLW 964 "the patch could not be made"
+  }
+  puts $message
+
+  # Constraints and routing layers of the base flow
+  source $platform_dir/setRC.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(FASTROUTE_TCL)
+
+  # Edits, with the fillers out and the global routes open
+  take_fillers
+  global_route -start_incremental
+  source $dir/patch.tcl
+  set spare_names [lmap pair $spares { lindex $pair 1 }]
+  legalize $new_cells
+  clear_touched
+  global_route -end_incremental
+  route $dir/route_drc.rpt
+
+  # Repair of what the change touched, on extracted wires at both corners
+  time_extracted $dir/patched
+  report_touched patched
+  set before [snapshot]
+  global_route -start_incremental
+  repair [concat $new_cells $spare_names]
+  set repaired [touch_changed $before]
+  legalize $repaired
+  clear_touched
+  global_route -end_incremental
+  puts "eco: repair changed [llength $repaired] cells"
+  if {[llength $repaired]} {
+    route $dir/repair_drc.rpt
+  }
+  time_extracted $dir/repaired
+  report_touched repaired
+
+  # Fill and supplies
+  restore_fillers
+  global_connect
+  check_placement -verbose
+
+  set report [open $dir/cells.txt w]
+  puts $report "new [llength $new_cells]"
+  puts $report "spares [llength $spares]"
+  puts $report "repaired [llength $repaired]"
+  close $report
+}
+
+# -----------------------------------------------------------------------------
+# Hand-off to the stock finishing steps
+# -----------------------------------------------------------------------------
+proc eco::write {level} {
+  file mkdir $::env(RESULTS_DIR)
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(BASE_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+}
