@@ -49,7 +49,8 @@ EQUIV_CONTROL_RULE_engine      := off
 # -----------------------------------------------------------------------------
 # One proof
 # -----------------------------------------------------------------------------
-# $(call equiv_run,LEVEL,DATABASE,FOLDER,NETLIST_EDIT)
+# $(call equiv_run,LEVEL,DATABASE,FOLDER,NETLIST_EDIT[,RTL_FILES,BLOCK_LIBS,SYNTH_NETLIST])
+# The last three default to the base revision's.
 # The checker refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the real folder with its inputs in in/. Synthesis is
 # replayed to keep its stages as hints, because placed netlists were seldom
@@ -60,13 +61,13 @@ mkdir -p $(3)/in
 
 gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS_$(1))) $(EQUIV_BOXES_$(1)) \
   --remove-port scan_out --findings $(3)/in/findings.txt -o $(3)/in/reference.v \
-  $(call rtl_files,$(1)) > $(3)/reference.log 2>&1 || { tail -20 $(3)/reference.log; false; }
+  $(or $(5),$(call rtl_files,$(1))) > $(3)/reference.log 2>&1 || { tail -20 $(3)/reference.log; false; }
 
 mkdir -p $(3)/replay
 EQUIV_STAGES=$(3)/in/stages gatesyn $(PROJECT_DIR)/tools/equiv_stages.tcl $(1) \
-  $(PROJECT_DIR)/constraints/$(1)_func.sdc $(3)/replay $(EQUIV_THREADS) "$(call rtl_files,$(1))" \
-  "$(BLOCK_LIBS_$(1))" > $(3)/replay/synth.log 2>&1 || { tail -20 $(3)/replay/synth.log; false; }
-cmp -s $(3)/replay/$(1).v $(BUILD_DIR)/$(1)/base/synth/$(1).v || \
+  $(PROJECT_DIR)/constraints/$(1)_func.sdc $(3)/replay $(EQUIV_THREADS) "$(or $(5),$(call rtl_files,$(1)))" \
+  "$(or $(6),$(BLOCK_LIBS_$(1)))" > $(3)/replay/synth.log 2>&1 || { tail -20 $(3)/replay/synth.log; false; }
+cmp -s $(3)/replay/$(1).v $(or $(7),$(BUILD_DIR)/$(1)/base/synth/$(1).v) || \
   echo "$(1): the synthesized netlist differs from a replay on this RTL, so the layout may be older than the RTL"
 
 DATABASE=$(2) NETLIST_DIR=$(3)/in \
@@ -113,6 +114,20 @@ $(addprefix equivalence-place-,$(FLOW_LEVELS)): equivalence-place-%:
 
 $(addprefix equivalence-synth-,$(FLOW_LEVELS)): equivalence-synth-%:
 	$(call equiv_run,$*,$(call synth_db,$*),$(call level_dir,$*)/equiv/synth)
+
+# The ECO revision: each routed ECO netlist against the changed RTL, with
+# the top's partitions seen through their ECO views
+ECO_RTL_DIR ?= $(BUILD_DIR)/eco/src
+eco_rtl_files = $(addprefix $(ECO_RTL_DIR)/,$(shell cd $(PROJECT_DIR) && $(PYTHON) scripts/design_files.py $(1)))
+
+ECO_BLOCK_LIBS_engine := $(BUILD_DIR)/slice/eco/views/slice_slow.lib \
+                         $(BUILD_DIR)/pair_switch/eco/views/pair_switch_slow.lib
+
+.PHONY: equivalence-eco $(addprefix equivalence-eco-,$(FLOW_LEVELS))
+equivalence-eco: $(addprefix equivalence-eco-,$(FLOW_LEVELS))
+
+$(addprefix equivalence-eco-,$(FLOW_LEVELS)): equivalence-eco-%:
+	$(call equiv_run,$*,$(BUILD_DIR)/$*/eco/final/$*.odb,$(BUILD_DIR)/$*/eco/equiv/final,,$(call eco_rtl_files,$*),$(ECO_BLOCK_LIBS_$*),$(ECO_NETLIST_$*))
 
 # A deliberately wrong netlist: the first AND2 of the placed pair switch that
 # is not a spare cell becomes an OR2. This target is expected to stop with the
