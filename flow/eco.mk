@@ -5,9 +5,11 @@
 eco_dir     = $(BUILD_DIR)/$(1)/eco
 eco_results = $(BUILD_DIR)/$(1)/eco/orfs/results/asap7/$(1)/eco
 
-# Synthesized netlist of the changed RTL, one per level
-ECO_NETLIST_slice  ?= $(BUILD_DIR)/slice/eco/synth/slice.v
-ECO_NETLIST_engine ?= $(BUILD_DIR)/engine/eco/synth/engine.v
+# Synthesized netlist of the changed RTL, one per level; the change leaves
+# the pair switch's RTL as it is
+ECO_NETLIST_slice       ?= $(BUILD_DIR)/slice/eco/synth/slice.v
+ECO_NETLIST_pair_switch ?= $(BUILD_DIR)/pair_switch/base/synth/pair_switch.v
+ECO_NETLIST_engine      ?= $(BUILD_DIR)/engine/eco/synth/engine.v
 
 # The stock makefile runs each session, so that the level's settings and
 # margins are those of its base flow. The top reads its partitions' ECO views.

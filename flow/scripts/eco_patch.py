@@ -498,7 +498,7 @@ class Patch:
         if kind == "reg":
             instance = self.base.registers.get(key)
             if instance is None:
-                instance = self.new_register(key)
+                instance = self.register_cells.get(key) or self.new_register(key)
                 pins = self.cells[instance][1]
             else:
                 pins = design.pins[instance]
