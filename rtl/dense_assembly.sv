@@ -130,97 +130,74 @@ module dense_assembly
   end
 
   // ---------------------------------------------------------------------------
-  // Output register and skid
+  // Output entries
   // ---------------------------------------------------------------------------
-  // The FIFOs pop against the skid being empty, which is a flop, so
-  // dense_tready reaches no deeper than the output row.
-  logic              out_valid_q;
-  logic              out_last_q;
-  logic              skid_valid_q;
-  logic              skid_last_q;
-  logic [SLICES-1:0] skid_copy_q;
-  logic              out_free;
+  // Two entries take turns at the port. An entry loads only when it was empty
+  // at the start of the cycle, so dense_tready moves nothing but the valid
+  // flags and the read pointer, and the port is driven through a select of
+  // the two entries. The clock gates and the load of the 512 data flops
+  // follow from flops alone.
+  logic [1:0]        entry_valid_q;
+  logic [1:0]        entry_last_q;
+  logic              write_q;
+  logic              read_q;
+  logic [SLICES-1:0] read_copy_q;
+  logic              fire;
 
-  assign pop      = (&fifo_ready) && !skid_valid_q;
-  assign out_free = !out_valid_q || dense_tready;
+  assign pop  = (&fifo_ready) && !entry_valid_q[write_q];
+  assign fire = entry_valid_q[read_q] && dense_tready;
 
+  // A word loads only into an empty entry and the port reads a full one, so
+  // pop and fire never meet on one entry. The last flags are reset, so that
+  // dense_tlast is known while dense_tvalid is low.
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid_q  <= 1'b0;
-      skid_valid_q <= 1'b0;
-      skid_copy_q  <= '0;
+      entry_valid_q <= '0;
+      entry_last_q  <= '0;
+      write_q       <= 1'b0;
+      read_q        <= 1'b0;
+      read_copy_q   <= '0;
     end else begin
-      if (out_free) begin
-        out_valid_q  <= skid_valid_q || pop;
-        skid_valid_q <= 1'b0;
-        skid_copy_q  <= '0;
-      end else if (pop) begin
-        skid_valid_q <= 1'b1;
-        skid_copy_q  <= '1;
-      end
-    end
-  end
-
-  // The last flags are reset, and the output flag loads only with a word,
-  // so that dense_tlast is known while dense_tvalid is low
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_last_q  <= 1'b0;
-      skid_last_q <= 1'b0;
-    end else begin
-      if (out_free) begin
-        out_last_q <= skid_valid_q ? skid_last_q : (pop && (&head_last));
-      end
       if (pop) begin
-        skid_last_q <= (&head_last);
+        entry_valid_q[write_q] <= 1'b1;
+        entry_last_q[write_q]  <= &head_last;
+        write_q                <= !write_q;
+      end
+      if (fire) begin
+        entry_valid_q[read_q] <= 1'b0;
+        read_q                <= !read_q;
+        read_copy_q           <= ~read_copy_q;
       end
     end
   end
 
-  // Gated rows, one quarter each. The output gates open whenever a word is
-  // there to load, from flops only, and dense_tready selects between holding
-  // and loading at the flops, because the tree clocks the gates ahead of the
-  // flops and a port input on a gate enable loses that lead.
+  // Gated entries, one quarter each, with a copy of the read pointer for
+  // each quarter's select
   logic [FLIT_BITS-1:0] out_data;
-  logic                 out_load;
-
-  assign out_load = skid_valid_q || (&fifo_ready);
 
   for (genvar s = 0; s < SLICES; s++) begin : g_out
-    logic                    out_clk;
-    logic                    skid_clk;
-    logic [QUARTER_BITS-1:0] out_data_q;
-    logic [QUARTER_BITS-1:0] skid_data_q;
+    logic [QUARTER_BITS-1:0] entry_data_q [2];
 
-    clock_gate u_out_gate (
-      .clk         (clk),
-      .enable      (out_load),
-      .test_enable (scan_en),
-      .gated_clk   (out_clk)
-    );
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      logic entry_clk;
 
-    clock_gate u_skid_gate (
-      .clk         (clk),
-      .enable      (pop),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk)
-    );
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (pop && (write_q == 1'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
 
-    always_ff @(posedge out_clk) begin
-      if (out_free) begin
-        out_data_q <= skid_copy_q[s] ? skid_data_q : head_data[s*QUARTER_BITS +: QUARTER_BITS];
+      always_ff @(posedge entry_clk) begin
+        entry_data_q[e] <= head_data[s*QUARTER_BITS +: QUARTER_BITS];
       end
     end
 
-    always_ff @(posedge skid_clk) begin
-      skid_data_q <= head_data[s*QUARTER_BITS +: QUARTER_BITS];
-    end
-
-    assign out_data[s*QUARTER_BITS +: QUARTER_BITS] = out_data_q;
+    assign out_data[s*QUARTER_BITS +: QUARTER_BITS] = read_copy_q[s] ? entry_data_q[1] : entry_data_q[0];
   end
 
-  assign dense_tvalid = out_valid_q;
-  assign dense_tlast  = out_last_q;
+  assign dense_tvalid = entry_valid_q[read_q];
+  assign dense_tlast  = entry_last_q[read_q];
   assign dense_tdata  = out_data;
 
 endmodule

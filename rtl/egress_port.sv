@@ -20,9 +20,9 @@ module egress_port
   input  logic                 egress_tready
 );
 
-  // The port register is one of the EGRESS_FLIT_CREDITS entries, and a credit
-  // goes back when a flit leaves the port.
-  localparam int ROWS       = EGRESS_FLIT_CREDITS - 1;
+  // The two output entries and the rows hold EGRESS_FLIT_CREDITS flits, and
+  // a credit goes back when a flit leaves the port.
+  localparam int ROWS       = EGRESS_FLIT_CREDITS - 2;
   localparam int GROUPS     = 4;
   localparam int GROUP_BITS = FLIT_BITS / GROUPS;
 
@@ -49,22 +49,24 @@ module egress_port
   // ---------------------------------------------------------------------------
   // Flit rows
   // ---------------------------------------------------------------------------
+  // An arriving flit goes straight to the output entry that is due, when that
+  // entry is empty and no row waits, and to a row otherwise
   logic [1:0]           row_count_q;
-  logic [1:0]           row_read_q;
-  logic [1:0]           row_write_q;
+  logic                 row_read_q;
+  logic                 row_write_q;
   logic                 row_last [ROWS];
   logic [FLIT_BITS-1:0] row_data [ROWS];
-  logic                 out_valid_q;
-  logic                 out_last_q;
-  logic                 out_free;
-  logic                 fire;
+  logic [1:0]           entry_valid_q;
+  logic                 entry_write_q;
+  logic                 from_rows;
+  logic                 entry_load;
   logic                 row_push;
   logic                 row_pop;
 
-  assign out_free = !out_valid_q || egress_tready;
-  assign fire     = out_valid_q && egress_tready;
-  assign row_pop  = out_free && (row_count_q != 2'd0);
-  assign row_push = in_valid_q && !(out_free && (row_count_q == 2'd0));
+  assign from_rows  = (row_count_q != 2'd0);
+  assign entry_load = (from_rows || in_valid_q) && !entry_valid_q[entry_write_q];
+  assign row_pop    = entry_load && from_rows;
+  assign row_push   = in_valid_q && !(entry_load && !from_rows);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -75,25 +77,24 @@ module egress_port
       row_count_q <= row_count_q + {1'b0, row_push} - {1'b0, row_pop};
 
       if (row_push) begin
-        row_write_q <= (row_write_q == 2'(ROWS - 1)) ? 2'd0 : row_write_q + 1'b1;
+        row_write_q <= !row_write_q;
       end
 
       if (row_pop) begin
-        row_read_q <= (row_read_q == 2'(ROWS - 1)) ? 2'd0 : row_read_q + 1'b1;
+        row_read_q <= !row_read_q;
       end
     end
   end
 
-  // A row gate opens for every arriving flit, pushed or not, so that
-  // egress_tready stays off the gate enables. The row at the write pointer is
-  // free unless every row is full.
+  // A row gate opens for every arriving flit, pushed or not. The row at the
+  // write pointer is free unless every row is full.
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic                 row_write;
     logic                 row_clk;
     logic                 last_q;
     logic [FLIT_BITS-1:0] data_q;
 
-    assign row_write = in_valid_q && (row_count_q != 2'(ROWS)) && (row_write_q == 2'(r));
+    assign row_write = in_valid_q && (row_count_q != 2'(ROWS)) && (row_write_q == 1'(r));
 
     clock_gate u_clock_gate (
       .clk         (clk),
@@ -112,83 +113,73 @@ module egress_port
   end
 
   // ---------------------------------------------------------------------------
-  // Output port register
+  // Output entries
   // ---------------------------------------------------------------------------
-  logic credit_q;
+  // Two entries take turns at the port. An entry loads only when it was empty
+  // at the start of the cycle, so egress_tready moves nothing but the valid
+  // flags, the read pointer and the credit, and the port is driven through a
+  // select of the two entries.
+  logic               entry_read_q;
+  logic [GROUPS-1:0]  read_copy_q;
+  logic [1:0]         entry_last_q;
+  logic               fire;
+  logic               credit_q;
+  logic               load_last;
+
+  assign fire      = entry_valid_q[entry_read_q] && egress_tready;
+  assign load_last = from_rows ? row_last[row_read_q] : in_last_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid_q <= 1'b0;
-      credit_q    <= 1'b0;
+      entry_valid_q <= '0;
+      entry_last_q  <= '0;
+      entry_write_q <= 1'b0;
+      entry_read_q  <= 1'b0;
+      read_copy_q   <= '0;
+      credit_q      <= 1'b0;
     end else begin
       credit_q <= fire;
 
-      if (out_free) begin
-        out_valid_q <= (row_count_q != 2'd0) || in_valid_q;
+      if (entry_load) begin
+        entry_valid_q[entry_write_q] <= 1'b1;
+        entry_last_q[entry_write_q]  <= load_last;
+        entry_write_q                <= !entry_write_q;
+      end
+      if (fire) begin
+        entry_valid_q[entry_read_q] <= 1'b0;
+        entry_read_q                <= !entry_read_q;
+        read_copy_q                 <= ~read_copy_q;
       end
     end
   end
 
-  logic                 head_last;
-  logic [FLIT_BITS-1:0] head_data;
-
-  always_comb begin
-    case (row_read_q)
-      2'd1: begin
-        head_last = row_last[1];
-        head_data = row_data[1];
-      end
-      2'd2: begin
-        head_last = row_last[2];
-        head_data = row_data[2];
-      end
-      default: begin
-        head_last = row_last[0];
-        head_data = row_data[0];
-      end
-    endcase
-  end
-
-  // The port row's gates open whenever a flit is there to load, from flops
-  // only, and egress_tready selects between holding and loading at the flops.
-  // The tree clocks the gates ahead of the flops, so a port input on a gate
-  // enable loses that lead from its budget.
-  logic                 from_rows;
-  logic                 out_load;
   logic [FLIT_BITS-1:0] out_data;
 
-  assign from_rows = (row_count_q != 2'd0);
-  assign out_load  = from_rows || in_valid_q;
-
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_last_q <= from_rows ? head_last : in_last_q;
-    end
-  end
-
   for (genvar g = 0; g < GROUPS; g++) begin : g_out
-    logic                  out_clk;
-    logic [GROUP_BITS-1:0] out_data_q;
+    logic [GROUP_BITS-1:0] entry_data_q [2];
 
-    clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (out_load),
-      .test_enable (scan_en),
-      .gated_clk   (out_clk)
-    );
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      logic entry_clk;
 
-    always_ff @(posedge out_clk) begin
-      if (out_free) begin
-        out_data_q <= from_rows ? head_data[g*GROUP_BITS +: GROUP_BITS] : in_data_q[g*GROUP_BITS +: GROUP_BITS];
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (entry_load && (entry_write_q == 1'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_data_q[e] <= from_rows ? row_data[row_read_q][g*GROUP_BITS +: GROUP_BITS]
+                                     : in_data_q[g*GROUP_BITS +: GROUP_BITS];
       end
     end
 
-    assign out_data[g*GROUP_BITS +: GROUP_BITS] = out_data_q;
+    assign out_data[g*GROUP_BITS +: GROUP_BITS] = read_copy_q[g] ? entry_data_q[1] : entry_data_q[0];
   end
 
   assign switch_credit = credit_q;
-  assign egress_tvalid = out_valid_q;
-  assign egress_tlast  = out_last_q;
+  assign egress_tvalid = entry_valid_q[entry_read_q];
+  assign egress_tlast  = entry_last_q[entry_read_q];
   assign egress_tdata  = out_data;
 
 endmodule
