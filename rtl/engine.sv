@@ -61,6 +61,7 @@ module engine
   logic              core_rst;
   logic [SLICES-1:0] slice_rst;
   logic              switch_rst;
+  logic [3:0]        port_rst;
   logic              fabric_rst;
   logic [SLICES-1:0] slice_ready_q;
   logic              tile_load_command;
@@ -80,6 +81,7 @@ module engine
     .core_rst          (core_rst),
     .slice_rst         (slice_rst),
     .switch_rst        (switch_rst),
+    .port_rst          (port_rst),
     .fabric_rst        (fabric_rst),
     .slice_ready       (slice_ready_q),
     .tile_load_command (tile_load_command),
@@ -305,7 +307,7 @@ module engine
 
   peer_port u_peer_port_0 (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (port_rst[0]),
     .scan_en       (scan_en),
     .peer_tvalid   (peer0_tvalid),
     .peer_tlast    (peer0_tlast),
@@ -319,7 +321,7 @@ module engine
 
   peer_port u_peer_port_1 (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (port_rst[1]),
     .scan_en       (scan_en),
     .peer_tvalid   (peer1_tvalid),
     .peer_tlast    (peer1_tlast),
@@ -333,7 +335,7 @@ module engine
 
   peer_port u_peer_port_2 (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (port_rst[2]),
     .scan_en       (scan_en),
     .peer_tvalid   (peer2_tvalid),
     .peer_tlast    (peer2_tlast),
@@ -347,7 +349,7 @@ module engine
 
   egress_port u_egress_port (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (port_rst[3]),
     .scan_en       (scan_en),
     .switch_valid  (switch_egress_valid),
     .switch_last   (switch_egress_last),

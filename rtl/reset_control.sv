@@ -21,6 +21,7 @@ module reset_control
   output logic              core_rst,
   output logic [SLICES-1:0] slice_rst,
   output logic              switch_rst,
+  output logic [3:0]        port_rst,
   output logic              fabric_rst,
 
   input  logic [SLICES-1:0] slice_ready,
@@ -63,11 +64,17 @@ module reset_control
   logic              switch_rst_q;
   logic              fabric_rst_q;
 
+  // One copy for each east port, placed beside it: the peer ports' credit
+  // logic sits east of the pair switch, and one shared reset net had to go
+  // round the pair switch to reach it
+  logic [3:0]        port_rst_q;
+
   always_ff @(posedge clk) begin
     rst_q        <= !core_rst_n;
     core_rst_q   <= rst_q;
     slice_rst_q  <= {SLICES{rst_q}};
     switch_rst_q <= rst_q;
+    port_rst_q   <= {4{rst_q}};
   end
 
   always_ff @(posedge hclk) begin
@@ -77,6 +84,7 @@ module reset_control
   assign core_rst   = core_rst_q;
   assign slice_rst  = slice_rst_q;
   assign switch_rst = switch_rst_q;
+  assign port_rst   = port_rst_q;
   assign fabric_rst = fabric_rst_q;
 
   // ---------------------------------------------------------------------------
