@@ -37,6 +37,16 @@ model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 # -----------------------------------------------------------------------------
+# Revision
+# -----------------------------------------------------------------------------
+# The eco revision runs on the patched copy of rtl/ and tb/ in build/eco/src,
+# and its sign-off reports go beside the base ones with the variant's name
+VARIANT_SOURCE := $(if $(filter eco,$(VARIANT)),eco-source)
+VARIANT_ROOT   := $(if $(filter eco,$(VARIANT)),build/eco/src/)
+VARIANT_TAG    := $(if $(filter base,$(VARIANT)),,-$(VARIANT))
+variant_files   = $(addprefix $(VARIANT_ROOT),$(1))
+
+# -----------------------------------------------------------------------------
 # Unit testbenches
 # -----------------------------------------------------------------------------
 MERGE_CASES := $(notdir $(wildcard tests/cases/merge_*.svh))
@@ -60,16 +70,16 @@ SPARSIFY_UNIT_FILES := rtl/are_pkg.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/f
                        rtl/egress_credit_counter.sv rtl/sparsify_path.sv \
                        tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/slice_unit_tb.sv
 
-unit-test:
+unit-test: $(VARIANT_SOURCE)
 	@set -e; for case in $(MERGE_CASES); do \
 	  echo "merge unit: $$case"; \
-	  $(call simulate,merge_unit_tb,$(MERGE_FILES),-Itests/cases +define+MERGE_CASE=\"$$case\") | tail -1; \
+	  $(call simulate,merge_unit_tb,$(call variant_files,$(MERGE_FILES)),-Itests/cases +define+MERGE_CASE=\"$$case\") | tail -1; \
 	  test $${PIPESTATUS[0]} -eq 0; \
 	done
-	$(call simulate,fp32_add_tb,$(ADDER_FILES),) | tail -2
-	$(call simulate,pair_switch_unit_tb,$(SWITCH_UNIT_FILES),) | tail -2
-	$(call simulate,slice_unit_tb,$(SPARSIFY_UNIT_FILES),) | tail -2
-	$(call simulate,merge_path_tb,$(MERGE_PATH_FILES),) | tail -2
+	$(call simulate,fp32_add_tb,$(call variant_files,$(ADDER_FILES)),) | tail -2
+	$(call simulate,pair_switch_unit_tb,$(call variant_files,$(SWITCH_UNIT_FILES)),) | tail -2
+	$(call simulate,slice_unit_tb,$(call variant_files,$(SPARSIFY_UNIT_FILES)),) | tail -2
+	$(call simulate,merge_path_tb,$(call variant_files,$(MERGE_PATH_FILES)),) | tail -2
 
 test: model-test unit-test
 
@@ -79,30 +89,30 @@ test: model-test unit-test
 lock:
 	$(SIGNOFF) lock
 
-bench:
+bench: $(VARIANT_SOURCE)
 	@set -e; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
-	    --out build/signoff/$$level.bench | tail -25; \
+	  $(SIGNOFF) run signoff/$$level.toml -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --only lock,design,bench \
+	    --out build/signoff/$$level$(VARIANT_TAG).bench | tail -25; \
 	  test $${PIPESTATUS[0]} -eq 0; \
 	done
 
 # Line and branch coverage of every level, from RTL freeze on
-coverage:
+coverage: $(VARIANT_SOURCE)
 	@set -e; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only coverage \
-	    --out build/signoff/$$level.coverage | tail -6; \
+	  $(SIGNOFF) run signoff/$$level.toml -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --only coverage \
+	    --out build/signoff/$$level$(VARIANT_TAG).coverage | tail -6; \
 	  test $${PIPESTATUS[0]} -eq 0; \
 	done
 
 # The three levels run side by side, each on its own cores
-mutants:
+mutants: $(VARIANT_SOURCE)
 	@mkdir -p build/signoff
 	@pids=""; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only mutants \
-	    --out build/signoff/$$level.mutants > build/signoff/$$level.mutants.log 2>&1 & \
+	  $(SIGNOFF) run signoff/$$level.toml -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --only mutants \
+	    --out build/signoff/$$level$(VARIANT_TAG).mutants > build/signoff/$$level$(VARIANT_TAG).mutants.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(LEVELS); do tail -25 build/signoff/$$level.mutants.log; done; \
+	for level in $(LEVELS); do tail -25 build/signoff/$$level$(VARIANT_TAG).mutants.log; done; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

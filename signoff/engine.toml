@@ -4,7 +4,6 @@
 
 include  = ["signoff/engine.limits.toml", "signoff/engine_$variant.toml", "signoff/engine_bumps.toml"]
 name     = "engine-$variant"
-design   = "designs/engine.json"
 patience = 3
 
 [vars]

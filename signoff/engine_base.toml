@@ -2,6 +2,8 @@
 # engine_base.toml - base revision files and partition views
 # =============================================================================
 
+design = "designs/engine.json"
+
 [files]
 synth = "build/engine/base/synth/engine.v"
 def   = "build/engine/base/final/engine.def"

@@ -4,7 +4,6 @@
 
 include = ["signoff/pair_switch.limits.toml", "signoff/pair_switch_$variant.toml"]
 name    = "pair_switch-$variant"
-design  = "designs/pair_switch.json"
 
 [vars]
 variant = "base"

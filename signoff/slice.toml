@@ -4,7 +4,6 @@
 
 include = ["signoff/slice.limits.toml", "signoff/slice_$variant.toml"]
 name    = "slice-$variant"
-design  = "designs/slice.json"
 
 [vars]
 variant = "base"

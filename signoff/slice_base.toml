@@ -2,6 +2,8 @@
 # slice_base.toml - base revision files of the slice
 # =============================================================================
 
+design = "designs/slice.json"
+
 [files]
 synth = "build/slice/base/synth/slice.v"
 def   = "build/slice/base/final/slice.def"

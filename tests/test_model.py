@@ -16,8 +16,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from model import flit, fp, gen_cases, merge, tiles  # noqa: E402
 from model.engine import Engine, EngineConfig, host_quarter  # noqa: E402
 from model.estimator import Estimator, EstimatorConfig, candidate  # noqa: E402
-from model.slice import (EGRESS_BUFFER_DEPTH, SliceSparsify, apply_cap, histogram,  # noqa: E402
-                         run_egress, select_mask)
+from model.slice import (EGRESS_BUFFER_DEPTH, EGRESS_CREDITS, SliceSparsify, apply_cap,  # noqa: E402
+                         histogram, run_egress, select_mask)
 
 CASES = Path(__file__).resolve().parent / "cases"
 
@@ -290,6 +290,58 @@ def test_eco_floor_zero_acts_as_one():
     one = run_egress(beats, drain=lambda cycle: cycle >= 100, revision="eco", credit_floor=1)
     assert zero.beat_cycle == one.beat_cycle
     assert zero.min_credits == 0
+
+
+# Single-pair beats bring the count down to a chosen value, and beats without
+# a pair follow. The drain starts late, so every beat that leaves before it
+# saw the count that its predecessors left.
+FLOOR_DRAIN = 300
+
+
+def floor_run(floor, count, revision="eco"):
+    beats = [(1, False)] * (EGRESS_CREDITS - count) + [(0, False)] * 4
+    run = run_egress(beats, drain=lambda cycle: cycle >= FLOOR_DRAIN, revision=revision,
+                     credit_floor=floor)
+    waiting = [k for k, cycle in enumerate(run.beat_cycle) if cycle >= FLOOR_DRAIN]
+    return run, waiting
+
+
+@pytest.mark.parametrize("floor", range(8))
+def test_eco_floor_against_credit_count(floor):
+    limit = max(floor, 1)
+    for count in range(10):
+        run, waiting = floor_run(floor, count)
+        pairs = EGRESS_CREDITS - count
+        if count >= limit:
+            assert waiting == [], (floor, count)
+            assert run.min_credits == count
+        else:
+            # The first beat that finds the count below the floor waits, and
+            # nothing passes it
+            first = min(EGRESS_CREDITS + 1 - limit, pairs)
+            assert waiting == list(range(first, pairs + 4)), (floor, count)
+            assert run.min_credits == limit - 1
+            assert run.stall_cycles > 0
+
+        # The held beat leaves in the cycle in which the first returned credit
+        # brings the count back to the floor
+        if waiting:
+            assert run.beat_cycle[waiting[0]] == FLOOR_DRAIN + 4
+        assert run.max_occupancy <= EGRESS_BUFFER_DEPTH
+
+
+@pytest.mark.parametrize("count", range(10))
+def test_eco_floor_zero_and_one_agree(count):
+    zero, _ = floor_run(0, count)
+    one, _ = floor_run(1, count)
+    assert zero.beat_cycle == one.beat_cycle
+
+
+@pytest.mark.parametrize("count", range(10))
+def test_base_ignores_credit_floor(count):
+    base, waiting = floor_run(7, count, revision="base")
+    assert waiting == []
+    assert base.min_credits == count
 
 
 def test_last_beat_needs_marker_credit():
