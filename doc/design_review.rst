@@ -94,9 +94,10 @@ The results of the runs are recorded in runs/.
      - In the ECO revision a credit floor of 0 never stalled, so a beat
        entered with no room and its pairs were lost.
      - A floor of 0 acts as 1.
-     - ECO testbench with every floor value and egress backpressure (not
-       built yet). The floor rule is checked in the model tests
-       (tests/test_model.py).
+     - engine_tb +test=egress_block on the ECO revision, every floor value
+       on both sides of the credit count and floors 0 and 1 on an empty
+       pipeline at a count of 0; slice_unit_tb on the ECO revision; the model
+       tests (tests/test_model.py).
    * - DR-9
      - medium
      - The readout takes exactly 512 cycles per tile at 8 lanes. Had the

@@ -401,13 +401,14 @@ arithmetic that uses them is given in the specification, Sections 3 and 4.
      - Rank of each stream in the merge sum. The four must be a permutation of
        0 to 3.
    * - credit_floor
-     - ECO revision only. The sparsify pipeline stalls while the slice's
-       egress credit count is below this value. A value of 0 acts as 1.
+     - ECO revision only. The sparsify pipeline of each slice stalls while the
+       slice's egress credit count is below this value. A value of 0 acts as
+       1 (Section 5.4).
 
 A field takes effect in the core in the cycle after the core captures its
 transfer. The fields are meant to be written before tile_start_load. A change
 while tiles are in flight takes effect at no defined point of the tile in
-progress.
+progress, except for credit_floor, whose timing Section 5.4 gives.
 
 5.3 Status Fields
 -----------------
@@ -442,6 +443,45 @@ The STATUS bits are listed in the table below. Bits 31:9 and 3 read 0.
 
 PEERn_TILE bit 31 is set when a flit has arrived on peer n since the last core
 reset, and bits 17:0 hold the tile of the last such flit.
+
+5.4 Credit Floor
+----------------
+
+In the ECO revision every slice holds its sparsify pipeline while its egress
+credit count is below the floor F = max(credit_floor, 1), in addition to the
+stalls of the base revision. A field value of 0 therefore acts as 1. In the
+base revision CREDIT_FLOOR is reserved, reads 0 and ignores writes.
+
+A slice's credit count is 64 after a core reset. It falls by one for every
+pair and end marker that the compaction stage takes, and rises by one for
+every credit returned on egress_credit_return, so it is 64 less the words
+taken whose credit has not come back. The rules below hold at every slice.
+
+* The sparsify pipeline never advances in a cycle in which the slice's
+  registered credit count is below F. The beat at the compaction stage, every
+  beat behind it and the residual write of the beat ahead of it wait together.
+  No pair, residual, histogram count or credit is lost or repeated, so every
+  output equals that of an engine that never stalled.
+* A pipeline that the floor alone holds goes on in the first cycle in which
+  the registered count reaches F.
+* The decision is made a cycle ahead on an estimate that never exceeds the
+  count (specification, Section 14), so after a beat has left the compaction
+  stage the floor can hold the pipeline for one cycle in which the count
+  already reaches F, and never for longer.
+
+A write of CREDIT_FLOOR is held like every write to a core-domain register
+(Section 4). If the core takes the transfer at the end of core cycle c, every
+slice decides the advance of cycle c + 4 on the new value, because the value
+passes the top's register and the slice's input register first. At the
+specified clocks this is before ahb_hreadyout rises, so the floor of a
+completed write acts in every slice. The field may be changed while tiles are
+in flight. A held beat then goes on, or a moving pipeline is held, from that
+cycle on, and no data is lost.
+
+A read returns the value last written in bits 2:0 and 0 in bits 31:3. After a
+core reset the slices use 2 until the reload brings the register's value. A
+fabric reset returns the register to 2 and sends it to the core with the other
+reset values, so the slices use 2 without a write.
 
 6 Slice Ports
 =============
@@ -500,7 +540,7 @@ to clk, and every one is registered inside the slice.
    * - config_credit_floor
      - in
      - 3
-     - ECO revision only
+     - ECO revision only, the field credit_floor (Section 5.4)
    * - status_ready
      - out
      - 1
@@ -744,7 +784,8 @@ The core keeps running and its ports are not affected. When the fabric reset
 ends, the fabric sends its reset values to the core in full, with no command,
 and a write issued meanwhile is held until that transfer and its own have
 been acknowledged. The core then works with the reset values until they are
-written again.
+written again. In the ECO revision these include CREDIT_FLOOR = 2, which a
+slice held at a higher floor then applies at once.
 
 10 Concurrent Requests
 ======================
@@ -784,6 +825,13 @@ address or resource.
        assertion of rst_n either this outcome or the one above occurs.
    * - RW field written during a core reset
      - Never lost, because the reload carries every field.
+   * - CREDIT_FLOOR write while a slice is held at the floor (ECO)
+     - The held beat goes on from the fourth core cycle after the core takes
+       the write, if the new floor is at most the credit count.
+   * - CREDIT_FLOOR raised above the credit count of a moving slice (ECO)
+     - The pipeline is held from the fourth core cycle after the core takes
+       the write, with the residual write of the beat ahead of the
+       compaction stage, until credits come back.
    * - Transfer to the core in flight when the fabric is reset
      - The core receives either the vector in flight or nothing, and then the
        reset values. A command in that vector may act.

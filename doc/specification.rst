@@ -550,7 +550,8 @@ beats that each select one pair held the host off (0.977 of full throughput in
 the workload run), so the credits count words instead. The stall decision is
 made a cycle ahead and takes the worst case of LANES + 1 words for a beat that
 moves up from the adders, so the pipeline runs freely while at least 9 credits
-remain.
+remain. In the ECO revision the same estimate is also held to the credit floor
+(Section 14).
 
 The staging queue sends one word per cycle as soon as it holds one, because
 the credits guarantee room in the egress buffer. Its worst case comes from
@@ -1080,6 +1081,9 @@ tester controls the resets in shift.
 14 Late Change
 ==============
 
+14.1 Function
+-------------
+
 The late change adds the 3-bit AHB-Lite field CREDIT_FLOOR (reset value 2),
 reserved in the base revision. With the change a slice's sparsify pipeline
 stalls while its egress credit count is below the field, as well as when the
@@ -1087,7 +1091,79 @@ beat at the compaction stage lacks its credits, and the residual write of the
 stalled beat is held with the rest of the pipeline. A field value of 0 acts as
 1, because the count can never fall below zero and a beat must never enter
 without room. Each slice gains three input pins, config_credit_floor[2:0], on
-its south edge, where the base layout keeps free tracks for them.
+its south edge, where the base layout keeps free tracks for them. What is seen
+at the register and the slice ports is given in the interface specification,
+Section 5.4.
+
+14.2 RTL
+--------
+
+The change is kept as a patch on the frozen RTL (eco/credit_floor.patch),
+which the Makefile applies to a copy. The units that change are listed in the
+table below with their new flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Change
+     - New flops
+   * - ahb_regfile
+     - CREDIT_FLOOR at word address 0x08 with reset value 2. The range of
+       core-domain fields whose writes are held now ends at 0x08.
+     - 3
+   * - config_bridge
+     - The field in bits 81:79 of the configuration vector, which crosses bit
+       by bit through sync_cells as before. The core copy resets to 2.
+     - 12 (3 held, 6 synchronizer, 3 core)
+   * - engine
+     - One register per slice on the way to config_credit_floor, as for every
+       other slice field
+     - 12
+   * - slice
+     - config_credit_floor[2:0] and its input register
+     - 3 per slice
+   * - sparsify_path
+     - The floor compare in the advance decision
+     - none
+
+The sparsify path decides advance_q a cycle ahead (Section 6.3). In core
+cycle c it forms the credit estimate E(c) = C(c) + R(c) - W(c), where C is
+the registered credit count, R is 1 while a credit return stands in the
+slice's input register, and W is the reservation of a beat compacting in c:
+LANES + 1 words for a beat that moved up from the adders, and its selected
+lanes plus one for a beat that was held. E(c) never exceeds C(c + 1) and
+equals it when no beat compacts in c. The base revision lets the pipeline
+advance in c + 1 when E(c) covers the words of the beat due at compaction and
+the local queue has room. The ECO revision adds E(c) >= max(F(c), 1), where
+F(c) is the field in the slice's input register in cycle c. The floor is thus
+compared with the estimate, not with the registered count, in the cycle
+before the advance, which gives three properties:
+
+* the pipeline never advances in a cycle whose registered count is below the
+  floor,
+* a stall that the estimate alone causes lasts one cycle at most, because a
+  held cycle compacts nothing and its estimate is exact,
+* a pipeline that the floor holds goes on in the first cycle whose registered
+  count reaches the floor.
+
+The whole pipeline, the residual write at position 7 included, moves on
+advance_q alone, so the floor holds the residual write of the beat ahead of
+the held one with no logic of its own, and the slot parity rule of Section 7.1
+still holds. max(F, 1) is two gates on the input register's outputs, and its
+compare with the estimate stands beside the base compare, so the decision
+gains one input and no arithmetic. If the bridge takes a transfer at the end
+of core cycle c, the decision of cycle c + 3 is the first to use its value.
+
+Synthesis of the patched copy gave the top's own logic 89 cells and 27
+registers more than the base (36,244 cells with the partitions as black
+boxes), and the slice 3 registers more, while the whole slice came out 324
+cells smaller because synthesis maps it afresh (runs/credit_floor_eco.rst).
+The count that the 300-cell limit applies to is that of the layout ECO.
+
+14.3 Layout
+-----------
 
 Floorplan, macros, routing layers, clock tree and all other pins are frozen,
 and at most 300 cells per partition may be added or moved. New flops join
@@ -1107,6 +1183,10 @@ latency run, without contention as in Section 8, prints FIGURE latency_cycles
 N, the largest latency measured. The sign-off limits require
 elements_per_cycle / (4 x lanes) of at least 0.999, lanes from 4 to 8, and
 latency_cycles of at most 20.
+
+The ECO revision runs the same testbench from the patched copy. Its
+credit floor runs are part of the egress_block and resets runs, and its
+workload run uses the highest floor, 7.
 
 The merge unit has its own testbench, which replays the input timing of the
 reference model's trace cases and compares the output trace cycle for cycle.

@@ -20,7 +20,9 @@ The design is not signed off. Every level is routed to GDS and has had the
 full sign-off run: the slice and the pair switch give SIGNOFF PASS, and the
 top's misses (setup and recovery at SS, one port buffer, the LVS reading of the
 pair switch cell, clock insertion) stand in signoff/pending with their
-figures. The late change is not built yet.
+figures. The late change (the CREDIT_FLOOR register) is written as a patch in
+eco/ and passes the bench, coverage and mutant checks at every level on RTL;
+its layout ECO is not built yet.
 
 ## Targets and measured results
 
@@ -50,9 +52,13 @@ sign-off and flat timing figures from the runs on that build.
 | Static IR drop | 1 % in a partition, 2 % at the top | slice 0.50 %, pair_switch 0.99 %, engine passes its 2 % (bump sources on M9) | sign-off ir, 5443afd |
 | Coverage | 90 % of lines and branches | engine 99.7 % and 99.3 %, slice 99.8 % and 99.7 %, pair_switch 100 % | coverage check, 9b0b13e |
 | Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | slice 90 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, 9b0b13e and a15fed5 |
+| ECO revision on RTL: bench, throughput, latency | as the base | 16 of 16 bench items at the top, 15 of 15 at each partition; 32.0 elements per cycle at floor 7; 20 cycles | bench check with -D variant=eco, a6171b7 |
+| ECO revision: coverage | 90 % of lines and branches | engine 99.8 % and 99.4 %, slice 99.8 % and 99.7 %, pair_switch 100 % | coverage check with -D variant=eco, a6171b7 |
+| ECO revision: mutants | 85 % of 30, 70 % of 20 in control logic | engine 96.7 % and 90 %, slice 90 % and 90 %, pair_switch 86.7 % and 95 % | mutant check with -D variant=eco, a6171b7 |
+| ECO size | at most 300 cells added or moved per partition and in the top | not built; synthesis of the patched RTL adds 89 cells and 27 registers to the top's own logic and 3 registers to the slice | runs/credit_floor_eco.rst |
 | Equivalence of routed netlists and RTL | proved | proved at all three levels | make equivalence, CI-style run of 39c580b (same layouts) |
 | Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels | make scan-shift four-state, layouts of 5443afd |
-| Sign-off | SIGNOFF PASS at every level, both revisions | slice SIGNOFF PASS, pair_switch SIGNOFF PASS; engine fails on slack, electrical and LVS (signoff/pending), and its drc and mutant checks had not finished when this was recorded (runs/signoff/engine.txt); the late change is not built | signoff run, 5443afd |
+| Sign-off | SIGNOFF PASS at every level, both revisions | slice SIGNOFF PASS, pair_switch SIGNOFF PASS; engine fails on slack, electrical and LVS (signoff/pending), and its drc and mutant checks had not finished when this was recorded (runs/signoff/engine.txt); the eco revision has had its RTL checks only, and no layout | signoff run, 5443afd |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16).
 
@@ -70,6 +76,7 @@ The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16).
 | signoff/ | Sign-off configurations, locked limits and the list of open items (pending) |
 | scripts/ | Floorplan and scan check, file lists |
 | doc/ | Specification, interface, integration notes, design review, layout pictures |
+| eco/ | The late change as a patch on rtl/ and tb/, and the make include that applies it (eco/README.rst) |
 | runs/ | Run table and run records |
 | tools/ | Everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 
@@ -96,7 +103,10 @@ with the RTL, the floorplan and scan check, the scan shift and four-state
 netlist simulations, and the utilization, channel, SLVT and pin targets.
 `make signoff` runs the sign-off command in full at every level and the flat
 timing, clock tree and IR budget scripts. `make test` runs only the model
-tests and unit testbenches. Build results go to build/, which may be a link to
-a cache folder.
+tests and unit testbenches. `make bench coverage mutants VARIANT=eco`,
+`make unit-test VARIANT=eco` and `make synth-LEVEL VARIANT=eco` run the eco
+revision from the patched copy that `make eco-source` writes to
+build/eco/src. Build results go to build/, which may be a link to a cache
+folder.
 
 Open items stand in signoff/pending, each with its figure.

@@ -114,4 +114,6 @@ The model merges a tile only after every stream has ended it, so the dense reado
 
 `slice.run_egress` is a cycle model of one slice's egress credits. It takes the number of pairs of each beat after the cap and the last-beat flag, and a function that says in which cycles the pair switch may read the egress buffer. A beat with pairs needs one credit, and the last beat of a tile needs one more for its end marker. The base revision stalls the beat at the compaction stage while the count is below what the beat needs. The ECO revision also stalls while the count is below the credit floor, where a floor of 0 acts as 1. A stalled beat keeps its residual write, so the cycle in which a beat leaves the compaction stage is also the cycle of its residual write. The model raises an error if the staging queue, the link and the egress buffer together ever hold more than 64 words.
 
-The link latency and the credit return latency are parameters (3 and 4 cycles by default). They change the cycle of each event but never the room used, which is bounded by the eight credits of eight words each.
+The link latency and the credit return latency are parameters (3 and 4 cycles by default). They change the cycle of each event but never the room used, which is bounded by the 64 word credits.
+
+The count that the model compares is the one that the beat finds at the compaction stage, after the credits returned in that cycle. This is the RTL's registered count in the cycle of the advance. The RTL decides a cycle ahead on an estimate that never exceeds that count and reserves the worst case for a beat that moves up from the adders, so at the same count it can hold a beat for one cycle more than the model, but never passes a beat that the model holds.
