@@ -144,7 +144,12 @@ slices), the dense assembly (four 128-bit slice streams into 512-bit beats),
 the east port registers of the three peer ports and the egress port, the
 threshold estimator, the AHB-Lite register file in the fabric clock domain,
 the configuration bridge to the core domain, and reset control. Every
-core-clock port has a register in the top. Every signal that crosses a
+core-clock port has a register in the top. The dense and egress outputs each
+have two output entries that take turns at the port, driven through a
+select of the two: an entry loads only when it was empty at the start of the
+cycle, so dense_tready and egress_tready move only the valid flags, the read
+pointer and the credit, and never reach the 512 data flops or their clock
+gates. Every signal that crosses a
 partition boundary has one register stage in the top per direction, in
 addition to the partition's own input and output registers.
 
@@ -1101,7 +1106,8 @@ beat at the compaction stage lacks its credits, and the residual write of the
 stalled beat is held with the rest of the pipeline. A field value of 0 acts as
 1, because the count can never fall below zero and a beat must never enter
 without room. Each slice gains three input pins, config_credit_floor[2:0], on
-its south edge, where the base layout keeps free tracks for them. What is seen
+its west edge 1 to 6 um above the clock pin, where the base layout keeps free
+tracks for them next to the other configuration pins. What is seen
 at the register and the slice ports is given in the interface specification,
 Section 5.4.
 
