@@ -145,10 +145,10 @@ index 4125158..dbb10a5 100644
    assign core_clear_status      = clear_status_q;
  
 diff --git a/rtl/engine.sv b/rtl/engine.sv
-index 2517e7a..0790359 100644
+index 3b6d10c..0074aba 100644
 --- a/rtl/engine.sv
 +++ b/rtl/engine.sv
-@@ -102,6 +102,7 @@ module engine
+@@ -104,6 +104,7 @@ module engine
    logic [7:0]                 fabric_hist_base;
    logic [5:0]                 fabric_pair_cap;
    logic [7:0]                 fabric_rank;
@@ -156,7 +156,7 @@ index 2517e7a..0790359 100644
    logic                       config_write;
    logic [1:0]                 config_command;
    logic                       config_write_done;
-@@ -123,6 +124,7 @@ module engine
+@@ -125,6 +126,7 @@ module engine
    logic [7:0]                 hist_base;
    logic [5:0]                 pair_cap;
    logic [7:0]                 rank;
@@ -164,7 +164,7 @@ index 2517e7a..0790359 100644
    logic [SLICES-1:0]          stale_drop_q;
    logic                       tlast_error;
    logic [TILE_BITS-1:0]       current_tile;
-@@ -151,6 +153,7 @@ module engine
+@@ -153,6 +155,7 @@ module engine
      .hist_base                (fabric_hist_base),
      .pair_cap                 (fabric_pair_cap),
      .rank                     (fabric_rank),
@@ -172,7 +172,7 @@ index 2517e7a..0790359 100644
      .config_write             (config_write),
      .config_command           (config_command),
      .config_write_done        (config_write_done),
-@@ -178,6 +181,7 @@ module engine
+@@ -180,6 +183,7 @@ module engine
      .fabric_hist_base         (fabric_hist_base),
      .fabric_pair_cap          (fabric_pair_cap),
      .fabric_rank              (fabric_rank),
@@ -180,7 +180,7 @@ index 2517e7a..0790359 100644
      .config_write             (config_write),
      .config_command           (config_command),
      .config_write_done        (config_write_done),
-@@ -198,6 +202,7 @@ module engine
+@@ -200,6 +204,7 @@ module engine
      .core_hist_base           (hist_base),
      .core_pair_cap            (pair_cap),
      .core_rank                (rank),
@@ -188,7 +188,7 @@ index 2517e7a..0790359 100644
      .core_tile_load_command   (tile_load_command),
      .core_clear_status        (clear_status),
      .core_core_ready          (core_ready),
-@@ -368,6 +373,7 @@ module engine
+@@ -370,6 +375,7 @@ module engine
    logic [7:0]                 slice_hist_base_q  [SLICES];
    logic [7:0]                 slice_rank_q       [SLICES];
    logic [TILE_BITS-1:0]       slice_tile_start_q [SLICES];
@@ -196,7 +196,7 @@ index 2517e7a..0790359 100644
    logic [SLICES-1:0]          slice_tile_load_q;
    logic [SLICES-1:0]          slice_clear_q;
    logic                       switch_clear_q;
-@@ -382,6 +388,7 @@ module engine
+@@ -384,6 +390,7 @@ module engine
        slice_hist_base_q[s]  <= hist_base;
        slice_rank_q[s]       <= rank;
        slice_tile_start_q[s] <= tile_start;
@@ -204,7 +204,7 @@ index 2517e7a..0790359 100644
      end
    end
  
-@@ -458,6 +465,7 @@ module engine
+@@ -460,6 +467,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[0]),
      .config_rank          (slice_rank_q[0]),
      .config_tile_start    (slice_tile_start_q[0]),
@@ -212,7 +212,7 @@ index 2517e7a..0790359 100644
      .config_tile_load     (slice_tile_load_q[0]),
      .config_clear_status  (slice_clear_q[0]),
      .status_ready         (slice_ready[0]),
-@@ -493,6 +501,7 @@ module engine
+@@ -495,6 +503,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[1]),
      .config_rank          (slice_rank_q[1]),
      .config_tile_start    (slice_tile_start_q[1]),
@@ -220,7 +220,7 @@ index 2517e7a..0790359 100644
      .config_tile_load     (slice_tile_load_q[1]),
      .config_clear_status  (slice_clear_q[1]),
      .status_ready         (slice_ready[1]),
-@@ -528,6 +537,7 @@ module engine
+@@ -530,6 +539,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[2]),
      .config_rank          (slice_rank_q[2]),
      .config_tile_start    (slice_tile_start_q[2]),
@@ -228,7 +228,7 @@ index 2517e7a..0790359 100644
      .config_tile_load     (slice_tile_load_q[2]),
      .config_clear_status  (slice_clear_q[2]),
      .status_ready         (slice_ready[2]),
-@@ -563,6 +573,7 @@ module engine
+@@ -565,6 +575,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[3]),
      .config_rank          (slice_rank_q[3]),
      .config_tile_start    (slice_tile_start_q[3]),
