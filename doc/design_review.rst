@@ -242,10 +242,11 @@ The results of the runs are recorded in runs/.
        the output rows. The gates are clocked ahead of their registers, and
        the ready budget counts from the registers' mean arrival, so the
        routed top missed setup by 86 ps at SS (sign-off -88.8 ps).
-     - The output rows' gates open from flops whenever a word is there to
-       load, and ready selects between holding and loading at the flops.
-       The egress row gates open for every arriving flit unless all rows
-       are full.
+     - Two output entries take turns at the port, each loaded only when it
+       was empty at the start of the cycle, so ready moves only the valid
+       flags, the read pointer and the credit, and the port is driven
+       through a select of the two entries. The east ports get their own
+       copies of the last reset stage.
      - engine_tb at every level; routed top timing and sign-off slack
        (runs/closure.rst); equivalence of the routed netlist.
    * - R4-6
@@ -255,7 +256,8 @@ The results of the runs are recorded in runs/.
        insertion reached 704 ps against the 645 ps cap.
      - The north and east strips are fed by spines from the pin with a tap
        every quarter strip, the builder grows a tree from every tap, and
-       the taps, the root and the partitions are balanced by padding.
+       the taps, the root and the partitions are balanced by padding at the
+       fast corner.
      - The project's insertion and skew check on flat timing
        (runs/closure.rst).
 

@@ -1004,11 +1004,16 @@ with the partitions as sinks ran along the south strip and back through the
 channels, 24 levels and 900 ps deep, so the partitions are left out of the
 builder's step and fed by the H-tree.
 
-The pair switch's own tree is deeper than a slice's, so the slice legs are
-padded until the slices' registers are no earlier than the pair switch's.
-Then the root's tree, every tap's tree and the partitions are balanced: each
-group more than 8 ps ahead of the latest gets buffers in front of its first
-cell until it meets that group. The core-clock port registers on the north
+A clock gate hangs on the tap or the root that its registers are nearest,
+since those may lie far from the gate. The pair switch's own tree is deeper
+than a slice's, so the slice legs are padded until the slices' registers are
+no earlier than the pair switch's. Then the root's tree, every tap's tree
+and the partitions are balanced: each group more than 5 ps ahead of the
+latest gets buffers in front of its first cell until it meets that group.
+The balance is made at the fast corner, on the mean of early and late
+arrivals, which the partitions' views give too. The spines are long wires,
+whose delay the corners share, while the partitions' trees are mostly cells,
+so strips balanced at SS come late at FF, where hold binds the port paths. The core-clock port registers on the north
 and east edges are held within 30 ps of their mean arrival. The script is
 flow/engine/clock_tree.tcl, and the measured insertion and skew are recorded
 in runs/closure.rst.

@@ -43,20 +43,32 @@ proc clock_buffer {name x y in_net} {
   return $out_net
 }
 
-# Late arrival of the rising clock edge at a pin, slow corner, in ps
+# The groups are balanced at the fast corner. The spines are long wires,
+# whose delay the corners share, while the partitions' trees are mostly
+# cells, so balanced at SS the strips' port registers came 30 ps late at FF,
+# and their hold buffers then cost setup at SS: hold at FF binds the port
+# paths, and a buffer there costs twice as much at SS.
+set ::balance_scene fast
+
+# Arrival of the rising clock edge at a pin, in ps, halfway between the
+# early and the late arrival. The partitions' views give the mean of their
+# earliest early and latest late register, so the top's registers are taken
+# the same way: late arrivals alone had put the partitions 25 ps after the
+# top's registers in flat timing.
 proc clock_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
+  with_output_to_variable text [list report_arrival -scene $::balance_scene -digits 3 [get_pins $pin]]
   if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     utl::error FLW 931 "no core_clk arrival at $pin"
   }
-  return $late
+  return [expr {($early + $late) / 2.0}]
 }
 
-# Mean internal clock latency of a partition view, from its clock tree path
-# arcs at a clock slew of about 20 ps (second table entry)
+# Mean internal clock latency of a partition view at the balancing corner,
+# from its clock tree path arcs at a clock slew of about 20 ps (second
+# table entry)
 proc view_latency {cell} {
-  foreach path $::env(SLOW_MACRO_LIBS) {
-    if {[string match "*/${cell}_slow.lib" $path]} {
+  foreach path $::env([string toupper $::balance_scene]_MACRO_LIBS) {
+    if {[string match "*/${cell}_$::balance_scene.lib" $path]} {
       set file [open $path]
       set text [read $file]
       close $file
@@ -70,7 +82,33 @@ proc view_latency {cell} {
       return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
     }
   }
-  utl::error FLW 933 "no slow view of $cell among the macro libraries"
+  utl::error FLW 933 "no $::balance_scene view of $cell among the macro libraries"
+}
+
+# Where a sink's registers lie: a clock gate counts at the centroid of the
+# pins it clocks, since its registers may be far from it
+proc sink_place {iterm} {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      set xs {}
+      set ys {}
+      foreach sink [$gated getITerms] {
+        if {[$sink isInputSignal]} {
+          lassign [$sink getAvgXY] found x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs]} {
+        return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      }
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
 }
 
 # Sinks of a strip whose coordinate along the strip lies in [from, to)
@@ -192,7 +230,7 @@ proc clock_tree_before {} {
     if {![$iterm isInputSignal]} {
       continue
     }
-    lassign [$iterm getAvgXY] found x y
+    lassign [sink_place $iterm] x y
     set x [expr {$x / double($dbu)}]
     set y [expr {$y / double($dbu)}]
     if {$x > $east_x} {
@@ -355,7 +393,7 @@ proc clock_tree_after {} {
     set leg_x [expr {$x < $root_x ? $west_x + 2 : $east_x}]
     for {set pad 0} {$pad < 8} {incr pad} {
       set slice_time [expr {[clock_arrival $name/clk] + $slice_latency}]
-      if {$slice_time >= $switch_time - 10} {
+      if {$slice_time >= $switch_time - 6} {
         break
       }
       set iterm [[$block findInst $name] findITerm clk]
@@ -370,7 +408,7 @@ proc clock_tree_after {} {
   }
 
   # The root's tree, each tap's tree and the partitions against one another:
-  # each group more than 8 ps ahead of the latest, as first estimated, gets
+  # each group more than 5 ps ahead of the latest, as first estimated, gets
   # buffers in front of its first cells until it meets that time
   set groups [dict create partitions $branch_inputs root $tree_inputs]
   dict for {name tap} $::clock_taps {
@@ -398,7 +436,7 @@ proc clock_tree_after {} {
     }
     set padded 0
     dict for {group time} $times {
-      if {$time >= $latest - 8} {
+      if {$time >= $latest - 5} {
         continue
       }
       set inputs [dict get $groups $group]
