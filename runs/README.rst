@@ -309,6 +309,56 @@ paths and the fixes.
      - n/a
      - n/a
      - closure
+   * - r7 (working tree)
+     - engine
+     - routed
+     - -22.4
+     - -2,185
+     - -1.4
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - r8 (working tree)
+     - engine
+     - routed
+     - -17.5
+     - -690
+     - -15.0
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - r10 (working tree)
+     - engine
+     - routed
+     - -39.7
+     - -10,859
+     - -9.8
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - r11 (4ade670)
+     - engine
+     - routed
+     - -3.7
+     - -41
+     - -17.0
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - r9 = r11
+     - hierarchy
+     - flat timing
+     - -5.0
+     - n/a
+     - -17.4
+     - n/a
+     - n/a
+     - n/a
+     - closure
 
 Runs of the testbench and the reference model:
 

@@ -9,8 +9,8 @@ The sign-off run of the top on the build of commit 5443afd failed on setup
 and recovery at SS, the port buffer of scan_out[8], LVS of the pair switch
 cell and crossings, and the project's clock tree check failed on insertion
 (704.0 ps against 645 ps) and on the skew inside the pair switch. The runs
-below were made on the working tree between commits 61d0949 and the commit
-that adds this record, all at 8 threads, and are named as in the run table.
+below were made on the working tree between commits 61d0949 and 4ade670,
+all at 8 threads, and are named as in the run table.
 r1 is the rebuild of 61d0949 on a clean build folder, which gave the same
 figures as the CI-style run of 5443afd.
 
@@ -36,8 +36,33 @@ figures as the CI-style run of 5443afd.
    * - r5
      - spines and taps for the north and east strips, hold margin 3 ps at
        the top with the stock buffer limit
-     - see Section 3
-     - see Section 3
+     - -152.5 / +0.5
+     - every group 586 to 602 ps
+   * - r6
+     - east port registers fenced in the east strip (stopped)
+     - not reached
+     - east taps 862 to 1,011 ps, slews of 1.9 ns
+   * - r7
+     - two output entries for dense and egress (RTL), gates hung by their
+       registers' place, arrivals taken halfway between early and late
+     - -22.4 / -1.4
+     - every group 573 to 589 ps
+   * - r8
+     - east ports' own copies of the last reset stage (RTL)
+     - -17.5 / -15.0
+     - as r7
+   * - r9
+     - groups balanced at FF
+     - -3.7 / -17.0
+     - every group 366 to 374 ps at FF
+   * - r10
+     - trunk, spines and pads of BUFx24 in place of BUFx16f
+     - -39.7 / -9.8
+     - every group 393 to 407 ps at FF
+   * - r11
+     - as r9 (r10 taken back)
+     - -3.7 / -17.0
+     - as r9
 
 2 Causes and Fixes
 ==================
@@ -128,23 +153,59 @@ unconstrained endpoints. An input that drives no cell is no endpoint, so the
 routed report lists such inputs and the routed check leaves them out. r4 has
 no router violation.
 
+2.8 Ready inputs, second step
+----------------------------
+
+With ready on the hold or load select of 512 flops (r5), dense_tready still
+missed by 152.5 ps. The dense and egress outputs now have two entries that
+take turns at the port, each loaded only when it was empty at the start of
+the cycle, so ready moves only the valid flags, the read pointer and the
+credit, and the port is driven through a select of the two entries (commit
+3aaaa07). The egress rows went from three to two, so the port still holds
+its four flit credits. In r7 the ready paths met setup.
+
+2.9 Reset to the east ports
+---------------------------
+
+In r5 the peer ports' credit registers stood in the channel west of the pair
+switch, and the shared reset net to the peer ready registers went round the
+pair switch (707 ps of wire, -148 ps). Fencing the east port registers in the
+east strip (r6) kept the tree builder's buffers out of the strip and broke
+the east taps' trees (slews of 1.9 ns), so the fence was dropped. Each east
+port now has its own copy of the last reset stage, loaded from the same stage
+as the shared one (commit 8e3187e), and in r8 the peer paths left the worst
+list.
+
+2.10 Balancing corner
+---------------------
+
+Balanced at SS on late arrivals (r5), the strips' registers came 25 ps before
+the partitions in flat timing at SS and 30 ps after them at FF. The spines
+are long wires, whose delay both corners share, while the partitions' trees
+are mostly cells, so the strips fall behind at FF, where hold binds the port
+inputs and each hold buffer costs about twice its delay at SS. The groups
+are now balanced at FF on the mean of early and late arrivals, which the
+partitions' views give as well (r9). In flat timing of r11 every group of
+registers lies within 12 ps of the mean at both corners. Three host registers
+had sat at 706 ps behind a clock gate of the north strip whose registers lay
+far from it; a gate now hangs on the tap its registers are nearest.
+
 3 Result
 ========
 
-Run r5 is the layout of the commit that adds this record (make flow at 8
-threads, 9 min 12 s). Routed timing is from flow/scripts/report_final.tcl,
-flat timing and the clock figures from make flat-timing clock-tree-check on
-the same build, and the sign-off items from a run of signoff --only
-structure,electrical,crossings,lvs on the layout of r4, which has the same
-scan stitching and GDS merge.
+Run r11 is the layout of commit 4ade670 (make flow at 8 threads). Routed
+timing is from flow/scripts/report_final.tcl, flat timing and the clock
+figures from make flat-timing clock-tree-check on r9, which r11 repeats
+exactly, and the netlist runs and equivalence from make scan-shift
+four-state equivalence on r11.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 17 17 16
+   :widths: 46 18 18 18
 
    * - Item
      - r1
-     - r5
+     - r11
      - Limit
    * - slice setup SS / hold FF, routed
      - +12.1 / +6.3 ps
@@ -156,23 +217,27 @@ scan stitching and GDS merge.
      - 0
    * - top setup SS / hold FF, routed
      - -86.2 / +0.8 ps
-     - -152.5 / +0.5 ps
+     - -3.7 / -17.0 ps
      - 0
    * - top recovery at SS, rst_n
      - -20.7 ps
-     - +617.7 ps
+     - met (+617.7 ps in r4)
+     - 0
+   * - router violations at the top
+     - 1
+     - 0
      - 0
    * - flat setup SS func, hold SS / FF
      - -102.3 / +6.0 / +3.1 ps
-     - -164.4 / +12.4 / -5.4 ps
+     - -5.0 / +1.7 / -17.4 ps
      - 0
    * - insertion from the clk pin, SS
      - 704.0 ps
-     - 706.3 ps (664.5 ps without three registers)
+     - 671.2 ps
      - 645 ps
    * - skew across the hierarchy, SS / FF
      - 95.4 / 53.8 ps
-     - 127.8 / 113.7 ps
+     - 58.8 / 53.7 ps
      - 120 ps
    * - skew within the pair switch, SS
      - 68.6 ps
@@ -182,37 +247,27 @@ scan stitching and GDS merge.
      - 24.7 ps
      - 27.5 ps
      - 60 ps
-   * - port registers from their mean, SS
-     - 27.4 ps
-     - 24.1 ps
+   * - port registers from their mean, SS / FF
+     - 27.4 / 16.2 ps
+     - 24.0 / 24.3 ps
      - 30 ps
-   * - router violations at the top
-     - 1
-     - 1
-     - 0
-   * - sign-off port_buffers, lvs, crossings
-     - fail, fail, fail
-     - pass, pass, pass (r4)
+   * - scan shift, four-state, equivalence
      - pass
-
-The scan shift and four-state netlist runs pass at every level on r5.
+     - pass
+     - pass
 
 4 Open
 ======
 
-The top still misses setup at SS. Every port input of the top is captured by
-a register whose clock, about 600 ps deep, is timed early by the 5 % derate
-while its budget counts from the mean late arrival, which costs about 60 ps,
-and dense_tready must now reach 512 selects across the north strip in the
-rest. The next change takes the ready inputs off the data path entirely:
-two output entries loaded from flops only, with ready moving only the valid
-flags and the read pointer, and the port driven through a two-way select per
-quarter. The taps are balanced at SS only, so at FF the east spine brings the
-egress registers about 70 ps ahead of the mean, which breaks output hold by
-5.4 ps; the balance must hold at both corners. Three host registers at
-706 ps are not yet traced. The slice lost 9 ps of routed setup between r1
-and r5 with no change of its own beyond the scan output buffer, which shows
-how far layout noise reaches at this density. The flat margins of 10 ps of
-setup and 5 ps of hold are not met at the top, and the slice's setup margin
-is 3.3 ps. The full sign-off run of the top (with drc, mutants and levels)
-was not made on r5.
+The host data inputs and the dense entry loads miss setup at SS by up to
+3.7 ps and hold at FF by up to 17.0 ps on the same paths. Inside the port the
+budget leaves 320 ps, less 20 ps of uncertainty, the setup time and the 5 %
+derate on a 600 ps tree from both launch and capture, and the hold padding
+that FF needs costs about twice its delay at SS; with the port registers up
+to 24 ps from the mean, no common window is left for the worst bits. The
+insertion is 671.2 ps against 645 ps, set by the pair switch's own tree (up
+to 340 ps) behind about 330 ps of trunk and H-tree. The flat margins of 10 ps
+of setup and 5 ps of hold are not met: slice setup +3.3 ps, pair switch
++2.0 ps (hold-padded port inputs), the top as above. The slice lost 9 ps of
+routed setup between r1 and r5 with only the scan output buffer changed,
+which shows how far layout noise reaches at this density.
