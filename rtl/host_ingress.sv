@@ -279,7 +279,11 @@ module host_ingress
     end
   end
 
-  // One gated quarter per slice in each stage
+  // One gated quarter per slice in each stage. Stage 1 loads whenever a head
+  // is waiting, issued or not, because stage 2 takes it only after an issue.
+  // Its gates then open from flops alone, while the issue decision, with
+  // the credits and the threshold wait, had to reach the south row's gates
+  // in the same cycle.
   for (genvar s = 0; s < SLICES; s++) begin : g_quarter
     logic                      stage1_clk;
     logic                      stage2_clk;
@@ -290,7 +294,7 @@ module host_ingress
 
     clock_gate u_stage1_gate (
       .clk         (clk),
-      .enable      (issue),
+      .enable      (head_valid),
       .test_enable (scan_en),
       .gated_clk   (stage1_clk)
     );
