@@ -59,3 +59,21 @@ puts "dense output registers moved to their pins: $moved"
 
 # Scan chains and spares
 source $::env(PROJECT_DIR)/flow/scripts/after_global_place.tcl
+
+# Port buffers stay as placed: the timing repair removed the buffer of an
+# AHB-Lite address input, and sign-off wants a buffer at every port
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "port buffers kept from repairs: $kept"
