@@ -115,19 +115,13 @@ $(addprefix equivalence-place-,$(FLOW_LEVELS)): equivalence-place-%:
 $(addprefix equivalence-synth-,$(FLOW_LEVELS)): equivalence-synth-%:
 	$(call equiv_run,$*,$(call synth_db,$*),$(call level_dir,$*)/equiv/synth)
 
-# The ECO revision: each routed ECO netlist against the changed RTL, with
-# the top's partitions seen through their ECO views
-ECO_RTL_DIR ?= $(BUILD_DIR)/eco/src
-eco_rtl_files = $(addprefix $(ECO_RTL_DIR)/,$(shell cd $(PROJECT_DIR) && $(PYTHON) scripts/design_files.py $(1)))
-
-ECO_BLOCK_LIBS_engine := $(BUILD_DIR)/slice/eco/views/slice_slow.lib \
-                         $(BUILD_DIR)/pair_switch/eco/views/pair_switch_slow.lib
-
+# The ECO revision: each routed ECO netlist against the patched RTL copy,
+# with the top's partitions seen through their ECO views
 .PHONY: equivalence-eco $(addprefix equivalence-eco-,$(FLOW_LEVELS))
 equivalence-eco: $(addprefix equivalence-eco-,$(FLOW_LEVELS))
 
-$(addprefix equivalence-eco-,$(FLOW_LEVELS)): equivalence-eco-%:
-	$(call equiv_run,$*,$(BUILD_DIR)/$*/eco/final/$*.odb,$(BUILD_DIR)/$*/eco/equiv/final,,$(call eco_rtl_files,$*),$(ECO_BLOCK_LIBS_$*),$(ECO_NETLIST_$*))
+$(addprefix equivalence-eco-,$(FLOW_LEVELS)): equivalence-eco-%: eco-source
+	$(call equiv_run,$*,$(BUILD_DIR)/$*/eco/final/$*.odb,$(BUILD_DIR)/$*/eco/equiv/final,,$(call rtl_files,$*_eco),$(BLOCK_LIBS_$*_eco),$(ECO_NETLIST_$*))
 
 # A deliberately wrong netlist: the first AND2 of the placed pair switch that
 # is not a spare cell becomes an OR2. This target is expected to stop with the
