@@ -5,10 +5,9 @@
 eco_dir     = $(BUILD_DIR)/$(1)/eco
 eco_results = $(BUILD_DIR)/$(1)/eco/orfs/results/asap7/$(1)/eco
 
-# Synthesized netlist of the changed RTL, one per level; the change leaves
-# the pair switch's RTL as it is
+# Synthesized netlist of the patched RTL copy, one per level
 ECO_NETLIST_slice       ?= $(BUILD_DIR)/slice/eco/synth/slice.v
-ECO_NETLIST_pair_switch ?= $(BUILD_DIR)/pair_switch/base/synth/pair_switch.v
+ECO_NETLIST_pair_switch ?= $(BUILD_DIR)/pair_switch/eco/synth/pair_switch.v
 ECO_NETLIST_engine      ?= $(BUILD_DIR)/engine/eco/synth/engine.v
 
 # The stock makefile runs each session, so that the level's settings and
@@ -35,7 +34,7 @@ define eco_session
 mkdir -p $(call eco_dir,$(1))/patch $(call eco_dir,$(1))/final
 $(call orfs_eco,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/$(1).tcl RUN_LOG_NAME_STEM=6_0_eco \
   BASE_INPUT=$(2) BASE_SDC=$(call level_dir,$(1))/final/$(1).sdc \
-  ECO_NETLIST=$(ECO_NETLIST_$(1)) ECO_DIR=$(call eco_dir,$(1))/patch
+  ECO_NETLIST=$(ECO_NETLIST_$(1)) ECO_WORK=$(call eco_dir,$(1))/patch
 $(call orfs_eco,$(1)) do-6_report do-gds
 for kind in v def odb $(if $(filter engine,$(1)),gds); do \
   cp $(call eco_results,$(1))/6_final.$$kind $(call eco_dir,$(1))/final/$(1).$$kind; \
@@ -50,7 +49,7 @@ eco-slice: $(call level_dir,slice)/final/slice.odb $(ECO_NETLIST_slice)
 
 # The top's odb holds the slice master of the base abstract, so its session
 # starts from the routed DEF and reads the ECO abstracts
-eco-engine: $(call level_dir,engine)/final/engine.def $(ECO_NETLIST_engine) eco-views-slice eco-views-pair_switch
+eco-engine: $(call level_dir,engine)/final/engine.def eco-views-slice eco-views-pair_switch $(ECO_NETLIST_engine)
 	$(call eco_session,engine,$(call level_dir,engine)/final/engine.def)
 
 # The change leaves the pair switch as it is

@@ -380,10 +380,18 @@ proc eco::repair {free} {
     }
   }
 
+  # Setup and hold are repaired only where a path through the change misses
+  # its margin, because the base misses that stand elsewhere cannot be mended
+  # by the new cells
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -skip_cell_moves
+  lassign [worst_touched] setup hold
+  if {$setup < $::env(SETUP_SLACK_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves
+  }
+  if {$hold < $::env(HOLD_SLACK_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+      -skip_cell_moves
+  }
 
   foreach net $open_nets {
     $net setDoNotTouch 0
@@ -399,9 +407,34 @@ proc eco::repair {free} {
   }
 }
 
+# Where a route ends with violations, the nets named in them lose their
+# wires and are routed again under fresh global routes. The first pass at the
+# top stalled on shorts beside the new block pins, which a second pass from
+# its own wires did not clear.
 proc eco::route {report} {
-  detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set count [llength [regexp -all -inline {violation type} $text]]
+    puts "eco: detailed route pass $pass left $count violations"
+    if {$count == 0} {
+      return
+    }
+    global_route -start_incremental
+    foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        touch $net
+      }
+    }
+    clear_touched
+    global_route -end_incremental
+  }
+  utl::warn FLW 965 "detailed routing left $count violations, listed in $report"
 }
 
 # The layout program times with extracted wires only once they are read
@@ -419,8 +452,9 @@ proc eco::time_extracted {stem} {
   set_propagated_clock [all_clocks]
 }
 
-# Worst setup and hold slack through the new and rewired cells
-proc eco::report_touched {label} {
+# Worst setup and hold slack through the new and rewired cells, over both
+# corners
+proc eco::touched_pins {} {
   variable new_cells
   variable spares
   set pins {}
@@ -430,27 +464,41 @@ proc eco::report_touched {label} {
       lappend pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]]]
     }
   }
+  return $pins
+}
+
+proc eco::worst_touched {{label ""}} {
+  set pins [touched_pins]
+  set worst {1e9 1e9}
   if {![llength $pins]} {
-    return
+    return $worst
   }
   foreach corner {slow fast} {
-    set setup [get_property [lindex [find_timing_paths -through $pins -path_delay max -corner $corner] 0] slack]
-    set hold  [get_property [lindex [find_timing_paths -through $pins -path_delay min -corner $corner] 0] slack]
-    puts "eco: $label, worst through the change at $corner: setup $setup, hold $hold"
+    set slacks {}
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -through $pins -path_delay $delay -corner $corner] 0]
+      lappend slacks [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+    }
+    if {$label ne ""} {
+      puts "eco: $label, worst through the change at $corner: setup [lindex $slacks 0], hold [lindex $slacks 1]"
+    }
+    set worst [list [expr {min([lindex $worst 0], [lindex $slacks 0])}] \
+                    [expr {min([lindex $worst 1], [lindex $slacks 1])}]]
   }
+  return $worst
 }
 
 # -----------------------------------------------------------------------------
 # The change
 # -----------------------------------------------------------------------------
-# LEVEL, ECO_NETLIST and ECO_DIR come from make; the level's script has
+# ECO_NETLIST and ECO_WORK come from make; the level's script has
 # read the design and made its new ports before this
 proc eco::run {level hold ignored} {
   set block [ord::get_db_block]
   variable new_cells
   variable spares
   global platform_dir
-  set dir $::env(ECO_DIR)
+  set dir $::env(ECO_WORK)
 
   # Patch from the new netlist
   dump $dir/base_dump.txt
@@ -492,7 +540,7 @@ proc eco::run {level hold ignored} {
 
   # Repair of what the change touched, on extracted wires at both corners
   time_extracted $dir/patched
-  report_touched patched
+  worst_touched patched
   set before [snapshot]
   global_route -start_incremental
   repair [concat $new_cells $spare_names]
@@ -505,7 +553,7 @@ proc eco::run {level hold ignored} {
     route $dir/repair_drc.rpt
   }
   time_extracted $dir/repaired
-  report_touched repaired
+  worst_touched repaired
 
   # Fill and supplies
   restore_fillers

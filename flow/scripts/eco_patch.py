@@ -6,7 +6,6 @@
 import argparse
 import fnmatch
 import gzip
-import math
 import random
 import re
 import sys
