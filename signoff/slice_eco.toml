@@ -1,5 +1,5 @@
 # =============================================================================
-# slice_eco.toml - eco revision files of the slice
+# slice_eco.toml - eco revision files and frozen layout
 # =============================================================================
 
 design = "designs/slice_eco.json"
@@ -8,3 +8,22 @@ design = "designs/slice_eco.json"
 synth = "build/slice/eco/synth/slice.v"
 def   = "build/slice/eco/final/slice.def"
 gds   = "build/slice/eco/final/slice.gds"
+
+# -----------------------------------------------------------------------------
+# Frozen layout
+# -----------------------------------------------------------------------------
+# The late change is a script on the routed base. Outline, pins and their
+# order, macros and every other cell's place, the clock tree and the unused
+# upper layers stay as the base has them.
+[frozen]
+start  = "build/slice/base/final/slice.def"
+keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+layers = ["M7", "M8", "M9"]
+except = ["config_credit_floor*", "status_ready", "credit_floor_q*", "spare_*"]
+reason = "config_credit_floor[2:0] are the three new input pins of the change, in the west stretch that the base keeps free for them, so status_ready, which stays in place, now follows them in edge order instead of clk; credit_floor_q[2:0] are the new flops that register them, on an existing clock leaf; a spare cell taken into use takes the name of the cell it becomes, and a tie cell left with nothing to drive is removed"
+
+# At most 300 cells of the partition added or moved
+[[goal]]
+figure = "eco_cells"
+value  = "cells_added + cells_moved"
+max    = 300
