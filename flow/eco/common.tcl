@@ -351,30 +351,71 @@ proc eco::touch_changed {before} {
   return $changed
 }
 
-# Repair reaches only the new cells and the touched nets: everything else
-# is dont_touch for the call, and the flags are restored after it
+# Logic cells and nets on the setup paths through the change that miss the
+# margin, and the other logic cells on those nets, whose size sets their
+# load. The new cells alone could not mend the slice, where the change joins
+# a path that was already near its limit.
+proc eco::late_path_objects {margin} {
+  set pins [touched_pins]
+  set cells [dict create]
+  set nets [dict create]
+  if {![llength $pins]} {
+    return [list {} {}]
+  }
+  set ends [find_timing_paths -through $pins -path_delay max -group_path_count 200 \
+              -endpoint_path_count 1 -slack_max $margin]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+        dict set cells [get_full_name $cell] 1
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    foreach cell [get_cells -quiet -of_objects [get_nets $name]] {
+      if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+  }
+  return [list [dict keys $cells] [dict keys $nets]]
+}
+
+# Repair reaches the new cells, the touched nets and the late paths through
+# the change: everything else is dont_touch for the call, and the flags are
+# restored after it
 proc eco::repair {free} {
   set block [ord::get_db_block]
   variable changed
-  set kept {}
+  lassign [late_path_objects $::env(SETUP_SLACK_MARGIN)] late_cells late_nets
+  puts "eco: [llength $late_cells] cells on late paths through the change are open to repair"
+  set kept [dict create]
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
-      lappend kept [$inst getName]
+      dict set kept [$inst getName] 1
     }
     $inst setDoNotTouch 1
   }
-  foreach name $free {
+  foreach name [concat $free $late_cells] {
     set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
+    if {$inst ne "NULL" && ![dict exists $kept $name]} {
       $inst setDoNotTouch 0
     }
   }
+  set open [dict create {*}[concat {*}[lmap name $late_nets { list $name 1 }]]]
   set open_nets {}
   foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
       continue
     }
-    if {![dict exists $changed [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    set name [$net getName]
+    if {(![dict exists $changed $name] && ![dict exists $open $name]) || [$net getSigType] in {POWER GROUND CLOCK}} {
       $net setDoNotTouch 1
       lappend open_nets $net
     }
@@ -399,7 +440,7 @@ proc eco::repair {free} {
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
-  foreach name $kept {
+  dict for {name _} $kept {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
       $inst setDoNotTouch 1
@@ -538,22 +579,31 @@ proc eco::run {level hold ignored} {
   global_route -end_incremental
   route $dir/route_drc.rpt
 
-  # Repair of what the change touched, on extracted wires at both corners
-  time_extracted $dir/patched
-  worst_touched patched
-  set before [snapshot]
-  global_route -start_incremental
-  repair [concat $new_cells $spare_names]
-  set repaired [touch_changed $before]
-  legalize $repaired
-  clear_touched
-  global_route -end_incremental
-  puts "eco: repair changed [llength $repaired] cells"
-  if {[llength $repaired]} {
+  # Repair of what the change touched, on extracted wires at both corners,
+  # in rounds while a path through the change misses its margin
+  set repaired {}
+  for {set round 1} {$round <= 3} {incr round} {
+    time_extracted $dir/round_$round
+    lassign [worst_touched "before repair round $round"] setup hold
+    if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN)} {
+      break
+    }
+    set before [snapshot]
+    global_route -start_incremental
+    repair [concat $new_cells $spare_names $repaired]
+    set changed_cells [touch_changed $before]
+    legalize $changed_cells
+    clear_touched
+    global_route -end_incremental
+    puts "eco: repair round $round changed [llength $changed_cells] cells"
+    lappend repaired {*}$changed_cells
     route $dir/repair_drc.rpt
   }
-  time_extracted $dir/repaired
-  worst_touched repaired
+  set repaired [lsort -unique $repaired]
+  if {$round > 3} {
+    time_extracted $dir/repaired
+    worst_touched "after repair"
+  }
 
   # Fill and supplies
   restore_fillers

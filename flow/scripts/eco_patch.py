@@ -637,17 +637,21 @@ class Patch:
             eco_nets |= eco.fanin(eco.endpoints[key][2])
         eco_nets = sorted(net for net in eco_nets if eco.logic_driver(net) is not None)
         remaining = set(changed)
+        self.choices = []
         while True:
             options = sorted(((len(keys & remaining), base.rank[base.logic_driver(net)], net)
                               for net, keys in coverage.items() if len(keys & remaining) >= 2),
                              reverse=True)
-            found = None
+            solutions = []
             for count, _, net in options[:400]:
+                if solutions and count < len(solutions[0][3]):
+                    break
                 found = self.rectify_net(net, coverage[net] & remaining, difference, eco_nets, mask)
                 if found:
-                    break
-            if not found:
+                    solutions.append(found)
+            if not solutions:
                 break
+            found = self.choose(solutions)
             self.rectified.append(found)
             remaining -= found[3]
         for net, _, _, _, nets in self.rectified:
@@ -704,6 +708,64 @@ class Patch:
 
     def ignored(self, key):
         return key[0] == "port" and any(fnmatch.fnmatchcase(key[1], glob) for glob in self.options.ignore_output)
+
+    def term_cone(self, eco_net):
+        """Base nets that a new term would read, and its depth in gates."""
+        eco = self.eco
+        leaves = set()
+        depth = {}
+
+        def walk(net):
+            if net in depth:
+                return depth[net]
+            depth[net] = 0
+            if net in eco.sources:
+                key, _ = eco.sources[net]
+                if key[0] == "port" and key[1] in self.base.design.ports:
+                    leaves.add(self.base.design.ports[key[1]][1])
+                elif key in self.base.registers:
+                    pins = self.base.design.pins[self.base.registers[key]]
+                    leaves.add(pins.get("QN") or pins.get("Q"))
+                return 0
+            if net in eco.constants:
+                return 0
+            candidates = [candidate for candidate in self.by_signature.get(eco.signature.get(net), [])
+                          if candidate not in self.excluded]
+            if candidates:
+                leaves.add(candidates[0])
+                return 0
+            instance = eco.logic_driver(net)
+            if instance is None:
+                return 0
+            cell = self.library[eco.design.cells[instance]]
+            inputs = [eco.design.pins[instance].get(pin) for pin in cell.inputs]
+            depth[net] = 1 + max([walk(input_net) for input_net in inputs if input_net is not None] or [0])
+            return depth[net]
+
+        levels = walk(eco_net)
+        return sorted(leaf for leaf in leaves if leaf), levels
+
+    def choose(self, solutions):
+        """The solution whose term delays its net least, where timing is known."""
+        for solution in solutions:
+            leaves, levels = self.term_cone(solution[2])
+            self.choices.append((solution[0], solution[1], solution[2], leaves, levels))
+        timing = self.options.timing
+        if not timing:
+            return solutions[0]
+        gate = self.options.gate_delay
+
+        def score(solution):
+            net = solution[0]
+            if net not in timing:
+                return -1e9
+            arrival, slack = timing[net]
+            leaves, levels = self.term_cone(solution[2])
+            term = max([timing.get(leaf, (0.0, 0.0))[0] for leaf in leaves] or [0.0]) + levels * gate
+            later = max(arrival, term) + (gate if solution[1] is not None else 0.0)
+            return slack - (later - arrival)
+
+        return max(solutions, key=score)
 
     # -------------------------------------------------------------------------
     # Endpoints
@@ -1085,6 +1147,9 @@ def main():
     parser.add_argument("--gating-radius", type=float, default=5.0, help="um")
     parser.add_argument("--clock-radius", type=float, default=8.0, help="um")
     parser.add_argument("--units", type=int, default=1000)
+    parser.add_argument("--choices", help="file for the nets that may take the change, with the nets their terms read")
+    parser.add_argument("--timing", dest="timing_file", help="arrival and slack of those nets, which choose among them")
+    parser.add_argument("--gate-delay", type=float, default=25.0, help="delay of one new gate for the choice, ps")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report")
     options = parser.parse_args()
@@ -1092,7 +1157,13 @@ def main():
     options.clock_radius = int(options.clock_radius * options.units)
     options.gating_radius = int(options.gating_radius * options.units)
 
+    options.timing = {}
     try:
+        if options.timing_file:
+            with open(options.timing_file) as handle:
+                for line in handle:
+                    net, arrival, slack = line.split()
+                    options.timing[net] = (float(arrival), float(slack))
         library = read_liberty(options.liberty)
         base_design = read_dump(options.dump)
         eco_design = read_netlist(options.netlist, options.top, base_design.directions)
@@ -1122,6 +1193,11 @@ def main():
         print(f"eco_patch: FAIL, {error}")
         return 1
     patch.write(options.out)
+    if options.choices:
+        with open(options.choices, "w") as handle:
+            for net, gating, term, leaves, levels in patch.choices:
+                kind = "replace" if gating is None else ("not-" if gating[1] else "") + gating[0].lower()
+                handle.write(f"{net}\t{kind}\t{levels}\t{' '.join(leaves)}\n")
     text = patch.summary()
     print(text)
     if options.report:
