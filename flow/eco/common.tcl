@@ -61,12 +61,20 @@ proc eco::dump {path} {
     }
     set box [$inst getBBox]
     puts $out "I\t[$inst getName]\t[$master getName]\t[expr {([$box xMin] + [$box xMax]) / 2}]\t[expr {([$box yMin] + [$box yMax]) / 2}]\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+    set block_pins [$master isBlock]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      if {($net eq "NULL" && !$block_pins) || [$iterm getSigType] in {POWER GROUND}} {
         continue
       }
-      puts $out "P\t[[$iterm getMTerm] getName]\t[$net getName]"
+      set line "P\t[[$iterm getMTerm] getName]\t[expr {$net eq "NULL" ? "" : [$net getName]}]"
+      # Pins of macros and blocks are far from their centre, and a block's
+      # new pins have no net yet
+      if {$block_pins} {
+        set pin_box [$iterm getBBox]
+        append line "\t[expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]\t[expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]"
+      }
+      puts $out $line
     }
   }
   foreach bterm [$block getBTerms] {
@@ -517,7 +525,7 @@ proc eco::worst_touched {{label ""}} {
   foreach corner {slow fast} {
     set slacks {}
     foreach delay {max min} {
-      set path [lindex [find_timing_paths -through $pins -path_delay $delay -corner $corner] 0]
+      set path [lindex [find_timing_paths -through $pins -path_delay $delay -corner $corner -sort_by_slack] 0]
       lappend slacks [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
     }
     if {$label ne ""} {

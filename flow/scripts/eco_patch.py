@@ -112,6 +112,7 @@ class Design:
         self.pins = {}         # instance -> {pin: net}
         self.location = {}     # instance -> (x, y)
         self.box = {}          # instance -> (x0, y0, x1, y1)
+        self.pin_location = {}  # (instance, pin) -> (x, y) on macros and blocks
         self.ports = {}        # port -> (direction, net)
         self.port_location = {}
         self.driver = {}       # net -> (instance, pin) or ("", port)
@@ -152,7 +153,10 @@ def read_dump(path):
                 design.pins[instance] = {}
             elif kind == "P":
                 direction = design.directions[design.cells[instance]].get(fields[1], "INPUT")
-                design.connect(instance, fields[1], fields[2], direction)
+                if fields[2]:
+                    design.connect(instance, fields[1], fields[2], direction)
+                if len(fields) >= 5:
+                    design.pin_location[(instance, fields[1])] = (int(fields[3]), int(fields[4]))
             elif kind == "B":
                 design.ports[fields[1]] = (fields[2], fields[3] or None)
                 design.port_location[fields[1]] = (int(fields[4]), int(fields[5]))
@@ -862,9 +866,10 @@ class Patch:
     def place(self):
         """Each new cell at the mean of what it connects to."""
         design = self.base.design
+        self.beside = {}
         anchors = {}
         for instance, pin, net in self.rewire:
-            location = design.location.get(instance) if instance else None
+            location = design.pin_location.get((instance, pin)) or design.location.get(instance)
             if location:
                 anchors.setdefault(net, []).append(location)
         users = {}
@@ -875,8 +880,24 @@ class Patch:
         core = self.options.centre
         for instance in self.cells:
             self.position[instance] = core
+        # A cell that drives pins of a block stands beside them, as the base's
+        # registers into the partitions do
+        beside = self.beside = {}
+        for instance, (master, pins, *_rest) in self.cells.items():
+            cell = self.library.get(master)
+            outputs = [net for pin, net in pins.items()
+                       if cell is not None and (pin in cell.functions or pin in ("Q", "QN"))]
+            points = [point for net in outputs for point in anchors.get(net, [])
+                      if any(net == rewired and (where, pin) in design.pin_location
+                             for where, pin, rewired in self.rewire)]
+            if points:
+                beside[instance] = (sum(point[0] for point in points) // len(points),
+                                    sum(point[1] for point in points) // len(points))
         for _ in range(30):
             for instance, (master, pins, *_rest) in self.cells.items():
+                if instance in beside:
+                    self.position[instance] = beside[instance]
+                    continue
                 points = []
                 for pin, net in pins.items():
                     base = self.base_location(net)
@@ -972,7 +993,8 @@ class Patch:
                 raise PatchError(f"no register of the routed level is clocked by {root[1]}")
             target = self.position[instance]
             nearest = min(candidates, key=lambda sink: distance(design.location[sink], target))
-            self.position[instance] = design.location[nearest]
+            if instance not in self.beside:
+                self.position[instance] = design.location[nearest]
             # A spare flop serves when a leaf of the clock lies next to it
             best = None
             for spare, master in self.free_spares.items():
