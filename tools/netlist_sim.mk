@@ -6,11 +6,13 @@
 # repeat exactly
 NETSIM_SIMULATE := poppy sim --threads 1 --build-threads 2 -nospecify --timescale 1ns/1ps
 NETSIM_LEVELS   := slice pair_switch engine
-NETSIM_DIR      := $(BUILD_DIR)/netsim
+NETSIM_NAME     := netsim$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+NETSIM_DIR      := $(BUILD_DIR)/$(NETSIM_NAME)
 NETSIM_SEED     ?= 1
 NETSIM_TB       := $(PROJECT_DIR)/tb/netlist
 
-netsim_netlist = $(BUILD_DIR)/$(1)/base/final/$(1).v
+# VARIANT=eco runs the ECO layouts' netlists
+netsim_netlist = $(BUILD_DIR)/$(1)/$(VARIANT)/final/$(1).v
 
 # -----------------------------------------------------------------------------
 # Cell models
@@ -105,12 +107,12 @@ $(addprefix scan-shift-,$(NETSIM_LEVELS)): scan-shift-%:
 	@start=$$(date +%s); \
 	$(call netsim_trace,$*,$(NETSIM_DIR)/$*/$*.v,$(NETSIM_DIR)/$*/scan_chains.svh,$(NETSIM_DIR)/$*/scan_chains.log) \
 	  || { grep -v ' is on no chain$$' $(NETSIM_DIR)/$*/scan_chains.log | tail -30; \
-	       echo "$*: FAIL, scan chain trace (build/netsim/$*/scan_chains.log)"; exit 1; }; \
+	       echo "$*: FAIL, scan chain trace (build/$(NETSIM_NAME)/$*/scan_chains.log)"; exit 1; }; \
 	grep "^$*: " $(NETSIM_DIR)/$*/scan_chains.log; \
 	$(call netsim_run,$*,$(NETSIM_DIR)/$*,$*_shift_tb,$(NETSIM_DIR)/$*/scan_shift.log,+seed=$(NETSIM_SEED)) \
 	  && status=0 || status=$$?; \
 	$(call netsim_show,$(NETSIM_DIR)/$*/scan_shift.log); \
-	echo "$*: scan shift simulation $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$(( $$(date +%s) - start )) s (build/netsim/$*/scan_shift.log)"; \
+	echo "$*: scan shift simulation $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$(( $$(date +%s) - start )) s (build/$(NETSIM_NAME)/$*/scan_shift.log)"; \
 	exit $$status
 
 $(addprefix four-state-,$(NETSIM_LEVELS)): four-state-%:
@@ -119,7 +121,7 @@ $(addprefix four-state-,$(NETSIM_LEVELS)): four-state-%:
 	$(call netsim_run,$*,$(NETSIM_DIR)/$*,$*_four_state_tb,$(NETSIM_DIR)/$*/four_state.log,) \
 	  && status=0 || status=$$?; \
 	$(call netsim_show,$(NETSIM_DIR)/$*/four_state.log); \
-	echo "$*: four-state simulation $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$(( $$(date +%s) - start )) s (build/netsim/$*/four_state.log)"; \
+	echo "$*: four-state simulation $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$(( $$(date +%s) - start )) s (build/$(NETSIM_NAME)/$*/four_state.log)"; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
