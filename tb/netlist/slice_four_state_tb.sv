@@ -29,6 +29,7 @@ module slice_four_state_tb;
     config_tile_start   = '0;
     config_tile_load    = 1'b0;
     config_clear_status = 1'b0;
+    config_credit_floor = 3'd2;
     ingress_valid        = 1'b0;
     ingress_last         = 1'b0;
     ingress_data         = 'x;

@@ -14,6 +14,8 @@
   logic [7:0]                             config_rank;
   logic [TILE_BITS-1:0]                   config_tile_start;
   logic                                   config_clear_status;
+  // Port of the ECO revision only, unread by the base netlist
+  logic [2:0]                             config_credit_floor;
   logic                                   status_ready;
   logic                                   status_stale_drop;
   logic [TILE_BITS-1:0]                   status_merge_tile;

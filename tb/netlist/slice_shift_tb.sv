@@ -24,7 +24,7 @@ module slice_shift_tb;
 
   // Functional inputs held idle
   initial begin
-    {config_tile_load, config_clear_status} = '0;
+    {config_tile_load, config_clear_status, config_credit_floor} = '0;
     {config_pair_cap, config_hist_base, config_rank, config_tile_start} = '0;
     {ingress_valid, ingress_data, ingress_last, threshold_value} = '0;
     {dense_credit, egress_credit_return, peer_pair_valid, peer_pair_data} = '0;
