@@ -501,19 +501,28 @@ proc eco::time_extracted {stem} {
   set_propagated_clock [all_clocks]
 }
 
-# Worst setup and hold slack through the new and rewired cells, over both
-# corners
+# Worst setup and hold slack through the new cells and the signal nets that
+# the change gave other pins, over both corners. A base net that feeds new
+# cells carries more load, which slowed a reset tree at the top by 38 ps.
 proc eco::touched_pins {} {
   variable new_cells
   variable spares
-  set pins {}
+  variable changed
+  set block [ord::get_db_block]
+  set objects {}
   foreach name [concat $new_cells [lmap pair $spares { lindex $pair 1 }]] {
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [$block findInst $name]
     if {$inst ne "NULL"} {
-      lappend pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]]]
+      lappend objects {*}[get_pins -quiet -of_objects [get_cells [$inst getName]]]
     }
   }
-  return $pins
+  dict for {name _} $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend objects {*}[get_nets -quiet [$net getName]]
+    }
+  }
+  return $objects
 }
 
 proc eco::worst_touched {{label ""}} {
@@ -570,7 +579,8 @@ proc eco::run {level hold ignored} {
   }
   puts $message
 
-  # Constraints and routing layers of the base flow
+  # Barred cells, constraints and routing layers of the base flow
+  source $::env(PROJECT_DIR)/flow/scripts/dont_use.tcl
   source $platform_dir/setRC.tcl
   set ::clock_tree_built 1
   read_sdc $::env(LEVEL_SDC)

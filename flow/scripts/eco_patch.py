@@ -893,6 +893,22 @@ class Patch:
             if points:
                 beside[instance] = (sum(point[0] for point in points) // len(points),
                                     sum(point[1] for point in points) // len(points))
+        # and so does a new cell, a register too, that drives only such cells
+        drivers = {}
+        for instance, (master, pins, *_rest) in self.cells.items():
+            cell = self.library.get(master)
+            for pin, net in pins.items():
+                if cell is not None and (pin in cell.functions or pin in ("Q", "QN")):
+                    drivers[net] = instance
+        for _ in range(4):
+            for net, instance in drivers.items():
+                if instance in beside:
+                    continue
+                loads = [user for user in users.get(net, []) if user != instance]
+                base_loads = [where for where, _, rewired in self.rewire if rewired == net]
+                if loads and not base_loads and all(user in beside for user in loads):
+                    beside[instance] = (sum(beside[user][0] for user in loads) // len(loads),
+                                        sum(beside[user][1] for user in loads) // len(loads))
         for _ in range(30):
             for instance, (master, pins, *_rest) in self.cells.items():
                 if instance in beside:
