@@ -880,16 +880,16 @@ class Patch:
         core = self.options.centre
         for instance in self.cells:
             self.position[instance] = core
-        # A cell that drives pins of a block stands beside them, as the base's
-        # registers into the partitions do
+        # A cell that drives new pins of a block stands beside them, as the
+        # base's registers into the partitions do
         beside = self.beside = {}
         for instance, (master, pins, *_rest) in self.cells.items():
             cell = self.library.get(master)
             outputs = [net for pin, net in pins.items()
                        if cell is not None and (pin in cell.functions or pin in ("Q", "QN"))]
-            points = [point for net in outputs for point in anchors.get(net, [])
-                      if any(net == rewired and (where, pin) in design.pin_location
-                             for where, pin, rewired in self.rewire)]
+            points = [design.pin_location[(where, pin)] for where, pin, rewired in self.rewire
+                      if rewired in outputs and (where, pin) in design.pin_location
+                      and design.pins.get(where, {}).get(pin) is None]
             if points:
                 beside[instance] = (sum(point[0] for point in points) // len(points),
                                     sum(point[1] for point in points) // len(points))
