@@ -857,6 +857,7 @@ class Patch:
         self.place()
         self.use_spares()
         self.choose_clocks()
+        self.retarget()
         self.stitch()
         self.sweep()
 
@@ -1063,6 +1064,35 @@ class Patch:
             self.rewire.append((following, "SI", pins["QN"]))
             self.stitches.append((instance, following))
 
+    def retarget(self):
+        """Each input of a new cell from the nearest base net of its function.
+
+        A register output or a tree's root would otherwise take the new loads
+        from wherever the patch first met it: at the top a new reset load on
+        the core reset register's own output slowed the whole reset tree.
+        """
+        design = self.base.design
+        new_nets = set(self.new_nets)
+        self.retargeted = 0
+        for instance, (master, pins, *_rest) in self.cells.items():
+            cell = self.library.get(master)
+            if cell is None:
+                continue
+            where = self.location_of(instance)
+            for pin, net in list(pins.items()):
+                if pin in cell.functions or pin in ("Q", "QN", "CLK", "SI", "SE") or net in new_nets:
+                    continue
+                value = self.base.signature.get(net)
+                candidates = [candidate for candidate in self.by_signature.get(value, [])
+                              if candidate not in self.excluded]
+                if not candidates:
+                    continue
+                best = min(candidates + [net], key=lambda candidate: distance(
+                    self.base_location(candidate) or (1 << 40, 1 << 40), where))
+                if best != net:
+                    pins[pin] = best
+                    self.retargeted += 1
+
     def location_of(self, instance):
         if instance in self.spares_used:
             return self.base.design.location[self.spares_used[instance]]
@@ -1154,6 +1184,7 @@ class Patch:
             f"  new: {len(self.cells) - len(self.spares_used)}",
             *[f"    {master} {count}" for master, count in sorted(masters.items())],
             f"base nets reused by function: {self.matched}",
+            f"inputs moved to a nearer base net of the same function: {self.retargeted}",
             f"base cells rewired: {len({instance for instance, _, _ in self.rewire if instance})}",
             f"base cells removed: {len(self.removed)}",
             f"registers stitched into chains: {len(self.stitches)}",
