@@ -53,11 +53,14 @@ eco-engine: $(call level_dir,engine)/final/engine.def eco-views-slice eco-views-
 	$(call eco_session,engine,$(call level_dir,engine)/final/engine.def)
 
 # The change leaves the pair switch as it is
-eco-pair_switch: $(call level_dir,pair_switch)/final/pair_switch.odb
+eco-pair_switch: $(call level_dir,pair_switch)/final/pair_switch.odb $(ECO_NETLIST_pair_switch)
 	mkdir -p $(call eco_dir,pair_switch)/final
-	for kind in v def odb sdc gds; do \
+	for kind in v odb sdc gds; do \
 	  cp $(call level_dir,pair_switch)/final/pair_switch.$$kind $(call eco_dir,pair_switch)/final/; \
 	done
+	cd $(call eco_dir,pair_switch)/final && \
+	  ECO_ODB=pair_switch.odb ECO_DEF=pair_switch.def \
+	  $(LAYOUT_RUN) $(PROJECT_DIR)/flow/eco/pair_switch.tcl > pair_switch_def.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Partition views
