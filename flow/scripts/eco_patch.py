@@ -164,7 +164,14 @@ def read_dump(path):
     return design
 
 
-def read_netlist(path, top, directions):
+def read_netlist(path, top, directions, library):
+    def liberty_directions(master):
+        cell = library.get(master)
+        if cell is None:
+            return {}
+        outputs = set(cell.functions) | {"Q", "QN", "GCLK"}
+        return {pin: "OUTPUT" for pin in outputs}
+
     modules = read_modules(path)
     if top not in modules:
         raise PatchError(f"{path}: no module {top}")
@@ -190,7 +197,7 @@ def read_netlist(path, top, directions):
         name = plain(name)
         design.cells[name] = cell
         design.pins[name] = {}
-        pin_directions = directions.get(cell, {})
+        pin_directions = directions.get(cell) or liberty_directions(cell)
         for pin, bits in pins.items():
             if len(bits) == 1:
                 names = [pin]
@@ -1235,7 +1242,7 @@ def main():
                     options.timing[net] = (float(arrival), float(slack))
         library = read_liberty(options.liberty)
         base_design = read_dump(options.dump)
-        eco_design = read_netlist(options.netlist, options.top, base_design.directions)
+        eco_design = read_netlist(options.netlist, options.top, base_design.directions, library)
         base = Model(base_design, library, "routed level")
         eco = Model(eco_design, library, "new netlist")
         held = {}

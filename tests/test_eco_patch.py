@@ -1,0 +1,43 @@
+# =============================================================================
+# test_eco_patch.py - functional ECO patch on a small layout
+# =============================================================================
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases", "eco_patch")
+SCRIPT = os.path.join(ROOT, "flow", "scripts", "eco_patch.py")
+LIBRARY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
+LIBERTY = ["asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
+           "asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+           "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"]
+
+
+def patch(netlist, out):
+    command = [sys.executable, SCRIPT, "--dump", os.path.join(CASES, "base_dump.txt"),
+               "--netlist", os.path.join(CASES, netlist), "--top", "tiny",
+               "--liberty", *[os.path.join(LIBRARY, name) for name in LIBERTY],
+               "--spares", "spare_*", "--hold", "scan_en=0", "--out", str(out)]
+    return subprocess.run(command, capture_output=True, text=True, check=False)
+
+
+def test_new_term_takes_a_spare(tmp_path):
+    out = tmp_path / "patch.tcl"
+    result = patch("eco.v", out)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "endpoints changed: 1\n  reg r1" in result.stdout
+    text = out.read_text()
+    assert "eco::spare {spare_0_0} {eco_cell_1}" in text
+    assert "eco::connect {eco_cell_1} A {n1}" in text
+    assert "eco::connect {eco_cell_1} B {c}" in text
+    assert "eco::connect {r1$_DFF_P_} D {eco_net_2}" in text
+    assert "r2$_DFF_P_" not in text
+
+
+def test_lost_register_fails(tmp_path):
+    out = tmp_path / "patch.tcl"
+    result = patch("eco_lost_register.v", out)
+    assert result.returncode == 1
+    assert "eco_patch: FAIL, 1 registers of the routed level are gone in the new netlist, such as r2" in result.stdout
+    assert not out.exists()
