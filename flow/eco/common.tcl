@@ -61,12 +61,20 @@ proc eco::dump {path} {
     }
     set box [$inst getBBox]
     puts $out "I\t[$inst getName]\t[$master getName]\t[expr {([$box xMin] + [$box xMax]) / 2}]\t[expr {([$box yMin] + [$box yMax]) / 2}]\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+    set block_pins [$master isBlock]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      if {($net eq "NULL" && !$block_pins) || [$iterm getSigType] in {POWER GROUND}} {
         continue
       }
-      puts $out "P\t[[$iterm getMTerm] getName]\t[$net getName]"
+      set line "P\t[[$iterm getMTerm] getName]\t[expr {$net eq "NULL" ? "" : [$net getName]}]"
+      # Pins of macros and blocks are far from their centre, and a block's
+      # new pins have no net yet
+      if {$block_pins} {
+        set pin_box [$iterm getBBox]
+        append line "\t[expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]\t[expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]"
+      }
+      puts $out $line
     }
   }
   foreach bterm [$block getBTerms] {
@@ -351,39 +359,88 @@ proc eco::touch_changed {before} {
   return $changed
 }
 
-# Repair reaches only the new cells and the touched nets: everything else
-# is dont_touch for the call, and the flags are restored after it
+# Logic cells and nets on the setup paths through the change that miss the
+# margin, and the other logic cells on those nets, whose size sets their
+# load. The new cells alone could not mend the slice, where the change joins
+# a path that was already near its limit.
+proc eco::late_path_objects {margin} {
+  set pins [touched_pins]
+  set cells [dict create]
+  set nets [dict create]
+  if {![llength $pins]} {
+    return [list {} {}]
+  }
+  set ends [find_timing_paths -through $pins -path_delay max -group_path_count 200 \
+              -endpoint_path_count 1 -slack_max $margin]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+        dict set cells [get_full_name $cell] 1
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    foreach cell [get_cells -quiet -of_objects [get_nets $name]] {
+      if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+  }
+  return [list [dict keys $cells] [dict keys $nets]]
+}
+
+# Repair reaches the new cells, the touched nets and the late paths through
+# the change: everything else is dont_touch for the call, and the flags are
+# restored after it
 proc eco::repair {free} {
   set block [ord::get_db_block]
   variable changed
-  set kept {}
+  lassign [late_path_objects $::env(SETUP_SLACK_MARGIN)] late_cells late_nets
+  puts "eco: [llength $late_cells] cells on late paths through the change are open to repair"
+  set kept [dict create]
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
-      lappend kept [$inst getName]
+      dict set kept [$inst getName] 1
     }
     $inst setDoNotTouch 1
   }
-  foreach name $free {
+  foreach name [concat $free $late_cells] {
     set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
+    if {$inst ne "NULL" && ![dict exists $kept $name]} {
       $inst setDoNotTouch 0
     }
   }
+  set open [dict create {*}[concat {*}[lmap name $late_nets { list $name 1 }]]]
   set open_nets {}
   foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
       continue
     }
-    if {![dict exists $changed [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    set name [$net getName]
+    if {(![dict exists $changed $name] && ![dict exists $open $name]) || [$net getSigType] in {POWER GROUND CLOCK}} {
       $net setDoNotTouch 1
       lappend open_nets $net
     }
   }
 
+  # Setup and hold are repaired only where a path through the change misses
+  # its margin, because the base misses that stand elsewhere cannot be mended
+  # by the new cells
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -skip_cell_moves
+  lassign [worst_touched] setup hold
+  if {$setup < $::env(SETUP_SLACK_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves
+  }
+  if {$hold < $::env(HOLD_SLACK_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+      -skip_cell_moves
+  }
 
   foreach net $open_nets {
     $net setDoNotTouch 0
@@ -391,7 +448,7 @@ proc eco::repair {free} {
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
-  foreach name $kept {
+  dict for {name _} $kept {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
       $inst setDoNotTouch 1
@@ -399,9 +456,34 @@ proc eco::repair {free} {
   }
 }
 
+# Where a route ends with violations, the nets named in them lose their
+# wires and are routed again under fresh global routes. The first pass at the
+# top stalled on shorts beside the new block pins, which a second pass from
+# its own wires did not clear.
 proc eco::route {report} {
-  detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set count [llength [regexp -all -inline {violation type} $text]]
+    puts "eco: detailed route pass $pass left $count violations"
+    if {$count == 0} {
+      return
+    }
+    global_route -start_incremental
+    foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        touch $net
+      }
+    }
+    clear_touched
+    global_route -end_incremental
+  }
+  utl::warn FLW 965 "detailed routing left $count violations, listed in $report"
 }
 
 # The layout program times with extracted wires only once they are read
@@ -419,38 +501,62 @@ proc eco::time_extracted {stem} {
   set_propagated_clock [all_clocks]
 }
 
-# Worst setup and hold slack through the new and rewired cells
-proc eco::report_touched {label} {
+# Worst setup and hold slack through the new cells and the signal nets that
+# the change gave other pins, over both corners. A base net that feeds new
+# cells carries more load, which slowed a reset tree at the top by 38 ps.
+proc eco::touched_pins {} {
   variable new_cells
   variable spares
-  set pins {}
+  variable changed
+  set block [ord::get_db_block]
+  set objects {}
   foreach name [concat $new_cells [lmap pair $spares { lindex $pair 1 }]] {
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [$block findInst $name]
     if {$inst ne "NULL"} {
-      lappend pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]]]
+      lappend objects {*}[get_pins -quiet -of_objects [get_cells [$inst getName]]]
     }
   }
+  dict for {name _} $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend objects {*}[get_nets -quiet [$net getName]]
+    }
+  }
+  return $objects
+}
+
+proc eco::worst_touched {{label ""}} {
+  set pins [touched_pins]
+  set worst {1e9 1e9}
   if {![llength $pins]} {
-    return
+    return $worst
   }
   foreach corner {slow fast} {
-    set setup [get_property [lindex [find_timing_paths -through $pins -path_delay max -corner $corner] 0] slack]
-    set hold  [get_property [lindex [find_timing_paths -through $pins -path_delay min -corner $corner] 0] slack]
-    puts "eco: $label, worst through the change at $corner: setup $setup, hold $hold"
+    set slacks {}
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -through $pins -path_delay $delay -corner $corner -sort_by_slack] 0]
+      lappend slacks [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+    }
+    if {$label ne ""} {
+      puts "eco: $label, worst through the change at $corner: setup [lindex $slacks 0], hold [lindex $slacks 1]"
+    }
+    set worst [list [expr {min([lindex $worst 0], [lindex $slacks 0])}] \
+                    [expr {min([lindex $worst 1], [lindex $slacks 1])}]]
   }
+  return $worst
 }
 
 # -----------------------------------------------------------------------------
 # The change
 # -----------------------------------------------------------------------------
-# LEVEL, ECO_NETLIST and ECO_DIR come from make; the level's script has
+# ECO_NETLIST and ECO_WORK come from make; the level's script has
 # read the design and made its new ports before this
 proc eco::run {level hold ignored} {
   set block [ord::get_db_block]
   variable new_cells
   variable spares
   global platform_dir
-  set dir $::env(ECO_DIR)
+  set dir $::env(ECO_WORK)
 
   # Patch from the new netlist
   dump $dir/base_dump.txt
@@ -473,7 +579,8 @@ proc eco::run {level hold ignored} {
   }
   puts $message
 
-  # Constraints and routing layers of the base flow
+  # Barred cells, constraints and routing layers of the base flow
+  source $::env(PROJECT_DIR)/flow/scripts/dont_use.tcl
   source $platform_dir/setRC.tcl
   set ::clock_tree_built 1
   read_sdc $::env(LEVEL_SDC)
@@ -490,22 +597,31 @@ proc eco::run {level hold ignored} {
   global_route -end_incremental
   route $dir/route_drc.rpt
 
-  # Repair of what the change touched, on extracted wires at both corners
-  time_extracted $dir/patched
-  report_touched patched
-  set before [snapshot]
-  global_route -start_incremental
-  repair [concat $new_cells $spare_names]
-  set repaired [touch_changed $before]
-  legalize $repaired
-  clear_touched
-  global_route -end_incremental
-  puts "eco: repair changed [llength $repaired] cells"
-  if {[llength $repaired]} {
+  # Repair of what the change touched, on extracted wires at both corners,
+  # in rounds while a path through the change misses its margin
+  set repaired {}
+  for {set round 1} {$round <= 3} {incr round} {
+    time_extracted $dir/round_$round
+    lassign [worst_touched "before repair round $round"] setup hold
+    if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN)} {
+      break
+    }
+    set before [snapshot]
+    global_route -start_incremental
+    repair [concat $new_cells $spare_names $repaired]
+    set changed_cells [touch_changed $before]
+    legalize $changed_cells
+    clear_touched
+    global_route -end_incremental
+    puts "eco: repair round $round changed [llength $changed_cells] cells"
+    lappend repaired {*}$changed_cells
     route $dir/repair_drc.rpt
   }
-  time_extracted $dir/repaired
-  report_touched repaired
+  set repaired [lsort -unique $repaired]
+  if {$round > 3} {
+    time_extracted $dir/repaired
+    worst_touched "after repair"
+  }
 
   # Fill and supplies
   restore_fillers

@@ -6,7 +6,6 @@
 import argparse
 import fnmatch
 import gzip
-import math
 import random
 import re
 import sys
@@ -113,6 +112,7 @@ class Design:
         self.pins = {}         # instance -> {pin: net}
         self.location = {}     # instance -> (x, y)
         self.box = {}          # instance -> (x0, y0, x1, y1)
+        self.pin_location = {}  # (instance, pin) -> (x, y) on macros and blocks
         self.ports = {}        # port -> (direction, net)
         self.port_location = {}
         self.driver = {}       # net -> (instance, pin) or ("", port)
@@ -153,7 +153,10 @@ def read_dump(path):
                 design.pins[instance] = {}
             elif kind == "P":
                 direction = design.directions[design.cells[instance]].get(fields[1], "INPUT")
-                design.connect(instance, fields[1], fields[2], direction)
+                if fields[2]:
+                    design.connect(instance, fields[1], fields[2], direction)
+                if len(fields) >= 5:
+                    design.pin_location[(instance, fields[1])] = (int(fields[3]), int(fields[4]))
             elif kind == "B":
                 design.ports[fields[1]] = (fields[2], fields[3] or None)
                 design.port_location[fields[1]] = (int(fields[4]), int(fields[5]))
@@ -161,7 +164,14 @@ def read_dump(path):
     return design
 
 
-def read_netlist(path, top, directions):
+def read_netlist(path, top, directions, library):
+    def liberty_directions(master):
+        cell = library.get(master)
+        if cell is None:
+            return {}
+        outputs = set(cell.functions) | {"Q", "QN", "GCLK"}
+        return {pin: "OUTPUT" for pin in outputs}
+
     modules = read_modules(path)
     if top not in modules:
         raise PatchError(f"{path}: no module {top}")
@@ -187,7 +197,7 @@ def read_netlist(path, top, directions):
         name = plain(name)
         design.cells[name] = cell
         design.pins[name] = {}
-        pin_directions = directions.get(cell, {})
+        pin_directions = directions.get(cell) or liberty_directions(cell)
         for pin, bits in pins.items():
             if len(bits) == 1:
                 names = [pin]
@@ -638,17 +648,21 @@ class Patch:
             eco_nets |= eco.fanin(eco.endpoints[key][2])
         eco_nets = sorted(net for net in eco_nets if eco.logic_driver(net) is not None)
         remaining = set(changed)
+        self.choices = []
         while True:
             options = sorted(((len(keys & remaining), base.rank[base.logic_driver(net)], net)
                               for net, keys in coverage.items() if len(keys & remaining) >= 2),
                              reverse=True)
-            found = None
+            solutions = []
             for count, _, net in options[:400]:
+                if solutions and count < len(solutions[0][3]):
+                    break
                 found = self.rectify_net(net, coverage[net] & remaining, difference, eco_nets, mask)
                 if found:
-                    break
-            if not found:
+                    solutions.append(found)
+            if not solutions:
                 break
+            found = self.choose(solutions)
             self.rectified.append(found)
             remaining -= found[3]
         for net, _, _, _, nets in self.rectified:
@@ -705,6 +719,64 @@ class Patch:
 
     def ignored(self, key):
         return key[0] == "port" and any(fnmatch.fnmatchcase(key[1], glob) for glob in self.options.ignore_output)
+
+    def term_cone(self, eco_net):
+        """Base nets that a new term would read, and its depth in gates."""
+        eco = self.eco
+        leaves = set()
+        depth = {}
+
+        def walk(net):
+            if net in depth:
+                return depth[net]
+            depth[net] = 0
+            if net in eco.sources:
+                key, _ = eco.sources[net]
+                if key[0] == "port" and key[1] in self.base.design.ports:
+                    leaves.add(self.base.design.ports[key[1]][1])
+                elif key in self.base.registers:
+                    pins = self.base.design.pins[self.base.registers[key]]
+                    leaves.add(pins.get("QN") or pins.get("Q"))
+                return 0
+            if net in eco.constants:
+                return 0
+            candidates = [candidate for candidate in self.by_signature.get(eco.signature.get(net), [])
+                          if candidate not in self.excluded]
+            if candidates:
+                leaves.add(candidates[0])
+                return 0
+            instance = eco.logic_driver(net)
+            if instance is None:
+                return 0
+            cell = self.library[eco.design.cells[instance]]
+            inputs = [eco.design.pins[instance].get(pin) for pin in cell.inputs]
+            depth[net] = 1 + max([walk(input_net) for input_net in inputs if input_net is not None] or [0])
+            return depth[net]
+
+        levels = walk(eco_net)
+        return sorted(leaf for leaf in leaves if leaf), levels
+
+    def choose(self, solutions):
+        """The solution whose term delays its net least, where timing is known."""
+        for solution in solutions:
+            leaves, levels = self.term_cone(solution[2])
+            self.choices.append((solution[0], solution[1], solution[2], leaves, levels))
+        timing = self.options.timing
+        if not timing:
+            return solutions[0]
+        gate = self.options.gate_delay
+
+        def score(solution):
+            net = solution[0]
+            if net not in timing:
+                return -1e9
+            arrival, slack = timing[net]
+            leaves, levels = self.term_cone(solution[2])
+            term = max([timing.get(leaf, (0.0, 0.0))[0] for leaf in leaves] or [0.0]) + levels * gate
+            later = max(arrival, term) + (gate if solution[1] is not None else 0.0)
+            return slack - (later - arrival)
+
+        return max(solutions, key=score)
 
     # -------------------------------------------------------------------------
     # Endpoints
@@ -792,6 +864,7 @@ class Patch:
         self.place()
         self.use_spares()
         self.choose_clocks()
+        self.retarget()
         self.stitch()
         self.sweep()
 
@@ -801,9 +874,10 @@ class Patch:
     def place(self):
         """Each new cell at the mean of what it connects to."""
         design = self.base.design
+        self.beside = {}
         anchors = {}
         for instance, pin, net in self.rewire:
-            location = design.location.get(instance) if instance else None
+            location = design.pin_location.get((instance, pin)) or design.location.get(instance)
             if location:
                 anchors.setdefault(net, []).append(location)
         users = {}
@@ -814,8 +888,40 @@ class Patch:
         core = self.options.centre
         for instance in self.cells:
             self.position[instance] = core
+        # A cell that drives new pins of a block stands beside them, as the
+        # base's registers into the partitions do
+        beside = self.beside = {}
+        for instance, (master, pins, *_rest) in self.cells.items():
+            cell = self.library.get(master)
+            outputs = [net for pin, net in pins.items()
+                       if cell is not None and (pin in cell.functions or pin in ("Q", "QN"))]
+            points = [design.pin_location[(where, pin)] for where, pin, rewired in self.rewire
+                      if rewired in outputs and (where, pin) in design.pin_location
+                      and design.pins.get(where, {}).get(pin) is None]
+            if points:
+                beside[instance] = (sum(point[0] for point in points) // len(points),
+                                    sum(point[1] for point in points) // len(points))
+        # and so does a new cell, a register too, that drives only such cells
+        drivers = {}
+        for instance, (master, pins, *_rest) in self.cells.items():
+            cell = self.library.get(master)
+            for pin, net in pins.items():
+                if cell is not None and (pin in cell.functions or pin in ("Q", "QN")):
+                    drivers[net] = instance
+        for _ in range(4):
+            for net, instance in drivers.items():
+                if instance in beside:
+                    continue
+                loads = [user for user in users.get(net, []) if user != instance]
+                base_loads = [where for where, _, rewired in self.rewire if rewired == net]
+                if loads and not base_loads and all(user in beside for user in loads):
+                    beside[instance] = (sum(beside[user][0] for user in loads) // len(loads),
+                                        sum(beside[user][1] for user in loads) // len(loads))
         for _ in range(30):
             for instance, (master, pins, *_rest) in self.cells.items():
+                if instance in beside:
+                    self.position[instance] = beside[instance]
+                    continue
                 points = []
                 for pin, net in pins.items():
                     base = self.base_location(net)
@@ -911,7 +1017,8 @@ class Patch:
                 raise PatchError(f"no register of the routed level is clocked by {root[1]}")
             target = self.position[instance]
             nearest = min(candidates, key=lambda sink: distance(design.location[sink], target))
-            self.position[instance] = design.location[nearest]
+            if instance not in self.beside:
+                self.position[instance] = design.location[nearest]
             # A spare flop serves when a leaf of the clock lies next to it
             best = None
             for spare, master in self.free_spares.items():
@@ -963,6 +1070,35 @@ class Patch:
             pins["SE"] = enable
             self.rewire.append((following, "SI", pins["QN"]))
             self.stitches.append((instance, following))
+
+    def retarget(self):
+        """Each input of a new cell from the nearest base net of its function.
+
+        A register output or a tree's root would otherwise take the new loads
+        from wherever the patch first met it: at the top a new reset load on
+        the core reset register's own output slowed the whole reset tree.
+        """
+        design = self.base.design
+        new_nets = set(self.new_nets)
+        self.retargeted = 0
+        for instance, (master, pins, *_rest) in self.cells.items():
+            cell = self.library.get(master)
+            if cell is None:
+                continue
+            where = self.location_of(instance)
+            for pin, net in list(pins.items()):
+                if pin in cell.functions or pin in ("Q", "QN", "CLK", "SI", "SE") or net in new_nets:
+                    continue
+                value = self.base.signature.get(net)
+                candidates = [candidate for candidate in self.by_signature.get(value, [])
+                              if candidate not in self.excluded]
+                if not candidates:
+                    continue
+                best = min(candidates + [net], key=lambda candidate: distance(
+                    self.base_location(candidate) or (1 << 40, 1 << 40), where))
+                if best != net:
+                    pins[pin] = best
+                    self.retargeted += 1
 
     def location_of(self, instance):
         if instance in self.spares_used:
@@ -1055,6 +1191,7 @@ class Patch:
             f"  new: {len(self.cells) - len(self.spares_used)}",
             *[f"    {master} {count}" for master, count in sorted(masters.items())],
             f"base nets reused by function: {self.matched}",
+            f"inputs moved to a nearer base net of the same function: {self.retargeted}",
             f"base cells rewired: {len({instance for instance, _, _ in self.rewire if instance})}",
             f"base cells removed: {len(self.removed)}",
             f"registers stitched into chains: {len(self.stitches)}",
@@ -1086,6 +1223,9 @@ def main():
     parser.add_argument("--gating-radius", type=float, default=5.0, help="um")
     parser.add_argument("--clock-radius", type=float, default=8.0, help="um")
     parser.add_argument("--units", type=int, default=1000)
+    parser.add_argument("--choices", help="file for the nets that may take the change, with the nets their terms read")
+    parser.add_argument("--timing", dest="timing_file", help="arrival and slack of those nets, which choose among them")
+    parser.add_argument("--gate-delay", type=float, default=25.0, help="delay of one new gate for the choice, ps")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report")
     options = parser.parse_args()
@@ -1093,10 +1233,16 @@ def main():
     options.clock_radius = int(options.clock_radius * options.units)
     options.gating_radius = int(options.gating_radius * options.units)
 
+    options.timing = {}
     try:
+        if options.timing_file:
+            with open(options.timing_file) as handle:
+                for line in handle:
+                    net, arrival, slack = line.split()
+                    options.timing[net] = (float(arrival), float(slack))
         library = read_liberty(options.liberty)
         base_design = read_dump(options.dump)
-        eco_design = read_netlist(options.netlist, options.top, base_design.directions)
+        eco_design = read_netlist(options.netlist, options.top, base_design.directions, library)
         base = Model(base_design, library, "routed level")
         eco = Model(eco_design, library, "new netlist")
         held = {}
@@ -1123,6 +1269,11 @@ def main():
         print(f"eco_patch: FAIL, {error}")
         return 1
     patch.write(options.out)
+    if options.choices:
+        with open(options.choices, "w") as handle:
+            for net, gating, term, leaves, levels in patch.choices:
+                kind = "replace" if gating is None else ("not-" if gating[1] else "") + gating[0].lower()
+                handle.write(f"{net}\t{kind}\t{levels}\t{' '.join(leaves)}\n")
     text = patch.summary()
     print(text)
     if options.report:
