@@ -176,10 +176,11 @@ module dense_assembly
   logic [FLIT_BITS-1:0] out_data;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_out
-    logic [QUARTER_BITS-1:0] entry_data_q [2];
+    logic [QUARTER_BITS-1:0] entry_data [2];
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
-      logic entry_clk;
+      logic                    entry_clk;
+      logic [QUARTER_BITS-1:0] data_q;
 
       clock_gate u_clock_gate (
         .clk         (clk),
@@ -189,11 +190,13 @@ module dense_assembly
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_data_q[e] <= head_data[s*QUARTER_BITS +: QUARTER_BITS];
+        data_q <= head_data[s*QUARTER_BITS +: QUARTER_BITS];
       end
+
+      assign entry_data[e] = data_q;
     end
 
-    assign out_data[s*QUARTER_BITS +: QUARTER_BITS] = read_copy_q[s] ? entry_data_q[1] : entry_data_q[0];
+    assign out_data[s*QUARTER_BITS +: QUARTER_BITS] = read_copy_q[s] ? entry_data[1] : entry_data[0];
   end
 
   assign dense_tvalid = entry_valid_q[read_q];

@@ -156,10 +156,11 @@ module egress_port
   logic [FLIT_BITS-1:0] out_data;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_out
-    logic [GROUP_BITS-1:0] entry_data_q [2];
+    logic [GROUP_BITS-1:0] entry_data [2];
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
-      logic entry_clk;
+      logic                  entry_clk;
+      logic [GROUP_BITS-1:0] data_q;
 
       clock_gate u_clock_gate (
         .clk         (clk),
@@ -169,12 +170,14 @@ module egress_port
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_data_q[e] <= from_rows ? row_data[row_read_q][g*GROUP_BITS +: GROUP_BITS]
-                                     : in_data_q[g*GROUP_BITS +: GROUP_BITS];
+        data_q <= from_rows ? row_data[row_read_q][g*GROUP_BITS +: GROUP_BITS]
+                            : in_data_q[g*GROUP_BITS +: GROUP_BITS];
       end
+
+      assign entry_data[e] = data_q;
     end
 
-    assign out_data[g*GROUP_BITS +: GROUP_BITS] = read_copy_q[g] ? entry_data_q[1] : entry_data_q[0];
+    assign out_data[g*GROUP_BITS +: GROUP_BITS] = read_copy_q[g] ? entry_data[1] : entry_data[0];
   end
 
   assign switch_credit = credit_q;
