@@ -63,6 +63,23 @@ figures as the CI-style run of 5443afd.
      - as r9 (r10 taken back)
      - -3.7 / -17.0
      - as r9
+   * - r12
+     - flow's barred cells also in the routed repair
+     - -49.0 / -6.2
+     - as r9
+   * - r13
+     - routed hold margin 8 ps at the top
+     - -8.7 / -33.8
+     - as r9
+   * - r14
+     - host first-stage gates open from flops (RTL), port buffers kept
+       from repairs
+     - -16.7 / -8.6
+     - as r9
+   * - r15
+     - output entries as separate registers (RTL, same netlist)
+     - -16.7 / -8.6
+     - as r9
 
 2 Causes and Fixes
 ==================
@@ -256,11 +273,28 @@ four-state equivalence on r11.
      - pass
      - pass
 
+3.1 Sign-off runs
+-----------------
+
+A full sign-off run of the top on the layout of 4ade670 (r11) passed
+placement, size, structure, design, grid, equiv, parasitics, bench, corners,
+crossings, coverage, power, macros, routing, gatesim, mutants, ir, lvs,
+exceptions, clocks, constrained and sdc. It failed slack (setup -17.3 ps at
+the host first-stage gate enable, hold -20.6 ps at FF at 216 host data inputs,
+-8.0 ps at TT) and electrical (the port buffer of ahb_haddr[7], removed by a
+repair); both causes were then changed (commits bee8152 and d64660f). Its drc
+had checked 279 of 448 windows when the run was stopped for the next layout.
+The run of the top on d64660f stopped after its rtl check could not read the
+two-entry outputs as registers (fixed in the following commit). The pair
+switch's run on d64660f failed ir (1.29 % on VDD, 1.10 % on VSS against the
+1 % share) and one port skew (32.4 ps against 32 ps); its new tree's stronger
+buffers sit at the worst drop points (runs/signoff/pair_switch.txt).
+
 4 Open
 ======
 
-The host data inputs and the dense entry loads miss setup at SS by up to
-3.7 ps and hold at FF by up to 17.0 ps on the same paths. Inside the port the
+The host data inputs miss setup at SS by up to 16.7 ps and hold at FF by up
+to 8.6 ps on the same paths (r15). Inside the port the
 budget leaves 320 ps, less 20 ps of uncertainty, the setup time and the 5 %
 derate on a 600 ps tree from both launch and capture, and the hold padding
 that FF needs costs about twice its delay at SS; with the port registers up

@@ -17,29 +17,31 @@ files) and the `engine` top.
 ![Engine after routing](doc/images/engine_routed.png)
 
 The design is not signed off. Every level is routed to GDS. The top misses
-setup at SS by 3.7 ps and hold at FF by 17.0 ps on its host data inputs, and
-the clock insertion is 671.2 ps against 645 ps (runs/closure.rst,
-signoff/pending). The late change (the CREDIT_FLOOR register) is written as a
-patch in eco/ and passes the bench, coverage and mutant checks at every level
-on RTL; its layout ECO is not signed off.
+setup at SS by 16.7 ps and hold at FF by 8.6 ps on its host data inputs, the
+clock insertion is 671.2 ps against 645 ps, and the pair switch's last
+sign-off run failed its IR share (1.29 %) and one port skew (32.4 ps against
+32 ps) after its clock tree was rebuilt (runs/closure.rst, signoff/pending).
+The late change (the CREDIT_FLOOR register) is written as a patch in eco/ and
+passes the bench, coverage and mutant checks at every level on RTL; its layout
+ECO scripts are in flow/eco and have not been signed off.
 
 ## Targets and measured results
 
 The table below compares the targets with the measured results. Timing is
 extracted, at SS (0.63 V, 100 C) for setup and FF for hold, with 5 % OCV and
 the specified uncertainties. The layout, flat timing and clock figures come
-from run r11 of runs/closure.rst (the layout of commit 4ade670, `make flow`
-at 8 threads); the sign-off figures from the runs that the last column
+from runs r9 to r15 of runs/closure.rst (`make flow` at 8 threads), as the
+last column names; the sign-off figures from the runs that the last column
 names.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 640 ps, met | slice +3.3 ps, pair_switch +2.0 ps, engine -3.7 ps (open) | routed timing, r11 |
-| Hold at SS and FF | met | slice +3.6 ps, pair_switch +8.1 ps, engine -17.0 ps at FF (open) | routed timing, r11 |
-| Flat timing across the hierarchy | met at SS and FF, both modes | setup at SS in func -5.0 ps (open), met in shift and at FF; hold +1.7 ps at SS, -17.4 ps at FF (open) | make flat-timing, r11 |
-| Core-clock insertion from the clk pin | at most 645 ps | 671.2 ps at SS (open) | make clock-tree-check, r11 |
-| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 58.8 ps across; slices 27.5 ps, pair switch 58.8 ps at SS | make clock-tree-check, r11 |
-| Core-clock port registers | within 30 ps of their mean | 24.0 ps at SS, 24.3 ps at FF | make clock-tree-check, r11 |
+| Core clock, setup at SS | 640 ps, met | slice +3.3 ps, pair_switch +2.0 ps, engine -16.7 ps (open) | routed timing, r15 |
+| Hold at SS and FF | met | slice +3.6 ps, pair_switch +8.1 ps, engine -8.6 ps at FF (open) | routed timing, r15 |
+| Flat timing across the hierarchy | met at SS and FF, both modes | setup at SS in func -5.0 ps (open), met in shift and at FF; hold +1.7 ps at SS, -17.4 ps at FF (open) | make flat-timing, r9 |
+| Core-clock insertion from the clk pin | at most 645 ps | 671.2 ps at SS (open) | make clock-tree-check, r9 |
+| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 58.8 ps across; slices 27.5 ps, pair switch 58.8 ps at SS | make clock-tree-check, r9 |
+| Core-clock port registers | within 30 ps of their mean | 24.0 ps at SS, 24.3 ps at FF | make clock-tree-check, r9 |
 | Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) | engine_tb +test=workload |
 | LANES | 4 to 8 | 8 | are_pkg.sv |
 | Latency, ingress to egress | at most 20 cycles | 20 cycles | engine_tb +test=latency |
@@ -58,7 +60,7 @@ names.
 | ECO size | at most 300 cells added or moved per partition and in the top | not built; synthesis of the patched RTL adds 89 cells and 27 registers to the top's own logic and 3 registers to the slice | runs/credit_floor_eco.rst |
 | Equivalence of routed netlists and RTL | proved | proved at all three levels | make equivalence, r11 |
 | Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels | make scan-shift four-state, r11 |
-| Sign-off | SIGNOFF PASS at every level, both revisions | slice SIGNOFF PASS, pair_switch SIGNOFF PASS (5443afd); engine: port buffers, LVS and crossings pass (run r4, --only), slack fails (signoff/pending); the full run of the top was not made on r5; the eco revision has had its RTL checks only | signoff run, 5443afd and r4 |
+| Sign-off | SIGNOFF PASS at every level, both revisions | slice SIGNOFF PASS (5443afd); pair_switch SIGNOFF PASS on 5443afd, FAIL on ir and clocks on d64660f (runs/signoff/pair_switch.txt); engine: on the layout of 4ade670 every check that finished passed but slack and one port buffer (fixed since), and its drc, levels and record had not finished; no full run of the top on r15; the eco revision has had its RTL checks only | signoff run, 5443afd and r4 |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). Three
 changes followed from the top's sign-off run and its layouts (commits 5c0b0a9,
