@@ -288,7 +288,9 @@ The run of the top on d64660f stopped after its rtl check could not read the
 two-entry outputs as registers (fixed in the following commit). The pair
 switch's run on d64660f failed ir (1.29 % on VDD, 1.10 % on VSS against the
 1 % share) and one port skew (32.4 ps against 32 ps); its new tree's stronger
-buffers sit at the worst drop points (runs/signoff/pair_switch.txt).
+buffers sit at the worst drop points (runs/signoff/pair_switch.txt). On the
+layout of r15, a run of the top with --only rtl,electrical passed both (6 of 6
+and 13 of 13 items).
 
 4 Open
 ======
