@@ -66,17 +66,14 @@ eco-pair_switch: $(call level_dir,pair_switch)/final/pair_switch.odb $(ECO_NETLI
 # Partition views
 # -----------------------------------------------------------------------------
 eco-views-slice: eco-slice
-	mkdir -p $(call eco_dir,slice)/views
-	for corner in $(VIEW_CORNERS); do \
-	  cd $(call eco_dir,slice)/views && LEVEL=slice CORNER_NAME=$$corner \
-	    FINAL_ODB=$(call eco_dir,slice)/final/slice.odb SDC_FILE=$(PROJECT_DIR)/constraints/slice_func.sdc \
-	    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/write_views.tcl > views_$$corner.log 2>&1 || exit 1; \
-	done
+	$(call write_views,slice,eco)
 
+# The unchanged pair switch keeps its base views
 eco-views-pair_switch: eco-pair_switch
 	mkdir -p $(call eco_dir,pair_switch)/views
-	cp $(call level_dir,pair_switch)/views/pair_switch*.lib $(call level_dir,pair_switch)/views/pair_switch.lef \
-	  $(call eco_dir,pair_switch)/views/
+	for file in $(call level_dir,pair_switch)/views/pair_switch{*.lib,*.spef,.lef}; do \
+	  cmp -s $$file $(call eco_dir,pair_switch)/views/$${file##*/} || cp $$file $(call eco_dir,pair_switch)/views/; \
+	done
 
 # -----------------------------------------------------------------------------
 # Routed timing and cell counts

@@ -110,20 +110,40 @@ $(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
 	  $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/report_place.tcl > report_place.log 2>&1
 
 # -----------------------------------------------------------------------------
-# Partition views
+# Level views
 # -----------------------------------------------------------------------------
 # One session per corner, so each view keeps its own clock-to-output times
 VIEW_CORNERS := slow typical fast
 
+# $(call view_inputs,LEVEL,REVISION): the top's views rest on its partitions'
+view_inputs = $(BUILD_DIR)/$(1)/$(2)/final/$(1).odb $(PROJECT_DIR)/constraints/$(1)_func.sdc \
+              $(PROJECT_DIR)/flow/scripts/write_views.tcl $(PROJECT_DIR)/flow/scripts/libraries.tcl \
+              $(if $(filter engine,$(1)),$(foreach block,slice pair_switch, \
+                $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(block)/$(2)/views/$(block)_$(corner).lib)))
+
+# $(call write_views,LEVEL,REVISION): the sessions run again when the content
+# of an input changes. A new view replaces the old one only if it differs, so
+# that an unchanged Liberty keeps its date and the top is not synthesized
+# again on its account.
+define write_views
+mkdir -p $(BUILD_DIR)/$(1)/$(2)/views
+cd $(BUILD_DIR)/$(1)/$(2)/views && \
+{ sha1sum $(call view_inputs,$(1),$(2)) | cut -c1-40 && echo "$(VIEW_CORNERS)"; } > inputs.sha1.new && \
+if cmp -s inputs.sha1.new inputs.sha1; then rm inputs.sha1.new; else \
+  rm -rf inputs.sha1 new && mkdir new && \
+  for corner in $(VIEW_CORNERS); do \
+    ( cd new && LEVEL=$(1) CORNER_NAME=$$corner PARTITION_VARIANT=$(2) \
+      FINAL_ODB=$(BUILD_DIR)/$(1)/$(2)/final/$(1).odb SDC_FILE=$(PROJECT_DIR)/constraints/$(1)_func.sdc \
+      $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/write_views.tcl ) > views_$$corner.log 2>&1 || exit 1; \
+  done && \
+  for file in new/*; do cmp -s $$file $${file#new/} || mv $$file .; done && \
+  rm -rf new && mv inputs.sha1.new inputs.sha1; \
+fi
+endef
+
 .PHONY: views-slice views-pair_switch
 views-slice views-pair_switch: views-%: final-%
-	mkdir -p $(call level_dir,$*)/views
-	test $(call level_dir,$*)/views/$*_fast.lib -nt $(call level_dir,$*)/final/$*.odb || \
-	for corner in $(VIEW_CORNERS); do \
-	  cd $(call level_dir,$*)/views && LEVEL=$* CORNER_NAME=$$corner \
-	    FINAL_ODB=$(call level_dir,$*)/final/$*.odb SDC_FILE=$(PROJECT_DIR)/constraints/$*_func.sdc \
-	    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/write_views.tcl > views_$$corner.log 2>&1 || exit 1; \
-	done
+	$(call write_views,$*,base)
 
 $(BUILD_DIR)/slice/base/views/slice_slow.lib: | views-slice
 $(BUILD_DIR)/pair_switch/base/views/pair_switch_slow.lib: | views-pair_switch

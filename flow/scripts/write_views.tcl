@@ -1,13 +1,14 @@
 # =============================================================================
-# write_views.tcl - abstract and timing view of a routed partition
+# write_views.tcl - abstract and timing views of a routed level
 # =============================================================================
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 
 set level  $::env(LEVEL)
 set name   $::env(CORNER_NAME)
 set corner [dict get {slow SS typical TT fast FF} $name]
+set blocks [expr {$level eq "engine" ? {slice pair_switch} : {}}]
 
-read_corner_libraries $corner
+read_corner_libraries $corner $blocks $::env(BUILD_DIR)
 read_db $::env(FINAL_ODB)
 
 source $platform_dir/setRC.tcl
