@@ -1,0 +1,3 @@
+module cell_a (input a, output y);
+  assign y = a;
+endmodule
