@@ -12,6 +12,7 @@ SIGNOFF_CORES ?= 4
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/views.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/netlist_sim.mk
