@@ -5,15 +5,78 @@ Scamper-ARE Integration Notes
 1 Block
 =======
 
-The engine is delivered as one hard block, about 470 x 390 um (estimate
-before synthesis), with signal pins on M1 to M7 and power on M8 and M9. The
-host and dense ports are on the north edge, the peer and egress ports on the
-east edge toward the transport, the AHB-Lite port, clocks and resets at the
-southwest corner, and the scan ports on the south edge. The block draws its
-supply through M9 bump sites above it. It is allowed 3 % static IR drop per
-rail in total, of which the top uses 2 % and each partition 1 %.
+The engine is delivered as one hard block of 510.12 x 425.1 um that holds
+four slices and the pair switch. Its signal pins are on M4 and M5: the host
+and dense ports on the north edge, the peer and egress ports on the east edge
+toward the transport, the AHB-Lite port, clocks and resets at the southwest
+corner, and the scan ports on the south edge. The abstract blocks every
+layer from M1 to M9 over the whole block. The block draws its supply through
+M9 bump sites above it. It is allowed 3 % static IR drop per rail in total,
+of which the top uses 2 % and each partition 1 %.
 
-2 Clocks
+2 Revisions
+===========
+
+The engine is delivered in two revisions, base and ECO, and the integration
+chooses one. The ECO revision adds the CREDIT_FLOOR register and waits for
+the transport owner's approval of early credit return. The differences are
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Base
+     - ECO
+   * - CREDIT_FLOOR (offset 0x20)
+     - reserved: reads 0, ignores writes and does not hold the bus
+     - bits 2:0, reset value 2, read-write; a write is held until the core
+       has taken it
+   * - slice pins
+     - as the interface specification, Section 6
+     - three more inputs, config_credit_floor[2:0]
+   * - engine ports, die, pins, macros and clock tree
+     - as Section 1
+     - unchanged
+   * - layout
+     - routed by the flow
+     - the base layout with the change made on it, at most 300 cells added
+       or moved in each partition and in the top
+   * - hand-off folder
+     - build/views/base
+     - build/views/eco
+
+CREDIT_FLOOR sets a floor of egress credits below which each slice holds its
+sparsify pipeline, with the residual write of the beat ahead of the held one.
+Its value, reset, reload after a core reset and stall rules are given in the
+interface specification, Section 5.4. A slice receives the field from a
+register in the top on the three new pins listed in the table below. They
+lie on the slice's west edge on M4, in a stretch that the base layout keeps
+free for them next to the clock pin, whose middle is at y = 95.05 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 20 36
+
+   * - Pin
+     - Dir
+     - Layer
+     - Position (x, y)
+   * - config_credit_floor[0]
+     - in
+     - M4
+     - 0, 97.05 um
+   * - config_credit_floor[1]
+     - in
+     - M4
+     - 0, 98.55 um
+   * - config_credit_floor[2]
+     - in
+     - M4
+     - 0, 100.05 um
+
+3 Clocks
 ========
 
 The engine needs the two clocks in the table below. They are asynchronous to
@@ -36,38 +99,90 @@ each other, and the engine synchronizes every crossing itself.
      - 2.0 ns (500 MHz)
      - the AHB-Lite fabric clock
 
-In scan shift both clocks run at 10 ns. The engine's own tree uses at most
-645 ps of insertion delay from the clk pin, and its skew stays within 120 ps
-across the hierarchy.
+In scan shift both clocks run at 10 ns. The core-clock insertion delay from
+the clk pin may be at most 645 ps, and the skew at most 120 ps across the
+hierarchy and 60 ps within a partition. The routed layout of run r9 (Closure
+of the Top, Section 1) measured 671.2 ps of insertion and 58.8 ps of skew at
+SS (make clock-tree-check), so the insertion is open (Section 12).
 
-The port budgets of the functional mode are listed in the table below. The
-minimum input and output delays are 0 ps. Every port is specified with a
-BUFx4_ASAP7_75t_L driver and a 5 fF load.
+4 Port Budgets
+==============
+
+Every core-clock port has a register inside the engine. The functional SDC
+gives each port group the budget outside the engine that is listed in the
+table below. Once the clock tree is built, a budget counts from the mean
+clock arrival at the engine's rising-edge registers of its clock, taken
+midway between early and late, and not from the clock pin. With ideal clocks
+it counts from the clock edge. The minimum input and output delays are 0 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 14 16 16 14
 
-   * - Interface
+   * - Ports
+     - Clock
      - Input delay
      - Output delay
-   * - host (host_tvalid, host_tlast, host_tdata in, host_tready out)
+     - Edge
+   * - host_tvalid, host_tlast, host_tdata in, host_tready out
+     - core_clk
      - 320 ps
      - 320 ps
-   * - dense (dense_tready in, the rest out)
+     - north
+   * - dense_tready in, dense_tvalid, dense_tlast, dense_tdata out
+     - core_clk
      - 320 ps
      - 320 ps
-   * - peer (peerN_tready out, the rest in)
+     - north
+   * - peerN_tvalid, peerN_tlast, peerN_tdata in, peerN_tready out
+     - core_clk
      - 256 ps
      - 256 ps
-   * - egress (egress_tready in, the rest out)
+     - east
+   * - egress_tready in, egress_tvalid, egress_tlast, egress_tdata out
+     - core_clk
      - 256 ps
      - 256 ps
-   * - AHB-Lite
+     - east
+   * - AHB-Lite inputs and outputs
+     - fabric_clk
      - 900 ps
      - 900 ps
+     - southwest
+   * - scan_in[7:0], scan_out[7:0]
+     - core_clk
+     - 64 ps
+     - 64 ps
+     - south
+   * - scan_in[8], scan_out[8]
+     - fabric_clk
+     - 64 ps
+     - 64 ps
+     - south
 
-3 Reset Sequence
+The scan ports keep only 64 ps outside because the tester holds them still
+while scan_en is low, and the rest of the period covers the wire to the far
+slices. Every input is driven by a BUFx4_ASAP7_75t_L and every output drives
+5 fF. Timing uses 5 % derates on cell and wire delays, 20 ps of setup
+uncertainty and 10 ps of hold uncertainty.
+
+rst_n and hresetn count from their clock's source edge with an input delay of
+0 ps, because their bound ignores clock latency. Each must reach the
+asynchronous pins of its reset synchronizer within 640 ps of the pin. Removal
+is not checked, because the release is synchronized inside. In scan shift
+every functional and scan port has 3,000 ps outside, and scan_en, test_mode,
+rst_n and hresetn are held at 1.
+
+The integrating level should time the boundary with the Liberty views of
+Section 11. Their arcs count from the clk pin and include the engine's
+insertion delay, so a flop that faces a port has the budget of the table
+only when its clock arrives with the engine's mean register arrival. In the
+slow and fast views of the base revision, made by ``make views-base`` at
+commit 5f90a88 from the routed layout of run r15, host_tready rises 765.8 ps
+(SS) and 468.1 ps (FF) after the clk edge, with a clock slew of 0 and the
+smallest load of the tables (1.02 fF).
+
+5 Reset Sequence
 ================
 
 Both resets are asynchronous and active low, and each is synchronized inside
@@ -81,15 +196,16 @@ After the release of rst_n each slice clears its residual banks, which takes
 256 cycles. The peer ports start to accept flits at once, and the host port
 waits for the bring-up sequence below.
 
-4 Bring-up Sequence
+6 Bring-up Sequence
 ===================
 
 The first start of a node goes through these steps:
 
-1. Release the resets as in Section 3.
+1. Release the resets as in Section 5.
 2. Read ID, which must return 0x5343_0001.
 3. Write THRESHOLD_INIT, TARGET_COUNT, ESTIMATOR, PAIR_CAP and RANK (Section
-   6), and CREDIT_FLOOR in the ECO revision.
+   8). In the ECO revision write CREDIT_FLOOR too if a floor other than the
+   reset value 2 is wanted.
 4. Write the first tile number to TILE_START. At a first start every node of
    the group uses the same value.
 5. Write CONTROL with tile_start_load set (0x1), or with clear_status as well
@@ -100,9 +216,9 @@ The first start of a node goes through these steps:
 
 Each write in steps 3 to 5 is held on the bus until the core has taken it, so
 no read-back is needed. The fields are meant to stay unchanged while tiles
-flow.
+flow. CREDIT_FLOOR is the exception and may be changed at any time.
 
-5 Restart After a Core Reset
+7 Restart After a Core Reset
 ============================
 
 A core reset of one node stops its stream in the middle of a tile, and its
@@ -129,8 +245,10 @@ Because a CONTROL write held across a core reset is sent again after the
 reset, a clear_status can hide core_reset_seen. STATUS.started = 0 is the
 reliable sign that the core has been reset and needs a tile_start_load. If
 several nodes are reset together, they must agree on R outside the engine.
+The register file keeps CREDIT_FLOOR across a core reset, and the reload
+brings it back to the slices.
 
-6 Rank Programming
+8 Rank Programming
 ==================
 
 Every node must give the same rank to the same source node, so that the four
@@ -178,7 +296,7 @@ whose peer port N of node i receives from node (i + N + 1) mod 4.
 Any other wiring works the same way. The four ranks of a node must be a
 permutation of 0 to 3.
 
-7 Transport Assumptions
+9 Transport Assumptions
 =======================
 
 The engine relies on the transport for the points below.
@@ -194,57 +312,150 @@ The engine relies on the transport for the points below.
   another link, and every link eventually accepts its flits. The engine's
   deadlock freedom rests on this and on its own tile order.
 * The transport can hold egress_tready low at any time. The engine then stalls
-  its sparsify path through its credits and loses nothing.
+  its sparsify path through its credits and loses nothing. In the ECO
+  revision the stall begins while CREDIT_FLOOR credits are still left.
 * The dense consumer eventually asserts dense_tready and never waits for the
   engine to accept more host beats.
 * The tile numbers of all four nodes stay within 2^17 - 1 of each other.
 
-8 Hand-off Views
-================
-
-The Makefile builds the views in the table below for the base and the ECO
-revision. Every view is generated from the repository and none is committed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - View
-     - Content
-   * - GDS
-     - merged layout of the engine with its four slices and the pair switch
-   * - LEF
-     - abstract of the engine, with pins and routing blockages up to M9
-   * - Liberty
-     - timing model of the engine, one per corner: slow (SS, 0.63 V, 100 C)
-       and fast (FF, 0.77 V, 0 C)
-   * - netlist
-     - routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed engine
-   * - SDC
-     - constraints by mode, one for func and one for shift
-
-The SRAM macros come with a typical-corner model only, so the Liberty timing
-of paths through them is an estimate.
-
-9 Scan
-======
+10 Scan
+=======
 
 The engine has full scan with nine chains, reached through scan_en,
 test_mode, scan_in[8:0] and scan_out[8:0]. Chains 0 to 7 shift on clk and
 chain 8 on hclk, and no chain mixes the two clocks. In shift both clocks run
 at 10 ns with scan_en and test_mode at 1. test_mode only bypasses the reset
 synchronizers, so that the tester drives rst_n and hresetn directly. The chain
-lengths are reported by the flow.
+lengths are reported by the flow. The ECO revision's new flops join the
+existing chains.
 
-10 Revisions
-============
+11 Hand-off Views
+=================
 
-Both revisions have the same ports, floorplan and pins at the engine
-boundary. The ECO revision adds the CREDIT_FLOOR register (offset 0x20, reset
-value 2), whose use is given in the interface specification, Section 5.2.
-The change waits for the
-transport owner's approval of early credit return, so both revisions are
-delivered and the integration chooses one. In the base revision the register
-reads 0 and ignores writes.
+``make views`` builds the hand-off views of both revisions after the flow
+and the layout ECO, and ``make views-base`` those of the base revision
+alone. They go to build/views/REVISION/LEVEL, one folder for each of slice,
+pair_switch and engine. Every view is generated from the repository and none
+is committed. The files of a folder are listed in the table below, where
+LEVEL stands for the level's name and CORNER for slow, typical or fast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - File
+     - Content
+     - Used for
+   * - LEVEL.gds
+     - routed layout; the engine's holds the slices and the pair switch,
+       whose generated via cells carry the partition's name
+     - GDS merge, DRC and LVS
+   * - LEVEL.lef
+     - abstract with size, signal and supply pins, and every occupied layer
+       blocked whole
+     - floorplan and routing of the integrating level
+   * - LEVEL_CORNER.lib
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) or FF
+       (0.77 V, 0 C); the engine's includes its partitions' models
+     - timing of the integrating level: setup with slow, hold with slow and
+       fast
+   * - LEVEL.v
+     - routed netlist with the scan chains stitched; the engine's
+       instantiates slice and pair_switch
+     - flat timing, gate-level simulation, equivalence
+   * - LEVEL_CORNER.spef
+     - extracted parasitics of the level's own nets
+     - flat timing with the netlists
+   * - LEVEL_func.sdc, LEVEL_shift.sdc
+     - the level's constraints of each mode
+     - flat timing and sign-off of the block
+   * - manifest.txt
+     - name, size and SHA-1 of every file
+     - checking a delivered copy
+
+Each timing model is made in a session of its own corner, because with
+several corners loaded the fast model took the slow clock-to-output times.
+It is made from the functional SDC without the set_driving_cell line, which
+would count into every input arc where the integrating level gives the real
+driver. The platform has one set of extraction rules, so the three SPEF
+files hold the same parasitics, each extracted in its corner's session.
+
+Flat timing of the engine reads the three netlists, the engine's SPEF, and
+the slice's SPEF on each of u_slice_0 to u_slice_3 and the pair switch's on
+u_pair_switch. The engine's SDC names no SRAM, so the 10 % derates of the
+SRAM models are taken from the partitions' SDC of the same mode. Every SDC
+sources the sign-off command's SDC helper, which defines at_mean_arrival,
+and must be read after the parasitics with the clocks propagated, so that
+the budgets count from the built tree. The SRAM macros come with a
+typical-corner model only, so the timing of paths through them is an
+estimate at SS and FF.
+
+The ECO revision's pair switch is the base one, and its folder holds the same
+files. A view is made again when the content of its inputs changes, and a
+delivered file is replaced only when its content differs, so the manifests of
+two builds show which files changed.
+
+On the routed layouts of run r15, ``make views-base FLOW_THREADS=2`` at
+commit 5f90a88 took 97 s for the three levels, nine sessions of one corner
+and three folders, which hold 1.5 GB. A second run with unchanged inputs
+took 6 s. The ECO revision's views have not been built.
+
+12 Open Items
+=============
+
+The design is not signed off. The items in the table below are open, each
+with the run that measured it. Run r9 and r15 are described in Closure of the
+Top, Section 1, and the sign-off runs in its Section 3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 28 14 26
+
+   * - Item
+     - Measured
+     - Limit
+     - Run
+   * - setup of the top at SS
+     - -16.7 ps at host data inputs, -14.5 ps at one dense_tdata output
+     - met
+     - routed timing, r15
+   * - hold of the top at FF
+     - -8.6 ps at host data inputs
+     - met
+     - routed timing, r15
+   * - flat setup at SS, func
+     - -5.0 ps at host input and dense entry paths
+     - met
+     - make flat-timing, r9
+   * - flat hold at FF, func and shift
+     - -17.4 ps at host data inputs
+     - met
+     - make flat-timing, r9
+   * - core-clock insertion
+     - 671.2 ps at SS
+     - 645 ps
+     - make clock-tree-check, r9
+   * - pair switch IR drop
+     - 1.29 % on VDD, 1.10 % on VSS
+     - 1 %
+     - sign-off run of the layout of d64660f
+   * - pair switch port skew
+     - 32.4 ps at 3 of 7,489 port registers
+     - 32 ps
+     - sign-off run of the layout of d64660f
+   * - sign-off of the top
+     - no full run on r15
+     - SIGNOFF PASS
+     - none
+   * - ECO revision
+     - RTL checks pass; the layout ECO, its cell count, equivalence,
+       timing, views and sign-off have not been run
+     - SIGNOFF PASS
+     - bench, coverage and mutant checks of commit a6171b7
+
+The host data inputs have no common window for setup at SS and hold at FF
+inside their budget. Going by r15, they would meet both if the integration
+delivered host data within 303 ps of the mean arrival at SS and no sooner
+than 9 ps after it at FF, and one dense_tdata bit would meet setup with
+305 ps outside in place of 320 ps. These are estimates from the slack of one
+run, not a new budget.

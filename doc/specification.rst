@@ -295,7 +295,7 @@ the stream of rank r, or absent, the sum is
 
 where x (+) absent = x, absent (+) y = y, and otherwise (+) is fp32_add.
 Every node programs the ranks so that the same source node has the same rank
-on every node (integration notes, Section 6). The grouping is then the same
+on every node (integration notes, Section 8). The grouping is then the same
 everywhere and all four nodes compute bit-identical sums.
 
 The dense value of an offset is fp32_to_bf16 of its accumulated word when the
