@@ -455,13 +455,15 @@ base revision CREDIT_FLOOR is reserved, reads 0 and ignores writes.
 A slice's credit count is 64 after a core reset. It falls by one for every
 pair and end marker that the compaction stage takes, and rises by one for
 every credit returned on egress_credit_return, so it is 64 less the words
-taken whose credit has not come back. The rules below hold at every slice.
+taken whose credit has not come back. The rules below hold at every slice,
+where F for the advance of cycle c + 1 is taken from the slice's input
+register in cycle c.
 
 * The sparsify pipeline never advances in a cycle in which the slice's
   registered credit count is below F. The beat at the compaction stage, every
-  beat behind it and the residual write of the beat ahead of it wait together.
-  No pair, residual, histogram count or credit is lost or repeated, so every
-  output equals that of an engine that never stalled.
+  beat behind it and the residual write-back of the beat ahead of it wait
+  together. No pair, residual, histogram count or credit is lost or repeated,
+  so every output equals that of an engine that never stalled.
 * A pipeline that the floor alone holds goes on in the first cycle in which
   the registered count reaches F.
 * The decision is made a cycle ahead on an estimate that never exceeds the
@@ -469,19 +471,51 @@ taken whose credit has not come back. The rules below hold at every slice.
   stage the floor can hold the pipeline for one cycle in which the count
   already reaches F, and never for longer.
 
+A beat that moves up to the compaction stage already needs LANES + 1 = 9
+credits under the base rule, more than any floor. The floor therefore binds
+only while the pipeline is held, so that the beat at the compaction stage
+needs just its selected lanes plus one, or while no beat is due there.
+
+The rules refer to the registers in the table below, named as in the RTL of
+the ECO revision, with s the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Register
+     - Content
+   * - u_ahb_regfile.credit_floor_q
+     - the field in the register file, reset value 2
+   * - u_config_bridge.core_config_q[81:79]
+     - the core copy, reset value 2 at a core reset
+   * - slice_credit_floor_q[s]
+     - the top's register on the way to slice s, no reset
+   * - u_slice_s.credit_floor_q
+     - the slice's input register, no reset
+   * - u_slice_s.u_sparsify_path.u_credit_counter.credits_q
+     - the registered credit count
+   * - u_slice_s.u_sparsify_path.advance_q
+     - 1 in every cycle in which the sparsify pipeline advances
+
 A write of CREDIT_FLOOR is held like every write to a core-domain register
-(Section 4). If the core takes the transfer at the end of core cycle c, every
-slice decides the advance of cycle c + 4 on the new value, because the value
-passes the top's register and the slice's input register first. At the
-specified clocks this is before ahb_hreadyout rises, so the floor of a
-completed write acts in every slice. The field may be changed while tiles are
-in flight. A held beat then goes on, or a moving pipeline is held, from that
-cycle on, and no data is lost.
+(Section 4). If the core takes the transfer at the end of core cycle c, which
+is when core_config_q loads it, every slice decides the advance of cycle
+c + 4 on the new value, because the value passes the top's register and the
+slice's input register first. At the specified clocks this is before
+ahb_hreadyout rises, so the floor of a completed write acts in every slice.
+The field may be changed while tiles are in flight. A held beat then goes on,
+or a moving pipeline is held, from that cycle on, and no data is lost.
 
 A read returns the value last written in bits 2:0 and 0 in bits 31:3. After a
-core reset the slices use 2 until the reload brings the register's value. A
-fabric reset returns the register to 2 and sends it to the core with the other
-reset values, so the slices use 2 without a write.
+core reset the slices use 2 until the reload brings the register's value. The
+two registers on the way to a slice follow the core copy every cycle, so each
+slice holds 2 within two cycles of the core copy's reset, before the
+partitions leave reset. No host beat can enter a slice before the reload,
+because host_tready waits for a tile_start_load, which the core takes only
+after the reload. The value used before the reload is therefore not seen at
+the ports. A fabric reset returns the register to 2 and sends it to the core
+with the other reset values, so the slices use 2 without a write.
 
 6 Slice Ports
 =============
