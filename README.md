@@ -110,7 +110,9 @@ timing, clock tree and IR budget scripts. `make test` runs only the model
 tests and unit testbenches. `make bench coverage mutants VARIANT=eco`,
 `make unit-test VARIANT=eco` and `make synth-LEVEL VARIANT=eco` run the eco
 revision from the patched copy that `make eco-source` writes to
-build/eco/src. Build results go to build/, which may be a link to a cache
-folder.
+build/eco/src. `make views` writes the hand-off views of both revisions to
+build/views, and `make views-base` those of the base revision alone (the
+integration notes, Section 11). Build results go to build/, which may be a
+link to a cache folder.
 
 Open items stand in signoff/pending, each with its figure.
