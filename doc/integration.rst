@@ -384,9 +384,10 @@ Flat timing of the engine reads the three netlists, the engine's SPEF, and
 the slice's SPEF on each of u_slice_0 to u_slice_3 and the pair switch's on
 u_pair_switch. The engine's SDC names no SRAM, so the 10 % derates of the
 SRAM models are taken from the partitions' SDC of the same mode. Every SDC
-sources the sign-off command's SDC helper, which defines at_mean_arrival,
-and must be read after the parasitics with the clocks propagated, so that
-the budgets count from the built tree. The SRAM macros come with a
+sources the SDC procedures of the sign-off command, which define
+at_mean_arrival, so those must be installed where the SDC is read. The SDC
+must be read after the parasitics with the clocks propagated, so that the
+budgets count from the built tree. The SRAM macros come with a
 typical-corner model only, so the timing of paths through them is an
 estimate at SS and FF.
 
