@@ -6,13 +6,13 @@ Scamper-ARE Integration Notes
 =======
 
 The engine is delivered as one hard block of 510.12 x 425.1 um that holds
-four slices and the pair switch. Its signal pins are on M4 and M5: the host
-and dense ports on the north edge, the peer and egress ports on the east edge
-toward the transport, the AHB-Lite port, clocks and resets at the southwest
-corner, and the scan ports on the south edge. The abstract blocks every
-layer from M1 to M9 over the whole block. The block draws its supply through
-M9 bump sites above it. It is allowed 3 % static IR drop per rail in total,
-of which the top uses 2 % and each partition 1 %.
+four slices and the pair switch. Its signal pins are on M4 and M5, with the
+host and dense ports on the north edge, the peer and egress ports on the east
+edge toward the transport, the AHB-Lite port, clocks and resets at the
+southwest corner, and the scan ports on the south edge. The abstract blocks
+every layer from M1 to M9 over the whole block. The block draws its supply
+through M9 bump sites above it. It is allowed 3 % static IR drop per rail in
+total, of which the top uses 2 % and each partition 1 %.
 
 2 Revisions
 ===========
@@ -30,9 +30,9 @@ listed in the table below.
      - Base
      - ECO
    * - CREDIT_FLOOR (offset 0x20)
-     - reserved: reads 0, ignores writes and does not hold the bus
-     - bits 2:0, reset value 2, read-write; a write is held until the core
-       has taken it
+     - reserved, reads 0, ignores writes and does not hold the bus
+     - read-write in bits 2:0 with reset value 2, each write held until the
+       core has taken it
    * - slice pins
      - as the interface specification, Section 6
      - three more inputs, config_credit_floor[2:0]
@@ -347,7 +347,7 @@ LEVEL stands for the level's name and CORNER for slow, typical or fast.
      - Content
      - Used for
    * - LEVEL.gds
-     - routed layout; the engine's holds the slices and the pair switch,
+     - routed layout, for the engine with the slices and the pair switch,
        whose generated via cells carry the partition's name
      - GDS merge, DRC and LVS
    * - LEVEL.lef
@@ -356,12 +356,12 @@ LEVEL stands for the level's name and CORNER for slow, typical or fast.
      - floorplan and routing of the integrating level
    * - LEVEL_CORNER.lib
      - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) or FF
-       (0.77 V, 0 C); the engine's includes its partitions' models
-     - timing of the integrating level: setup with slow, hold with slow and
+       (0.77 V, 0 C), for the engine with its partitions' models included
+     - timing of the integrating level, setup with slow, hold with slow and
        fast
    * - LEVEL.v
-     - routed netlist with the scan chains stitched; the engine's
-       instantiates slice and pair_switch
+     - routed netlist with the scan chains stitched, for the engine with
+       slice and pair_switch as instances
      - flat timing, gate-level simulation, equivalence
    * - LEVEL_CORNER.spef
      - extracted parasitics of the level's own nets
@@ -449,7 +449,7 @@ Top, Section 1, and the sign-off runs in its Section 3.1.
      - SIGNOFF PASS
      - none
    * - ECO revision
-     - RTL checks pass; the layout ECO, its cell count, equivalence,
+     - RTL checks pass, and the layout ECO, its cell count, equivalence,
        timing, views and sign-off have not been run
      - SIGNOFF PASS
      - bench, coverage and mutant checks of commit a6171b7
