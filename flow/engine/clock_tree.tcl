@@ -50,6 +50,23 @@ proc clock_buffer {name x y in_net} {
 # paths, and a buffer there costs twice as much at SS.
 set ::balance_scene fast
 
+# Balance targets, in ps ahead of the latest group at FF. The north spine's
+# routed delay ran 1, 12, 14 and 19 ps over its placement estimate at its
+# four taps (runs r15 and r16), while the east spine and the root met
+# theirs, so each north tap is set that much early, and another 12 to 15 ps
+# so that a whole padding step of about 11 ps lands ahead of the mean. They
+# clock the host input registers, whose port paths are bound by hold at FF:
+# a capture 1 ps earlier at FF saves about 3 ps of hold padding at SS and
+# costs 1.5 ps of setup there. The root, with a third of the top's
+# registers, is set 4 ps early so that the top's mean stays near the
+# partitions'.
+set ::balance_advance [dict create \
+  root                    4 \
+  core_clock_north_tap_0 13 \
+  core_clock_north_tap_1 24 \
+  core_clock_north_tap_2 29 \
+  core_clock_north_tap_3 31]
+
 # Arrival of the rising clock edge at a pin, in ps, halfway between the
 # early and the late arrival. The partitions' views give the mean of their
 # earliest early and latest late register, so the top's registers are taken
@@ -436,7 +453,8 @@ proc clock_tree_after {} {
     }
     set padded 0
     dict for {group time} $times {
-      if {$time >= $latest - 5} {
+      set advance [expr {[dict exists $::balance_advance $group] ? [dict get $::balance_advance $group] : 0}]
+      if {$time >= $latest - $advance - 5} {
         continue
       }
       set inputs [dict get $groups $group]
