@@ -359,6 +359,36 @@ paths and the fixes.
      - n/a
      - n/a
      - closure
+   * - 25b248a
+     - slice
+     - ECO, routed
+     - 3.3
+     - 0
+     - 3.6
+     - n/a
+     - 0
+     - n/a
+     - eco
+   * - 25b248a
+     - pair_switch
+     - ECO, routed
+     - 6.9
+     - 0
+     - 3.1
+     - n/a
+     - 0
+     - n/a
+     - eco
+   * - 25b248a
+     - engine
+     - ECO, routed
+     - -45.1
+     - -13,941
+     - -0.1
+     - n/a
+     - 0
+     - n/a
+     - eco
 
 Runs of the testbench and the reference model:
 
