@@ -456,10 +456,10 @@ proc eco::repair {free} {
   }
 }
 
-# Where a route ends with violations, the nets named in them lose their
-# wires and are routed again under fresh global routes. The first pass at the
-# top stalled on shorts beside the new block pins, which a second pass from
-# its own wires did not clear.
+# Where a route ends with violations, the nets named in them lose their wires
+# and are routed again, three passes at most. Clearing the base's nets around
+# a violation is not done: the global router gave such nets no new routes and
+# left them open.
 proc eco::route {report} {
   set block [ord::get_db_block]
   for {set pass 1} {$pass <= 3} {incr pass} {
@@ -483,7 +483,7 @@ proc eco::route {report} {
     clear_touched
     global_route -end_incremental
   }
-  utl::warn FLW 965 "detailed routing left $count violations, listed in $report"
+  utl::error FLW 965 "detailed routing left $count violations, listed in $report"
 }
 
 # The layout program times with extracted wires only once they are read
