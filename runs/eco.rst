@@ -45,13 +45,16 @@ with FLOW_THREADS=4.
    * - 25b248a
      - ``make eco FLOW_THREADS=4``
      - ECO layouts, routed reports and cell counts
-   * - 25b248a
+   * - 6632d44
+     - ``make eco FLOW_THREADS=4`` after removing build/LEVEL/eco and build/eco
+     - the same layouts and figures again, built from nothing of the ECO
+   * - 6632d44
      - ``make equivalence-eco-LEVEL EQUIV_THREADS=2``
      - equivalence with the patched RTL
-   * - 25b248a
+   * - 6632d44
      - ``make scan-shift four-state VARIANT=eco``
      - netlist simulations of the ECO layouts
-   * - 25b248a
+   * - 6632d44
      - ``signoff run signoff/LEVEL.toml -D variant=eco --only frozen,equiv,electrical,slack``
      - sign-off items of section 6
 
@@ -65,8 +68,9 @@ and the eight residual bank chip enables). That net is ORed with the floor
 compare, so the base's issue logic stays as it was. The three pins
 config_credit_floor[2:0] are placed on M4 in the west edge stretch from 1 to
 6 um above the clock pin that the base pin script keeps free, at 2.0, 3.5 and
-5.0 um. The specification's Section 14 places these pins on the south edge;
-the layout follows the stretch that the base floorplan keeps.
+5.0 um. The specification (Section 14) places these pins on the south edge,
+but the base floorplan keeps its free stretch on the west edge, and the ECO
+uses that stretch.
 
 The top's patch rebuilds five changed endpoints (config_write_q, hreadyout_q
 and hrdata_q[2:0] of the register file) and builds the 27 new flops: the
@@ -293,9 +297,7 @@ The results of the checks on the ECO layouts are given in the table below.
      - PASS
 
 The sign-off command was run on the ECO revision with ``--only
-frozen,equiv,electrical,slack`` (commit 361454d with the working tree of
-12:15 for the top's exceptions, layouts of 25b248a). Its results are given in
-the table below.
+frozen,equiv,electrical,slack``. Its results are given in the table below.
 
 .. list-table::
    :header-rows: 1
