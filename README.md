@@ -104,7 +104,11 @@ level, the flow of every level at full size to GDS (the partitions first, then
 the top on their routed views), the placed and routed slack checks, the early
 constraint check on each placed layout, equivalence of each routed netlist
 with the RTL, the floorplan and scan check, the scan shift and four-state
-netlist simulations, and the utilization, channel, SLVT and pin targets.
+netlist simulations, and the utilization, channel, SLVT and pin targets. It
+then lays out the eco revision by the scripted ECO on the routed base
+(`make eco`) and proves each ECO netlist equal to the patched RTL
+(`make equivalence-eco`). The ECO fails on a router violation left after its
+reroutes or on more than 300 cells added or moved at a level.
 `make signoff` runs the sign-off command in full at every level and the flat
 timing, clock tree and IR budget scripts. `make test` runs only the model
 tests and unit testbenches. `make bench coverage mutants VARIANT=eco`,
