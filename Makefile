@@ -177,19 +177,75 @@ floorplan-check:
 bumps: final-engine
 	$(PYTHON) scripts/bump_sources.py build/engine/base/final/engine.def signoff/engine_bumps.toml
 
-# Every level in full, one after another because a whole run takes most of
-# the memory, then the project's own scripts for the targets that the
-# command does not measure
-SIGNOFF_SCRIPTS := scan-shift four-state targets flat-timing clock-tree-check
+# Both revisions of every level are built to GDS, and the six full runs go
+# side by side, each on its own cores and with its own folder in
+# build/signoff (LEVEL and LEVEL-eco). The netlist simulations and flat
+# timing run beside them on one thread; the targets, which read the
+# supply figures of the runs' reports, follow them.
+SIGNOFF_SCRIPTS     := scan-shift four-state targets flat-timing clock-tree-check
+SIGNOFF_ECO_SCRIPTS := scan-shift four-state
 
-signoff: flow
+SIGNOFF_CORES_engine      ?= 4
+SIGNOFF_CORES_slice       ?= 2
+SIGNOFF_CORES_pair_switch ?= 1
+
+signoff_name = $(1)$(if $(2),-$(2))
+signoff_run  = $(SIGNOFF) run signoff/$(1).toml $(if $(2),-D variant=$(2) )-j $(SIGNOFF_CORES_$(1)) \
+                 --out build/signoff/$(call signoff_name,$(1),$(2)) > build/signoff/$(call signoff_name,$(1),$(2)).log 2>&1
+
+SIGNOFF_SIDE_SCRIPTS := $(filter-out targets,$(SIGNOFF_SCRIPTS))
+
+# Called through a variable, so that make -n prints the runs and does not
+# start them
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
+# The summary counts the layouts' time from the start of make
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+SIGNOFF_START := $(shell date +%s)
+endif
+
+signoff: flow eco
+	@mkdir -p build/signoff
+	@start=$$(date +%s); runs=""; \
+	$(foreach level,$(LEVELS),$(foreach variant,base eco, \
+	  $(call signoff_run,$(level),$(filter eco,$(variant))) & runs="$$runs $(call signoff_name,$(level),$(filter eco,$(variant))):$$!";)) \
+	{ status=0; \
+	  for script in $(SIGNOFF_SIDE_SCRIPTS); do \
+	    $(SIGNOFF_MAKE) FLOW_THREADS=1 FLAT_THREADS=1 $$script > build/signoff/script-$$script.log 2>&1 \
+	      && echo "$$script: PASS" || { echo "$$script: FAIL"; status=1; }; \
+	  done; \
+	  for script in $(SIGNOFF_ECO_SCRIPTS); do \
+	    $(SIGNOFF_MAKE) FLOW_THREADS=1 VARIANT=eco $$script > build/signoff/script-$$script-eco.log 2>&1 \
+	      && echo "$$script, eco: PASS" || { echo "$$script, eco: FAIL"; status=1; }; \
+	  done; exit $$status; } > build/signoff/scripts.log 2>&1 & scripts=$$!; \
+	status=0; for run in $$runs; do wait $${run#*:} || status=1; done; \
+	wait $$scripts || status=1; \
+	$(SIGNOFF_MAKE) targets > build/signoff/script-targets.log 2>&1 \
+	  && echo "targets: PASS" >> build/signoff/scripts.log || { echo "targets: FAIL" >> build/signoff/scripts.log; status=1; }; \
+	$(SIGNOFF_MAKE) VARIANT=eco TARGET_REPORT=build/signoff/LEVEL-eco/report.json targets \
+	  > build/signoff/script-targets-eco.log 2>&1 \
+	  && echo "targets, eco: PASS" >> build/signoff/scripts.log || { echo "targets, eco: FAIL" >> build/signoff/scripts.log; status=1; }; \
+	echo; echo "Sign-off runs"; \
+	for run in $$runs; do \
+	  name=$${run%:*}; \
+	  printf '%-18s %s\n' "$$name" "$$(grep '^SIGNOFF ' build/signoff/$$name.log | tail -1 || echo 'no verdict line')"; \
+	  grep -q '^SIGNOFF ' build/signoff/$$name.log || status=1; \
+	done; \
+	echo; echo "Project scripts (logs in build/signoff/script-*.log)"; cat build/signoff/scripts.log; \
+	end=$$(date +%s); \
+	echo; echo "Layouts of both revisions $$(( (start - $(or $(SIGNOFF_START),$$start)) / 60 )) min, sign-off runs and scripts $$(( (end - start) / 60 )) min, total $$(( (end - $(or $(SIGNOFF_START),$$start)) / 60 )) min"; \
+	exit $$status
+
+# The base revision alone, one level after another
+.PHONY: signoff-base
+signoff-base: flow
 	@mkdir -p build/signoff
 	@status=0; for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level \
 	    > build/signoff/$$level.log 2>&1 || status=1; \
 	  tail -40 build/signoff/$$level.log; \
 	done; \
-	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || status=1; done; \
+	for script in $(SIGNOFF_SCRIPTS); do $(SIGNOFF_MAKE) $$script || status=1; done; \
 	exit $$status
 
 clean:

@@ -109,8 +109,14 @@ then lays out the eco revision by the scripted ECO on the routed base
 (`make eco`) and proves each ECO netlist equal to the patched RTL
 (`make equivalence-eco`). The ECO fails on a router violation left after its
 reroutes or on more than 300 cells added or moved at a level.
-`make signoff` runs the sign-off command in full at every level and the flat
-timing, clock tree and IR budget scripts. `make test` runs only the model
+`make signoff` builds both revisions of every level to GDS and runs the
+sign-off command in full on its six configurations side by side, each with
+its own folder in build/signoff (LEVEL and LEVEL-eco) and its own cores
+(SIGNOFF_CORES_LEVEL: 4 for each top, 2 for each slice, 1 for each pair
+switch). The scan shift, four-state, flat timing, clock tree and target
+scripts run with them, and a summary gives each run's verdict line and the
+time taken. `make signoff-base` runs the base revision alone, one level
+after another. `make test` runs only the model
 tests and unit testbenches. `make bench coverage mutants VARIANT=eco`,
 `make unit-test VARIANT=eco` and `make synth-LEVEL VARIANT=eco` run the eco
 revision from the patched copy that `make eco-source` writes to
