@@ -41,3 +41,28 @@ def test_lost_register_fails(tmp_path):
     assert result.returncode == 1
     assert "eco_patch: FAIL, 1 registers of the routed level are gone in the new netlist, such as r2" in result.stdout
     assert not out.exists()
+
+
+# Python seeds its string hashes afresh in every process. The gate order
+# decides ties between nets that can take the change, and a routed slice
+# once took a slower net than before from the same inputs.
+ORDER = """
+import sys
+sys.path.insert(0, sys.argv[1])
+import eco_patch
+library = eco_patch.read_liberty(sys.argv[3:])
+model = eco_patch.Model(eco_patch.read_dump(sys.argv[2]), library, "routed level")
+print(" ".join(model.order))
+"""
+
+
+def test_gate_order_ignores_hash_seed():
+    orders = set()
+    for seed in range(1, 6):
+        command = [sys.executable, "-c", ORDER, os.path.dirname(SCRIPT), os.path.join(CASES, "base_dump.txt"),
+                   *[os.path.join(LIBRARY, name) for name in LIBERTY]]
+        result = subprocess.run(command, capture_output=True, text=True, check=False,
+                                env=dict(os.environ, PYTHONHASHSEED=str(seed)))
+        assert result.returncode == 0, result.stderr
+        orders.add(result.stdout)
+    assert len(orders) == 1, orders

@@ -285,7 +285,7 @@ class Model:
         waiting = {}
         users = {}
         ready = []
-        for instance in logic:
+        for instance in sorted(logic):
             cell = self.library[design.cells[instance]]
             count = 0
             for pin in cell.inputs:
