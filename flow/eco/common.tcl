@@ -620,7 +620,10 @@ proc eco::run {level hold ignored} {
   set repaired [lsort -unique $repaired]
   if {$round > 3} {
     time_extracted $dir/repaired
-    worst_touched "after repair"
+    lassign [worst_touched "after repair"] setup hold
+    if {$setup < 0 || $hold < 0} {
+      utl::error FLW 966 "a path through the change still misses after three repair rounds: setup $setup ps, hold $hold ps"
+    }
   }
 
   # Fill and supplies
