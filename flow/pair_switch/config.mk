@@ -37,6 +37,12 @@ export MACRO_STRAP_PITCH   = 1.8
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
+# The rows of the 4 um channel between the register file columns met only
+# the core stripe at 22.9 um, so the clock buffers at their west end drew
+# their current through 3 um of M1 and M2 rail and one via stack (1.29 %
+# drop). A second pair of M5 stripes stands 0.3 um inside the channel.
+export CORE_CHANNEL_STRAPS = 19.1
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

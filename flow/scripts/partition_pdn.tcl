@@ -17,6 +17,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # dropped 1.2 % of the supply with 5.4 um of M1 and M2 rail between stripes
 set core_pitch [expr {[info exists ::env(CORE_STRAP_PITCH)] ? $::env(CORE_STRAP_PITCH) : 5.4}]
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $core_pitch -offset 0.3
+# A level may add stripe pairs on M5 at the given offsets from the core's
+# edge, where rows between macro columns meet only one regular stripe
+if {[info exists ::env(CORE_CHANNEL_STRAPS)]} {
+  foreach offset $::env(CORE_CHANNEL_STRAPS) {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_pitch \
+      -offset $offset -number_of_straps 1
+  }
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
