@@ -80,6 +80,30 @@ figures as the CI-style run of 5443afd.
      - output entries as separate registers (RTL, same netlist)
      - -16.7 / -8.6
      - as r9
+   * - r16
+     - north taps 9 to 27 ps early, root 4 ps early
+     - -10.8 / -5.6
+     - north taps 5 to 14 ps before the mean at FF
+   * - r17
+     - north tap 2 one padding step earlier
+     - +3.9 / -2.7
+     - north taps 5 to 17 ps before the mean at FF
+   * - r18
+     - host port registers on the north taps wherever placed
+     - -14.3 / +0.7, and a clock slew miss
+     - taps rebuilt
+   * - r19
+     - as r17 (r18 taken back)
+     - +3.9 / -2.7
+     - as r17
+   * - r20
+     - routed repair to 0 ps of setup and 1 ps of hold at the top
+     - +0.1 / -3.6
+     - as r17
+   * - r21
+     - as r17 (r20 taken back)
+     - +3.9 / -2.7
+     - as r17
 
 2 Causes and Fixes
 ==================
@@ -171,7 +195,7 @@ routed report lists such inputs and the routed check leaves them out. r4 has
 no router violation.
 
 2.8 Ready inputs, second step
-----------------------------
+-----------------------------
 
 With ready on the hold or load select of 512 flops (r5), dense_tready still
 missed by 152.5 ps. The dense and egress outputs now have two entries that
@@ -207,68 +231,124 @@ registers lies within 12 ps of the mean at both corners. Three host registers
 had sat at 706 ps behind a clock gate of the north strip whose registers lay
 far from it; a gate now hangs on the tap its registers are nearest.
 
+2.11 Estimated and routed spines
+--------------------------------
+
+Flat timing of r15 put the north taps' registers 9 to 24 ps after the flat
+mean at FF and 25 to 34 ps after it at SS, while the east taps, the root and
+the partitions lay within 9 ps of it. The top's own registers (root and
+taps) are the mean that the top's port budgets count from, so the host input
+registers were captured late at FF, their hold padding grew, and setup at SS
+failed on the same paths (-16.7 ps setup, -8.6 ps hold). Timing the same
+database at the tree step, at global routing and after extraction showed
+that the trees below each tap matched their estimate within 2 ps, and that
+the north spine's routed delay exceeded its placement estimate by 1, 12, 14
+and 19 ps at its four taps, while the east spine came in under its own.
+
+The balance step now sets each north tap ahead of the latest group by that
+excess and one padding step more (13, 24, 29 and 31 ps), and the root by
+4 ps. In r17 the north taps came 5 to 17 ps before the flat mean at FF, the
+dense outputs and the host data inputs met setup and hold, and routed setup
+at the top is +3.9 ps. One endpoint is left: host_tvalid into
+u_host_ingress.port_valid_q, a register of the root's tree 24 ps after the
+mean at FF, misses hold by 2.7 ps with 11.9 ps of setup at SS. Hanging the
+host port registers on the north taps wherever they are placed (r18) rebuilt
+the taps' trees, broke a clock buffer's slew limit and cost 14 ps of setup.
+A routed repair aimed at 1 ps of hold with no setup margin (r20) still left
+the endpoint, at -3.6 ps. Both were taken back.
+
+The top-level sessions time the partitions through their views, so the mean
+of the port budgets counts the top's registers only. The sign-off command
+times the top the same way, while the project's flat timing counts every
+register of the hierarchy. Flat timing of r17 gives -3.8 ps of setup at
+SS (host data and peer data inputs) and +0.2 ps of hold at FF.
+
 3 Result
 ========
 
-Run r11 is the layout of commit 4ade670 (make flow at 8 threads). Routed
-timing is from flow/scripts/report_final.tcl, flat timing and the clock
-figures from make flat-timing clock-tree-check on r9, which r11 repeats
-exactly, and the netlist runs and equivalence from make scan-shift
-four-state equivalence on r11.
+Run r21 is the layout of commit 241647c (make flow at 8 threads), which
+repeats r17 exactly; r11 is the layout of commit 4ade670. Routed timing is
+from flow/scripts/report_final.tcl, flat timing and the clock figures from
+make flat-timing clock-tree-check (r11's from r9, which r11 repeats), and the
+netlist runs and equivalence from make scan-shift four-state equivalence.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Item
      - r1
      - r11
+     - r21
      - Limit
    * - slice setup SS / hold FF, routed
      - +12.1 / +6.3 ps
      - +3.3 / +3.6 ps
+     - +3.3 / +3.6 ps
      - 0
+
    * - pair switch setup SS / hold FF, routed
      - +4.7 / +3.1 ps
      - +2.0 / +8.1 ps
+     - +2.0 / +8.1 ps
      - 0
+
    * - top setup SS / hold FF, routed
      - -86.2 / +0.8 ps
      - -3.7 / -17.0 ps
+     - +3.9 / -2.7 ps
      - 0
+
    * - top recovery at SS, rst_n
      - -20.7 ps
      - met (+617.7 ps in r4)
+     - met (+617.7 ps)
      - 0
+
    * - router violations at the top
      - 1
      - 0
      - 0
+     - 0
+
    * - flat setup SS func, hold SS / FF
      - -102.3 / +6.0 / +3.1 ps
      - -5.0 / +1.7 / -17.4 ps
+     - -3.8 / +12.4 / +0.2 ps
      - 0
+
    * - insertion from the clk pin, SS
      - 704.0 ps
      - 671.2 ps
+     - 666.1 ps
      - 645 ps
+
    * - skew across the hierarchy, SS / FF
      - 95.4 / 53.8 ps
      - 58.8 / 53.7 ps
+     - 67.4 / 59.6 ps
      - 120 ps
+
    * - skew within the pair switch, SS
      - 68.6 ps
      - 58.8 ps
+     - 58.8 ps
      - 60 ps
+
    * - skew within a slice, SS
      - 24.7 ps
      - 27.5 ps
+     - 27.5 ps
      - 60 ps
+
    * - port registers from their mean, SS / FF
      - 27.4 / 16.2 ps
      - 24.0 / 24.3 ps
+     - 30.8 / 22.2 ps
      - 30 ps
+
    * - scan shift, four-state, equivalence
+     - pass
      - pass
      - pass
      - pass
@@ -295,15 +375,15 @@ and 13 of 13 items).
 4 Open
 ======
 
-The host data inputs miss setup at SS by up to 16.7 ps and hold at FF by up
-to 8.6 ps on the same paths (r15). Inside the port the
-budget leaves 320 ps, less 20 ps of uncertainty, the setup time and the 5 %
-derate on a 600 ps tree from both launch and capture, and the hold padding
-that FF needs costs about twice its delay at SS; with the port registers up
-to 24 ps from the mean, no common window is left for the worst bits. The
-insertion is 671.2 ps against 645 ps, set by the pair switch's own tree (up
-to 340 ps) behind about 330 ps of trunk and H-tree. The flat margins of 10 ps
-of setup and 5 ps of hold are not met: slice setup +3.3 ps, pair switch
+In r21 the top meets setup at SS (+3.9 ps) and misses hold at FF by
+2.7 ps at one endpoint, host_tvalid into port_valid_q, which sits on the
+root's tree 24 ps after the mean (Section 2.11). Flat timing misses setup at
+SS by 3.8 ps on host and peer data inputs, whose budgets there count from
+the mean of every register of the hierarchy rather than the top's own. The host port
+registers lead the flat mean by 30.8 ps at SS against the 30 ps of the
+project's clock check. The insertion is 666.1 ps against 645 ps, set by the
+pair switch's own tree (up to 340 ps) behind about 330 ps of trunk and
+H-tree. The flat margins of 10 ps of setup and 5 ps of hold are not met: slice setup +3.3 ps, pair switch
 +2.0 ps (hold-padded port inputs), the top as above. The slice lost 9 ps of
 routed setup between r1 and r5 with only the scan output buffer changed,
 which shows how far layout noise reaches at this density.
