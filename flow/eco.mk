@@ -42,18 +42,18 @@ done
 cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_dir,$(1))/final/$(1).sdc
 endef
 
-eco-slice: $(call level_dir,slice)/final/slice.odb $(ECO_NETLIST_slice)
+eco-slice: final-slice $(ECO_NETLIST_slice)
 	$(call eco_session,slice,$(call level_dir,slice)/final/slice.odb)
 	cd $(call eco_dir,slice)/final && \
 	  $(PYTHON) $(PROJECT_DIR)/flow/scripts/gds_cell_names.py $(call eco_results,slice)/6_final.gds slice.gds slice
 
 # The top's odb holds the slice master of the base abstract, so its session
 # starts from the routed DEF and reads the ECO abstracts
-eco-engine: $(call level_dir,engine)/final/engine.def eco-views-slice eco-views-pair_switch $(ECO_NETLIST_engine)
+eco-engine: final-engine eco-views-slice eco-views-pair_switch $(ECO_NETLIST_engine)
 	$(call eco_session,engine,$(call level_dir,engine)/final/engine.def)
 
 # The change leaves the pair switch as it is
-eco-pair_switch: $(call level_dir,pair_switch)/final/pair_switch.odb $(ECO_NETLIST_pair_switch)
+eco-pair_switch: final-pair_switch $(ECO_NETLIST_pair_switch)
 	mkdir -p $(call eco_dir,pair_switch)/final
 	for kind in v odb sdc gds; do \
 	  cp $(call level_dir,pair_switch)/final/pair_switch.$$kind $(call eco_dir,pair_switch)/final/; \
