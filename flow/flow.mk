@@ -33,9 +33,8 @@ BLOCK_LIBS_pair_switch_eco :=
 BLOCK_LIBS_engine_eco      := $(BUILD_DIR)/slice/eco/views/slice_slow.lib \
                               $(BUILD_DIR)/pair_switch/eco/views/pair_switch_slow.lib
 
-$(BLOCK_LIBS_engine_eco):
-	@echo "$@ is written by the layout ECO of its partition"
-	@false
+$(BUILD_DIR)/slice/eco/views/slice_slow.lib: | eco-views-slice
+$(BUILD_DIR)/pair_switch/eco/views/pair_switch_slow.lib: | eco-views-pair_switch
 
 VARIANT ?= base
 
