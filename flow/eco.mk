@@ -78,7 +78,7 @@ eco-views-pair_switch: eco-pair_switch
 # -----------------------------------------------------------------------------
 # Routed timing and cell counts
 # -----------------------------------------------------------------------------
-$(addprefix eco-report-,$(FLOW_LEVELS)): eco-report-%:
+$(addprefix eco-report-,$(FLOW_LEVELS)): eco-report-%: eco-%
 	for corner in slow fast; do \
 	  cd $(call eco_dir,$*)/final && LEVEL=$* CORNER_NAME=$$corner PARTITION_VARIANT=eco \
 	    FINAL_ODB=$(call eco_dir,$*)/final/$*.odb SDC_FILE=$(PROJECT_DIR)/constraints/$*_func.sdc \
@@ -86,7 +86,7 @@ $(addprefix eco-report-,$(FLOW_LEVELS)): eco-report-%:
 	done
 
 # At most 300 cells of each level may be added or moved
-eco-cells:
+eco-cells: $(addprefix eco-,$(FLOW_LEVELS))
 	@status=0; for level in $(FLOW_LEVELS); do \
 	  $(PYTHON) $(PROJECT_DIR)/scripts/eco_cells.py $(call level_dir,$$level)/final/$$level.def \
 	    $(call eco_dir,$$level)/final/$$level.def --limit 300 || status=1; \
