@@ -359,32 +359,32 @@ paths and the fixes.
      - n/a
      - n/a
      - closure
-   * - 25b248a
+   * - c3acc07
      - slice
      - ECO, routed
-     - 3.3
+     - +3.3
      - 0
      - 3.6
      - n/a
      - 0
      - n/a
      - eco
-   * - 25b248a
+   * - c3acc07
      - pair_switch
      - ECO, routed
-     - 6.9
+     - +2.0
      - 0
-     - 3.1
+     - 8.1
      - n/a
      - 0
      - n/a
      - eco
-   * - 25b248a
+   * - c3acc07
      - engine
      - ECO, routed
-     - -45.1
-     - -13,941
-     - -0.1
+     - -14.7
+     - -1,085
+     - -7.3
      - n/a
      - 0
      - n/a

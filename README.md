@@ -22,8 +22,11 @@ clock insertion is 671.2 ps against 645 ps, and the pair switch's last
 sign-off run failed its IR share (1.29 %) and one port skew (32.4 ps against
 32 ps) after its clock tree was rebuilt (runs/closure.rst, signoff/pending).
 The late change (the CREDIT_FLOOR register) is written as a patch in eco/ and
-passes the bench, coverage and mutant checks at every level on RTL; its layout
-ECO scripts are in flow/eco and have not been signed off.
+passes the bench, coverage and mutant checks at every level on RTL. Its layout
+is a scripted ECO on the routed base (`make eco`, Late Change Layout ECO Run),
+proved equal to the patched RTL at every level, with 55, 0 and 128 cells added
+or moved in the slice, the pair switch and the top. The eco revision has had
+no full sign-off run.
 
 ## Targets and measured results
 
@@ -57,10 +60,11 @@ names.
 | ECO revision on RTL: bench, throughput, latency | as the base | 16 of 16 bench items at the top, 15 of 15 at each partition; 32.0 elements per cycle at floor 7; 20 cycles | bench check with -D variant=eco, a6171b7 |
 | ECO revision: coverage | 90 % of lines and branches | engine 99.8 % and 99.4 %, slice 99.8 % and 99.7 %, pair_switch 100 % | coverage check with -D variant=eco, a6171b7 |
 | ECO revision: mutants | 85 % of 30, 70 % of 20 in control logic | engine 96.7 % and 90 %, slice 90 % and 90 %, pair_switch 86.7 % and 95 % | mutant check with -D variant=eco, a6171b7 |
-| ECO size | at most 300 cells added or moved per partition and in the top | not built; synthesis of the patched RTL adds 89 cells and 27 registers to the top's own logic and 3 registers to the slice | runs/credit_floor_eco.rst |
-| Equivalence of routed netlists and RTL | proved | proved at all three levels | make equivalence, r11 |
-| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels | make scan-shift four-state, r11 |
-| Sign-off | SIGNOFF PASS at every level, both revisions | slice SIGNOFF PASS (5443afd); pair_switch SIGNOFF PASS on 5443afd, FAIL on ir and clocks on d64660f (runs/signoff/pair_switch.txt); engine: on the layout of 4ade670 every check that finished passed but slack and one port buffer (fixed since), and its drc, levels and record had not finished; no full run of the top on r15; the eco revision has had its RTL checks only | signoff run, 5443afd and r4 |
+| ECO size | at most 300 cells added or moved per partition and in the top | slice 55, pair_switch 0, engine 128 | make eco-cells, c3acc07 (Late Change Layout ECO Run, Section 4) |
+| ECO routed timing | as the base | slice +3.3 ps, pair_switch +2.0 ps, engine -14.7 ps at SS; hold at FF +3.6 ps, +8.1 ps, -7.3 ps (the base's host input misses) | routed timing, c3acc07 |
+| Equivalence of routed netlists and RTL | proved | proved at all three levels; the ECO netlists against the patched RTL too | make equivalence, r11; make equivalence-eco, c3acc07 |
+| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels, also on the ECO layouts | make scan-shift four-state, r11; VARIANT=eco, c720495 |
+| Sign-off | SIGNOFF PASS at every level, both revisions | slice SIGNOFF PASS (5443afd); pair_switch SIGNOFF PASS on 5443afd, FAIL on ir and clocks on d64660f (runs/signoff/pair_switch.txt); engine: on the layout of 4ade670 every check that finished passed but slack and one port buffer (fixed since), and its drc, levels and record had not finished; no full run of the top on r15; the eco revision has had its RTL checks and the frozen, equiv and electrical groups, which passed at every level | signoff run, 5443afd and r4; eco groups on c3acc07 (Late Change Layout ECO Run, Section 6) |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). Three
 changes followed from the top's sign-off run and its layouts (commits 5c0b0a9,
@@ -108,7 +112,8 @@ netlist simulations, and the utilization, channel, SLVT and pin targets. It
 then lays out the eco revision by the scripted ECO on the routed base
 (`make eco`) and proves each ECO netlist equal to the patched RTL
 (`make equivalence-eco`). The ECO fails on a router violation left after its
-reroutes or on more than 300 cells added or moved at a level.
+reroutes, on a path through the change that still misses after three repair
+rounds, or on more than 300 cells added or moved at a level.
 `make signoff` builds both revisions of every level to GDS and runs the
 sign-off command in full on its six configurations side by side, each with
 its own folder in build/signoff (LEVEL and LEVEL-eco) and its own cores
