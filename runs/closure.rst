@@ -263,6 +263,115 @@ times the top the same way, while the project's flat timing counts every
 register of the hierarchy. Flat timing of r17 gives -3.8 ps of setup at
 SS (host data and peer data inputs) and +0.2 ps of hold at FF.
 
+2.12 Supply drop and skew in the pair switch
+--------------------------------------------
+
+The pair switch's sign-off run on d64660f failed ir and one port skew item,
+and a rebuild of cc1325a at 4 threads gave the same figures (signoff run
+--only ir,clocks). The worst drop sat at clock leaf buffers at the west end
+of the rows in the 4 um channel between the two register file columns.
+Those rows met only the core stripe pair at 22.9 um, so about 80 uA ran
+through 2.8 um of M1 and M2 rail and one M2 to M5 via stack, as the solver's
+current file shows:
+
+::
+
+    M2,20.4390,382.5900,M2,20.6550,382.5900,4.600e-05
+    M1,20.4390,382.5900,M1,20.6550,382.5900,3.386e-05
+    M2,23.0310,382.5900,M3,23.1720,382.5900,9.186e-05
+
+The stronger tree of commit f40fc8d made this visible, but the older tree
+already stood at 0.99 %. A second M5 stripe pair now stands 0.3 um inside
+the channel (commit e0fa90c). Its routed layout passed ir and port skew, but
+the sign-off skew over all registers rose from 52.3 to 62.5 ps. The late
+end was ten registers of u_egress_buffer_1.gen_stage[0], whose 49 registers
+lie over 200 um behind one clock gate, with an 83 um net from the gate to a
+leaf buffer. The tree was then built with leaf clusters of at most 20 um
+(f99a415, a commit of the working tree), which took that skew to 54.2 ps.
+That tree is not in this revision: the release build had been started on
+e0fa90c, and its pair switch keeps the 62.5 ps.
+
+Each tree variant was first judged at the tree and global-route stages, as
+the table below shows (flow reports, on the placement with the channel
+stripes but for the first row). The 12 um clusters added too many buffers,
+the 20 ps bound gave the worst setup at global route, and a 40 um limit on
+the distance between tree cells raised the latency by 90 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Tree
+     - Latency, skew, leaf buffers
+     - Registers apart, by the timer
+     - Setup at global route
+   * - as f40fc8d, without channel stripes
+     - 270.4-286.3 ps, 15.9 ps, 460
+     - 57.6 ps
+     - +5.4 ps
+   * - as f40fc8d
+     - 235.6-258.0 ps, 22.4 ps, 489
+     - 62.6 ps
+     - -13.9 ps
+   * - leaf clusters within 20 um
+     - 254.4-270.5 ps, 16.1 ps, 790
+     - 58.3 ps
+     - -8.5 ps
+   * - leaf clusters within 12 um
+     - 277.9-294.4 ps, 16.5 ps, 1,318
+     - 61.3 ps
+     - -0.8 ps
+   * - skew bound 20 ps
+     - 251.2-266.9 ps, 15.7 ps, 439
+     - 58.9 ps
+     - -23.1 ps
+   * - 40 um between tree cells
+     - 334.2-345.0 ps, 10.8 ps, 436
+     - 63.6 ps
+     - not run
+
+The three routed layouts were made by make final-pair_switch
+report-pair_switch (4 minutes each at 4 threads) and judged by signoff run
+--only ir,clocks (cc1325a) or --only ir,clocks,slack,electrical,drc (24
+minutes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Item
+     - cc1325a
+     - e0fa90c
+     - f99a415
+     - Limit
+   * - static drop VDD / VSS
+     - 1.29 / 1.10 %
+     - 0.81 / 0.79 %
+     - 0.81 / 0.79 %
+     - 1 %
+   * - port registers from their mean, SS
+     - 32.4 ps
+     - 24.8 ps
+     - 30.1 ps
+     - 32 ps
+   * - skew over all registers, SS
+     - 52.3 ps
+     - 62.5 ps
+     - 54.2 ps
+     - 60 ps
+   * - routed setup SS / hold FF
+     - +2.0 / +8.1 ps
+     - +11.8 / +8.1 ps
+     - +13.0 / +8.0 ps
+     - 0
+
+The worst drop is now at the register files (5.7 mV on VDD, from the 1.5 mW
+given to each), and the worst standard cell drops 3.5 mV. The slack,
+electrical and drc checks passed on both new layouts; drc ran its deck on 40
+of the 200 windows, as it does by default. Flat skew across the hierarchy
+(make clock-tree-check) was not rerun, because the top was not rebuilt on
+the new pair switch.
+
 3 Result
 ========
 
@@ -368,7 +477,8 @@ The run of the top on d64660f stopped after its rtl check could not read the
 two-entry outputs as registers (fixed in the following commit). The pair
 switch's run on d64660f failed ir (1.29 % on VDD, 1.10 % on VSS against the
 1 % share) and one port skew (32.4 ps against 32 ps); its new tree's stronger
-buffers sit at the worst drop points (runs/signoff/pair_switch.txt). On the
+buffers sit at the worst drop points (runs/signoff/pair_switch.txt). Both
+pass on the layout of e0fa90c (Section 2.12). On the
 layout of r15, a run of the top with --only rtl,electrical passed both (6 of 6
 and 13 of 13 items).
 
