@@ -359,6 +359,16 @@ proc eco::touch_changed {before} {
   return $changed
 }
 
+# A cell that repair may size: it has a timing view and is no register.
+# The top's partitions are timed as views too, so macros are left out.
+proc eco::is_logic {cell} {
+  set master [get_lib_cells -quiet -of_objects $cell]
+  if {$master eq ""} {
+    return 0
+  }
+  return [expr {![get_property $cell is_macro] && ![get_property $master is_sequential]}]
+}
+
 # Logic cells and nets on the setup paths through the change that miss the
 # margin, and the other logic cells on those nets, whose size sets their
 # load. The new cells alone could not mend the slice, where the change joins
@@ -376,7 +386,7 @@ proc eco::late_path_objects {margin} {
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       set cell [get_cells -quiet -of_objects $pin]
-      if {$cell ne "" && ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      if {$cell ne "" && [eco::is_logic $cell]} {
         dict set cells [get_full_name $cell] 1
       }
       set net [get_nets -quiet -of_objects $pin]
@@ -387,7 +397,7 @@ proc eco::late_path_objects {margin} {
   }
   foreach name [dict keys $nets] {
     foreach cell [get_cells -quiet -of_objects [get_nets $name]] {
-      if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      if {[eco::is_logic $cell]} {
         dict set cells [get_full_name $cell] 1
       }
     }
