@@ -20,10 +20,10 @@ orfs_eco = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
            $(call flow_netlist,$(1),$(call eco_results,$(1)))
 
 .PHONY: eco eco-slice eco-pair_switch eco-engine eco-views-slice eco-views-pair_switch \
-        $(addprefix eco-report-,$(FLOW_LEVELS)) eco-cells
+        $(addprefix eco-report-,$(FLOW_LEVELS)) eco-cells eco-change
 
 eco: flow eco-slice eco-pair_switch eco-views-slice eco-views-pair_switch eco-engine \
-     eco-report-slice eco-report-pair_switch eco-report-engine eco-cells
+     eco-report-slice eco-report-pair_switch eco-report-engine eco-cells eco-change
 
 # -----------------------------------------------------------------------------
 # Sessions
@@ -90,4 +90,12 @@ eco-cells: $(addprefix eco-,$(FLOW_LEVELS))
 	@status=0; for level in $(FLOW_LEVELS); do \
 	  $(PYTHON) $(PROJECT_DIR)/scripts/eco_cells.py $(call level_dir,$$level)/final/$$level.def \
 	    $(call eco_dir,$$level)/final/$$level.def --limit 300 || status=1; \
+	done; exit $$status
+
+# A path through the change that misses setup or hold fails unless
+# signoff/pending lists it; the pair switch takes no change
+eco-change: eco-slice eco-engine
+	@status=0; for level in slice engine; do \
+	  $(PYTHON) $(PROJECT_DIR)/scripts/check_eco_change.py $$level \
+	    $(call eco_dir,$$level)/patch/change_slack.txt || status=1; \
 	done; exit $$status

@@ -535,19 +535,6 @@ proc eco::touched_pins {} {
   return $objects
 }
 
-proc eco::worst_all {} {
-  set worst {1e9 1e9}
-  foreach corner {slow fast} {
-    foreach delay {max min} index {0 1} {
-      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
-      if {$path ne ""} {
-        lset worst $index [expr {min([lindex $worst $index], [get_property $path slack])}]
-      }
-    }
-  }
-  return $worst
-}
-
 proc eco::worst_touched {{label ""}} {
   set pins [touched_pins]
   set worst {1e9 1e9}
@@ -612,13 +599,6 @@ proc eco::run {level hold ignored} {
   set_propagated_clock [all_clocks]
   source $::env(FASTROUTE_TCL)
 
-  # The base's own worst slack on extracted wires. A path through the change
-  # may end no worse than the worst path of the base: the top's base misses
-  # setup at host_tready, whose cone the change's stall reaches.
-  time_extracted $dir/base
-  lassign [worst_all] base_setup base_hold
-  puts "eco: base worst setup $base_setup, hold $base_hold"
-
   # Edits, with the fillers out and the global routes open
   take_fillers
   global_route -start_incremental
@@ -653,9 +633,17 @@ proc eco::run {level hold ignored} {
   if {$round > 3} {
     time_extracted $dir/repaired
     lassign [worst_touched "after repair"] setup hold
-    if {$setup < min(0, $base_setup) || $hold < min(0, $base_hold)} {
-      utl::error FLW 966 "a path through the change still misses after three repair rounds: setup $setup ps, hold $hold ps (base $base_setup, $base_hold)"
-    }
+  }
+
+  # A path through the change that still misses is written down for the
+  # ECO check, which fails on it unless signoff/pending lists it, and the
+  # layout is written so that its other checks still run
+  set slack_file [open $dir/change_slack.txt w]
+  puts $slack_file "setup $setup"
+  puts $slack_file "hold $hold"
+  close $slack_file
+  if {$setup < 0 || $hold < 0} {
+    utl::warn FLW 966 "a path through the change still misses after three repair rounds: setup $setup ps, hold $hold ps"
   }
 
   # Fill and supplies
