@@ -405,8 +405,9 @@ took 6 s. The ECO revision's views have not been built.
 =============
 
 The design is not signed off. The items in the table below are open, each
-with the run that measured it. Run r9 and r15 are described in Closure of the
-Top, Section 1, and the sign-off runs in its Section 3.1.
+with the run that measured it. The release build is the layout that make
+signoff built from a clean clone (Release Build Run, Section 1), and the
+layout ECO is described in Late Change Layout ECO Run.
 
 .. list-table::
    :header-rows: 1
@@ -417,46 +418,44 @@ Top, Section 1, and the sign-off runs in its Section 3.1.
      - Limit
      - Run
    * - setup of the top at SS
-     - -16.7 ps at host data inputs, -14.5 ps at one dense_tdata output
+     - -5.0 ps at 44 peer data inputs (sign-off); the flow's report reads
+       -24.4 ps at host_tready
      - met
-     - routed timing, r15
+     - release build
    * - hold of the top at FF
-     - -8.6 ps at host data inputs
+     - met (+2.6 ps in the flow's report)
      - met
-     - routed timing, r15
+     - release build
    * - flat setup at SS, func
-     - -5.0 ps at host input and dense entry paths
+     - -14.0 ps at port paths
      - met
-     - make flat-timing, r9
+     - make flat-timing, release build
    * - flat hold at FF, func and shift
-     - -17.4 ps at host data inputs
+     - -4.8 ps at host data inputs
      - met
-     - make flat-timing, r9
+     - make flat-timing, release build
    * - core-clock insertion
-     - 671.2 ps at SS
+     - 668.4 ps at SS
      - 645 ps
-     - make clock-tree-check, r9
-   * - pair switch IR drop
-     - 1.29 % on VDD, 1.10 % on VSS
-     - 1 %
-     - sign-off run of the layout of d64660f
-   * - pair switch port skew
-     - 32.4 ps at 3 of 7,489 port registers
-     - 32 ps
-     - sign-off run of the layout of d64660f
-   * - sign-off of the top
-     - no full run on r15
+     - make clock-tree-check, release build
+   * - skew within the pair switch, flat
+     - 65.8 ps at SS
+     - 60 ps
+     - make clock-tree-check, release build
+   * - port registers from the flat mean
+     - 30.4 ps at SS
+     - 30 ps
+     - make clock-tree-check, release build
+   * - ECO top, setup through the change
+     - -22.8 ps at SS (routed top -37.1 ps)
+     - met
+     - make eco, release build
+   * - sign-off
+     - SIGNOFF_ROWS
      - SIGNOFF PASS
-     - none
-   * - ECO revision
-     - RTL checks pass, and the layout ECO, its cell count, equivalence,
-       timing, views and sign-off have not been run
-     - SIGNOFF PASS
-     - bench, coverage and mutant checks of commit a6171b7
+     - Release Build Run
 
-The host data inputs have no common window for setup at SS and hold at FF
-inside their budget. Going by r15, they would meet both if the integration
-delivered host data within 303 ps of the mean arrival at SS and no sooner
-than 9 ps after it at FF, and one dense_tdata bit would meet setup with
-305 ps outside in place of 320 ps. These are estimates from the slack of one
-run, not a new budget.
+The host and peer data inputs are bound by hold at FF and setup at SS on the
+same paths. Going by the sign-off run of the release build, the peer data
+inputs would meet setup with 251 ps of outside delay in place of 256 ps. This
+is an estimate from one run, not a new budget.

@@ -1,0 +1,80 @@
+===================
+Release Build Run
+===================
+
+1 Run
+=====
+
+The release build was made by ``make signoff`` in a new clone of commit
+f2b5e4e with an empty build folder, at the flow's 8 threads. It built the
+base layouts of the three levels in 10 min 39 s and the slice's ECO, and then
+stopped in the top's ECO session, on STA-2200 inside the repair's late-path
+search (a cell without a timing view). After that fix (commit a101ede) a
+second ``make signoff`` in the same folder stopped on the session's own check
+of the paths through the change (FLW-966, setup -22.8 ps at SS after three
+repair rounds). The check was then turned into a figure that ``make eco``
+judges against signoff/pending (commit 980e49a), and the miss was listed
+(engine-eco-change-setup). Later commits change records, checks and the ECO
+session's log lines only, so the base layouts of the release build are
+those of the last commit.
+
+The six sign-off runs were started side by side. The top's base run was
+killed by the kernel for memory after 10 minutes, while the two partitions'
+base and ECO runs and the top's ECO layout ran beside it (47 GB in all), and
+the ECO runs were stopped. The base runs were then made one per level,
+started by hand with the commands that ``make signoff`` uses:
+
+::
+
+    signoff run signoff/LEVEL.toml -j N --out build/signoff/LEVEL
+
+with N = 6 for the top, 4 for the slice and 3 for the pair switch. The ECO
+layouts were made by ``make eco equivalence-eco`` at 8 threads in the same
+folder, and the ECO sign-off runs followed as memory allowed (Section 3).
+
+2 Base Revision
+===============
+
+BASE_RESULTS
+
+3 ECO Revision
+==============
+
+ECO_RESULTS
+
+4 Project Scripts
+=================
+
+The project's scripts ran on the release build as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Script
+     - Result
+     - Verdict
+   * - make flat-timing
+     - setup at SS in func -14.0 ps (host and peer port paths), met in shift
+       and at FF; hold at FF -4.8 ps (host inputs), +14.5 ps at SS
+     - open (listed)
+   * - make clock-tree-check
+     - insertion 668.4 ps against 645 ps; skew across the hierarchy 91.9 ps
+       (SS) and 66.5 ps (FF); within the pair switch 65.8 ps at SS against
+       60 ps; slices 27.5 ps; port registers 30.4 ps from the flat mean at SS
+       against 30 ps, 25.9 ps at FF
+     - fail (listed)
+   * - make scan-shift four-state
+     - every chain shifts at every level, no control output unknown after
+       reset
+     - pass
+   * - make routed-checks placed-slack
+     - routed: slice +3.3 / +3.6 ps, pair switch +11.8 / +8.1 ps, top
+       -24.4 ps setup at host_tready alone, +2.6 ps hold; 0 router
+       violations; placed WNS slice -4.7 ps, top -83.4 ps
+     - open (listed)
+
+5 Verdict
+=========
+
+VERDICT
