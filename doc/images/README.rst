@@ -9,8 +9,7 @@ with the supply wires left out, and was written by::
     make routed-picture-LEVEL
 
 which runs ``flow/scripts/picture.tcl`` in OpenROAD on
-``build/LEVEL/base/final/LEVEL.def``. The top's and the pair switch's come
-from the release build of commit f2b5e4e, the slice's from the CI-style run of
-commit 5443afd, whose slice layout the release build leaves unchanged. The images ``LEVEL_placed.png`` (``make picture-LEVEL``, on
+``build/LEVEL/base/final/LEVEL.def``. They come from the release build of
+commit f2b5e4e. The images ``LEVEL_placed.png`` (``make picture-LEVEL``, on
 the placed DEF) come from the placement run of the CI flow at commit 86ea513,
 with the earlier 500.04 x 417.15 um top.

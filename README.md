@@ -39,9 +39,9 @@ runs/closure.rst, before the pair switch's channel stripes.
 | --- | --- | --- | --- |
 | Core clock, setup at SS, routed | 640 ps, met | slice +3.3 ps, pair_switch +11.8 ps, engine -24.4 ps at host_tready alone (open) | report_final, release build |
 | Hold at FF, routed | met | slice +3.6 ps, pair_switch +8.1 ps, engine +2.6 ps | report_final, release build |
-| Flat timing across the hierarchy | met at SS and FF, both modes | FLAT_FIGURES | make flat-timing, release build |
-| Core-clock insertion from the clk pin | at most 645 ps | INSERTION_FIGURE | make clock-tree-check, release build |
-| Skew across the hierarchy, within a partition | 120 ps, 60 ps | SKEW_FIGURES | make clock-tree-check, release build |
+| Flat timing across the hierarchy | met at SS and FF, both modes | setup at SS in func -14.0 ps (open), met in shift and at FF; hold +14.5 ps at SS, -4.8 ps at FF (open) | make flat-timing, release build |
+| Core-clock insertion from the clk pin | at most 645 ps | 668.4 ps at SS (open) | make clock-tree-check, release build |
+| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 91.9 ps across at SS; slices 27.5 ps, pair switch 65.8 ps at SS (open); port registers 30.4 ps from the flat mean at SS against 30 ps (open) | make clock-tree-check, release build |
 | Static IR drop | 1 % in a partition, 2 % at the top | pair_switch 0.81 % (1.29 % before its channel stripes); others in the sign-off runs below | sign-off ir, e0fa90c |
 | Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) | engine_tb +test=workload |
 | LANES | 4 to 8 | 8 | are_pkg.sv |
@@ -56,10 +56,10 @@ runs/closure.rst, before the pair switch's channel stripes.
 | Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | slice 90 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, 9b0b13e and a15fed5 |
 | ECO revision on RTL: bench, throughput, latency | as the base | 16 of 16 bench items at the top, 15 of 15 at each partition; 32.0 elements per cycle at floor 7; 20 cycles | bench check with -D variant=eco, a6171b7 |
 | ECO revision: coverage and mutants | as the base | engine 99.8 % and 99.4 %, mutants 96.7 % and 90 %; slice and pair_switch as the base | -D variant=eco, a6171b7 |
-| ECO size | at most 300 cells added or moved per level | ECO_CELLS | make eco, release build |
-| ECO timing through the change | met | ECO_TIMING | make eco, release build |
-| Equivalence with the RTL | proved | base proved at all three levels (r21); ECO EQUIVALENCE_ECO | make equivalence, equivalence-eco |
-| Scan shift and four-state runs | every chain shifts, no unknown control output | NETSIM_FIGURES | make scan-shift four-state |
+| ECO size | at most 300 cells added or moved per level | slice 55, pair_switch 0 (unchanged), engine 123 | make eco, release build |
+| ECO timing through the change | met | slice +6.0 ps setup, +13.6 ps hold through the change; engine -22.8 ps setup at SS (open), +1.7 ps hold; routed ECO top -37.1 ps setup, +2.6 ps hold | make eco, release build |
+| Equivalence with the RTL | proved | base proved at all three levels (r21); ECO proved at all three levels | make equivalence, equivalence-eco |
+| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels of the base (release build); the eco revision passed on the earlier base (runs/eco.rst) | make scan-shift four-state |
 | Sign-off | SIGNOFF PASS at every level, both revisions | SIGNOFF_FIGURES | runs/release.rst |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). Three
