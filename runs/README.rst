@@ -359,6 +359,116 @@ paths and the fixes.
      - n/a
      - n/a
      - closure
+   * - r15 (4cd2fb5)
+     - engine
+     - routed
+     - -16.7
+     - -1,411
+     - -8.6
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - r16 (working tree)
+     - engine
+     - routed
+     - -10.8
+     - -53
+     - -5.6
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - r17 = r19 = r21 (241647c)
+     - engine
+     - routed
+     - +3.9
+     - 0
+     - -2.7
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - r18 (working tree)
+     - engine
+     - routed
+     - -14.3
+     - -4,648
+     - +0.7
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - r20 (working tree)
+     - engine
+     - routed
+     - +0.1
+     - 0
+     - -3.6
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - r21 (241647c)
+     - hierarchy
+     - flat timing
+     - -3.8
+     - n/a
+     - +0.2
+     - n/a
+     - n/a
+     - n/a
+     - closure
+   * - release build (f2b5e4e)
+     - slice
+     - routed
+     - +3.3
+     - 0
+     - +3.6
+     - n/a
+     - 0
+     - n/a
+     - release
+   * - release build (f2b5e4e)
+     - pair_switch
+     - routed
+     - +11.8
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - n/a
+     - release
+   * - release build (f2b5e4e)
+     - engine
+     - routed
+     - -24.4
+     - -24
+     - +2.6
+     - n/a
+     - 0
+     - n/a
+     - release
+   * - release build (f2b5e4e)
+     - hierarchy
+     - flat timing
+     - -14.0
+     - n/a
+     - -4.8
+     - n/a
+     - n/a
+     - n/a
+     - release
+   * - release build (613e43a)
+     - engine ECO
+     - routed
+     - -37.1
+     - -749
+     - +2.6
+     - n/a
+     - 0
+     - n/a
+     - eco, release
    * - c3acc07
      - slice
      - ECO, routed
