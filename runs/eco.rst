@@ -426,3 +426,52 @@ error has not been seen to fire: no run of the fixed scripts reached it.
 With both fixes, ``make eco`` in the clone of 9bba1ca wrote ECO DEFs
 identical, byte for byte, to those of the c3acc07 run at all three levels,
 with the same routed timing and cell counts.
+
+8 Release Build
+===============
+
+On the base of the release build (Release Build Run), whose pair switch has
+channel stripes and whose top sets its north taps early, the ECO of commit
+613e43a was made by ``make eco equivalence-eco`` at 8 threads in the release
+build's folder (11 min, beside three sign-off runs). The error of section 7
+fired there: the top's paths through the change missed setup by 22.8 ps at
+SS after three repair rounds, and the second and third rounds changed no
+cell. The session now writes the worst slack through the change to
+change_slack.txt and writes the layout, and ``make eco`` fails on a miss
+that signoff/pending does not list (scripts/check_eco_change.py, with its
+tests). The slice's patch was the same as in section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - slice
+     - pair_switch
+     - engine
+   * - cells added or moved (of 300)
+     - 55
+     - 0
+     - 123
+   * - setup / hold through the change
+     - +6.0 / +13.6 ps
+     - no change
+     - -22.8 / +1.7 ps
+   * - routed setup SS / hold FF, base
+     - +3.3 / +3.6 ps
+     - +11.8 / +8.1 ps
+     - -24.4 / +2.6 ps
+   * - routed setup SS / hold FF, ECO
+     - +3.3 / +3.6 ps
+     - +11.8 / +8.1 ps
+     - -37.1 / +2.6 ps
+   * - equivalence with the patched RTL
+     - EQUIVALENT
+     - EQUIVALENT
+     - EQUIVALENT
+
+The top's worst path through the change ends at
+u_dense_assembly.g_fifo[1].g_read[1].read_select_q[0] at SS, and its routed
+TNS is -749 ps against -24 ps in the base. The miss is listed as
+engine-eco-change-setup. The sign-off runs of the eco revision are in the
+release record.
