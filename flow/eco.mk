@@ -93,8 +93,9 @@ eco-cells: $(addprefix eco-,$(FLOW_LEVELS))
 	done; exit $$status
 
 # A path through the change that misses setup or hold fails unless
-# signoff/pending lists it; the pair switch takes no change
-eco-change: eco-slice eco-engine
+# signoff/pending lists it; the pair switch takes no change. It reads the
+# sessions' files and runs no session, so make eco orders it last.
+eco-change:
 	@status=0; for level in slice engine; do \
 	  $(PYTHON) $(PROJECT_DIR)/scripts/check_eco_change.py $$level \
 	    $(call eco_dir,$$level)/patch/change_slack.txt || status=1; \
