@@ -32,9 +32,9 @@ all: test
 # The sign-off checks on the sources and the layout with its checks are
 # independent, so they run side by side: the layout on 8 threads a level,
 # the mutant runs on 3 cores each. The ECO revision follows the base layout
-# and fails on a router violation, a path through the change left missing,
-# a level above 300 cells added or moved, or a netlist that is not proved
-# equal to the patched RTL.
+# and fails on a router violation, a path through the change that misses
+# without a row in signoff/pending, a level above 300 cells added or moved,
+# or a netlist that is not proved equal to the patched RTL.
 CHECK_SOURCES := bench coverage mutants
 CHECK_LAYOUT  := flow placed-slack routed-checks early equivalence floorplan-check scan-shift four-state \
                  targets-utilization targets-channels targets-slvt targets-pins eco equivalence-eco

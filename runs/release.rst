@@ -35,7 +35,23 @@ folder, and the ECO sign-off runs followed as memory allowed (Section 3).
 2 Base Revision
 ===============
 
-BASE_RESULTS
+The base runs gave the verdict lines below. The partitions' runs took
+49 minutes (slice, -j 4) and 44 minutes (pair switch, -j 3) beside the top's.
+
+::
+
+    SIGNOFF PASS slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pair_switch-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Their figures: slice setup +20.1 ps and hold +3.8 ps, 166.5 mW, 67,486
+synthesized cells; pair switch setup +11.5 ps and hold +6.7 ps, 172.8 mW,
+26,100 cells. Their drc ran the deck on 84 of 420 and 40 of 200 windows, the
+check's default share.
+
+The top's run (-j 4, started at 18:44 after two runs were killed for memory)
+had finished these checks when this record was written:
+
+ENGINE_STATUS
 
 3 ECO Revision
 ==============
