@@ -48,10 +48,30 @@ synthesized cells; pair switch setup +11.5 ps and hold +6.7 ps, 172.8 mW,
 26,100 cells. Their drc ran the deck on 84 of 420 and 40 of 200 windows, the
 check's default share.
 
-The top's run (-j 4, started at 18:44 after two runs were killed for memory)
-had finished these checks when this record was written:
+The top's run (-j 4, the third start, after two runs were killed for
+memory) had finished the checks below when this record was written. It
+passed lock, size, placement, structure, design, grid, equiv, crossings,
+bench, rtl, parasitics, electrical, corners, macros, routing, coverage,
+power, lvs, gatesim, exceptions, constrained, clocks and sdc, and failed two:
 
-ENGINE_STATUS
+::
+
+    FAIL  slack        38 of 41 items passed
+          fail setup/func/SS: -0.005033 ns (at least 0), peer2_tdata[414] to
+               u_peer_port_2.port_data_q[414]$_DFF_P_/D; 44 of 39529 endpoints miss
+          fail pending/hold/func/TT, pending/hold/shift/TT: nothing fails under
+               the pending rows (rows since removed)
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 6.3604 % (at most 2), 44.5 mV at u_slice_3
+          fail drop/VSS: 7.2909 % (at most 2), 51 mV at u_slice_3
+
+Hold met at every corner. Sign-off times each corner against its own
+reference register, so its setup miss lies at the peer inputs (-5.0 ps),
+where the flow's routed report of the same layout gives -24.4 ps at
+host_tready. The drop follows from the slices' own runs: the top now counts
+each slice at its run's 166.5 mW, drawn through the top's grid into the
+slice's supply pins. The top's earlier runs (5443afd, 4ade670), made without
+slice runs, passed ir. ENGINE_DRC
 
 3 ECO Revision
 ==============

@@ -1,4 +1,8 @@
 name,figure,value
+engine-eco,cell_area_um2,12062.4
+engine-eco,core_area_um2,214760
+engine-eco,die_area_um2,216852
+engine-eco,synth_cells,37122
 pair_switch-base,bench_elements_per_cycle,32
 pair_switch-base,bench_lanes,8
 pair_switch-base,bench_latency_cycles,20
@@ -14,6 +18,10 @@ pair_switch-base,setup_slack_ns,0.001449
 pair_switch-base,synth_cells,26100
 pair_switch-base,timed_endpoints,43794
 pair_switch-base,wire_length_um,514182
+pair_switch-eco,cell_area_um2,7142.46
+pair_switch-eco,core_area_um2,16105.9
+pair_switch-eco,die_area_um2,17042
+pair_switch-eco,synth_cells,26100
 slice-base,bench_elements_per_cycle,32
 slice-base,bench_lanes,8
 slice-base,bench_latency_cycles,20
@@ -29,3 +37,7 @@ slice-base,setup_slack_ns,0.018193
 slice-base,synth_cells,67486
 slice-base,timed_endpoints,89492
 slice-base,wire_length_um,555746
+slice-eco,cell_area_um2,14702.8
+slice-eco,core_area_um2,38155.3
+slice-eco,die_area_um2,39004.4
+slice-eco,synth_cells,67162
