@@ -71,12 +71,31 @@ where the flow's routed report of the same layout gives -24.4 ps at
 host_tready. The drop follows from the slices' own runs: the top now counts
 each slice at its run's 166.5 mW, drawn through the top's grid into the
 slice's supply pins. The top's earlier runs (5443afd, 4ade670), made without
-slice runs, passed ir. ENGINE_DRC
+slice runs, passed ir. Its drc had checked 106 of 448 windows, and mutants,
+levels, goals and record had not run, when the session ended, so the run
+gives no verdict line here.
 
 3 ECO Revision
 ==============
 
-ECO_RESULTS
+The ECO runs of the partitions (-D variant=eco, -j 4 for the slice and -j 2
+for the pair switch) passed every check but record:
+
+::
+
+    SIGNOFF FAIL slice-eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL pair_switch-eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The record check found no row for the eco configurations in
+runs/signoff.csv, since no run had been made with --record. Their area and
+cell figures were then recorded by short runs with --only size,placement
+--record, and a full run with --record is still to be made. Both frozen
+checks passed against the base layouts (the slice's with its listed
+exceptions for the three new pins, four pin-order changes, 15 placement
+changes and four clock-tree changes). The slice's ECO run gives setup
++10.1 ps at SS and 166.3 mW. The top's ECO run was not made: its full run
+needs most of the machine's memory, and its ECO misses setup through the
+change by 22.8 ps (engine-eco-change-setup).
 
 4 Project Scripts
 =================
@@ -113,4 +132,12 @@ The project's scripts ran on the release build as follows.
 5 Verdict
 =========
 
-VERDICT
+The release build does not sign off, and no release is tagged. In the base
+revision the slice and the pair switch give SIGNOFF PASS; the top fails slack
+(-5.0 ps setup at SS) and ir (6.4 % against 2 %), and its drc had not
+finished. In the eco revision the partitions pass every design check and
+fail record only, and the top was not signed off. The project's flat timing
+and clock tree scripts fail on the figures of Section 4, each listed in
+signoff/pending. make signoff itself did not run to its end: it stopped
+twice in the top's ECO (both causes fixed), and its six side-by-side runs
+need more than the machine's 47 GB.

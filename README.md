@@ -21,7 +21,16 @@ a scripted ECO on the routed base.
 ## Status
 
 The design is not signed off, and no release has been tagged. Every level of
-the base is routed to GDS with no router violation. RELEASE_STATUS
+the base is routed to GDS with no router violation, and both revisions are
+built to GDS from a clean clone. In the release build's sign-off runs the
+slice and the pair switch give SIGNOFF PASS in the base revision, and pass
+every design check in the eco revision (their record check failed only
+because the eco configurations had no recorded figures yet). The top fails
+setup at SS by 5.0 ps at 44 peer inputs and its IR share (6.4 % against
+2 %) once the slices count with their own power, and its run had not
+finished drc. The top's ECO misses setup through the change by 22.8 ps, and
+its sign-off run was not made. The clock insertion (668.4 ps against 645 ps),
+flat timing and the pair switch's flat skew are open too.
 
 The open items, each with its figure and cause, stand in signoff/pending, and
 the runs behind them in runs/closure.rst, runs/eco.rst and runs/release.rst.
@@ -60,7 +69,7 @@ runs/closure.rst, before the pair switch's channel stripes.
 | ECO timing through the change | met | slice +6.0 ps setup, +13.6 ps hold through the change; engine -22.8 ps setup at SS (open), +1.7 ps hold; routed ECO top -37.1 ps setup, +2.6 ps hold | make eco, release build |
 | Equivalence with the RTL | proved | base proved at all three levels (r21); ECO proved at all three levels | make equivalence, equivalence-eco |
 | Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels of the base (release build); the eco revision passed on the earlier base (runs/eco.rst) | make scan-shift four-state |
-| Sign-off | SIGNOFF PASS at every level, both revisions | SIGNOFF_FIGURES | runs/release.rst |
+| Sign-off | SIGNOFF PASS at every level, both revisions | base: slice SIGNOFF PASS, pair_switch SIGNOFF PASS, engine fails slack (-5.0 ps) and ir (6.4 %), drc unfinished; eco: slice and pair_switch 29 of 29 design checks pass, record failed (no recorded figures), engine not run | runs/release.rst |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). Three
 changes followed from the top's sign-off run and its layouts (commits 5c0b0a9,
