@@ -86,10 +86,11 @@ for the pair switch) passed every check but record:
     SIGNOFF FAIL slice-eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF FAIL pair_switch-eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-The record check found no row for the eco configurations in
-runs/signoff.csv, since no run had been made with --record. Their area and
-cell figures were then recorded by short runs with --only size,placement
---record, and a full run with --record is still to be made. Both frozen
+The record check found the eco configurations' figures missing from
+runs/signoff.csv, since no run had been made with --record (the slice's run
+ended after their area and cell figures had been written by short runs with
+--only size,placement --record, and listed the 12 others). A full run with
+--record is still to be made. Excerpts of the five runs are in runs/signoff/. Both frozen
 checks passed against the base layouts (the slice's with its listed
 exceptions for the three new pins, four pin-order changes, 15 placement
 changes and four clock-tree changes). The slice's ECO run gives setup
