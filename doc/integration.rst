@@ -451,7 +451,7 @@ layout ECO is described in Late Change Layout ECO Run.
      - met
      - make eco, release build
    * - sign-off
-     - SIGNOFF_ROWS
+     - slice and pair_switch pass in the base; the top fails slack and IR (6.4 % against 2 %); the eco partitions pass every design check, the eco top was not run
      - SIGNOFF PASS
      - Release Build Run
 
