@@ -82,7 +82,7 @@ $(addprefix eco-report-,$(FLOW_LEVELS)): eco-report-%: eco-%
 	for corner in slow fast; do \
 	  cd $(call eco_dir,$*)/final && LEVEL=$* CORNER_NAME=$$corner PARTITION_VARIANT=eco \
 	    FINAL_ODB=$(call eco_dir,$*)/final/$*.odb SDC_FILE=$(PROJECT_DIR)/constraints/$*_func.sdc \
-	    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/report_final.tcl > report_$$corner.log 2>&1 || exit 1; \
+	    $(TIMING_RUN) $(PROJECT_DIR)/flow/scripts/report_final.tcl > report_$$corner.log 2>&1 || exit 1; \
 	done
 
 # At most 300 cells of each level may be added or moved

@@ -10,6 +10,10 @@ export PROJECT_DIR BUILD_DIR
 PYTHON       ?= python3
 
 include $(PROJECT_DIR)/tools/tools.mk
+
+# Routed timing reports run in the open-source OpenROAD, with the extractor
+# and timer that sign-off uses (flow/scripts/report_final.tcl)
+TIMING_RUN = openroad -no_init -exit -threads $(FLOW_THREADS)
 include $(PROJECT_DIR)/eco/eco.mk
 
 rtl_files = $(addprefix $(PROJECT_DIR)/,$(shell cd $(PROJECT_DIR) && $(PYTHON) scripts/design_files.py $(1)))
@@ -167,12 +171,53 @@ $(addprefix routed-picture-,$(FLOW_LEVELS)): routed-picture-%:
 .PHONY: $(addprefix final-,$(FLOW_LEVELS))
 $(addprefix final-,$(FLOW_LEVELS)): final-%: place-%
 	$(call orfs,$*) finish
+	$(if $(filter engine,$*),$(closure_session))
 	mkdir -p $(call level_dir,$*)/final
 	for kind in v def odb sdc $(if $(filter engine,$*),gds); do \
-	  cmp -s $(call results_dir,$*)/6_final.$$kind $(call level_dir,$*)/final/$*.$$kind || \
-	    cp $(call results_dir,$*)/6_final.$$kind $(call level_dir,$*)/final/$*.$$kind; \
+	  cmp -s $(call final_dir,$*)/6_final.$$kind $(call level_dir,$*)/final/$*.$$kind || \
+	    cp $(call final_dir,$*)/6_final.$$kind $(call level_dir,$*)/final/$*.$$kind; \
 	done
 	$(if $(filter engine,$*),,$(call partition_gds,$*))
+
+# -----------------------------------------------------------------------------
+# Timing closure of the routed top
+# -----------------------------------------------------------------------------
+# A session on the routed top, timed with the platform's extraction read back
+# at the slow, typical and fast corner (flow/closure/engine.tcl), writes
+# 6_1_fill.odb, and the stock steps write the final views and the GDS. It
+# runs again when the content of an input changes.
+closure_dir     = $(BUILD_DIR)/engine/base/closure
+closure_results = $(closure_dir)/orfs/results/asap7/engine/closure
+final_dir       = $(if $(filter engine,$(1)),$(closure_results),$(call results_dir,$(1)))
+closure_inputs  = $(call results_dir,engine)/6_final.odb $(call results_dir,engine)/6_final.sdc \
+                  $(PROJECT_DIR)/flow/closure/engine.tcl $(PROJECT_DIR)/flow/closure/extract.tcl \
+                  $(PROJECT_DIR)/flow/eco/common.tcl \
+                  $(PROJECT_DIR)/flow/scripts/libraries.tcl $(PROJECT_DIR)/flow/scripts/dont_use.tcl \
+                  $(PROJECT_DIR)/constraints/engine_func.sdc \
+                  $(foreach block,slice pair_switch, \
+                    $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(block)/base/views/$(block)_$(corner).lib))
+
+orfs_closure = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(PROJECT_DIR)/flow/engine/config.mk \
+               PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+               WORK_HOME=$(closure_dir)/orfs FLOW_VARIANT=closure PARTITION_VARIANT=base \
+               NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+               $(call flow_netlist,engine,$(closure_results))
+
+define closure_session
+mkdir -p $(closure_dir)
+cd $(closure_dir) && \
+{ sha1sum $(closure_inputs) | cut -c1-40 && echo "$(FLOW_THREADS)"; } > inputs.sha1.new && \
+if cmp -s inputs.sha1.new inputs.sha1 && test -f $(closure_results)/6_final.odb; then rm inputs.sha1.new; else \
+  rm -rf inputs.sha1 orfs work && mkdir work && \
+  $(orfs_closure) run RUN_SCRIPT=$(PROJECT_DIR)/flow/closure/engine.tcl RUN_LOG_NAME_STEM=6_0_closure \
+    BASE_INPUT=$(call results_dir,engine)/6_final.odb BASE_SDC=$(call results_dir,engine)/6_final.sdc \
+    CLOSURE_WORK=$(closure_dir)/work && \
+  $(orfs_closure) do-6_report do-gds && \
+  cp $(closure_results)/6_1_fill.sdc $(closure_results)/6_final.sdc && \
+  mv inputs.sha1.new inputs.sha1; \
+fi
+endef
 
 # A partition's generated via cells take its name, so that the top's GDS
 # merge cannot give two partitions one definition
@@ -189,5 +234,5 @@ $(addprefix report-,$(FLOW_LEVELS)): report-%: final-%
 	for corner in slow fast; do \
 	  cd $(call level_dir,$*)/final && LEVEL=$* CORNER_NAME=$$corner \
 	    FINAL_ODB=$(call level_dir,$*)/final/$*.odb SDC_FILE=$(PROJECT_DIR)/constraints/$*_func.sdc \
-	    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/report_final.tcl > report_$$corner.log 2>&1 || exit 1; \
+	    $(TIMING_RUN) $(PROJECT_DIR)/flow/scripts/report_final.tcl > report_$$corner.log 2>&1 || exit 1; \
 	done

@@ -130,6 +130,13 @@ figures as the CI-style run of 5443afd.
      - as r25 (r26 taken back)
      - as r25
      - as r25
+   * - r28
+     - closure stage on the routed r25 top (flow/closure/engine.tcl):
+       third north tap's second padding buffer out, buffer flavours and
+       238 buffers at register pins, timed on sign-off's extraction
+       (Section 2.15)
+     - +2.85 / +3.53 (sign-off slack check); ECO revision +3.83 / +1.78
+     - third north tap 12.5 ps earlier at FF
 
 2 Causes and Fixes
 ==================
@@ -477,9 +484,134 @@ the hold repair spend setup down to 4 ps with further rounds (r26) met
 setup but left dense_tready 32.7 ps short of hold at FF, and was taken back.
 
 The top's clock balance and repairs respond to each such change by some
-tens of ps at the port registers, since the trees are rebuilt each time.
-The next step is an ECO on the routed top against sign-off's own
-parasitics, which this session did not reach.
+tens of ps at the port registers, since the trees are rebuilt each time. The
+next step was therefore a change on the routed top timed with sign-off's
+extraction (Section 2.15).
+
+2.15 Closure on the routed top (r28)
+------------------------------------
+
+Causes. Sign-off's own timing of the r25 top, read again by the
+open-source OpenROAD with sign-off's Liberty, SPEF and the project's SDC one
+corner at a time, gave the same slacks to 0.01 ps. Grouped by the tap that
+clocks each register (mean arrival of each group against the mean of the
+top's 17,681 registers, no derates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Group
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - root
+     - 6,732
+     - -2.4 ps
+     - -1.5 ps
+     - -1.0 ps
+   * - north tap 0
+     - 2,007
+     - +15.0 ps
+     - +10.1 ps
+     - +7.2 ps
+   * - north tap 1
+     - 1,529
+     - -12.5 ps
+     - -6.2 ps
+     - -3.0 ps
+   * - north tap 2
+     - 1,729
+     - -2.0 ps
+     - +3.1 ps
+     - +5.7 ps
+   * - north tap 3
+     - 367
+     - +28.6 ps
+     - +27.3 ps
+     - +26.2 ps
+   * - east taps 0 to 3
+     - 5,317
+     - -7.8 to +7.2 ps
+     - -10.9 to +3.2 ps
+     - -12.4 to +3.6 ps
+
+The north spine is mostly wire, whose delay the corners share, so its taps
+move against the mean from corner to corner. The third tap's registers hold
+162 host data inputs, and all of them missed hold at FF. Counting an input's
+window as its setup slack at SS plus 2.5 times its hold slack at FF (a hold
+buffer's delay grows about 2.5 times from FF to SS: 29.7 against 12.1 ps for
+an RVT BUFx2), the third tap's host inputs had -3.0 to +6.4 ps (median), the
+first and second 18.7 ps and more. Hold padding cannot close a window below
+zero. The peer inputs were bound by setup at SS (-0.14 ps) with 25 ps of
+hold at FF to spare; dense_tready reached four registers on three taps and
+missed hold at FF (-13.8 ps) and TT (-6.7 ps) with 46 to 57 ps of setup.
+
+What-if on the same data (the tap's padding buffers bypassed in the timer):
+without the third tap's second padding buffer its host inputs gained
+12.5 ps of hold at FF for 17.7 ps of setup at SS, 13.5 ps of window; without
+both buffers the host ingress's own skid rows missed hold at FF by 7.3 ps.
+One buffer comes out.
+
+Fix, as a scripted stage on the routed top (flow/closure/engine.tcl,
+``make final-engine``; it runs again when an input's content changes):
+
+- The third north tap's second padding buffer is taken out and the tap's
+  input net routed again.
+- Timing is read on wires extracted by the open-source OpenROAD from a DEF of
+  the session's layout (flow/closure/extract.tcl), the extractor that
+  sign-off uses, at the slow, typical and fast corner, with the project's
+  SDC. Read so, the r25 top gave setup +0.65 ps and hold -13.61 ps, against
+  -0.14 ps and -14.92 ps in sign-off: the 1.3 ps of hold left is the one
+  reference register that three corners share in one session. The
+  router's extraction had read -1.80 and -9.86 ps. Setup at the outputs is
+  left to sign-off (tools/README.rst, Section 8).
+- Each end that misses 3 ps of setup at SS or of hold at TT or FF takes, one
+  step at a time, the flavour change (RVT, LVT, SLVT) of one of the buffers
+  that its path owns alone which most raises the smaller of its two
+  margins; where none helps and hold binds, a BUFx2 goes in front of the
+  register pin, its flavour chosen by trying each with the flavour steps
+  that follow it. A flavour change keeps the cell's outline and pins. The
+  new buffers are legalized with every other cell locked, and every round
+  routes (the router takes the wires off a cell whose master changes).
+
+The router's own repair was tried first in the same session and dropped:
+its setup repair took itself back in each of three rounds, and its hold
+repair put 2,654 buffers in for 234 ends and left the worst end where it
+was (-8.24 to -8.29 ps) (tools/README.rst, Section 8).
+
+Result (r28, session log build/engine/base/closure, make final-engine at 8
+threads on the layout of commit 550cb7d):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - Setup SS
+     - Hold TT
+     - Hold FF
+   * - routed top (r25), session's reading
+     - +0.65 ps
+     - -5.33 ps
+     - -13.61 ps
+   * - padding buffer out, routed
+     - -9.20 ps
+     - -7.59 ps
+     - -13.40 ps
+   * - round 1: 366 ends, 622 cells (234 new buffers)
+     - +3.09 ps
+     - +11.65 ps
+     - +3.01 ps
+   * - round 2 on the new wires: 32 cells (4 new buffers); round 3: none
+     - +3.02 ps
+     - +11.65 ps
+     - +3.06 ps
+   * - sign-off slack check alone (build/signoff/engine.slack)
+     - +2.85 ps
+     - met
+     - +3.53 ps (worst of TT and FF)
 
 3 Result
 ========

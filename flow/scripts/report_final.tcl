@@ -8,12 +8,25 @@ set corner $::env(CORNER_NAME)
 set blocks [expr {$level eq "engine" ? {slice pair_switch} : {}}]
 
 read_corner_libraries [dict get {slow SS fast FF} $corner] $blocks $::env(BUILD_DIR)
-read_db $::env(FINAL_ODB)
+read_layout_lefs $blocks $::env(BUILD_DIR)
+read_def [file rootname $::env(FINAL_ODB)].def
 
-source $platform_dir/setRC.tcl
-# The layout program times with extracted wires only once they are read
-# back as SPEF, so the extraction goes through a file. The port delays
-# count from the mean clock arrival, so the wires come before the SDC.
+# Run by the open-source OpenROAD from the routed DEF, with its extractor and
+# timer, which sign-off uses: the router's own extraction read the top's
+# port paths several ps apart from sign-off's (runs/closure.rst, Section
+# 2.14), and its timer counts an output delay's reference register
+# otherwise (tools/README.rst, Section 8). The technology LEF gives the cut
+# layers no resistance, so they get the platform's (setRC.tcl, kOhm). The
+# port delays count from the mean clock arrival, so the wires come before
+# the SDC.
+set tech [ord::get_db_tech]
+set settings [open $platform_dir/setRC.tcl]
+foreach line [split [read $settings] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohm]} {
+    [$tech findLayer $name] setResistance [expr {$kohm * 1000.0}]
+  }
+}
+close $settings
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(LEVEL)_$::env(CORNER_NAME).spef
 read_spef $::env(LEVEL)_$::env(CORNER_NAME).spef
