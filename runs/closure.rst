@@ -613,6 +613,17 @@ threads on the layout of commit 550cb7d):
      - met
      - +3.53 ps (worst of TT and FF)
 
+Port skew. The closure build's sign-off run of the top (runs/closure_build.rst)
+failed one item of its clocks check: with the third tap earlier, the port
+registers' mean arrival at SS moved earlier too, and the fourth north tap's
+one dense port register, u_dense_assembly.read_copy_q[3], came 32.8 ps after
+it (0.6087 against 0.5759 ns) against sign-off's 32 ps; the project's own
+check had read 29.7 ps against its 30 ps on the flat hierarchy. The stage
+now also moves that register's clock pin one level up its tap's tree, onto
+the net that feeds its leaf buffer (r29); the repair rounds then mend the
+paths that the earlier clock moves (620 cells, 233 new buffers; final
+timing in the session's reading as in r28).
+
 3 Result
 ========
 

@@ -390,6 +390,35 @@ foreach iterm $loads {
   $load setDoNotTouch $kept
 }
 puts "closure: $pad_name taken out, [llength $loads] loads moved to [$pad_in getName]"
+
+# With the third tap earlier, the port registers' mean arrival moved
+# earlier too, and the fourth tap's one dense port register,
+# read_copy_q[3], which selects the fourth quarter of dense_tdata, came
+# 32.8 ps after that mean at SS against sign-off's 32 ps (port skew, sign-off
+# run of the closure build). Its clock pin goes one level up its tap's tree,
+# onto the net that feeds its leaf buffer.
+set register_name {u_dense_assembly.read_copy_q\[3\]$_DFFE_PP_}
+set register [$block findInst $register_name]
+if {$register eq "NULL"} {
+  utl::error FLW 974 "no register $register_name in the routed top"
+}
+set clock_pin [$register findITerm CLK]
+set leaf [$clock_pin getNet]
+set leaf_driver ""
+foreach iterm [$leaf getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set leaf_driver [$iterm getInst]
+  }
+}
+if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
+  utl::error FLW 975 "the clock of $register_name has no leaf buffer"
+}
+set upper [[$leaf_driver findITerm A] getNet]
+eco::touch $leaf
+eco::touch $upper
+$clock_pin disconnect
+$clock_pin connect $upper
+puts "closure: [$register getName] moved from [$leaf getName] to [$upper getName], ahead of [$leaf_driver getName]"
 eco::clear_touched
 global_route -end_incremental
 eco::route $work/clock_drc.rpt
