@@ -184,9 +184,11 @@ bumps: final-engine
 # each on its own cores and with its own folder in build/signoff (LEVEL and
 # LEVEL-eco). Six runs at once needed more than the machine's 47 GB (a top's
 # run alone holds about 20 GB); a top's run with two partition runs peaked
-# at 37 GB. The netlist simulations and flat timing run beside the first
-# wave on one thread; the targets, which read the supply figures of the
-# runs' reports, follow the runs.
+# at 37 GB. The netlist simulations and flat timing follow the waves on one
+# thread: run beside the first wave, flat timing and the partitions' timing
+# sessions took the top's run past the machine's memory, and the kernel
+# stopped it (runs/closure_build.rst). The targets, which read the supply
+# figures of the runs' reports, come last.
 SIGNOFF_SCRIPTS     := scan-shift four-state targets flat-timing clock-tree-check
 SIGNOFF_ECO_SCRIPTS := scan-shift four-state
 
@@ -217,6 +219,7 @@ signoff: flow eco
 	    $(foreach level,$(LEVELS), \
 	      $(call signoff_run,$(level),$(filter eco,$(variant))) & wave="$$wave $$!";) \
 	    for pid in $$wave; do wait $$pid; done;) } & waves=$$!; \
+	wait $$waves; \
 	$(foreach level,$(LEVELS),$(foreach variant,base eco, \
 	  runs="$$runs $(call signoff_name,$(level),$(filter eco,$(variant)))";)) \
 	{ status=0; \
@@ -228,7 +231,7 @@ signoff: flow eco
 	    $(SIGNOFF_MAKE) FLOW_THREADS=1 VARIANT=eco $$script > build/signoff/script-$$script-eco.log 2>&1 \
 	      && echo "$$script, eco: PASS" || { echo "$$script, eco: FAIL"; status=1; }; \
 	  done; exit $$status; } > build/signoff/scripts.log 2>&1 & scripts=$$!; \
-	status=0; wait $$waves; \
+	status=0; \
 	wait $$scripts || status=1; \
 	$(SIGNOFF_MAKE) targets > build/signoff/script-targets.log 2>&1 \
 	  && echo "targets: PASS" >> build/signoff/scripts.log || { echo "targets: FAIL" >> build/signoff/scripts.log; status=1; }; \
