@@ -105,9 +105,11 @@ each other, and the engine synchronizes every crossing itself.
 
 In scan shift both clocks run at 10 ns. The core-clock insertion delay from
 the clk pin may be at most 645 ps, and the skew at most 120 ps across the
-hierarchy and 60 ps within a partition. The routed layout of run r9 (Closure
-of the Top, Section 1) measured 671.2 ps of insertion and 58.8 ps of skew at
-SS (make clock-tree-check), so the insertion is open (Section 12).
+hierarchy and 60 ps within a partition. The closure build (Closure Build
+Runs, Section 2) measured 669.2 ps of insertion at SS, 80.9 ps of skew across
+the hierarchy and 57.9 ps within the pair switch (make clock-tree-check on
+wires extracted as sign-off extracts them), so the insertion is open
+(Section 12).
 
 4 Port Budgets
 ==============
@@ -409,9 +411,9 @@ took 6 s. The ECO revision's views have not been built.
 =============
 
 The design is not signed off. The items in the table below are open, each
-with the run that measured it. The closing build is the layout of commit
-550cb7d (Closing Build Runs, Section 1), and the layout ECO is described in
-Late Change Layout ECO Run.
+with the run that measured it. The closure build is the layout that ``make
+signoff`` built from a clean clone of commit 839e334 (Closure Build Runs);
+its top is closed by the scripted stage of Closure of the Top, Section 2.15.
 
 .. list-table::
    :header-rows: 1
@@ -421,43 +423,25 @@ Late Change Layout ECO Run.
      - Measured
      - Limit
      - Run
-   * - setup of the top at SS
-     - -0.14 ps at one peer data input (sign-off); +0.2 ps in the flow's
-       report
-     - met
-     - closing build
-   * - hold of the top at FF and TT
-     - -14.9 ps at 184 host data inputs at FF, -6.7 ps at two dense_tready
-       ends at TT (sign-off); -8.1 ps in the flow's report
-     - met
-     - closing build
-   * - flat setup at SS, func
-     - -20.9 ps at dense outputs
-     - met
-     - make flat-timing, closing build
-   * - flat hold at FF, func and shift
-     - -4.9 ps at host data inputs
-     - met
-     - make flat-timing, closing build
    * - core-clock insertion
-     - 654.3 ps at SS
+     - 669.2 ps at SS, at a pair switch register
      - 645 ps
-     - make clock-tree-check, closing build
-   * - ECO top, top-level timing
-     - -0.04 ps setup at SS, -13.5 ps hold at FF (sign-off timing); the
-       paths through the change meet (+40.2 / +13.0 ps)
+     - make clock-tree-check, closure build
+   * - flat setup at SS, func
+     - -22.9 ps at dense outputs, in the router's timer; sign-off's timer
+       meets the same outputs on the top alone
      - met
-     - make eco, closing build
+     - make flat-timing, closure build
    * - sign-off
-     - slice and pair_switch pass in the base; the top fails slack alone
-       (Closing Build Runs)
+     - slice and pair_switch pass in the base, the pair switch in the ECO
+       revision; the top's base run failed clocks (port skew, mended since)
+       and record; the slice's and the top's ECO runs were not completed
      - SIGNOFF PASS
-     - Closing Build Runs
+     - Closure Build Runs
 
-The host data inputs and the peer data inputs are bound by hold at FF and
-setup at SS on the same paths, and sign-off times each corner against the
-register nearest the mean at that corner, with the early and late derates
-of two clock paths that share nothing behind the trunk (about 60 ps at SS
-and 38 ps at FF). An integration that could give these inputs a few ps of
-minimum outside delay would close their hold at FF; this is an observation
-from the closing build, not a new budget.
+The top's setup and hold now meet in sign-off in both revisions (base
++2.85 / +3.53 ps, ECO +3.83 / +1.78 ps). The host data inputs are still
+bound by setup at SS and hold at FF on the same paths, with 3 ps of margin
+each in the closure stage's own timing; an integration that could give them
+a few ps of minimum outside delay would widen that margin. This is an
+observation from the closure build, not a new budget.

@@ -569,6 +569,56 @@ paths and the fixes.
      - 0
      - n/a
      - eco
+   * - closure build (839e334)
+     - slice
+     - routed
+     - +20.1
+     - 0
+     - +3.8
+     - n/a
+     - 0
+     - n/a
+     - closure_build
+   * - closure build (839e334)
+     - pair_switch
+     - routed
+     - +18.2
+     - 0
+     - +6.7
+     - n/a
+     - 0
+     - n/a
+     - closure_build
+   * - closure build (839e334)
+     - engine
+     - closed (r28)
+     - +2.85
+     - 0
+     - +3.53
+     - n/a
+     - 0
+     - n/a
+     - closure, closure_build
+   * - closure build (839e334)
+     - engine ECO
+     - routed
+     - +3.83
+     - 0
+     - +1.78
+     - n/a
+     - 0
+     - n/a
+     - closure_build
+   * - closure build (839e334)
+     - hierarchy
+     - flat timing
+     - -22.9
+     - n/a
+     - +3.8
+     - n/a
+     - n/a
+     - n/a
+     - closure_build
 
 Runs of the testbench and the reference model:
 

@@ -21,43 +21,50 @@ a scripted ECO on the routed base.
 ## Status
 
 The design is not signed off, and no release has been tagged. Every level of
-both revisions is routed to GDS with no router violation. In this build
-(commit 550cb7d for the base and 071ddbb for the ECO, `make flow` and `make
-eco` at 8 threads, runs/closing_build.rst) the slice and the pair switch give
-SIGNOFF PASS in both revisions. The top now meets its IR share (1.77 % against 2 %, from
-6.4 % in the release build) and every check but slack (levels failed in its
-whole run because the slice's run predated an RTL change, and passed alone
-after the slice's run was made again): it misses setup at SS
-by 0.14 ps at one peer input and hold at FF by up to 14.9 ps at 184 host data
-inputs, whose window between setup at SS and hold at FF the router's
-timing reads several ps apart from sign-off's (runs/closure.rst, Sections
-2.13 and 2.14). The top's ECO now meets timing through the change
-(+40.2 ps setup, +13.0 ps hold) and misses the same top-level items as the
-base (-0.04 ps setup, -13.5 ps hold). Flat timing (-20.9 ps setup at SS on
-dense outputs, -4.9 ps hold at FF) and the clock insertion (654.3 ps against
-645 ps) are open too; the pair switch's flat skew (57.7 ps) and the port
-registers' spread (20.4 ps) now meet their targets.
+both revisions is routed to GDS with no router violation. The top's timing is
+now closed by a scripted stage on its routed database, timed with the
+extraction that sign-off uses (runs/closure.rst, Section 2.15): sign-off's
+slack check of the top meets setup and hold in both revisions (base +2.85 /
++3.53 ps, ECO +3.83 / +1.78 ps), against -0.14 / -14.9 ps before. In the
+closure build (`make signoff` from a clean clone of commit 839e334,
+runs/closure_build.rst) the slice and the pair switch give SIGNOFF PASS in
+the base revision, and the pair switch gives SIGNOFF PASS in the ECO revision.
+The top's base run passed 27 checks, among them slack, drc, lvs, ir, grid,
+levels and mutants, and failed two: clocks, on one port register 32.8 ps
+from the port registers' mean against 32 ps (mended in the closure stage
+since, r29: sign-off's slack check met again, routed report +2.85 / +3.70 ps;
+its clocks check had not
+finished when this was written), and record, because runs/signoff.csv still
+holds the closing build's hold figure (-14.9 ps) and no run with --record was
+made. The slice's and the top's ECO runs were stopped by the kernel for
+memory beside the top's base run and were not made again in this session;
+the top's ECO meets sign-off's slack check.
 
-The open items, each with its figure and cause, stand in signoff/pending, and
-the runs behind them in runs/closure.rst, runs/eco.rst, runs/release.rst and
-runs/closing_build.rst.
+Open: the core-clock insertion (669.2 ps at SS against 645 ps, after five
+attempts, signoff/pending), and flat setup at the dense outputs (-22.9 ps in
+the router's timer, whose output budgets read 48 ps apart from sign-off's on
+the top alone; sign-off meets them). Each open item, with its figure and
+cause, stands in signoff/pending, and the runs behind them in
+runs/closure.rst, runs/closure_build.rst, runs/closing_build.rst,
+runs/eco.rst and runs/release.rst.
 
 ## Targets and measured results
 
 The table below compares the targets with the measured results. Timing is
 extracted, at SS (0.63 V, 100 C) for setup and FF for hold, with 5 % OCV and
-the specified uncertainties. "Closing build" is the build of commit 550cb7d
-(`make flow`, `make eco` at 8 threads; runs/closing_build.rst); "release
-build" is the layout that `make signoff` built from a clean clone of commit
-f2b5e4e (runs/release.rst).
+the specified uncertainties. "Closure build" is the layout that `make
+signoff` built from a clean clone of commit 839e334 (runs/closure_build.rst);
+"closing build" is the build of commit 550cb7d (`make flow`, `make eco` at 8
+threads; runs/closing_build.rst); "release build" is the layout that `make
+signoff` built from a clean clone of commit f2b5e4e (runs/release.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 640 ps, met | sign-off: slice +20.1 ps, pair_switch +18.2 ps, engine -0.14 ps at one peer input (open); routed report: slice +3.3 ps, pair_switch +13.0 ps, engine +0.2 ps | sign-off runs and report_final, closing build |
-| Hold at FF | met | sign-off: slice +3.8 ps, pair_switch +6.7 ps, engine -14.9 ps at 184 host data inputs (open); routed report: slice +3.6 ps, pair_switch +8.0 ps, engine -8.1 ps | sign-off runs and report_final, closing build |
-| Flat timing across the hierarchy | met at SS and FF, both modes | setup at SS in func -20.9 ps at dense outputs (open), met in shift and at FF; hold +14.5 ps at SS, -4.9 ps at FF (open) | make flat-timing, closing build |
-| Core-clock insertion from the clk pin | at most 645 ps | 654.3 ps at SS (open) | make clock-tree-check, closing build |
-| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 71.5 ps across at SS, 61.1 ps at FF; slices 27.5 ps, pair switch 57.7 ps at SS; port registers 20.4 ps from the flat mean against 30 ps | make clock-tree-check, closing build |
+| Core clock, setup at SS | 640 ps, met | sign-off: slice +20.1 ps, pair_switch +18.2 ps, engine +2.85 ps (ECO +3.83 ps); routed report (OpenROAD, the same extraction and timer): slice +20.1 ps, pair_switch +18.2 ps, engine +2.85 ps | sign-off runs and slack checks, report_final, closure build |
+| Hold at FF | met | sign-off: slice +3.8 ps, pair_switch +6.7 ps, engine +3.53 ps (ECO +1.78 ps), worst of TT and FF; routed report: slice +3.8 ps, pair_switch +6.7 ps, engine +3.53 ps | sign-off runs and slack checks, report_final, closure build |
+| Flat timing across the hierarchy | met at SS and FF, both modes | setup at SS in func -22.9 ps at dense outputs (open; the router's timer), met in shift and at FF; hold +14.0 ps at SS, +3.8 ps at FF | make flat-timing, closure build |
+| Core-clock insertion from the clk pin | at most 645 ps | 669.2 ps at SS (open; 654.3 ps on the router's extraction of the closing build) | make clock-tree-check, closure build |
+| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 80.9 ps across at SS, 70.5 ps at FF; slices 26.1 ps, pair switch 57.9 ps at SS; port registers 29.7 ps from the flat mean against 30 ps | make clock-tree-check, closure build |
 | Static IR drop | 1 % in a partition, 2 % at the top | engine 1.77 % (VDD) and 1.53 % (VSS) with each slice at 166.5 mW and the pair switch at 174.6 mW; slice and pair_switch within 1 % | sign-off ir, closing build |
 | Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) | engine_tb +test=workload |
 | LANES | 4 to 8 | 8 | are_pkg.sv |
@@ -75,8 +82,8 @@ f2b5e4e (runs/release.rst).
 | ECO size | at most 300 cells added or moved per level | slice 55, pair_switch 0 (unchanged), engine 123 | make eco, closing build |
 | ECO timing through the change | met | slice +6.0 ps setup, +13.6 ps hold; engine +40.2 ps setup, +13.0 ps hold | make eco, closing build |
 | Equivalence with the RTL | proved | ECO proved at all three levels (closing build); base proved at all three levels (r21) | make equivalence-eco, equivalence |
-| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels of the base (release build); the eco revision passed on the earlier base (runs/eco.rst) | make scan-shift four-state |
-| Sign-off | SIGNOFF PASS at every level, both revisions | base: slice and pair_switch SIGNOFF PASS; engine 27 passed, slack open (listed), levels failed on a slice run older than the RTL change and passed alone after the slice's new run; eco: slice and pair_switch SIGNOFF PASS; engine 28 passed with slack open in a run without drc and record, and drc passed in a run of its own | runs/closing_build.rst |
+| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels of both revisions | make signoff, closure build |
+| Sign-off | SIGNOFF PASS at every level, both revisions | base: slice and pair_switch SIGNOFF PASS; engine 27 passed, failed clocks (port skew, mended in r29) and record (csv not renewed); eco: pair_switch SIGNOFF PASS, slice and engine runs stopped for memory (engine slack check met) | runs/closure_build.rst |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). Four
 changes followed from the top's sign-off runs and its layouts (commits
