@@ -622,7 +622,9 @@ check had read 29.7 ps against its 30 ps on the flat hierarchy. The stage
 now also moves that register's clock pin one level up its tap's tree, onto
 the net that feeds its leaf buffer (r29); the repair rounds then mend the
 paths that the earlier clock moves (620 cells, 233 new buffers; final
-timing in the session's reading as in r28).
+timing in the session's reading as in r28). Sign-off on r29 with
+``--only slack,clocks``: clocks 16 of 16 items, setup +2.85 ps, hold
++3.70 ps; the ECO revision built on it, setup +3.83 ps, hold +3.88 ps.
 
 3 Result
 ========

@@ -100,8 +100,10 @@ grid, gatesim, mutants, crossings and levels passed. Its figures: setup
   routed report reads setup +2.85 ps and hold +3.70 ps at FF for the base,
   +3.83 and +3.88 ps for the ECO revision (make eco on r29: cells 55, 0 and
   123 of 300; through the change +6.02 / +13.58 ps and +40.16 / +13.06 ps).
-  The clocks check of r29 was started (``--only slack,clocks``) and had not
-  finished when this record was written.
+  Sign-off on r29, ``--only slack,clocks`` (-j 4): clocks 16 of 16 items
+  passed, slack 39 of 39 (setup +2.85 ps, hold +3.70 ps); the ECO revision's
+  ``--only slack``: setup +3.83 ps, hold +3.88 ps. Both SIGNOFF PARTIAL, since
+  the other checks were left out.
 - record: runs/signoff.csv still holds the closing build's hold figure of the
   top (-14.9 ps). A run with ``--record`` renews it; none was made on the
   closure build.

@@ -32,13 +32,12 @@ the base revision, and the pair switch gives SIGNOFF PASS in the ECO revision.
 The top's base run passed 27 checks, among them slack, drc, lvs, ir, grid,
 levels and mutants, and failed two: clocks, on one port register 32.8 ps
 from the port registers' mean against 32 ps (mended in the closure stage
-since, r29: sign-off's slack check met again, routed report +2.85 / +3.70 ps;
-its clocks check had not
-finished when this was written), and record, because runs/signoff.csv still
+since, r29: sign-off's clocks and slack checks then passed, setup +2.85 ps,
+hold +3.70 ps), and record, because runs/signoff.csv still
 holds the closing build's hold figure (-14.9 ps) and no run with --record was
 made. The slice's and the top's ECO runs were stopped by the kernel for
 memory beside the top's base run and were not made again in this session;
-the top's ECO meets sign-off's slack check.
+the top's ECO on r29 meets sign-off's slack check (+3.83 / +3.88 ps).
 
 Open: the core-clock insertion (669.2 ps at SS against 645 ps, after five
 attempts, signoff/pending), and flat setup at the dense outputs (-22.9 ps in
