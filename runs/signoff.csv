@@ -2,24 +2,38 @@ name,figure,value
 engine-base,bench_elements_per_cycle,32
 engine-base,bench_lanes,8
 engine-base,bench_latency_cycles,20
-engine-base,cell_area_um2,12481.7
+engine-base,cell_area_um2,12498.6
 engine-base,core_area_um2,214760
 engine-base,die_area_um2,216852
 engine-base,excepted_endpoints,744
 engine-base,exceptions,16
-engine-base,hold_slack_ns,-0.01492
+engine-base,hold_slack_ns,0.003698
 engine-base,max_delays_ns,0.64
 engine-base,period_ns,0.64
-engine-base,power_mw,879.327
-engine-base,setup_slack_ns,-0.000138
+engine-base,power_mw,879.42
+engine-base,setup_slack_ns,0.002846
 engine-base,synth_cells,37158
 engine-base,throughput_ratio,1
 engine-base,timed_endpoints,81222
-engine-base,wire_length_um,778966
-engine-eco,cell_area_um2,12062.4
+engine-base,wire_length_um,780102
+engine-eco,bench_elements_per_cycle,32
+engine-eco,bench_lanes,8
+engine-eco,bench_latency_cycles,20
+engine-eco,cell_area_um2,12513.5
 engine-eco,core_area_um2,214760
 engine-eco,die_area_um2,216852
-engine-eco,synth_cells,37122
+engine-eco,eco_cells,130
+engine-eco,excepted_endpoints,756
+engine-eco,exceptions,16
+engine-eco,hold_slack_ns,0.003877
+engine-eco,max_delays_ns,0.64
+engine-eco,period_ns,0.64
+engine-eco,power_mw,878.418
+engine-eco,setup_slack_ns,0.003833
+engine-eco,synth_cells,37000
+engine-eco,throughput_ratio,1
+engine-eco,timed_endpoints,81354
+engine-eco,wire_length_um,784680
 pair_switch-base,bench_elements_per_cycle,32
 pair_switch-base,bench_lanes,8
 pair_switch-base,bench_latency_cycles,20
