@@ -184,13 +184,13 @@ bumps: final-engine
 # each on its own cores and with its own folder in build/signoff (LEVEL and
 # LEVEL-eco). Six runs at once needed more than the machine's 47 GB (a top's
 # run alone holds about 20 GB); a top's run with two partition runs peaked
-# at 37 GB. The netlist simulations and flat timing follow the waves on one
-# thread: run beside the first wave, flat timing and the partitions' timing
-# sessions took the top's run past the machine's memory, and the kernel
-# stopped it (runs/closure_build.rst). The targets, which read the supply
-# figures of the runs' reports, come last.
+# at 37 GB. The netlist simulations and flat timing follow the waves: run
+# beside the first wave, flat timing and the partitions' timing sessions took
+# the top's run past the machine's memory, and the kernel stopped it
+# (runs/closure_build.rst). The targets, which read the supply figures of the
+# runs' reports, come last.
 SIGNOFF_SCRIPTS     := scan-shift four-state targets flat-timing clock-tree-check
-SIGNOFF_ECO_SCRIPTS := scan-shift four-state
+SIGNOFF_ECO_SCRIPTS := scan-shift four-state flat-timing clock-tree-check
 
 SIGNOFF_CORES_engine      ?= 8
 SIGNOFF_CORES_slice       ?= 4
@@ -224,11 +224,11 @@ signoff: flow eco
 	  runs="$$runs $(call signoff_name,$(level),$(filter eco,$(variant)))";)) \
 	{ status=0; \
 	  for script in $(SIGNOFF_SIDE_SCRIPTS); do \
-	    $(SIGNOFF_MAKE) FLOW_THREADS=1 FLAT_THREADS=1 $$script > build/signoff/script-$$script.log 2>&1 \
+	    $(SIGNOFF_MAKE) FLOW_THREADS=1 FLAT_THREADS=2 $$script > build/signoff/script-$$script.log 2>&1 \
 	      && echo "$$script: PASS" || { echo "$$script: FAIL"; status=1; }; \
 	  done; \
 	  for script in $(SIGNOFF_ECO_SCRIPTS); do \
-	    $(SIGNOFF_MAKE) FLOW_THREADS=1 VARIANT=eco $$script > build/signoff/script-$$script-eco.log 2>&1 \
+	    $(SIGNOFF_MAKE) FLOW_THREADS=1 FLAT_THREADS=2 VARIANT=eco $$script > build/signoff/script-$$script-eco.log 2>&1 \
 	      && echo "$$script, eco: PASS" || { echo "$$script, eco: FAIL"; status=1; }; \
 	  done; exit $$status; } > build/signoff/scripts.log 2>&1 & scripts=$$!; \
 	status=0; \

@@ -626,6 +626,60 @@ timing in the session's reading as in r28). Sign-off on r29 with
 ``--only slack,clocks``: clocks 16 of 16 items, setup +2.85 ps, hold
 +3.70 ps; the ECO revision built on it, setup +3.83 ps, hold +3.88 ps.
 
+2.16 Flat timing in OpenSTA (r29)
+---------------------------------
+
+Flat timing of r28 missed setup at SS in functional mode by 22.9 ps at the
+dense outputs, in the router's timer, whose output budgets read 48 ps apart
+from OpenSTA's on the top alone (Section 2.15 and tools/README.rst, Section
+8). The functional sessions of ``make flat-timing`` now run in OpenSTA, the
+timer of sign-off, and the shift sessions stay in the router's timer, since
+OpenSTA passes no clock edge through a clock gate whose test enable is held
+high and left 93,059 of 113,885 register clock pins untimed in shift mode.
+The four sessions run side by side (654 s for the base revision at one
+thread each), and ``make flat-timing VARIANT=eco`` times the ECO revision.
+Two script faults showed up in OpenSTA and were mended: inside a procedure,
+``with_output_to_variable`` did not see the procedure's variables (every
+register read as having no arrival), and ``report_clock_skew -clocks``
+stopped on an unset variable, so the script reports the skew of every clock.
+
+The table below compares the two timers on the same layout and parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - router's timer, r28
+     - OpenSTA, r29
+   * - setup, SS, func
+     - -22.9 ps (dense_tdata[261])
+     - -2.43 ps (host_tdata[53])
+   * - hold, SS, func
+     - +14.0 ps
+     - +13.95 ps
+   * - hold, FF, func
+     - +3.8 ps
+     - +3.80 ps
+   * - setup, SS, shift; hold, SS and FF, shift
+     - met
+     - +388.4 ps; +14.0 and +3.76 ps (router's timer)
+   * - insertion from clk at SS
+     - 669.2 ps
+     - 669.1 ps
+
+The ECO revision on r29 (``make flat-timing VARIANT=eco``, 742 s) reads
+setup -3.48 ps at SS in func at the same input, hold +13.95 ps at SS and
++3.80 ps at FF, shift met (hold +3.76 ps at FF), and an insertion of
+670.8 ps.
+
+The dense outputs now meet. The worst functional path is an input: the host
+data input's budget counts from the reference register that the mean of the
+whole hierarchy picks, at its late arrival (622.7 ps), and the port register
+u_host_ingress.port_data_q[53] captures at its early arrival (554.6 ps), with
+no common-path credit between the two branches. Sign-off times the top with
+its partitions as timing views and meets every path (setup +2.85 ps), so the
+item stays listed (flat-setup-slow-func in signoff/pending) with this figure.
+
 3 Result
 ========
 

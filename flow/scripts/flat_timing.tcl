@@ -9,8 +9,18 @@ set mode   $::env(MODE)
 set corner [dict get {slow SS fast FF} $name]
 set blocks [expr {$top eq "engine" ? {slice pair_switch} : {}}]
 
+# OpenSTA gives pins no instance property
+proc pin_instance {pin} {
+  if {[catch {get_property $pin instance} instance]} {
+    set instance [$pin instance]
+  }
+  return $instance
+}
+
+set revision [expr {[info exists ::env(FLAT_REVISION)] ? $::env(FLAT_REVISION) : "base"}]
+
 proc final_file {level extension} {
-  return $::env(BUILD_DIR)/$level/base/final/$level.$extension
+  return $::env(BUILD_DIR)/$level/$::revision/final/$level.$extension
 }
 
 # -----------------------------------------------------------------------------
@@ -63,7 +73,7 @@ foreach block $blocks {
 # -----------------------------------------------------------------------------
 # Setup and hold
 # -----------------------------------------------------------------------------
-puts "flat timing of $top, corner $name ($corner libraries), mode $mode"
+puts "flat timing of $top ($revision revision), corner $name ($corner libraries), mode $mode"
 report_units
 report_tns -max -digits 2
 report_wns -max -digits 2
@@ -77,8 +87,8 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields
 report_checks -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -format end
 report_checks -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -format end
 report_clock_latency -clocks core_clk -digits 2
-report_clock_skew -setup -clocks core_clk -digits 2
-report_clock_skew -hold -clocks core_clk -digits 2
+report_clock_skew -setup -digits 2
+report_clock_skew -hold -digits 2
 
 # -----------------------------------------------------------------------------
 # Core clock arrival
@@ -93,7 +103,7 @@ foreach pin [all_registers -fall_clock $clock -clock_pins -edge_triggered] {
 }
 
 proc clock_arrival {pin edge offset} {
-  with_output_to_variable text {report_arrival -digits 3 $pin}
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
   set mark [expr {$edge eq "fall" ? "v" : "^"}]
   foreach line [split $text \n] {
     if {![regexp "^\\(core_clk \\$mark\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $line -> rise_early rise_late fall_early fall_late]} {
@@ -115,12 +125,12 @@ if {$top eq "engine"} {
   set port_outputs [get_ports {host_tready dense_tvalid dense_tlast dense_tdata* peer*_tready egress_tvalid egress_tlast egress_tdata*}]
   foreach pin [get_fanout -from $port_inputs -endpoints_only] {
     if {![get_property $pin is_port]} {
-      dict set port_registers [get_full_name [get_property $pin instance]] 1
+      dict set port_registers [get_full_name [pin_instance $pin]] 1
     }
   }
   foreach pin [get_fanin -to $port_outputs -startpoints_only] {
     if {![get_property $pin is_port]} {
-      dict set port_registers [get_full_name [get_property $pin instance]] 1
+      dict set port_registers [get_full_name [pin_instance $pin]] 1
     }
   }
 }
@@ -133,7 +143,7 @@ puts $arrival_file "port - [clock_arrival [get_ports clk] rise 0] clk"
 set missing 0
 foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
   set full_name [get_full_name $pin]
-  set instance  [get_property $pin instance]
+  set instance  [pin_instance $pin]
   set cell_name [get_full_name $instance]
 
   set partition -
@@ -168,7 +178,7 @@ close $arrival_file
 # -----------------------------------------------------------------------------
 # Negative slack fails unless signoff/pending lists it as open
 proc worst_slack_of {side} {
-  with_output_to_variable text {report_worst_slack -$side -digits 3}
+  with_output_to_variable text [list report_worst_slack -$side -digits 3]
   if {[regexp {worst slack \S+ (\S+)} $text -> slack] && [string is double -strict $slack]} {
     return $slack
   }

@@ -8,6 +8,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set stem  [file rootname $::env(FINAL_ODB)]
 set level [file tail $stem]
+set revision [file tail [file dirname [file dirname $stem]]]
 set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach flavour {L R SL} {
   lappend lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -15,7 +16,7 @@ foreach flavour {L R SL} {
 lappend lefs $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeregfile_64x64.lef
 if {$level eq "engine"} {
   foreach block {slice pair_switch} {
-    lappend lefs $::env(BUILD_DIR)/$block/base/views/$block.lef
+    lappend lefs $::env(BUILD_DIR)/$block/$revision/views/$block.lef
   }
 }
 set ::env(EXTRACT_LEFS) $lefs
