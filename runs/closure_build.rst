@@ -108,5 +108,36 @@ grid, gatesim, mutants, crossings and levels passed. Its figures: setup
   top (-14.9 ps). A run with ``--record`` renews it; none was made on the
   closure build.
 
-Not made in this session: the slice's and the top's ECO runs in full, and a
+Not made then: the slice's and the top's ECO runs in full, and a
 ``make signoff`` that completes both waves. No release is tagged.
+
+4 Runs on r29
+=============
+
+These runs used the working build of commit 92e8e6a (run r29 of
+runs/closure.rst, Section 2.15), one run of the top at a time.
+
+- Record. The top's ECO revision, all checks but drc and mutants, with
+  ``--record`` (-j 8): 28 passed, setup +3.83 ps, hold +3.88 ps, 130 cells
+  added or moved by sign-off's count (the project's script counts 123).
+  The top's base revision, ``--only slack,constrained,exceptions,placement,
+  routing,power,size,bench,goals --record`` (-j 6), and the slice's ECO
+  revision, ``--only bench,size,placement,routing,power,slack,constrained,
+  exceptions,frozen,goals --record`` (-j 3). runs/signoff.csv was committed
+  from these (2178c18). A full slice ECO run started beside the top's ECO
+  run was stopped by the kernel for memory (6.9 GB resident) while OpenSTA
+  flat timing ran beside both, and one flat timing session was stopped the
+  same way beside the top's base record run.
+- The top's base revision in full, with ``--record`` (-j 10, 76 minutes):
+
+::
+
+    SIGNOFF PASS engine-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+  drc took 4,280 s on 448 windows; setup +2.85 ps, hold +3.70 ps, 879.4 mW.
+  The excerpt is in runs/signoff/engine.txt.
+- Flat timing in OpenSTA (runs/closure.rst, Section 2.16): base setup
+  -2.43 ps at SS in func (listed), hold +13.95 ps at SS and +3.80 ps at FF;
+  ECO -3.48 ps, +13.95 ps and +3.80 ps. make clock-tree-check: insertion
+  669.1 ps (ECO 670.8 ps) against 645 ps, FAIL; skew and port spread pass.
+

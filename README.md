@@ -22,30 +22,24 @@ a scripted ECO on the routed base.
 
 The design is not signed off, and no release has been tagged. Every level of
 both revisions is routed to GDS with no router violation. The top's timing is
-now closed by a scripted stage on its routed database, timed with the
-extraction that sign-off uses (runs/closure.rst, Section 2.15): sign-off's
-slack check of the top meets setup and hold in both revisions (base +2.85 /
-+3.53 ps, ECO +3.83 / +1.78 ps), against -0.14 / -14.9 ps before. In the
-closure build (`make signoff` from a clean clone of commit 839e334,
-runs/closure_build.rst) the slice and the pair switch give SIGNOFF PASS in
-the base revision, and the pair switch gives SIGNOFF PASS in the ECO revision.
-The top's base run passed 27 checks, among them slack, drc, lvs, ir, grid,
-levels and mutants, and failed two: clocks, on one port register 32.8 ps
-from the port registers' mean against 32 ps (mended in the closure stage
-since, r29: sign-off's clocks and slack checks then passed, setup +2.85 ps,
-hold +3.70 ps), and record, because runs/signoff.csv still
-holds the closing build's hold figure (-14.9 ps) and no run with --record was
-made. The slice's and the top's ECO runs were stopped by the kernel for
-memory beside the top's base run and were not made again in this session;
-the top's ECO on r29 meets sign-off's slack check (+3.83 / +3.88 ps).
+closed by a scripted stage on its routed database, timed with the extraction
+that sign-off uses (runs/closure.rst, Section 2.15). On the layout of run r29
+the top's base revision gives SIGNOFF PASS in a full run (29 checks, drc
+included; runs/closure_build.rst, Section 4), and its ECO revision passed
+all 28 checks that were run (drc and mutants were not). In the closure build
+(`make signoff` from a clean clone of commit 839e334) the slice and the pair
+switch give SIGNOFF PASS in the base revision and the pair switch in the ECO
+revision; the slice's ECO revision passed every check that its runs reached.
+A `make signoff` that completes both waves from a clean clone has not yet
+been made.
 
-Open: the core-clock insertion (669.2 ps at SS against 645 ps, after five
-attempts, signoff/pending), and flat setup at the dense outputs (-22.9 ps in
-the router's timer, whose output budgets read 48 ps apart from sign-off's on
-the top alone; sign-off meets them). Each open item, with its figure and
-cause, stands in signoff/pending, and the runs behind them in
-runs/closure.rst, runs/closure_build.rst, runs/closing_build.rst,
-runs/eco.rst and runs/release.rst.
+Open: the core-clock insertion (669.1 ps at SS against 645 ps, after five
+attempts), and flat setup at SS in functional mode (-2.43 ps at a host data
+input in OpenSTA, where the flat hierarchy's port budgets count from the mean
+of all its registers; sign-off of the top with its partitions as views meets
+it). Each open item, with its figure and cause, stands in signoff/pending,
+and the runs behind them in runs/closure.rst, runs/closure_build.rst,
+runs/closing_build.rst, runs/eco.rst and runs/release.rst.
 
 ## Targets and measured results
 
@@ -60,10 +54,10 @@ signoff` built from a clean clone of commit f2b5e4e (runs/release.rst).
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, setup at SS | 640 ps, met | sign-off: slice +20.1 ps, pair_switch +18.2 ps, engine +2.85 ps (ECO +3.83 ps); routed report (OpenROAD, the same extraction and timer): slice +20.1 ps, pair_switch +18.2 ps, engine +2.85 ps | sign-off runs and slack checks, report_final, closure build |
-| Hold at FF | met | sign-off: slice +3.8 ps, pair_switch +6.7 ps, engine +3.53 ps (ECO +1.78 ps), worst of TT and FF; routed report: slice +3.8 ps, pair_switch +6.7 ps, engine +3.53 ps | sign-off runs and slack checks, report_final, closure build |
-| Flat timing across the hierarchy | met at SS and FF, both modes | setup at SS in func -22.9 ps at dense outputs (open; the router's timer), met in shift and at FF; hold +14.0 ps at SS, +3.8 ps at FF | make flat-timing, closure build |
-| Core-clock insertion from the clk pin | at most 645 ps | 669.2 ps at SS (open; 654.3 ps on the router's extraction of the closing build) | make clock-tree-check, closure build |
-| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 80.9 ps across at SS, 70.5 ps at FF; slices 26.1 ps, pair switch 57.9 ps at SS; port registers 29.7 ps from the flat mean against 30 ps | make clock-tree-check, closure build |
+| Hold at FF | met | sign-off: slice +3.8 ps, pair_switch +6.7 ps, engine +3.70 ps (ECO +3.88 ps), worst of TT and FF; routed report: slice +3.8 ps, pair_switch +6.7 ps, engine +3.70 ps | sign-off runs (closure build; engine full run on r29), report_final |
+| Flat timing across the hierarchy | met at SS and FF, both modes | functional mode in OpenSTA: setup at SS -2.43 ps at a host data input (open; ECO -3.48 ps), met at FF; hold +13.95 ps at SS, +3.80 ps at FF; shift mode met (hold +3.76 ps at FF) | make flat-timing, r29 (runs/closure.rst, Section 2.16) |
+| Core-clock insertion from the clk pin | at most 645 ps | 669.1 ps at SS (open; ECO 670.8 ps) | make clock-tree-check, r29 |
+| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 80.9 ps across at SS, 70.5 ps at FF; slices 26.2 ps, pair switch 58.0 ps at SS; port registers 28.7 ps from the flat mean against 30 ps | make clock-tree-check, r29 |
 | Static IR drop | 1 % in a partition, 2 % at the top | engine 1.77 % (VDD) and 1.53 % (VSS) with each slice at 166.5 mW and the pair switch at 174.6 mW; slice and pair_switch within 1 % | sign-off ir, closing build |
 | Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) | engine_tb +test=workload |
 | LANES | 4 to 8 | 8 | are_pkg.sv |
@@ -82,7 +76,7 @@ signoff` built from a clean clone of commit f2b5e4e (runs/release.rst).
 | ECO timing through the change | met | slice +6.0 ps setup, +13.6 ps hold; engine +40.2 ps setup, +13.0 ps hold | make eco, closing build |
 | Equivalence with the RTL | proved | ECO proved at all three levels (closing build); base proved at all three levels (r21) | make equivalence-eco, equivalence |
 | Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels of both revisions | make signoff, closure build |
-| Sign-off | SIGNOFF PASS at every level, both revisions | base: slice and pair_switch SIGNOFF PASS; engine 27 passed, failed clocks (port skew, mended in r29) and record (csv not renewed); eco: pair_switch SIGNOFF PASS, slice and engine runs stopped for memory (engine slack check met) | runs/closure_build.rst |
+| Sign-off | SIGNOFF PASS at every level, both revisions | base: slice and pair_switch SIGNOFF PASS (closure build), engine SIGNOFF PASS (29 checks, r29); eco: pair_switch SIGNOFF PASS (closure build), engine 28 of 28 checks run passed (drc and mutants not run, r29), slice see runs/closure_build.rst | runs/closure_build.rst |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). Four
 changes followed from the top's sign-off runs and its layouts (commits
@@ -109,7 +103,8 @@ changes followed from the top's sign-off runs and its layouts (commits
 ## Tools
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
-its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Verilator, Python 3 with NumPy
+its ASAP7 platform (`$FLOW_HOME`), OpenROAD, OpenSTA (`sta`, for flat timing
+outside CI), Verilator, Python 3 with NumPy
 and pytest, and the team's synthesis, layout, simulation and equivalence
 tools listed in tools/README.rst. Only a `SIGNOFF PASS` from `signoff run`
 counts as signed off.
@@ -140,10 +135,10 @@ one for each revision, each run with its own folder in build/signoff (LEVEL
 and LEVEL-eco) and its own cores (SIGNOFF_CORES_LEVEL). Six runs at once
 needed more than the machine's 47 GB (runs/release.rst); a top's run beside
 two partition runs peaked at 37 GB (runs/closing_build.rst). The scan shift,
-four-state, flat timing, clock tree and target scripts run beside the first
-wave, and a summary gives each run's verdict line and the time taken. A top's
-run took about an hour at 13 cores, over half of it in drc
-(runs/closing_build.rst); the two waves together have not been timed.
+four-state, flat timing and clock tree scripts of both revisions and the
+targets follow the waves, and a summary gives each run's verdict line and the
+time taken. A top's run took about an hour at 10 cores, over half of it in
+drc (runs/closure_build.rst); the two waves together have not been timed.
 `make signoff-base` runs the base revision alone, one
 level after another. `make views` writes the hand-off views of both
 revisions to build/views, and `make views-base` those of the base revision
