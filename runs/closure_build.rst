@@ -136,6 +136,10 @@ runs/closure.rst, Section 2.15), one run of the top at a time.
 
   drc took 4,280 s on 448 windows; setup +2.85 ps, hold +3.70 ps, 879.4 mW.
   The excerpt is in runs/signoff/engine.txt.
+- The slice's ECO revision in full, with ``--record`` (-j 4), beside the
+  top's base run: SIGNOFF PASS slice-eco, 29 passed (not applicable:
+  antenna, rebuilt, levels, faults, record); setup +10.1 ps, hold +3.3 ps,
+  166.3 mW. The excerpt is in runs/signoff/slice-eco.txt.
 - Flat timing in OpenSTA (runs/closure.rst, Section 2.16): base setup
   -2.43 ps at SS in func (listed), hold +13.95 ps at SS and +3.80 ps at FF;
   ECO -3.48 ps, +13.95 ps and +3.80 ps. make clock-tree-check: insertion

@@ -29,7 +29,8 @@ included; runs/closure_build.rst, Section 4), and its ECO revision passed
 all 28 checks that were run (drc and mutants were not). In the closure build
 (`make signoff` from a clean clone of commit 839e334) the slice and the pair
 switch give SIGNOFF PASS in the base revision and the pair switch in the ECO
-revision; the slice's ECO revision passed every check that its runs reached.
+revision. On r29 the slice's ECO revision gives SIGNOFF PASS in a full run
+(29 checks).
 A `make signoff` that completes both waves from a clean clone has not yet
 been made.
 
@@ -76,7 +77,7 @@ signoff` built from a clean clone of commit f2b5e4e (runs/release.rst).
 | ECO timing through the change | met | slice +6.0 ps setup, +13.6 ps hold; engine +40.2 ps setup, +13.0 ps hold | make eco, closing build |
 | Equivalence with the RTL | proved | ECO proved at all three levels (closing build); base proved at all three levels (r21) | make equivalence-eco, equivalence |
 | Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels of both revisions | make signoff, closure build |
-| Sign-off | SIGNOFF PASS at every level, both revisions | base: slice and pair_switch SIGNOFF PASS (closure build), engine SIGNOFF PASS (29 checks, r29); eco: pair_switch SIGNOFF PASS (closure build), engine 28 of 28 checks run passed (drc and mutants not run, r29), slice see runs/closure_build.rst | runs/closure_build.rst |
+| Sign-off | SIGNOFF PASS at every level, both revisions | base: slice and pair_switch SIGNOFF PASS (closure build), engine SIGNOFF PASS (29 checks, r29); eco: pair_switch SIGNOFF PASS (closure build), slice SIGNOFF PASS (29 checks, r29), engine 28 of 28 checks run passed (drc and mutants not run, r29) | runs/closure_build.rst |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). Four
 changes followed from the top's sign-off runs and its layouts (commits
