@@ -179,26 +179,36 @@ floorplan-check:
 bumps: final-engine
 	$(PYTHON) scripts/bump_sources.py build/engine/base/final/engine.def signoff/engine_bumps.toml
 
-# Both revisions of every level are built to GDS, and the full runs go in
-# two waves, one for each revision, the three levels of a wave side by side,
-# each on its own cores and with its own folder in build/signoff (LEVEL and
-# LEVEL-eco). Six runs at once needed more than the machine's 47 GB (a top's
-# run alone holds about 20 GB); a top's run with two partition runs peaked
-# at 37 GB. The netlist simulations and flat timing follow the waves: run
-# beside the first wave, flat timing and the partitions' timing sessions took
-# the top's run past the machine's memory, and the kernel stopped it
-# (runs/closure_build.rst). The targets, which read the supply figures of the
-# runs' reports, come last.
+# Both revisions of every level are built to GDS, and the six full runs go
+# in two tracks side by side, each run with its own cores and its own folder
+# in build/signoff (LEVEL and LEVEL-eco): the top's base and ECO runs one
+# after the other, and beside them the four partition runs one at a time.
+# Memory sets this order. A top's run holds up to 20 GB and a partition's up
+# to 17 GB, and a top's run beside both partitions' base runs was stopped by
+# the kernel at 17 GB of its own (runs/release.rst). A run that fails or is
+# stopped does not stop the runs after it. The netlist simulations and flat
+# timing follow the tracks, because flat timing beside a top's run also
+# took the machine past its memory (runs/closure_build.rst). The targets,
+# which read the supply figures of the runs' reports, come last.
 SIGNOFF_SCRIPTS     := scan-shift four-state targets flat-timing clock-tree-check
 SIGNOFF_ECO_SCRIPTS := scan-shift four-state flat-timing clock-tree-check
 
-SIGNOFF_CORES_engine      ?= 8
-SIGNOFF_CORES_slice       ?= 4
-SIGNOFF_CORES_pair_switch ?= 2
+SIGNOFF_CORES_engine      ?= 10
+SIGNOFF_CORES_slice       ?= 5
+SIGNOFF_CORES_pair_switch ?= 5
+
+SIGNOFF_TOP_TRACK       := engine:base engine:eco
+SIGNOFF_PARTITION_TRACK := slice:base slice:eco pair_switch:base pair_switch:eco
 
 signoff_name = $(1)$(if $(2),-$(2))
 signoff_run  = $(SIGNOFF) run signoff/$(1).toml $(if $(2),-D variant=$(2) )-j $(SIGNOFF_CORES_$(1)) \
                  --out build/signoff/$(call signoff_name,$(1),$(2)) > build/signoff/$(call signoff_name,$(1),$(2)).log 2>&1
+
+# $(call signoff_track,LEVEL:REVISION ...): the runs one after another
+run_level    = $(word 1,$(subst :, ,$(1)))
+run_variant  = $(filter eco,$(word 2,$(subst :, ,$(1))))
+signoff_track = $(foreach run,$(1),$(call signoff_run,$(call run_level,$(run)),$(call run_variant,$(run))) || true;)
+signoff_names = $(foreach run,$(1),$(call signoff_name,$(call run_level,$(run)),$(call run_variant,$(run))))
 
 SIGNOFF_SIDE_SCRIPTS := $(filter-out targets,$(SIGNOFF_SCRIPTS))
 
@@ -213,15 +223,11 @@ endif
 
 signoff: flow eco
 	@mkdir -p build/signoff
-	@start=$$(date +%s); runs=""; \
-	{ $(foreach variant,base eco, \
-	    wave=""; \
-	    $(foreach level,$(LEVELS), \
-	      $(call signoff_run,$(level),$(filter eco,$(variant))) & wave="$$wave $$!";) \
-	    for pid in $$wave; do wait $$pid; done;) } & waves=$$!; \
-	wait $$waves; \
-	$(foreach level,$(LEVELS),$(foreach variant,base eco, \
-	  runs="$$runs $(call signoff_name,$(level),$(filter eco,$(variant)))";)) \
+	@start=$$(date +%s); \
+	{ $(call signoff_track,$(SIGNOFF_TOP_TRACK)) } & top=$$!; \
+	{ $(call signoff_track,$(SIGNOFF_PARTITION_TRACK)) } & partitions=$$!; \
+	wait $$top $$partitions; \
+	runs="$(call signoff_names,$(SIGNOFF_PARTITION_TRACK) $(SIGNOFF_TOP_TRACK))"; \
 	{ status=0; \
 	  for script in $(SIGNOFF_SIDE_SCRIPTS); do \
 	    $(SIGNOFF_MAKE) FLOW_THREADS=1 FLAT_THREADS=2 $$script > build/signoff/script-$$script.log 2>&1 \
