@@ -180,35 +180,34 @@ bumps: final-engine
 	$(PYTHON) scripts/bump_sources.py build/engine/base/final/engine.def signoff/engine_bumps.toml
 
 # Both revisions of every level are built to GDS, and the six full runs go
-# in two tracks side by side, each run with its own cores and its own folder
-# in build/signoff (LEVEL and LEVEL-eco): the top's base and ECO runs one
-# after the other, and beside them the four partition runs one at a time.
-# Memory sets this order. A top's run holds up to 20 GB and a partition's up
-# to 17 GB, and a top's run beside both partitions' base runs was stopped by
-# the kernel at 17 GB of its own (runs/release.rst). A run that fails or is
-# stopped does not stop the runs after it. The netlist simulations and flat
-# timing follow the tracks, because flat timing beside a top's run also
+# in groups, one group after another, the runs of a group side by side, each
+# with its own cores and its own folder in build/signoff (LEVEL and
+# LEVEL-eco). Memory sets the groups. A top's run reaches about 40 GB with
+# its synthesis, simulation and timing sessions, and the kernel stopped it
+# beside one partition run and beside two (runs/release.rst), so each top's
+# run goes alone. Three partition runs fit side by side. A run that fails or
+# is stopped does not stop the runs after it. The netlist simulations and
+# flat timing follow the runs, because flat timing beside a top's run also
 # took the machine past its memory (runs/closure_build.rst). The targets,
 # which read the supply figures of the runs' reports, come last.
 SIGNOFF_SCRIPTS     := scan-shift four-state targets flat-timing clock-tree-check
 SIGNOFF_ECO_SCRIPTS := scan-shift four-state flat-timing clock-tree-check
 
-SIGNOFF_CORES_engine      ?= 10
+SIGNOFF_CORES_engine      ?= 15
 SIGNOFF_CORES_slice       ?= 5
 SIGNOFF_CORES_pair_switch ?= 5
 
-SIGNOFF_TOP_TRACK       := engine:base engine:eco
-SIGNOFF_PARTITION_TRACK := slice:base slice:eco pair_switch:base pair_switch:eco
+SIGNOFF_GROUPS ?= engine:base engine:eco slice:base+pair_switch:base+pair_switch:eco slice:eco
+SIGNOFF_NAMES  := slice slice-eco pair_switch pair_switch-eco engine engine-eco
 
 signoff_name = $(1)$(if $(2),-$(2))
 signoff_run  = $(SIGNOFF) run signoff/$(1).toml $(if $(2),-D variant=$(2) )-j $(SIGNOFF_CORES_$(1)) \
                  --out build/signoff/$(call signoff_name,$(1),$(2)) > build/signoff/$(call signoff_name,$(1),$(2)).log 2>&1
 
-# $(call signoff_track,LEVEL:REVISION ...): the runs one after another
-run_level    = $(word 1,$(subst :, ,$(1)))
-run_variant  = $(filter eco,$(word 2,$(subst :, ,$(1))))
-signoff_track = $(foreach run,$(1),$(call signoff_run,$(call run_level,$(run)),$(call run_variant,$(run))) || true;)
-signoff_names = $(foreach run,$(1),$(call signoff_name,$(call run_level,$(run)),$(call run_variant,$(run))))
+# $(call signoff_group,LEVEL:REVISION+...): the runs of one group side by side
+run_level     = $(word 1,$(subst :, ,$(1)))
+run_variant   = $(filter eco,$(word 2,$(subst :, ,$(1))))
+signoff_group = $(foreach run,$(subst +, ,$(1)),{ $(call signoff_run,$(call run_level,$(run)),$(call run_variant,$(run))) || true; } &) wait;
 
 SIGNOFF_SIDE_SCRIPTS := $(filter-out targets,$(SIGNOFF_SCRIPTS))
 
@@ -224,10 +223,8 @@ endif
 signoff: flow eco
 	@mkdir -p build/signoff
 	@start=$$(date +%s); \
-	{ $(call signoff_track,$(SIGNOFF_TOP_TRACK)) } & top=$$!; \
-	{ $(call signoff_track,$(SIGNOFF_PARTITION_TRACK)) } & partitions=$$!; \
-	wait $$top $$partitions; \
-	runs="$(call signoff_names,$(SIGNOFF_PARTITION_TRACK) $(SIGNOFF_TOP_TRACK))"; \
+	$(foreach group,$(SIGNOFF_GROUPS),$(call signoff_group,$(group))) \
+	runs="$(SIGNOFF_NAMES)"; \
 	{ status=0; \
 	  for script in $(SIGNOFF_SIDE_SCRIPTS); do \
 	    $(SIGNOFF_MAKE) FLOW_THREADS=1 FLAT_THREADS=2 $$script > build/signoff/script-$$script.log 2>&1 \
