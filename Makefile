@@ -182,14 +182,16 @@ bumps: final-engine
 # Both revisions of every level are built to GDS, and the six full runs go
 # in groups, one group after another, the runs of a group side by side, each
 # with its own cores and its own folder in build/signoff (LEVEL and
-# LEVEL-eco). Memory sets the groups. A top's run reaches about 40 GB with
-# its synthesis, simulation and timing sessions, and the kernel stopped it
-# beside one partition run and beside two (runs/release.rst), so each top's
-# run goes alone. Three partition runs fit side by side. A run that fails or
-# is stopped does not stop the runs after it. The netlist simulations and
-# flat timing follow the runs, because flat timing beside a top's run also
-# took the machine past its memory (runs/closure_build.rst). The targets,
-# which read the supply figures of the runs' reports, come last.
+# LEVEL-eco). Memory sets the groups. With its synthesis, simulation and
+# timing sessions a top's run took the machine to 35 GB alone, and the kernel
+# stopped it beside one partition run and beside two (runs/release.rst), so
+# each top's run goes alone. Three partition runs fit side by side. The
+# partitions' runs come first, because a top's run takes their power and
+# their GDS check from their own runs. A run that fails or is stopped does
+# not stop the runs after it. The netlist simulations and flat timing follow
+# the runs, because flat timing beside a top's run also took the machine
+# past its memory (runs/closure_build.rst). The targets, which read the
+# supply figures of the runs' reports, come last.
 SIGNOFF_SCRIPTS     := scan-shift four-state targets flat-timing clock-tree-check
 SIGNOFF_ECO_SCRIPTS := scan-shift four-state flat-timing clock-tree-check
 
@@ -197,7 +199,7 @@ SIGNOFF_CORES_engine      ?= 15
 SIGNOFF_CORES_slice       ?= 5
 SIGNOFF_CORES_pair_switch ?= 5
 
-SIGNOFF_GROUPS ?= engine:base engine:eco slice:base+pair_switch:base+pair_switch:eco slice:eco
+SIGNOFF_GROUPS ?= slice:base+pair_switch:base+pair_switch:eco slice:eco engine:base engine:eco
 SIGNOFF_NAMES  := slice slice-eco pair_switch pair_switch-eco engine engine-eco
 
 signoff_name = $(1)$(if $(2),-$(2))

@@ -125,7 +125,9 @@ The results of the runs are recorded in runs/.
      - Trunk up the west channel to a root at the centroid of the slice clock
        pins, vertical runs on M7 and horizontal runs on M6 and M4 in the
        channels, about 230 ps to every slice pin.
-     - Top clock-tree run with the insertion and skew script (not run yet).
+     - make clock-tree-check on flat timing (runs/closure.rst, Sections 2.5
+       and 2.16): skew across the hierarchy 80.9 ps at SS, insertion
+       669.1 ps against 645 ps, open in signoff/pending.
    * - DR-12
      - medium
      - Pair pins on the east edges of the west slices left about 410 nets
@@ -133,13 +135,16 @@ The results of the runs are recorded in runs/.
      - Pair pins at the north end of each slice's east edge. The southwest
        slice's traffic uses the middle channel and the northwest slice's the
        north strip.
-     - Top global route with its congestion map (not run yet).
+     - Top global route and detailed route (runs/top_layout.rst): the top
+       routes with no router violation, and its global route leaves 0.4 %
+       of the die above capacity, at the north strip.
    * - DR-13
      - low
      - A pair switch of 42 x 362 um is at 56.9 % utilization, above its
        56 % target.
      - 43 x 362 um, 55.5 %.
-     - Floorplan check in CI, scripts/check_floorplan.py (not run yet).
+     - make floorplan-check and make targets-utilization in CI: 56.2 % at
+       the floorplan.
    * - R2-1
      - high
      - Each node summed the streams in its own port order. The same four

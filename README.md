@@ -131,15 +131,15 @@ through the change that misses setup or hold and that signoff/pending does
 not list.
 
 `make signoff` builds both revisions of every level to GDS and runs the
-sign-off command in full on its six configurations, in two waves of three,
-one for each revision, each run with its own folder in build/signoff (LEVEL
-and LEVEL-eco) and its own cores (SIGNOFF_CORES_LEVEL). Six runs at once
-needed more than the machine's 47 GB (runs/release.rst); a top's run beside
-two partition runs peaked at 37 GB (runs/closing_build.rst). The scan shift,
-four-state, flat timing and clock tree scripts of both revisions and the
-targets follow the waves, and a summary gives each run's verdict line and the
-time taken. A top's run took about an hour at 10 cores, over half of it in
-drc (runs/closure_build.rst); the two waves together have not been timed.
+sign-off command in full on its six configurations, each run with its own
+folder in build/signoff (LEVEL and LEVEL-eco) and its own cores
+(SIGNOFF_CORES_LEVEL). The partition runs go first, at most three at a
+time, since a top's run takes its partitions' power and GDS check from their
+runs, and then each top's run alone at 15 cores, since the machine held up
+to 35 GB with a top's run alone and the kernel stopped a top's run beside a
+single partition run (SIGNOFF_GROUPS; runs/release.rst). The scan shift,
+four-state, flat timing and clock tree scripts of both revisions and the targets come after the runs, and a summary
+gives each run's verdict line and the time taken.
 `make signoff-base` runs the base revision alone, one
 level after another. `make views` writes the hand-off views of both
 revisions to build/views, and `make views-base` those of the base revision
