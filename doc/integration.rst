@@ -411,9 +411,11 @@ took 6 s. The ECO revision's views have not been built.
 =============
 
 The design is not signed off. The items in the table below are open, each
-with the run that measured it. The closure build is the layout that ``make
-signoff`` built from a clean clone of commit 839e334 (Closure Build Runs);
-its top is closed by the scripted stage of Closure of the Top, Section 2.15.
+with the run that measured it. The release build is the layout that ``make
+signoff`` built from a clean clone of commit 75a191e, on which ``make
+signoff`` at commit 034dda8 ran the sign-off command and the project's
+scripts (Release Build Run); its top is closed by the scripted stage of
+Closure of the Top, Section 2.15.
 
 .. list-table::
    :header-rows: 1
@@ -424,24 +426,24 @@ its top is closed by the scripted stage of Closure of the Top, Section 2.15.
      - Limit
      - Run
    * - core-clock insertion
-     - 669.2 ps at SS, at a pair switch register
+     - 669.1 ps at SS, at a pair switch register (ECO revision 670.8 ps)
      - 645 ps
-     - make clock-tree-check, closure build
+     - make clock-tree-check, release build
    * - flat setup at SS, func
-     - -22.9 ps at dense outputs, in the router's timer; sign-off's timer
-       meets the same outputs on the top alone
+     - -2.43 ps at a host data input in OpenSTA (ECO revision -3.48 ps);
+       sign-off of the top with its partitions as views meets every path
      - met
-     - make flat-timing, closure build
-   * - sign-off
-     - slice and pair_switch pass in the base, the pair switch in the ECO
-       revision; the top's base run failed clocks (port skew, mended since)
-       and record; the slice's and the top's ECO runs were not completed
+     - make flat-timing, release build
+   * - sign-off of the top's ECO revision
+     - 29 checks passed, drc included; levels and record failed because the
+       run came before the slice's ECO run, and passed when run again after
+       it; a full run in that order has not been made
      - SIGNOFF PASS
-     - Closure Build Runs
+     - Release Build Run
 
-The top's setup and hold now meet in sign-off in both revisions (base
-+2.85 / +3.53 ps, ECO +3.83 / +1.78 ps). The host data inputs are still
-bound by setup at SS and hold at FF on the same paths, with 3 ps of margin
-each in the closure stage's own timing; an integration that could give them
-a few ps of minimum outside delay would widen that margin. This is an
-observation from the closure build, not a new budget.
+The top's setup and hold meet in sign-off in both revisions (base +2.85 /
++3.70 ps, ECO +3.83 / +3.88 ps). The host data inputs are bound by setup at
+SS and hold at FF on the same paths, with about 3 ps of margin each in the
+closure stage's own timing; an integration that could give them a few ps of
+minimum outside delay would widen that margin. This is an observation from
+the layout, not a new budget.

@@ -2,143 +2,288 @@
 Release Build Run
 ===================
 
-1 Run
-=====
+1 Build
+=======
 
-The release build was made by ``make signoff`` in a new clone of commit
-f2b5e4e with an empty build folder, at the flow's 8 threads. It built the
-base layouts of the three levels in 10 min 39 s and the slice's ECO, and then
-stopped in the top's ECO session, on STA-2200 inside the repair's late-path
-search (a cell without a timing view). After that fix (commit a101ede) a
-second ``make signoff`` in the same folder stopped on the session's own check
-of the paths through the change (FLW-966, setup -22.8 ps at SS after three
-repair rounds). The check was then turned into a figure that ``make eco``
-judges against signoff/pending (commit 980e49a), and the miss was listed
-(engine-eco-change-setup). Later commits change records, checks and the ECO
-session's log lines only, so the base layouts of the release build are
-those of the last commit.
+The release build is the layout that ``make signoff`` built from a new clone
+of commit 75a191e with an empty build folder, at the flow's 8 threads. The
+base layouts of the three levels took 27 minutes (17:07 to 17:35 UTC, 24
+Dec), their routed reports included, and the ECO of both partitions and the
+top with its reports and views another 17 minutes. Routed timing
+(flow/scripts/report_final.tcl, extracted, SS for setup and FF for hold) and
+the router's violations repeat run r29 exactly:
 
-The six sign-off runs were started side by side. The top's base run was
-killed by the kernel for memory after 10 minutes, while the two partitions'
-base and ECO runs and the top's ECO layout ran beside it (47 GB in all), and
-the ECO runs were stopped. The base runs were then made one per level,
-started by hand with the commands that ``make signoff`` uses:
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Setup SS
+     - Hold FF
+     - Router violations
+     - Global route overflow
+   * - slice
+     - +20.07 ps
+     - +3.80 ps
+     - 0
+     - 4 gcell edges
+   * - pair_switch
+     - +18.20 ps
+     - +6.65 ps
+     - 0
+     - 8,790 gcell edges
+   * - engine
+     - +2.85 ps
+     - +3.70 ps
+     - 0
+     - 3,583 gcell edges
+   * - slice, ECO
+     - +10.09 ps
+     - +3.29 ps
+     - 0
+     - incremental
+   * - pair_switch, ECO
+     - +18.20 ps
+     - +6.65 ps
+     - 0 (unchanged)
+     - unchanged
+   * - engine, ECO
+     - +3.83 ps
+     - +3.88 ps
+     - 0
+     - incremental
+
+The ECO added or moved 55 cells in the slice, none in the pair switch and
+123 in the top, against 300 (make eco-cells), and the paths through the
+change met setup by 6.02 ps and hold by 13.58 ps in the slice and by
+40.16 ps and 13.06 ps in the top (make eco-change).
+
+The global routes of the pair switch and the top end with congested gcell
+edges (0.4 % of the top's die above capacity, at the north strip), which
+the platform's 25 % reduction of every layer counts in; the detailed router
+clears them with no violation at every level. This is noted, not closed.
+
+2 Sign-off Runs
+===============
+
+The six runs did not fit the machine as ``make signoff`` first started them,
+and the schedule was changed twice on the same build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Commit
+     - Schedule
+     - Outcome
+   * - 75a191e
+     - two waves of three, one for each revision (top 8, slice 4, pair
+       switch 2 cores)
+     - the kernel stopped the top's base run for memory at 17 GB of its own,
+       six minutes in; the slice and the pair switch gave SIGNOFF PASS with
+       28 checks (lock not applicable, since the clone had no lock folder
+       beside it); the failed wait stopped the second wave
+   * - 59b67ae
+     - two tracks: the top's two runs in turn (10 cores) beside the four
+       partition runs in turn (5 cores)
+     - the kernel stopped the top's base run and then its ECO run for
+       memory beside the slice's base run (47.8 GB in all at the second
+       stop, 15.7 GB in the ECO run's own process, the rest in its
+       synthesis, simulation and timing sessions); the slice gave SIGNOFF
+       PASS with 29 checks, lock compared
+   * - 034dda8
+     - groups: each top's run alone at 15 cores, then three partition runs
+       side by side, then the slice's ECO
+     - the top's base run gave SIGNOFF PASS (30 checks) alone in 56 minutes;
+       its ECO run passed every design check, drc included, and failed
+       levels and record, because it ran before the slice's ECO run
+       (below); the three partition runs and then the slice's ECO run gave
+       SIGNOFF PASS
+
+The last ``make signoff`` ran in the same folder with ``-o flow -o eco``, so
+that it started from the layouts that the first one had built and ran no
+layout step again (the later commits change the Makefile's sign-off recipe,
+records and a row text of signoff/pending, and no layout input), and with
+the slice's base run left out of its groups, since that run had passed on
+the same layouts in the second one:
 
 ::
 
-    signoff run signoff/LEVEL.toml -j N --out build/signoff/LEVEL
+    make -o flow -o eco SIGNOFF_GROUPS="engine:base engine:eco slice:eco+pair_switch:base+pair_switch:eco" signoff
 
-with N = 6 for the top, 4 for the slice and 3 for the pair switch. The ECO
-layouts were made by ``make eco equivalence-eco`` at 8 threads in the same
-folder, and the ECO sign-off runs followed as memory allowed (Section 3).
-
-2 Base Revision
-===============
-
-The base runs gave the verdict lines below. The partitions' runs took
-49 minutes (slice, -j 4) and 44 minutes (pair switch, -j 3) beside the top's.
+The verdict lines of the six runs:
 
 ::
 
     SIGNOFF PASS slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS pair_switch-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pair_switch-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS engine-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL engine-eco (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+            fail slice: no run of its own has judged this GDS; see 'signoff help levels'
+            fail power_mw: 213.16, recorded as 878.42 (within 17.6)
 
-Their figures: slice setup +20.1 ps and hold +3.8 ps, 166.5 mW, 67,486
-synthesized cells; pair switch setup +11.5 ps and hold +6.7 ps, 172.8 mW,
-26,100 cells. Their drc ran the deck on 84 of 420 and 40 of 200 windows, the
-check's default share.
-
-The top's run (-j 4, the third start, after two runs were killed for
-memory) had finished the checks below when this record was written. It
-passed lock, size, placement, structure, design, grid, equiv, crossings,
-bench, rtl, parasitics, electrical, corners, macros, routing, coverage,
-power, lvs, gatesim, exceptions, constrained, clocks and sdc, and failed two:
-
-::
-
-    FAIL  slack        38 of 41 items passed
-          fail setup/func/SS: -0.005033 ns (at least 0), peer2_tdata[414] to
-               u_peer_port_2.port_data_q[414]$_DFF_P_/D; 44 of 39529 endpoints miss
-          fail pending/hold/func/TT, pending/hold/shift/TT: nothing fails under
-               the pending rows (rows since removed)
-    FAIL  ir           0 of 2 items passed
-          fail drop/VDD: 6.3604 % (at most 2), 44.5 mV at u_slice_3
-          fail drop/VSS: 7.2909 % (at most 2), 51 mV at u_slice_3
-
-Hold met at every corner. Sign-off times each corner against its own
-reference register, so its setup miss lies at the peer inputs (-5.0 ps),
-where the flow's routed report of the same layout gives -24.4 ps at
-host_tready. The drop follows from the slices' own runs: the top now counts
-each slice at its run's 166.5 mW, drawn through the top's grid into the
-slice's supply pins. The top's earlier runs (5443afd, 4ade670), made without
-slice runs, passed ir. Its drc had checked 106 of 448 windows, and mutants,
-levels, goals and record had not run, when the session ended, so the run
-gives no verdict line here.
-
-3 ECO Revision
-==============
-
-The ECO runs of the partitions (-D variant=eco, -j 4 for the slice and -j 2
-for the pair switch) passed every check but record:
+The top's ECO run was made before the slice's ECO run, so the command found
+no run of the slice's ECO GDS (levels), and it counted each slice's ECO
+view at what Liberty and the macro power state rather than at its run's
+166.3 mW, which gave 213.2 mW for the top against the 878.4 mW of its
+record (record), and a supply drop of 1.28 % that undercounts the slices.
+The base groups had the same order, but the slice's base run had passed in
+the invocation before, so the top's base run found it. The default order of
+SIGNOFF_GROUPS now puts the partitions first (commit c62dc80). After the slice's ECO run, the three checks that read it were run again on
+the top's ECO revision with the same build (``signoff run
+signoff/engine.toml -D variant=eco -j 4 --only power,ir,levels,record``):
 
 ::
 
-    SIGNOFF FAIL slice-eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF FAIL pair_switch-eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+    PASS  power        4 of 4 items passed, 273 s
+    PASS  ir           2 of 2 items passed, 688 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  record       2 of 2 items passed, 0 s
+    SIGNOFF PARTIAL engine-eco (not signed off): 4 passed; not run: lock, design, ...
 
-The record check found the eco configurations' figures missing from
-runs/signoff.csv, since no run had been made with --record (the slice's run
-ended after their area and cell figures had been written by short runs with
---only size,placement --record, and listed the 12 others). A full run with
---record is still to be made. Excerpts of the five runs are in runs/signoff/. Both frozen
-checks passed against the base layouts (the slice's with its listed
-exceptions for the three new pins, four pin-order changes, 15 placement
-changes and four clock-tree changes). The slice's ECO run gives setup
-+10.1 ps at SS and 166.3 mW. The top's ECO run was not made: its full run
-needs most of the machine's memory, and its ECO misses setup through the
-change by 22.8 ps (engine-eco-change-setup).
+It counted each slice at 166.3 mW and gave 878.4 mW and a drop of 1.77 %
+(VDD) and 1.53 % (VSS) against 2 %. A full run of the top's ECO revision
+after its partitions' runs, in one invocation, has not been made.
 
-4 Project Scripts
-=================
-
-The project's scripts ran on the release build as follows.
+The figures of the runs, from their reports:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 22 13 13 13 13 13 13
 
-   * - Script
-     - Result
-     - Verdict
-   * - make flat-timing
-     - setup at SS in func -14.0 ps (host and peer port paths), met in shift
-       and at FF; hold at FF -4.8 ps (host inputs), +14.5 ps at SS
-     - open (listed)
-   * - make clock-tree-check
-     - insertion 668.4 ps against 645 ps; skew across the hierarchy 91.9 ps
-       (SS) and 66.5 ps (FF); within the pair switch 65.8 ps at SS against
-       60 ps; slices 27.5 ps; port registers 30.4 ps from the flat mean at SS
-       against 30 ps, 25.9 ps at FF
-     - fail (listed)
-   * - make scan-shift four-state
-     - every chain shifts at every level, no control output unknown after
-       reset
-     - pass
-   * - make routed-checks placed-slack
-     - routed: slice +3.3 / +3.6 ps, pair switch +11.8 / +8.1 ps, top
-       -24.4 ps setup at host_tready alone, +2.6 ps hold; 0 router
-       violations; placed WNS slice -4.7 ps, top -83.4 ps
-     - open (listed)
+   * - Run
+     - Setup SS
+     - Hold
+     - Power
+     - Drop VDD / VSS
+     - ECO cells
+     - Time
+   * - slice
+     - +20.1 ps
+     - +3.8 ps
+     - 166.5 mW
+     - 0.49 / 0.50 %
+     - n/a
+     - 44 min
+   * - slice, ECO
+     - +10.1 ps
+     - +3.3 ps
+     - 166.3 mW
+     - within 1 %
+     - 58
+     - 49 min
+   * - pair_switch
+     - +18.2 ps
+     - +6.7 ps
+     - 174.6 mW
+     - 0.81 / 0.79 %
+     - n/a
+     - 31 min
+   * - pair_switch, ECO
+     - +18.2 ps
+     - +6.7 ps
+     - 174.5 mW
+     - within 1 %
+     - 0
+     - 34 min
+   * - engine
+     - +2.85 ps
+     - +3.70 ps
+     - 879.5 mW
+     - 1.77 / 1.53 %
+     - n/a
+     - 56 min
+   * - engine, ECO
+     - +3.83 ps
+     - +3.88 ps
+     - 878.4 mW (rerun)
+     - 1.77 / 1.53 % (rerun)
+     - 130
+     - 59 min
+
+Hold is the worst of TT and FF. The ECO cells are the command's count of
+cells added or moved against the base routed database (at most 300). Every
+run's drc ran the deck on the command's default share of windows, and its
+frozen check of the ECO revision passed against the base layouts.
+
+3 Project Scripts
+=================
+
+The scripts ran after the six runs, in the same ``make signoff``:
+
+::
+
+    scan-shift: PASS
+    four-state: PASS
+    flat-timing: PASS
+    clock-tree-check: FAIL
+    scan-shift, eco: PASS
+    four-state, eco: PASS
+    flat-timing, eco: PASS
+    clock-tree-check, eco: FAIL
+    targets: PASS
+    targets, eco: PASS
+
+Flat timing passes as a script because its one miss is listed: setup at SS
+in functional mode -2.43 ps at host_tdata[53] (ECO revision -3.48 ps),
+``flat-setup-slow-func: OPEN ... listed as flat-setup-slow-func``. Hold is
++13.95 ps at SS and +3.80 ps at FF in functional mode, and shift mode meets
+setup and hold (+3.76 ps at FF); the base revision's four sessions took
+566 s and the ECO's 541 s. The clock tree check fails on the insertion,
+669.1 ps at SS against 645 ps (ECO 670.8 ps), at
+u_pair_switch/u_peer_fifo_1_1.staged_word_q[38]; skew across the hierarchy
+is 80.9 ps at SS and 70.5 ps at FF, 58.0 ps inside the pair switch and
+26.2 ps inside each slice at SS, and the port registers lie within 28.7 ps
+of their mean against 30 ps. Both figures repeat run r29, and both items
+stay in signoff/pending with their attempts.
+
+The targets passed in both revisions. The base revision's supply drops add
+to 2.58 % on VDD and 2.33 % on VSS along the top and the pair switch,
+against 3 %. The ECO revision's targets read the top's ECO run, whose drop
+undercounts the slices (above); with the rerun's 1.77 % and 1.53 % its sums
+are those of the base.
+
+4 Time
+======
+
+The layouts of both revisions took 44 minutes in the first ``make
+signoff`` (commit 75a191e, 17:07 to 17:52 UTC). The last one (commit
+034dda8) took 189 minutes for its five runs and the scripts (19:51 to
+23:03): the top's two runs 56 and 59 minutes alone, the three partition runs
+49 minutes side by side, and the scripts 28 minutes. With the slice's base
+run (44 minutes) and the layouts, the build and its sign-off would take
+about 4 h 45 min in the default order (partition groups of 49 minutes
+each), which fits a session; the two stopped attempts cost another
+1 h 52 min.
 
 5 Verdict
 =========
 
-The release build does not sign off, and no release is tagged. In the base
-revision the slice and the pair switch give SIGNOFF PASS; the top fails slack
-(-5.0 ps setup at SS) and ir (6.4 % against 2 %), and its drc had not
-finished. In the eco revision the partitions pass every design check and
-fail record only, and the top was not signed off. The project's flat timing
-and clock tree scripts fail on the figures of Section 4, each listed in
-signoff/pending. make signoff itself did not run to its end: it stopped
-twice in the top's ECO (both causes fixed), and its six side-by-side runs
-need more than the machine's 47 GB.
+The release build does not sign off the design: the core-clock insertion
+(669.1 ps against 645 ps) and flat setup at SS in functional mode
+(-2.43 ps at a host data input) stay missed after the attempts listed in
+signoff/pending, and the top's ECO revision has no full run with SIGNOFF
+PASS, since its levels and record checks passed only when run again after
+the slice's ECO run. Five of the six configurations give SIGNOFF PASS, and
+every project script but the clock tree check passes.
+
+Release 1.0 is commit 034dda8, tagged v1.0: the commit from which the last
+``make signoff`` ran, on the layouts that ``make signoff`` built from a new
+clone of commit 75a191e, whose layout sources it leaves unchanged. The
+hand-off views come from this build.
+
+6 Earlier Release Build (f2b5e4e)
+=================================
+
+An earlier ``make signoff`` from a new clone of commit f2b5e4e stopped twice
+in the top's ECO session (a cell without a timing view in the repair, then
+the session's own check of the paths through the change), and its six runs,
+started side by side, were stopped by the kernel for memory. Its base runs,
+made one per level by hand, gave SIGNOFF PASS for the slice and the pair
+switch, and the top failed slack (-5.0 ps setup at SS at the peer inputs)
+and ir (6.4 % against 2 %, after the top began to count each slice at its
+run's power); its ECO runs of the partitions failed record only. Those
+faults were closed in runs/closure.rst (Sections 2.13 to 2.15) and
+runs/closure_build.rst.

@@ -20,19 +20,21 @@ a scripted ECO on the routed base.
 
 ## Status
 
-The design is not signed off, and no release has been tagged. Every level of
-both revisions is routed to GDS with no router violation. The top's timing is
-closed by a scripted stage on its routed database, timed with the extraction
-that sign-off uses (runs/closure.rst, Section 2.15). On the layout of run r29
-the top's base revision gives SIGNOFF PASS in a full run (29 checks, drc
-included; runs/closure_build.rst, Section 4), and its ECO revision passed
-all 28 checks that were run (drc and mutants were not). In the closure build
-(`make signoff` from a clean clone of commit 839e334) the slice and the pair
-switch give SIGNOFF PASS in the base revision and the pair switch in the ECO
-revision. On r29 the slice's ECO revision gives SIGNOFF PASS in a full run
-(29 checks).
-A `make signoff` that completes both waves from a clean clone has not yet
-been made.
+Release 1.0 is commit 034dda8 (tag v1.0). The design is not signed off: two
+targets stay missed after several attempts, and the release goes on from the
+routed database of the release build, as the requirements allow.
+
+The release build is the layout that `make signoff` built from a new clone of
+commit 75a191e with an empty build folder (44 minutes for both revisions).
+Every level of both revisions is routed to GDS with no router violation, and
+the top's timing is closed by a scripted stage on its routed database
+(runs/closure.rst, Section 2.15). On that build the sign-off command gives
+SIGNOFF PASS for five of the six configurations: slice, pair_switch and
+engine in the base revision, slice and pair_switch in the ECO revision. The
+top's ECO run passed 29 checks, drc included, and failed levels
+and record only, because the schedule then ran it before the slice's ECO run
+that those two checks read; the schedule now runs the partitions first
+(runs/release.rst).
 
 Open: the core-clock insertion (669.1 ps at SS against 645 ps, after five
 attempts), and flat setup at SS in functional mode (-2.43 ps at a host data
@@ -50,34 +52,36 @@ the specified uncertainties. "Closure build" is the layout that `make
 signoff` built from a clean clone of commit 839e334 (runs/closure_build.rst);
 "closing build" is the build of commit 550cb7d (`make flow`, `make eco` at 8
 threads; runs/closing_build.rst); "release build" is the layout that `make
-signoff` built from a clean clone of commit f2b5e4e (runs/release.rst).
+signoff` built from a clean clone of commit 75a191e, on which `make signoff`
+at commit 034dda8 ran the sign-off command and the scripts
+(runs/release.rst). Its layouts repeat those of r29.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 640 ps, met | sign-off: slice +20.1 ps, pair_switch +18.2 ps, engine +2.85 ps (ECO +3.83 ps); routed report (OpenROAD, the same extraction and timer): slice +20.1 ps, pair_switch +18.2 ps, engine +2.85 ps | sign-off runs and slack checks, report_final, closure build |
-| Hold at FF | met | sign-off: slice +3.8 ps, pair_switch +6.7 ps, engine +3.70 ps (ECO +3.88 ps), worst of TT and FF; routed report: slice +3.8 ps, pair_switch +6.7 ps, engine +3.70 ps | sign-off runs (closure build; engine full run on r29), report_final |
-| Flat timing across the hierarchy | met at SS and FF, both modes | functional mode in OpenSTA: setup at SS -2.43 ps at a host data input (open; ECO -3.48 ps), met at FF; hold +13.95 ps at SS, +3.80 ps at FF; shift mode met (hold +3.76 ps at FF) | make flat-timing, r29 (runs/closure.rst, Section 2.16) |
-| Core-clock insertion from the clk pin | at most 645 ps | 669.1 ps at SS (open; ECO 670.8 ps) | make clock-tree-check, r29 |
-| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 80.9 ps across at SS, 70.5 ps at FF; slices 26.2 ps, pair switch 58.0 ps at SS; port registers 28.7 ps from the flat mean against 30 ps | make clock-tree-check, r29 |
-| Static IR drop | 1 % in a partition, 2 % at the top | engine 1.77 % (VDD) and 1.53 % (VSS) with each slice at 166.5 mW and the pair switch at 174.6 mW; slice and pair_switch within 1 % | sign-off ir, closing build |
+| Core clock, setup at SS | 640 ps, met | sign-off: slice +20.1 ps, pair_switch +18.2 ps, engine +2.85 ps; ECO revision: slice +10.1 ps, pair_switch +18.2 ps, engine +3.83 ps | sign-off runs of make signoff, release build |
+| Hold at FF | met | sign-off, worst of TT and FF: slice +3.8 ps, pair_switch +6.7 ps, engine +3.70 ps; ECO revision: slice +3.3 ps, pair_switch +6.7 ps, engine +3.88 ps | sign-off runs of make signoff, release build |
+| Flat timing across the hierarchy | met at SS and FF, both modes | functional mode in OpenSTA: setup at SS -2.43 ps at a host data input (open, listed; ECO -3.48 ps), met at FF; hold +13.95 ps at SS, +3.80 ps at FF; shift mode met (hold +3.76 ps at FF) | make flat-timing in make signoff, release build |
+| Core-clock insertion from the clk pin | at most 645 ps | 669.1 ps at SS (open; ECO 670.8 ps) | make clock-tree-check in make signoff, release build |
+| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 80.9 ps across at SS, 70.5 ps at FF; slices 26.2 ps, pair switch 58.0 ps at SS; port registers 28.7 ps from the flat mean against 30 ps | make clock-tree-check in make signoff, release build |
+| Static IR drop | 1 % in a partition, 2 % at the top | engine 1.77 % (VDD) and 1.53 % (VSS) with each slice at 166.5 mW and the pair switch at 174.6 mW (ECO 1.77 % and 1.53 %); slice 0.49 % and 0.50 %, pair_switch 0.81 % and 0.79 % | sign-off ir, release build |
 | Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) | engine_tb +test=workload |
 | LANES | 4 to 8 | 8 | are_pkg.sv |
 | Latency, ingress to egress | at most 20 cycles | 20 cycles | engine_tb +test=latency, bench check of c5de90b |
 | Merge trace against the model | equal cycle for cycle | 7 of 7 trace cases equal | merge_unit_tb |
 | Size | about 320,000 cells, 80 macros | 332,179 synthesized cells, 80 macros | runs/trial_synthesis.rst |
-| Starting utilization | slice 62 %, pair switch 56 % | 62.9 % and 56.2 % at the floorplan | make targets-utilization, 5443afd |
-| Channels between partitions | at most 12 um | 12.0 um everywhere | make targets-channels, 5443afd |
+| Starting utilization | slice 62 %, pair switch 56 % | 62.9 % and 56.2 % at the floorplan | make targets-utilization, release build |
+| Channels between partitions | at most 12 um | 12.0 um everywhere | make targets-channels, release build |
 | Top aspect ratio | 1.2 : 1 | 510.12 x 425.1 um (1.2 : 1) | flow/engine/config.mk |
-| SLVT share | at most 25 % at every level | slice 17.3 %, pair_switch 12.0 %, engine 12.2 %, whole hierarchy 15.9 % | make targets-slvt, closing build |
+| SLVT share | at most 25 % at every level | slice 17.3 %, pair_switch 12.0 %, engine 12.3 %, whole hierarchy 15.9 % | make targets-slvt, release build |
 | Coverage | 90 % of lines and branches | engine 99.7 % and 99.3 %, slice 99.8 % and 99.7 %, pair_switch 100 % | coverage check, 9b0b13e |
 | Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | slice 90 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, 9b0b13e and a15fed5 |
 | ECO revision on RTL: bench, throughput, latency | as the base | 16 of 16 bench items at the top, 15 of 15 at each partition; 32.0 elements per cycle at floor 7; 20 cycles | bench check with -D variant=eco, a6171b7 |
 | ECO revision: coverage and mutants | as the base | engine 99.8 % and 99.4 %, mutants 96.7 % and 90 %; slice and pair_switch as the base | -D variant=eco, a6171b7 |
-| ECO size | at most 300 cells added or moved per level | slice 55, pair_switch 0 (unchanged), engine 123 | make eco, closing build |
-| ECO timing through the change | met | slice +6.0 ps setup, +13.6 ps hold; engine +40.2 ps setup, +13.0 ps hold | make eco, closing build |
-| Equivalence with the RTL | proved | ECO proved at all three levels (closing build); base proved at all three levels (r21) | make equivalence-eco, equivalence |
-| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels of both revisions | make signoff, closure build |
-| Sign-off | SIGNOFF PASS at every level, both revisions | base: slice and pair_switch SIGNOFF PASS (closure build), engine SIGNOFF PASS (29 checks, r29); eco: pair_switch SIGNOFF PASS (closure build), slice SIGNOFF PASS (29 checks, r29), engine 28 of 28 checks run passed (drc and mutants not run, r29) | runs/closure_build.rst |
+| ECO size | at most 300 cells added or moved per level | slice 55, pair_switch 0 (unchanged), engine 123 (sign-off's count: 58, 0 and 130) | make eco and sign-off, release build |
+| ECO timing through the change | met | slice +6.0 ps setup, +13.6 ps hold; engine +40.2 ps setup, +13.0 ps hold | make eco, release build |
+| Equivalence with the RTL | proved | sign-off's equiv and rtl checks passed in all six runs of the release build; make equivalence proved the routed base netlists of r29 at all three levels, make equivalence-eco the ECO netlists of the closing build | sign-off, make equivalence, make equivalence-eco |
+| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels of both revisions | make signoff, release build |
+| Sign-off | SIGNOFF PASS at every level, both revisions | SIGNOFF PASS: slice, pair_switch and engine in the base revision, slice and pair_switch in the ECO revision; engine ECO revision 29 checks passed, levels and record failed on the run order, and passed when run again after the slice's ECO run | runs/release.rst |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). Four
 changes followed from the top's sign-off runs and its layouts (commits
