@@ -405,7 +405,10 @@ two builds show which files changed.
 On the routed layouts of run r15, ``make views-base FLOW_THREADS=2`` at
 commit 5f90a88 took 97 s for the three levels, nine sessions of one corner
 and three folders, which hold 1.5 GB. A second run with unchanged inputs
-took 6 s. The ECO revision's views have not been built.
+took 6 s. On the release build (Release Build Run), ``make views`` at 4
+threads, started with ``-o`` on the layout targets that ``make signoff``
+had built, wrote the six folders of both revisions, 11 files each and
+2.9 GB in all, in 74 s.
 
 12 Open Items
 =============
