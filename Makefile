@@ -29,24 +29,44 @@ all: test
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# The sign-off checks on the sources and the layout with its checks are
-# independent, so they run side by side: the layout on 8 threads a level,
-# the mutant runs on 3 cores each. The ECO revision follows the base layout
-# and fails on a router violation, a path through the change that misses
-# without a row in signoff/pending, a level above 300 cells added or moved,
-# or a netlist that is not proved equal to the patched RTL.
-CHECK_SOURCES := bench coverage mutants
-CHECK_LAYOUT  := flow placed-slack routed-checks early equivalence floorplan-check scan-shift four-state \
-                 targets-utilization targets-channels targets-slvt targets-pins eco equivalence-eco
+# The tests and the sign-off checks on the sources run beside the layout,
+# the mutant runs on 3 cores each. The base layouts come first, on 8 threads;
+# then three makes go side by side on them: the ECO revision (8 threads),
+# the routed timing reports with the slack and router checks (2 threads),
+# and the early constraint runs, equivalence, floorplan, netlist simulations
+# and targets (a core each). Those three are told (-o) that the base layouts
+# are made, so none of them starts a layout stage again. Every make runs to
+# its end, each log is shown, and the target fails if any make failed. The
+# ECO revision fails on a router violation, a path through the change that
+# misses without a row in signoff/pending, a level above 300 cells added or
+# moved, or a netlist that is not proved equal to the patched RTL.
+CHECK_SOURCES := test bench coverage mutants
+CHECK_BASE    := final-slice final-pair_switch views-slice views-pair_switch final-engine
+CHECK_MADE    := -o flow $(addprefix -o ,$(CHECK_BASE))
+CHECK_ECO     := eco equivalence-eco
+CHECK_ROUTED  := report-slice report-pair_switch report-engine placed-slack routed-checks
+CHECK_OTHERS  := early equivalence floorplan-check scan-shift four-state \
+                 targets-utilization targets-channels targets-slvt targets-pins
+CHECK_LOGS    := sources base eco routed others
+check_make     = $(MAKE) --no-print-directory $(2) > build/check_$(1).log 2>&1
 
-check: lock test
-	@mkdir -p build
-	@$(MAKE) --no-print-directory SIGNOFF_CORES=3 $(CHECK_SOURCES) > build/check_sources.log 2>&1 & sources=$$!; \
-	$(MAKE) --no-print-directory $(CHECK_LAYOUT) > build/check_layout.log 2>&1 & layout=$$!; \
-	wait $$sources; sources_status=$$?; wait $$layout; layout_status=$$?; \
-	grep -v '^\(make\|cd \|mkdir\)' build/check_sources.log | tail -120; \
-	grep -v '^\(make\|cd \|mkdir\)' build/check_layout.log | tail -200; \
-	echo "sign-off checks on the sources: exit $$sources_status, layout and its checks: exit $$layout_status"; \
+check: lock
+	@mkdir -p build; rm -f $(foreach log,$(CHECK_LOGS),build/check_$(log).log); start=$$(date +%s); \
+	$(call check_make,sources,SIGNOFF_CORES=3 $(CHECK_SOURCES)) & sources=$$!; \
+	{ $(call check_make,base,$(CHECK_BASE)) || exit 1; \
+	  $(call check_make,eco,$(CHECK_MADE) $(CHECK_ECO)) & eco=$$!; \
+	  $(call check_make,routed,$(CHECK_MADE) FLOW_THREADS=2 $(CHECK_ROUTED)) & routed=$$!; \
+	  $(call check_make,others,$(CHECK_MADE) SIGNOFF_CORES=1 $(CHECK_OTHERS)) & others=$$!; \
+	  status=0; wait $$eco || status=1; wait $$routed || status=1; wait $$others || status=1; \
+	  exit $$status; } & layout=$$!; \
+	sources_status=0; wait $$sources || sources_status=$$?; \
+	layout_status=0; wait $$layout || layout_status=$$?; \
+	for log in $(CHECK_LOGS); do \
+	  echo "==== build/check_$$log.log"; \
+	  if test -f build/check_$$log.log; then grep -v '^\(make\|cd \|mkdir\)' build/check_$$log.log | tail -100 || true; \
+	  else echo "not started"; fi; \
+	done; \
+	echo "sources: exit $$sources_status, layout and its checks: exit $$layout_status, $$(( $$(date +%s) - start )) s"; \
 	test $$sources_status -eq 0 -a $$layout_status -eq 0
 
 # -----------------------------------------------------------------------------
