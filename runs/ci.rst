@@ -1,0 +1,96 @@
+=================================
+Continuous Integration: Run Time
+=================================
+
+``make check`` (through ``.ci/run``) runs every check of CI at full size: the
+tests, the sign-off source checks, coverage and mutants at every level, the
+base layouts of all three levels to GDS with their routed, placed, early,
+equivalence, floorplan, scan shift, four-state and target checks, and the ECO
+revision through detailed routing with its equivalence. This record gives the
+time of the schedule in the Makefile's ``check`` target and what it is made
+of.
+
+Schedule
+========
+
+Commit a8c7c52 changed the schedule; no check was dropped or shortened.
+
+* Before: the tests ran first and alone; then one make ran the sign-off
+  source checks (3 cores a run) beside one make that ran the layouts and
+  every layout check one after another. The last passing CI run of that
+  schedule took 3,505 s (58 minutes).
+* After: the tests join the source checks (``test bench coverage mutants``,
+  3 cores a run), beside the base layouts (8 threads). When the base layouts
+  are made, three makes go side by side on them, each told with ``-o`` that
+  the layouts are made: the ECO revision with its equivalence (8 threads);
+  the routed timing reports with the placed slack and routed checks
+  (2 threads); and the early constraint runs, base equivalence, floorplan
+  check, scan shift, four-state and targets (a core each). Each make runs to
+  its end, its log is printed, and the target fails if any make failed. The
+  old recipe ran under ``bash -e``, so a failing make stopped it at ``wait``
+  before any log was printed.
+
+Measured run
+============
+
+A new clone of a8c7c52 with an empty build folder, no folder of locked
+limits beside it, and an empty HOME: ``env HOME= bash .ci/run``, on this
+machine (15 cores, 47 GB) with nothing else running, 24-25 Dec 2026.
+
+* Verdict: exit 0 (``sources: exit 0, layout and its checks: exit 0``).
+* Time: 2,160 s (36 minutes), against 3,505 s for the previous schedule in
+  CI.
+* Memory: the machine peaked at 16.1 GB in use (sampled every 15 s).
+
+Timeline, from the dates of the files that the run wrote (UTC):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part
+     - Start
+     - End
+   * - Tests, bench, coverage, mutants (engine mutants 1,484 s)
+     - 23:25
+     - 23:57
+   * - Base layouts: slice, pair_switch, their views, engine with its
+       closing stage
+     - 23:25
+     - 23:43
+   * - ECO layouts of the three levels
+     - 23:43
+     - 23:47
+   * - ECO routed reports, cell counts and path checks
+     - 23:47
+     - 23:58
+   * - ECO equivalence of the three levels (all EQUIVALENT)
+     - 23:58
+     - 00:01
+   * - Base routed reports, placed slack, routed checks
+     - 23:43
+     - 23:57
+   * - Early runs, base equivalence, floorplan, scan shift, four-state,
+       targets
+     - 23:43
+     - 23:59
+
+The figures of the run equal those of the release build (runs/release.rst):
+routed setup at SS and hold at FF slice +20.07 / +3.80 ps, pair_switch
++18.20 / +6.65 ps, engine +2.85 / +3.70 ps, no router violation; ECO cells
+added or moved 55, 0 and 123; paths through the change slice +6.02 / +13.58
+ps, engine +40.16 / +13.06 ps.
+
+Not done
+========
+
+The aim of 30 minutes is not reached. The longest chain is the base layouts
+(18 minutes) followed by the ECO revision (18 minutes), of which the six ECO
+routed reports take 11 minutes one after another at 8 threads. The reports
+read nearly the same time at 2 threads as at 8 (slice, slow corner: 3.2
+minutes at 2 threads in the base, 2.4 at 8 in the ECO revision), and the
+top's two ECO reports took 3.6 minutes together. Running the three levels'
+reports side by side, and the ECO equivalence beside them, would by that
+estimate take about 7 minutes off the chain; the pair switch and slice
+layouts could also go side by side. Neither was measured, so neither is in
+the schedule.
