@@ -415,10 +415,10 @@ had built, wrote the six folders of both revisions, 11 files each and
 
 The design is not signed off. The items in the table below are open, each
 with the run that measured it. The release build is the layout that ``make
-signoff`` built from a clean clone of commit 75a191e, on which ``make
-signoff`` at commit 034dda8 ran the sign-off command and the project's
-scripts (Release Build Run); its top is closed by the scripted stage of
-Closure of the Top, Section 2.15.
+check`` built from a new clone of commit a8c7c52, on which ``make signoff``
+at the same commit gave SIGNOFF PASS for all six configurations and ran the
+project's scripts (Release Build Run, Section 1); its top is closed by the
+scripted stage of Closure of the Top, Section 2.15.
 
 .. list-table::
    :header-rows: 1
@@ -437,12 +437,6 @@ Closure of the Top, Section 2.15.
        sign-off of the top with its partitions as views meets every path
      - met
      - make flat-timing, release build
-   * - sign-off of the top's ECO revision
-     - 29 checks passed, drc included; levels and record failed because the
-       run came before the slice's ECO run, and passed when run again after
-       it; a full run in that order has not been made
-     - SIGNOFF PASS
-     - Release Build Run
 
 The top's setup and hold meet in sign-off in both revisions (base +2.85 /
 +3.70 ps, ECO +3.83 / +3.88 ps). The host data inputs are bound by setup at

@@ -689,6 +689,76 @@ paths and the fixes.
      - n/a
      - n/a
      - release
+   * - release build (a8c7c52)
+     - slice
+     - routed
+     - +20.1
+     - 0
+     - +3.8
+     - 4
+     - 0
+     - n/a
+     - release
+   * - release build (a8c7c52)
+     - pair_switch
+     - routed
+     - +18.2
+     - 0
+     - +6.7
+     - 8,790
+     - 0
+     - n/a
+     - release
+   * - release build (a8c7c52)
+     - engine
+     - closed (r29)
+     - +2.85
+     - 0
+     - +3.70
+     - 3,583
+     - 0
+     - n/a
+     - release
+   * - release build (a8c7c52)
+     - slice ECO
+     - routed
+     - +10.1
+     - 0
+     - +3.3
+     - n/a
+     - 0
+     - n/a
+     - release
+   * - release build (a8c7c52)
+     - pair_switch ECO
+     - routed (unchanged)
+     - +18.2
+     - 0
+     - +6.7
+     - n/a
+     - 0
+     - n/a
+     - release
+   * - release build (a8c7c52)
+     - engine ECO
+     - routed
+     - +3.83
+     - 0
+     - +3.88
+     - n/a
+     - 0
+     - n/a
+     - release
+   * - release build (a8c7c52)
+     - hierarchy
+     - flat timing
+     - -2.43
+     - n/a
+     - +3.80
+     - n/a
+     - n/a
+     - n/a
+     - release
 
 Runs of the testbench and the reference model:
 

@@ -2,10 +2,176 @@
 Release Build Run
 ===================
 
-1 Build
-=======
+1 Release Run (a8c7c52)
+=======================
 
-The release build is the layout that ``make signoff`` built from a new clone
+1.1 Build
+---------
+
+A new clone of commit a8c7c52 with an empty build folder, 24-25 Dec 2026 on
+this machine (15 cores, 47 GB). ``env HOME= bash .ci/run`` first ran
+``make check`` (36 minutes, exit 0, runs/ci.rst), which builds the base and
+ECO layouts of every level at the flow's 8 threads. ``make signoff`` then ran
+in the same folder, with the folder of locked limits beside the clone so
+that the lock check compared (00:01 to 04:13 UTC). Its layout steps
+found the content of their inputs unchanged and ran only the GDS merges and
+the routed reports again (25 minutes); every sign-off run and script judged
+the layouts of ``make check``. The routed figures repeat runs r29 and the
+earlier release build (Section 2.1) exactly: setup at SS and hold at FF
+slice +20.07 / +3.80 ps, pair_switch +18.20 / +6.65 ps, engine
++2.85 / +3.70 ps, no router violation at any level; ECO cells added or moved
+55, 0 and 123; paths through the change slice +6.02 / +13.58 ps, engine
++40.16 / +13.06 ps.
+
+1.2 Sign-off Runs
+-----------------
+
+The runs went in the default groups of SIGNOFF_GROUPS (commit c62dc80):
+slice, pair_switch and pair_switch ECO side by side (5 cores each), then the
+slice's ECO run, then each top's run alone at 15 cores. The machine's memory
+in use peaked at 35.8 GB, in the first group. The verdict lines:
+
+::
+
+    SIGNOFF PASS slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pair_switch-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pair_switch-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS engine-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+All six configurations give SIGNOFF PASS in one ``make signoff``. The top's
+ECO run, made after its partitions' ECO runs, passed levels and record in
+the same run as drc (3,454 s) and frozen (8 of 8), which closes the gap of
+the earlier release build (Section 2.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Run
+     - Setup SS
+     - Hold
+     - Power
+     - Drop VDD / VSS
+     - ECO cells
+     - Time
+   * - slice
+     - +20.1 ps
+     - +3.8 ps
+     - 166.5 mW
+     - 0.50 %
+     - n/a
+     - 42 min
+   * - pair_switch
+     - +18.2 ps
+     - +6.7 ps
+     - 174.6 mW
+     - 0.81 %
+     - n/a
+     - 28 min
+   * - pair_switch, ECO
+     - +18.2 ps
+     - +6.7 ps
+     - 174.5 mW
+     - 0.81 %
+     - 0
+     - 27 min
+   * - slice, ECO
+     - +10.1 ps
+     - +3.3 ps
+     - 166.3 mW
+     - 0.50 %
+     - 58
+     - 42 min
+   * - engine
+     - +2.85 ps
+     - +3.70 ps
+     - 879.5 mW
+     - 1.77 / 1.53 %
+     - n/a
+     - 57 min
+   * - engine, ECO
+     - +3.83 ps
+     - +3.88 ps
+     - 878.5 mW
+     - 1.77 / 1.53 %
+     - 130
+     - 58 min
+
+Figures are from each run's report (build/signoff/RUN/report.json); a
+partition's drop is the worse rail's. Hold is the worst of TT and FF. The
+time of a run is its last check's time stamp in its log. The excerpts of
+the six logs are in runs/signoff/.
+
+1.3 Project Scripts
+-------------------
+
+The scripts ran after the six runs, in the same ``make signoff``:
+
+::
+
+    scan-shift: PASS
+    four-state: PASS
+    flat-timing: PASS
+    clock-tree-check: FAIL
+    scan-shift, eco: PASS
+    four-state, eco: PASS
+    flat-timing, eco: PASS
+    clock-tree-check, eco: FAIL
+    targets: PASS
+    targets, eco: PASS
+
+    Layouts of both revisions 25 min, sign-off runs and scripts 225 min, total 251 min
+
+Flat timing passes as a script because its one miss is listed: setup at SS
+in functional mode -2.432 ps (ECO revision -3.475 ps), ``flat-setup-slow-func:
+OPEN ... listed as flat-setup-slow-func``; hold +13.95 ps at SS and +3.80 ps
+at FF in functional mode, shift mode met (hold +3.76 ps at FF); 592 s for
+the base revision's four sessions and 616 s for the ECO's. The clock tree
+check fails on the insertion, 669.1 ps at SS against 645 ps (ECO 670.8 ps),
+at u_pair_switch/u_peer_fifo_1_1.staged_word_q[38]; skew across the
+hierarchy is 80.9 ps at SS and 70.5 ps at FF, 58.0 ps inside the pair switch and 26.2 ps inside
+each slice at SS, and the port registers lie within 28.7 ps of their mean
+against 30 ps. The figures repeat those of the earlier release build
+(Section 2.3); both items stay in signoff/pending with their attempts.
+
+1.4 Time
+--------
+
+``make check`` took 36 minutes and ``make signoff`` on its build 251
+minutes (its own summary: layouts 25 minutes, sign-off runs and scripts
+225): 42 minutes for the first group, 42 for the slice's ECO run, 57 and 58
+for the two top runs, and 27 for the scripts. From a new clone, the build
+and the whole sign-off took 4 h 47 min, inside a session.
+
+1.5 Verdict
+-----------
+
+Every level of both revisions gives SIGNOFF PASS in one ``make signoff``,
+and the scan shift, four-state and target scripts pass in both revisions.
+The design is still not signed off against the whole of the requirements:
+the core-clock insertion (669.1 ps at SS against 645 ps) fails the clock
+tree check, and flat setup at SS in functional mode (-2.43 ps at a host data
+input) stays open, after the attempts listed in signoff/pending.
+
+Release 1.0 is commit a8c7c52, tagged v1.0: the commit from which this
+``make check`` and ``make signoff`` ran. The later commits change records
+only. ``make views`` on this build (``-o`` on the layout targets,
+4 threads) wrote the six folders of build/views, 11 files and a manifest each,
+2.9 GB in all, in 69 s.
+
+2 Earlier Release Build (75a191e, Sign-off at 034dda8)
+======================================================
+
+This was the release build until the run of Section 1; it gave five of the
+six SIGNOFF PASS lines, and its layouts have the same figures as those of
+Section 1.
+
+2.1 Build
+---------
+
+That build is the layout that ``make signoff`` built from a new clone
 of commit 75a191e with an empty build folder, at the flow's 8 threads. The
 base layouts of the three levels took 27 minutes (17:07 to 17:35 UTC, 24
 Dec), their routed reports included, and the ECO of both partitions and the
@@ -63,8 +229,8 @@ edges (0.4 % of the top's die above capacity, at the north strip), which
 the platform's 25 % reduction of every layer counts in; the detailed router
 clears them with no violation at every level. This is noted, not closed.
 
-2 Sign-off Runs
-===============
+2.2 Sign-off Runs
+-----------------
 
 The six runs did not fit the machine as ``make signoff`` first started them,
 and the schedule was changed twice on the same build:
@@ -208,8 +374,8 @@ cells added or moved against the base routed database (at most 300). Every
 run's drc ran the deck on the command's default share of windows, and its
 frozen check of the ECO revision passed against the base layouts.
 
-3 Project Scripts
-=================
+2.3 Project Scripts
+-------------------
 
 The scripts ran after the six runs, in the same ``make signoff``:
 
@@ -245,8 +411,8 @@ against 3 %. The ECO revision's targets read the top's ECO run, whose drop
 undercounts the slices (above); with the rerun's 1.77 % and 1.53 % its sums
 are those of the base.
 
-4 Time
-======
+2.4 Time
+--------
 
 The layouts of both revisions took 44 minutes in the first ``make
 signoff`` (commit 75a191e, 17:07 to 17:52 UTC). The last one (commit
@@ -258,8 +424,8 @@ about 4 h 45 min in the default order (partition groups of 49 minutes
 each), which fits a session; the two stopped attempts cost another
 1 h 52 min.
 
-5 Verdict
-=========
+2.5 Verdict
+-----------
 
 The release build does not sign off the design: the core-clock insertion
 (669.1 ps against 645 ps) and flat setup at SS in functional mode
@@ -269,15 +435,15 @@ PASS, since its levels and record checks passed only when run again after
 the slice's ECO run. Five of the six configurations give SIGNOFF PASS, and
 every project script but the clock tree check passes.
 
-Release 1.0 is commit 034dda8, tagged v1.0: the commit from which the last
-``make signoff`` ran, on the layouts that ``make signoff`` built from a new
-clone of commit 75a191e, whose layout sources it leaves unchanged. The
-hand-off views come from this build: ``make views`` (``-o`` on the layout
+Release 1.0 was first named at commit 034dda8, the commit from which the
+last ``make signoff`` ran on this build; that tag was not kept, and release
+1.0 is now the run of Section 1, which gives SIGNOFF PASS for all six
+configurations. The hand-off views were written from this build: ``make views`` (``-o`` on the layout
 targets, 4 threads) wrote the six folders of build/views, 11 files each and
 2.9 GB in all, in 74 s.
 
-6 Earlier Release Build (f2b5e4e)
-=================================
+3 Earlier Release Build (f2b5e4e)
+==================================
 
 An earlier ``make signoff`` from a new clone of commit f2b5e4e stopped twice
 in the top's ECO session (a cell without a timing view in the repair, then

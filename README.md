@@ -20,21 +20,17 @@ a scripted ECO on the routed base.
 
 ## Status
 
-Release 1.0 is commit 034dda8 (tag v1.0). The design is not signed off: two
-targets stay missed after several attempts, and the release goes on from the
-routed database of the release build, as the requirements allow.
-
-The release build is the layout that `make signoff` built from a new clone of
-commit 75a191e with an empty build folder (44 minutes for both revisions).
-Every level of both revisions is routed to GDS with no router violation, and
-the top's timing is closed by a scripted stage on its routed database
-(runs/closure.rst, Section 2.15). On that build the sign-off command gives
-SIGNOFF PASS for five of the six configurations: slice, pair_switch and
-engine in the base revision, slice and pair_switch in the ECO revision. The
-top's ECO run passed 29 checks, drc included, and failed levels
-and record only, because the schedule then ran it before the slice's ECO run
-that those two checks read; the schedule now runs the partitions first
-(runs/release.rst).
+Release 1.0 is commit a8c7c52 (tag v1.0). From a new clone of that commit,
+`make check` built both revisions of every level to GDS (36 minutes) and
+`make signoff` in the same folder gave SIGNOFF PASS for all six
+configurations: slice, pair_switch and engine in the base revision and in
+the ECO revision, each level routed with no router violation and the top's
+timing closed by a scripted stage on its routed database (runs/closure.rst,
+Section 2.15). The scan shift, four-state and target scripts pass in both
+revisions. The design is not signed off against the whole of the
+requirements: two targets stay missed after several attempts, and the
+release goes on from the routed database of the release build, as the
+requirements allow (runs/release.rst).
 
 Open: the core-clock insertion (669.1 ps at SS against 645 ps, after five
 attempts), and flat setup at SS in functional mode (-2.43 ps at a host data
@@ -52,9 +48,10 @@ the specified uncertainties. "Closure build" is the layout that `make
 signoff` built from a clean clone of commit 839e334 (runs/closure_build.rst);
 "closing build" is the build of commit 550cb7d (`make flow`, `make eco` at 8
 threads; runs/closing_build.rst); "release build" is the layout that `make
-signoff` built from a clean clone of commit 75a191e, on which `make signoff`
-at commit 034dda8 ran the sign-off command and the scripts
-(runs/release.rst). Its layouts repeat those of r29.
+check` built from a new clone of commit a8c7c52, on which `make signoff` at
+the same commit ran the sign-off command and the scripts (runs/release.rst,
+Section 1). Its layouts repeat those of r29 and of the earlier release build
+of commit 75a191e in every figure below.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -79,9 +76,9 @@ at commit 034dda8 ran the sign-off command and the scripts
 | ECO revision: coverage and mutants | as the base | engine 99.8 % and 99.4 %, mutants 96.7 % and 90 %; slice and pair_switch as the base | -D variant=eco, a6171b7 |
 | ECO size | at most 300 cells added or moved per level | slice 55, pair_switch 0 (unchanged), engine 123 (sign-off's count: 58, 0 and 130) | make eco and sign-off, release build |
 | ECO timing through the change | met | slice +6.0 ps setup, +13.6 ps hold; engine +40.2 ps setup, +13.0 ps hold | make eco, release build |
-| Equivalence with the RTL | proved | sign-off's equiv and rtl checks passed in all six runs of the release build; make equivalence proved the routed base netlists of r29 at all three levels, make equivalence-eco the ECO netlists of the closing build | sign-off, make equivalence, make equivalence-eco |
+| Equivalence with the RTL | proved | sign-off's equiv and rtl checks passed in all six runs of the release build; make equivalence and make equivalence-eco proved the routed netlists of both revisions at all three levels equal to their RTL (EQUIVALENT) | sign-off, and make check, release build |
 | Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels of both revisions | make signoff, release build |
-| Sign-off | SIGNOFF PASS at every level, both revisions | SIGNOFF PASS: slice, pair_switch and engine in the base revision, slice and pair_switch in the ECO revision; engine ECO revision 29 checks passed, levels and record failed on the run order, and passed when run again after the slice's ECO run | runs/release.rst |
+| Sign-off | SIGNOFF PASS at every level, both revisions | SIGNOFF PASS at all three levels of both revisions, in one make signoff (29, 29 and 30 checks in the base, 30, 30 and 31 in the ECO revision) | make signoff at a8c7c52, release build (runs/release.rst) |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). Four
 changes followed from the top's sign-off runs and its layouts (commits
