@@ -5,6 +5,8 @@
 SHELL   := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 LEVELS  := slice pair_switch engine
+empty   :=
+space   := $(empty) $(empty)
 VARIANT ?= base
 PYTHON  ?= python3
 SIGNOFF ?= signoff
@@ -30,34 +32,46 @@ all: test
 # Continuous integration
 # -----------------------------------------------------------------------------
 # The tests and the sign-off checks on the sources run beside the layout,
-# the mutant runs on 3 cores each. The base layouts come first, on 8 threads;
-# then three makes go side by side on them: the ECO revision (8 threads),
-# the routed timing reports with the slack and router checks (2 threads),
-# and the early constraint runs, equivalence, floorplan, netlist simulations
-# and targets (a core each). Those three are told (-o) that the base layouts
-# are made, so none of them starts a layout stage again. Every make runs to
-# its end, each log is shown, and the target fails if any make failed. The
-# ECO revision fails on a router violation, a path through the change that
-# misses without a row in signoff/pending, a level above 300 cells added or
-# moved, or a netlist that is not proved equal to the patched RTL.
+# the mutant runs on 3 cores each. The base layouts come first, on 8 threads.
+# Then four parts go side by side on them, each make told (-o) that the
+# layouts it reads are made, so that none starts a layout stage again: the
+# ECO layouts (8 threads), and then the three levels' ECO timing reports and
+# the ECO equivalence side by side, and last the ECO cell and path checks;
+# the three levels' routed timing reports side by side (2 threads each), and
+# then the placed slack and routed checks; the early constraint runs
+# (2 cores each); and the base equivalence, floorplan, netlist simulations
+# and targets. Every make runs to its end, each log is shown, and the target
+# fails if any make failed. The ECO revision fails on a router violation, a
+# path through the change that misses without a row in signoff/pending, a
+# level above 300 cells added or moved, or a netlist that is not proved
+# equal to the patched RTL.
 CHECK_SOURCES := test bench coverage mutants
 CHECK_BASE    := final-slice final-pair_switch views-slice views-pair_switch final-engine
 CHECK_MADE    := -o flow $(addprefix -o ,$(CHECK_BASE))
-CHECK_ECO     := eco equivalence-eco
-CHECK_ROUTED  := report-slice report-pair_switch report-engine placed-slack routed-checks
-CHECK_OTHERS  := early equivalence floorplan-check scan-shift four-state \
+CHECK_ECO     := eco-slice eco-pair_switch eco-views-slice eco-views-pair_switch eco-engine
+CHECK_ECO_MADE := $(CHECK_MADE) $(addprefix -o ,$(CHECK_ECO))
+CHECK_OTHERS  := equivalence floorplan-check scan-shift four-state \
                  targets-utilization targets-channels targets-slvt targets-pins
-CHECK_LOGS    := sources base eco routed others
+CHECK_LOGS    := sources base eco $(addprefix eco-report-,$(LEVELS)) eco-equivalence eco-checks \
+                 $(addprefix report-,$(LEVELS)) routed early others
 check_make     = $(MAKE) --no-print-directory $(2) > build/check_$(1).log 2>&1
+# $(call check_side,NAME TARGET ...): the makes side by side, then the status
+check_side     = pids=""; $(foreach job,$(1),$(call check_make,$(word 1,$(subst :, ,$(job))),$(subst ~, ,$(word 2,$(subst :, ,$(job))))) & pids="$$pids $$!";) \
+                 status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
 
 check: lock
 	@mkdir -p build; rm -f $(foreach log,$(CHECK_LOGS),build/check_$(log).log); start=$$(date +%s); \
 	$(call check_make,sources,SIGNOFF_CORES=3 $(CHECK_SOURCES)) & sources=$$!; \
 	{ $(call check_make,base,$(CHECK_BASE)) || exit 1; \
-	  $(call check_make,eco,$(CHECK_MADE) $(CHECK_ECO)) & eco=$$!; \
-	  $(call check_make,routed,$(CHECK_MADE) FLOW_THREADS=2 $(CHECK_ROUTED)) & routed=$$!; \
+	  { $(call check_make,eco,$(CHECK_MADE) $(CHECK_ECO)) && \
+	    { $(call check_side,$(foreach level,$(LEVELS),eco-report-$(level):$(subst $(space),~,$(CHECK_ECO_MADE))~FLOW_THREADS=2~eco-report-$(level)) \
+	        eco-equivalence:$(subst $(space),~,$(CHECK_ECO_MADE))~equivalence-eco); } && \
+	    $(call check_make,eco-checks,$(CHECK_ECO_MADE) eco-cells eco-change); } & eco=$$!; \
+	  { $(call check_side,$(foreach level,$(LEVELS),report-$(level):$(subst $(space),~,$(CHECK_MADE))~FLOW_THREADS=2~report-$(level))) && \
+	    $(call check_make,routed,$(CHECK_MADE) placed-slack routed-checks); } & routed=$$!; \
+	  $(call check_make,early,$(CHECK_MADE) SIGNOFF_CORES=2 early) & early=$$!; \
 	  $(call check_make,others,$(CHECK_MADE) SIGNOFF_CORES=1 $(CHECK_OTHERS)) & others=$$!; \
-	  status=0; wait $$eco || status=1; wait $$routed || status=1; wait $$others || status=1; \
+	  status=0; for pid in $$eco $$routed $$early $$others; do wait $$pid || status=1; done; \
 	  exit $$status; } & layout=$$!; \
 	sources_status=0; wait $$sources || sources_status=$$?; \
 	layout_status=0; wait $$layout || layout_status=$$?; \
