@@ -13,7 +13,8 @@ of.
 Schedule
 ========
 
-Commit a8c7c52 changed the schedule; no check was dropped or shortened.
+Commit a8c7c52 changed the schedule, and commit b8da28e split it further
+(below); no check was dropped or shortened.
 
 * Before: the tests ran first and alone; then one make ran the sign-off
   source checks (3 cores a run) beside one make that ran the layouts and
@@ -81,16 +82,38 @@ routed setup at SS and hold at FF slice +20.07 / +3.80 ps, pair_switch
 added or moved 55, 0 and 123; paths through the change slice +6.02 / +13.58
 ps, engine +40.16 / +13.06 ps.
 
+Second change
+=============
+
+Commit b8da28e split the layout part further, with no check dropped: after
+the ECO layouts, the three levels' ECO timing reports (2 threads each) and
+the ECO equivalence run side by side, and the ECO cell and path checks
+follow them; the three levels' base routed reports run side by side (2
+threads each) before the placed slack and routed checks; the early
+constraint runs have a make of their own at 2 cores a run.
+
+Measured the same way, from a new clone of b8da28e with an empty HOME and
+nothing else running, 25 Dec 2026:
+
+* Verdict: exit 0 (``sources: exit 0, layout and its checks: exit 0``).
+* Time: 1,940 s (32 minutes).
+* Memory: the machine peaked at 17.8 GB in use.
+* Timeline (UTC): base layouts 04:17 to 04:35; ECO layouts to 04:39; ECO
+  equivalence to 04:41 and ECO reports to 04:44, then the ECO checks;
+  base reports and routed checks to 04:41; early runs to 04:42; the other
+  layout checks to 04:39. The source checks ended last, at 04:49, with the
+  top's mutant run (1,489 s).
+* Figures: equal to the first measured run (routed slack, router
+  violations, ECO cells 55, 0 and 123, paths through the change, all six
+  netlists EQUIVALENT, scan shift and four-state PASS).
+
 Not done
 ========
 
-The aim of 30 minutes is not reached. The longest chain is the base layouts
-(18 minutes) followed by the ECO revision (18 minutes), of which the six ECO
-routed reports take 11 minutes one after another at 8 threads. The reports
-read nearly the same time at 2 threads as at 8 (slice, slow corner: 3.2
-minutes at 2 threads in the base, 2.4 at 8 in the ECO revision), and the
-top's two ECO reports took 3.6 minutes together. Running the three levels'
-reports side by side, and the ECO equivalence beside them, would by that
-estimate take about 7 minutes off the chain; the pair switch and slice
-layouts could also go side by side. Neither was measured, so neither is in
-the schedule.
+The aim of 30 minutes is not reached: 32 minutes. The layout part now ends
+after 27 minutes, and the source checks set the time: the tests, bench and
+coverage take about 9 minutes before the mutant runs, and the top's mutant
+run takes 25 minutes at 3 cores. Starting the top's mutant run first, or
+giving it more cores once the base layouts are made, would bring the
+sources beside the layout part; that was not measured, so it is not in the
+schedule.

@@ -131,7 +131,7 @@ reroutes, on more than 300 cells added or moved at a level, or on a path
 through the change that misses setup or hold and that signoff/pending does
 not list. The tests and source checks run beside the base layouts, and the
 ECO revision, the routed checks and the other layout checks then run side by
-side on them; every part prints its log, and a new clone took 36 minutes
+side on them; every part prints its log, and a new clone took 32 minutes
 with an empty HOME (runs/ci.rst).
 
 `make signoff` builds both revisions of every level to GDS and runs the
