@@ -86,6 +86,7 @@
       "+test=threshold_gaps",
       "+test=resets",
       "+test=stalls",
+      "+test=pair_burst",
       "+test=last_offsets",
       "+test=tile_wrap",
       "+test=readout_race",

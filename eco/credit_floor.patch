@@ -273,7 +273,7 @@ index 69fa1f5..5232476 100644
      .ingress_valid        (ingress_valid_q),
      .ingress_data         (ingress_data_q),
 diff --git a/rtl/sparsify_path.sv b/rtl/sparsify_path.sv
-index 3a06bf9..fd88781 100644
+index 61be827..d42bc3b 100644
 --- a/rtl/sparsify_path.sv
 +++ b/rtl/sparsify_path.sv
 @@ -13,6 +13,7 @@ module sparsify_path
@@ -284,7 +284,7 @@ index 3a06bf9..fd88781 100644
    output logic                                 status_ready,
  
    input  logic                                 ingress_valid,
-@@ -435,8 +436,17 @@ module sparsify_path
+@@ -448,8 +449,17 @@ module sparsify_path
    assign queue_room      = {2'b00, local_queue_free} - 10'(words_in_flight)
                             - (compact ? 10'(words_reserved_q) : 10'd0);
  
@@ -316,7 +316,7 @@ index 74bba36..0961f4e 100644
      step = 2;
    end
 diff --git a/tb/engine_tb.sv b/tb/engine_tb.sv
-index 4c39162..fa343a4 100644
+index 8c6a625..21c5559 100644
 --- a/tb/engine_tb.sv
 +++ b/tb/engine_tb.sv
 @@ -149,7 +149,8 @@ module engine_tb;
@@ -746,7 +746,25 @@ index 4c39162..fa343a4 100644
    endtask
  
    task automatic test_tile_order();
-@@ -2452,6 +2779,122 @@ module engine_tb;
+@@ -2198,7 +2525,8 @@ module engine_tb;
+ 
+   // Threshold 0 selects every lane, so each slice reaches its cap of 63
+   // pairs within beats 0 to 7 of a tile. The later beats need an egress
+-  // credit only for the end marker and must not hold the host.
++  // credit only for the end marker and must not hold the host. A floor of 1
++  // stalls only at zero credits, as the base revision does.
+   task automatic test_pair_burst();
+     engine_config_t config_value;
+     watchdog_cycles = 12000;
+@@ -2210,6 +2538,7 @@ module engine_tb;
+     config_value.lower_window   = 4'd15;
+     config_value.hist_base      = '0;
+     config_value.pair_cap       = 6'd63;
++    config_value.credit_floor   = 3'd1;
+     peer_lead = '{-TILE_BEATS, -TILE_BEATS, -TILE_BEATS};
+     power_on();
+     bring_up(config_value);
+@@ -2474,6 +2803,122 @@ module engine_tb;
          sweep_episode(3, delay);
        end
      end

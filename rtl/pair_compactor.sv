@@ -22,6 +22,7 @@ module pair_compactor
   output logic                                 kept_any,
 
   output logic [3:0]                           word_count,
+  output logic [5:0]                           cap_next,
   output logic [(LANES+1)*QUEUE_WORD_BITS-1:0] words,
 
   output logic [3:0]                           entry_count,
@@ -52,9 +53,7 @@ module pair_compactor
         tile_q <= tile_q + 1'b1;
       end
 
-      if (compact) begin
-        remaining_q <= remaining - 6'(kept_count);
-      end
+      remaining_q <= cap_next;
     end
   end
 
@@ -81,6 +80,7 @@ module pair_compactor
 
   assign kept_any   = (selected != '0) && (remaining != '0);
   assign kept_count = (6'(selected_count) < remaining) ? selected_count : remaining[3:0];
+  assign cap_next   = compact ? remaining - 6'(kept_count) : remaining_q;
 
   // ---------------------------------------------------------------------------
   // Ordered pairs

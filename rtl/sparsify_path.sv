@@ -262,6 +262,7 @@ module sparsify_path
   logic [LANES-1:0]                     kept;
   logic                                 kept_any;
   logic [3:0]                           word_count;
+  logic [5:0]                           cap_next;
   logic [(LANES+1)*QUEUE_WORD_BITS-1:0] words;
   logic [3:0]                           entry_count;
   logic [LANES*(LOCAL_WORD_BITS-1)-1:0] entries;
@@ -292,6 +293,7 @@ module sparsify_path
     .kept              (kept),
     .kept_any          (kept_any),
     .word_count        (word_count),
+    .cap_next          (cap_next),
     .words             (words),
     .entry_count       (entry_count),
     .entries           (entries)
@@ -396,16 +398,21 @@ module sparsify_path
   // ---------------------------------------------------------------------------
   // advance_q is computed a cycle early so that the clock gates, the valid
   // bits and the macro enables see a flop. The beat due at compaction in the
-  // next cycle is judged on its registered selection while the pipeline holds,
-  // and on the worst case (a pair group of LANES words) when it moves up from
-  // the adders. The credits and queue words of the beat compacting now are
-  // taken from the reservation made for it a cycle earlier, which is never
-  // below what it uses, so every input here is a flop. A held pipeline is
-  // judged exactly, so a conservative stall lasts one cycle at most.
-  // local_queue_free counts every word presented before the current cycle.
+  // next cycle reserves the words it will use. A held beat reserves the pairs
+  // that its registered selection keeps under the cap, and a beat moving up
+  // from the adders the pairs that the cap still allows after the beat
+  // compacting now, at most LANES. A last beat adds its end marker. At beat 0
+  // the compactor takes the cap from the configuration only at compaction,
+  // so the reservation there does not count on it. The credits and queue
+  // words of the beat compacting now come from the reservation made for it a
+  // cycle earlier. local_queue_free counts every word presented before the
+  // current cycle.
   logic [3:0] next_words;
   logic [3:0] words_reserved_q;
   logic [3:0] selected_count;
+  logic [3:0] moving_pairs;
+  logic       moving_first;
+  logic       moving_last;
   logic [7:0] credit_estimate;
   logic [3:0] words_in_flight;
   logic [9:0] queue_room;
@@ -417,11 +424,17 @@ module sparsify_path
     end
   end
 
+  assign moving_first = meta5_q[META_BITS-1 -: BEAT_BITS] == '0;
+  assign moving_last  = meta5_q[THRESHOLD_BITS];
+  assign moving_pairs = (moving_first || (cap_next >= 6'(LANES))) ? 4'(LANES) : cap_next[3:0];
+
   always_comb begin
     if (advance_q) begin
-      next_words = valid5_q ? 4'(LANES + 1) : 4'd0;
+      next_words = valid5_q ? moving_pairs + 4'(moving_last) : 4'd0;
+    end else if (beat6_q == '0) begin
+      next_words = valid6_q ? selected_count + 4'(last6_q) : 4'd0;
     end else begin
-      next_words = valid6_q ? selected_count + 4'd1 : 4'd0;
+      next_words = valid6_q ? word_count : 4'd0;
     end
   end
 

@@ -2196,6 +2196,28 @@ module engine_tb;
                    "CURRENT_THRESHOLD after sixteen low tiles");
   endtask
 
+  // Threshold 0 selects every lane, so each slice reaches its cap of 63
+  // pairs within beats 0 to 7 of a tile. The later beats need an egress
+  // credit only for the end marker and must not hold the host.
+  task automatic test_pair_burst();
+    engine_config_t config_value;
+    watchdog_cycles = 12000;
+    config_value                = reset_config();
+    config_value.tile_start     = 18'(data_rand(TILE_MODULUS));
+    config_value.threshold_init = '0;
+    config_value.target_count   = 15'h7FFF;
+    config_value.smooth_shift   = 3'd7;
+    config_value.lower_window   = 4'd15;
+    config_value.hist_base      = '0;
+    config_value.pair_cap       = 6'd63;
+    peer_lead = '{-TILE_BEATS, -TILE_BEATS, -TILE_BEATS};
+    power_on();
+    bring_up(config_value);
+    run_tiles(4);
+    report_throughput(0, 3);
+    check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS");
+  endtask
+
   task automatic test_stalls();
     engine_config_t config_value;
     watchdog_cycles = 20000;
@@ -2535,6 +2557,7 @@ module engine_tb;
       "resets":         test_resets();
       "threshold_gaps": test_threshold_gaps();
       "stalls":         test_stalls();
+      "pair_burst":     test_pair_burst();
       "last_offsets":   test_last_offsets();
       "tile_wrap":      test_tile_wrap();
       "readout_race":   test_readout_race();
