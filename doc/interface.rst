@@ -471,10 +471,11 @@ register in cycle c.
   stage the floor can hold the pipeline for one cycle in which the count
   already reaches F, and never for longer.
 
-A beat that moves up to the compaction stage already needs LANES + 1 = 9
-credits under the base rule, more than any floor. The floor therefore binds
-only while the pipeline is held, so that the beat at the compaction stage
-needs just its selected lanes plus one, or while no beat is due there.
+Under the base rule a beat that moves up to the compaction stage needs
+min(LANES, P) credits, where P is the pair cap left after the beat ahead of
+it (LANES at beat 0), and a held beat needs its kept pairs. Either needs one
+more on beat 511. The floor binds wherever it is above that need, for
+example in every beat of a tile after its slice has reached the pair cap.
 
 The rules refer to the registers in the table below, named as in the RTL of
 the ECO revision, with s the slice.
