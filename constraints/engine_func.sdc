@@ -125,11 +125,12 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # -----------------------------------------------------------------------------
 # Fabric and core crossings
 # -----------------------------------------------------------------------------
-# Every fabric to core path ends on a sync_cell first stage or on a register
-# that loads the held configuration one synchronized request toggle later.
-# The bound keeps the data a full core period ahead of its toggle, whatever
-# the clock trees do.
+# Every fabric to core path ends on a sync_cell first stage
 set_max_delay 640 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# The held configuration bits are sampled one core period after the first
+# sample of the request that leaves on the same hclk edge, so their bound
+# is half of that, to leave setup and clock skew a margin
+set_max_delay 320 -ignore_clock_latency -from [get_cells {u_config_bridge.config_hold_q*}] -to [get_clocks core_clk]
 # Status and acknowledge toggles cross back the same way, with the same bound
 set_max_delay 640 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The clocks are asynchronous, and the handshake holds crossing data stable

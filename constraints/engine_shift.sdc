@@ -84,6 +84,8 @@ set_output_delay {*}$fabric -min 0    $ahb_out
 # functional crossings into sync_cell first stages and held-data registers,
 # kept at their functional bound
 set_max_delay 640 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# Held configuration bits, at their functional bound as well
+set_max_delay 320 -ignore_clock_latency -from [get_cells {u_config_bridge.config_hold_q*}] -to [get_clocks core_clk]
 # Status and acknowledge toggles cross back the same way
 set_max_delay 640 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The clocks are asynchronous, so no hold relation exists across a crossing

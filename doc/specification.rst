@@ -738,10 +738,25 @@ its acknowledge, which is synchronized back. Status crosses the other way in
 the same manner, continuously. Every crossing bit passes a two-flop
 synchronizer (sync_cell).
 
-Every crossing path has set_max_delay of 640 ps with -ignore_clock_latency.
-The held vector is captured at least two receiving clock edges after the
-request toggle is first sampled, so a bound of one core period keeps every
-bit settled before it is used, whatever the clock latencies.
+Every crossing path has set_max_delay with -ignore_clock_latency, and no hold
+check. The bound is 320 ps from the held configuration vector (config_hold_q)
+and 640 ps on every other crossing path.
+
+The bound of the held vector is derived from the core receiver. The vector
+and the request toggle leave their registers on the same hclk edge. Let a be
+the core edge at which the first stage of the request's synchronizer takes the
+new level. The core loads the vector at edge a + 3 from the bits' own
+synchronizers, whose first stages sample at edge a + 1. In the worst case the
+request path is 0 ps and the toggle arrives just before edge a, so a bit must
+arrive within one core period (640 ps) of the toggle, less the setup time of
+its first stage and the clock skew between the registers involved. A bit path
+of at most 320 ps leaves 320 ps for these. Setup of a flop at SS is below
+30 ps, and the skew between two core registers of the top and between two
+fabric registers is each within the 120 ps of the hierarchy (Section 11), so
+at least 50 ps remain. Status is loaded the same way in the fabric, whose
+period is 2 ns, so 640 ps leaves more than 1 ns there. The request,
+acknowledge and reload toggles are each taken through one synchronizer and
+need only a bound that keeps their delay within a receiving period.
 
 9.3 Resets
 ----------
