@@ -235,7 +235,9 @@ the node restarts. The restart goes through these steps:
 1. Hold the node's host stream. The next beat the host sends must be beat 0 of
    the restart tile.
 2. After rst_n is released, read PEER0_TILE, PEER1_TILE and PEER2_TILE until
-   bit 31 (seen) is 1 in each.
+   bit 31 (seen) is 1 in each. A peer that has nothing more to send leaves
+   seen at 0. Its tile is then agreed outside the engine, as when several
+   nodes are reset together.
 3. Choose the restart tile R later than every PEERn_TILE[17:0] that was read,
    by the signed 18-bit difference modulo 2^18. The newest value plus 1 is
    enough. A larger margin only makes the node wait longer for its peers.

@@ -156,9 +156,10 @@ another port.
 The host, dense, peer and egress ports are AXI4-Stream ports. A beat or flit
 is transferred at a rising clk edge at which tvalid and tready are both high.
 Once the engine asserts dense_tvalid or egress_tvalid, it holds tvalid, tdata
-and tlast unchanged until the transfer, unless a core reset withdraws them. The sources of host and peer data must
-do the same. The engine's tready outputs come from flops and never depend on
-tvalid in the same cycle.
+and tlast unchanged until the transfer, unless a core reset withdraws them.
+The sources of host and peer data must do the same, except that a source may
+withdraw tvalid when a core reset begins. The engine's tready outputs come from
+flops and never depend on tvalid in the same cycle.
 
 The meaning of tlast on each port is given in the table below.
 
@@ -170,8 +171,8 @@ The meaning of tlast on each port is given in the table below.
      - tlast
    * - host
      - Expected on beat 511 of each tile. The engine counts beats itself and
-       uses host_tlast for nothing else. A host_tlast on any other beat is
-       ignored and sets STATUS.tlast_error.
+       uses host_tlast only to check that it matches the beat position
+       (STATUS.tlast_error, Section 5.3).
    * - dense
      - Asserted on beat 511 of each tile.
    * - egress
@@ -265,8 +266,10 @@ A write to a core-domain register (CONTROL, the read-write registers, and
 CREDIT_FLOOR in the ECO revision) holds its data phase with ahb_hreadyout low
 until the core has acknowledged the transfer that carries it. This holds for
 every such write, whatever its value. The fabric copy takes the new value at
-the end of the first cycle of the data phase. A held write typically takes about ten hclk
-cycles (estimate). A write to a read-only, reserved or unmapped address
+the end of the first cycle of the data phase. At the specified clocks a held
+write takes at most 12 hclk cycles, or 24 when it waits behind the transfer of
+the reset values. A write that meets a core reset also waits for the reset and
+the reload. A write to a read-only, reserved or unmapped address
 changes nothing and does not wait. Bits outside the fields are ignored on
 write and read as 0.
 
@@ -439,7 +442,8 @@ The STATUS bits are listed in the table below. Bits 31:9 and 3 read 0.
        tile.
    * - 8
      - tlast_error
-     - Sticky. Set when host_tlast is high on a beat other than beat 511.
+     - Sticky. Set when host_tlast differs from the beat position, that is,
+       high on a beat other than beat 511 or low on beat 511.
 
 PEERn_TILE bit 31 is set when a flit has arrived on peer n since the last core
 reset, and bits 17:0 hold the tile of the last such flit.
@@ -475,6 +479,11 @@ A beat that moves up to the compaction stage already needs LANES + 1 = 9
 credits under the base rule, more than any floor. The floor therefore binds
 only while the pipeline is held, so that the beat at the compaction stage
 needs just its selected lanes plus one, or while no beat is due there.
+
+A held slice keeps up to six beats in its pipeline besides those that have
+compacted. Behind them the slice's 8 ingress buffer entries and the 2 entries
+of the host port's skid buffer fill, so host_tready falls before the host port
+has accepted 16 beats after the oldest beat held in the pipeline.
 
 The rules refer to the registers in the table below, named as in the RTL of
 the ECO revision, with s the slice.
@@ -752,9 +761,9 @@ fabric holds every read-write field and the command bits, and a transfer
 passes the held vector to the core, where it is captured at once. Status
 crosses back the same way, continuously, so every read of the RO registers
 returns values from one core cycle. STATUS.started is set in the same core
-cycle in which CURRENT_TILE and CURRENT_THRESHOLD take the loaded values. A
-status change in the core reaches the fabric copy within about ten hclk cycles
-(estimate).
+cycle in which CURRENT_TILE and CURRENT_THRESHOLD take the loaded values. At
+the specified clocks a status change in the core reaches the fabric copy within
+12 hclk cycles.
 
 The rules seen at the register port are these:
 
@@ -788,8 +797,8 @@ running. The two resets can be asserted and released in any order.
 
 A transfer is not accepted by logic that is in reset. The AHB-Lite master
 must keep htrans IDLE while hresetn is low and until the fabric reset has
-ended. While the fabric is in reset ahb_hreadyout is high, ahb_hrdata is 0,
-and a transfer is ignored.
+ended. Within three hclk cycles of hresetn falling, ahb_hreadyout is high and
+ahb_hrdata is 0, and both stay so while the fabric is in reset.
 
 9.1 Core Reset Alone
 --------------------
@@ -801,7 +810,9 @@ peers see this node's stream stop in the middle of a tile.
 
 The register file keeps its values. While the reload is pending,
 STATUS.core_ready and STATUS.started read 0, and the other RO registers keep
-their last values until the core sends status again. After the release the
+their last values until the core sends status again. Once the core's status
+after the reset has arrived, CURRENT_TILE reads 0 until a tile_start_load, and
+PEERn_TILE reads 0 until a flit arrives on peer n. After the release the
 core takes a full reload of the configuration, so the fields in the core
 equal the register file again. The peer ports then accept flits and
 PEERn_TILE shows the peers' tiles. The slices clear their residual banks in

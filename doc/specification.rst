@@ -651,8 +651,8 @@ older words.
 8 Pipeline and Latency
 ======================
 
-Latency is counted from the cycle in which a host beat is accepted to the
-cycle in which egress_tvalid presents the first flit that carries a pair of
+Latency is e - a clk cycles, where clk edge a accepts a host beat and e is the
+first edge at which egress_tvalid is high with a flit that carries a pair of
 that beat. It is specified without contention: no earlier pair waits in that
 slice's egress path or in the packer, no peer traffic arrives, and
 egress_tready is high. The limit is 20 cycles. The budget in the table below
@@ -720,6 +720,9 @@ There are two modes. In func both clocks run at their periods above. In shift
 both run at 10 ns with scan_en and test_mode at 1. Timing is closed at the
 slow corner (SS, 0.63 V, 100 C) for setup and at the slow and fast corners
 (FF, 0.77 V, 0 C) for hold.
+
+The fabric clock hclk may stop while the core runs. The core and its ports go
+on, and held writes and status transfers wait until hclk runs again.
 
 9.2 Clock Crossing
 ------------------
