@@ -60,7 +60,7 @@ of commit 75a191e in every figure below.
 | Flat timing across the hierarchy | met at SS and FF, both modes | functional mode in OpenSTA: setup at SS -2.43 ps at a host data input (open, listed; ECO -3.48 ps), met at FF; hold +13.95 ps at SS, +3.80 ps at FF; shift mode met (hold +3.76 ps at FF) | make flat-timing in make signoff, release build |
 | Core-clock insertion from the clk pin | at most 645 ps | 669.1 ps at SS (open; ECO 670.8 ps) | make clock-tree-check in make signoff, release build |
 | Skew across the hierarchy, within a partition | 120 ps, 60 ps | 80.9 ps across at SS, 70.5 ps at FF; slices 26.2 ps, pair switch 58.0 ps at SS; port registers 28.7 ps from the flat mean against 30 ps | make clock-tree-check in make signoff, release build |
-| Static IR drop | 1 % in a partition, 2 % at the top | engine 1.77 % (VDD) and 1.53 % (VSS) with each slice at 166.5 mW and the pair switch at 174.6 mW (ECO 1.77 % and 1.53 %); slice 0.49 % and 0.50 %, pair_switch 0.81 % and 0.79 % | sign-off ir, release build |
+| Static IR drop | 1 % in a partition, 2 % at the top | engine, fed by one VDD and one VSS bump every 40 um over the whole block (bump plan, integration notes Section 1): 1.77 % (VDD) and 1.53 % (VSS) with each slice at 166.5 mW and the pair switch at 174.6 mW (ECO 1.77 % and 1.53 %); slice 0.49 % and 0.50 %, pair_switch 0.81 % and 0.79 % | sign-off ir, release build |
 | Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) | engine_tb +test=workload |
 | LANES | 4 to 8 | 8 | are_pkg.sv |
 | Latency, ingress to egress | at most 20 cycles | 20 cycles | engine_tb +test=latency, bench check of c5de90b |
