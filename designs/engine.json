@@ -82,7 +82,7 @@
       "+test=latency",
       "+test=egress_block",
       "+test=tile_order",
-      "+test=core_reset",
+      "+test=core_reset,port_reset",
       "+test=threshold_gaps",
       "+test=resets",
       "+test=stalls",

@@ -16,6 +16,11 @@ module engine_tb;
   localparam int RESET_HCLK  = 8;
   localparam int SETTLE      = 2;
 
+  // Rising clk edges, counted from an rst_n edge, at which the core applies
+  // its reset: from the third after the fall to the fourth after the rise
+  localparam int RESET_APPLIED  = 3;
+  localparam int RESET_RELEASED = 4;
+
   // ---------------------------------------------------------------------------
   // Ports
   // ---------------------------------------------------------------------------
@@ -217,8 +222,11 @@ module engine_tb;
   // ---------------------------------------------------------------------------
   // Random numbers
   // ---------------------------------------------------------------------------
-  logic [63:0] data_state   = 64'h0123_4567_89AB_CDEF;
-  logic [63:0] timing_state = 64'h0F1E_2D3C_4B5A_6978;
+  localparam logic [63:0] DATA_START   = 64'h0123_4567_89AB_CDEF;
+  localparam logic [63:0] TIMING_START = 64'h0F1E_2D3C_4B5A_6978;
+
+  logic [63:0] data_state   = DATA_START;
+  logic [63:0] timing_state = TIMING_START;
 
   function automatic int data_rand(int range);
     data_state = random_step(data_state);
@@ -344,6 +352,9 @@ module engine_tb;
   int             core_reset_low = 0;
   longint         core_reset_fall = 0;
   logic           reset_fault_reported = 1'b0;
+  int             reset_low_edges = 0;
+  int             reset_high_edges = 0;
+  longint         test_begin = 0;
 
   // AHB-Lite
   longint         transfer_cycles = 0;
@@ -1475,6 +1486,36 @@ module engine_tb;
     rising_edges <= rising_edges + 1;
   end
 
+  // Transfers into logic in reset. The port registers take their reset at
+  // the same edges as the rest of the core, so a beat or flit handshaken at
+  // one of them would be lost while the source counts it as sent.
+  always @(posedge clk) begin
+    logic in_reset;
+    if (!rst_n) begin
+      if (reset_high_edges > 0) begin
+        reset_low_edges = 0;
+      end
+      reset_low_edges  = reset_low_edges + 1;
+      reset_high_edges = 0;
+    end else begin
+      reset_high_edges = reset_high_edges + 1;
+    end
+    in_reset = (reset_low_edges >= RESET_APPLIED) && (!rst_n || (reset_high_edges <= RESET_RELEASED));
+
+    if (judging && in_reset && !finished) begin
+      if (host_tvalid && host_tready) begin
+        fail($sformatf("host beat taken at rising edge %0d after rst_n %s, with the core in reset",
+                       rst_n ? reset_high_edges : reset_low_edges, rst_n ? "rose" : "fell"));
+      end
+      for (int p = 0; p < 3; p++) begin
+        if (peer_tvalid[p] && peer_tready[p]) begin
+          fail($sformatf("peer %0d flit taken at rising edge %0d after rst_n %s, with the core in reset", p,
+                         rst_n ? reset_high_edges : reset_low_edges, rst_n ? "rose" : "fell"));
+        end
+      end
+    end
+  end
+
   always @(negedge clk) begin
     cycle = cycle + 1;
     if (!finished) begin
@@ -1485,7 +1526,7 @@ module engine_tb;
       end
       egress_step();
       dense_step();
-      if (cycle >= watchdog_cycles) begin
+      if (cycle - test_begin >= watchdog_cycles) begin
         fail($sformatf("watchdog: %0d cycles", cycle));
         stop_requested = 1'b1;
       end
@@ -1756,6 +1797,17 @@ module engine_tb;
       end
     join
     fabric_config = reset_config();
+  endtask
+
+  // rst_n falls and rises the given fractions of a period after a rising
+  // edge, so that the reset synchronizers see both edges between clock edges
+  task automatic phase_reset_pulse(input real fall, input real rise);
+    @(posedge clk);
+    #(fall * core_period_ns);
+    core_reset_begin();
+    repeat (RESET_CORE) @(posedge clk);
+    #(rise * core_period_ns);
+    rst_n = 1'b1;
   endtask
 
   task automatic wait_cycles(input int cycles);
@@ -2129,6 +2181,79 @@ module engine_tb;
     check_register(REG_STATUS, 32'h0000_00F7, 32'h0000_01F7, "STATUS stale drops and core_reset_seen");
     ahb_write(REG_CONTROL, 32'h0000_0002);
     poll_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F7, "STATUS after clear_status");
+  endtask
+
+  // Core resets at six phases of the clock, each in mid-tile with the host
+  // and every peer offering a transfer that the engine is ready to take. The
+  // peers then send all they hold back to back, into the release as well.
+  task automatic test_port_reset();
+    engine_config_t config_value;
+    real            fall [6] = '{0.10, 0.30, 0.45, 0.60, 0.80, 0.95};
+    real            rise [6] = '{0.70, 0.20, 0.90, 0.40, 0.05, 0.55};
+    int             waited;
+    logic           offered;
+    logic [17:0]    tile;
+    watchdog_cycles = 30000;
+    config_value                = random_rank(reset_config());
+    config_value.tile_start     = 18'(data_rand(TILE_MODULUS));
+    config_value.threshold_init = 15'h3B80;
+    peer_gap                    = '{0, 0, 0};
+    both_reset_pulse();
+    check_register(REG_ID, ENGINE_ID_VALUE, 32'hFFFF_FFFF, "ID after both resets", 1'b1);
+    bring_up(config_value);
+
+    for (int n = 0; n < 6; n++) begin
+      prepare_tiles(2);
+      wait_host_beats(epoch_base_beats + 40 + 30 * n);
+      waited  = 0;
+      offered = 1'b0;
+      while (!offered && (waited < 2000)) begin
+        @(negedge clk);
+        waited  = waited + 1;
+        offered = host_tvalid && host_tready;
+        for (int p = 0; p < 3; p++) begin
+          offered = offered && peer_tvalid[p] && peer_tready[p];
+        end
+      end
+      if (!offered) begin
+        fail($sformatf("reset %0d: host and peers never offered and ready together", n));
+      end
+      phase_reset_pulse(fall[n], rise[n]);
+      start_tiles(tile_add(epoch_start_tile, epoch_tiles_prepared + 1 + data_rand(100)));
+    end
+
+    // Last reset: once the old flits are gone, the peers offer flits of the
+    // next tiles through the release, so that the first flit taken after the
+    // reset counts in the results
+    waited = 0;
+    while ((peer_tail[0] > peer_head[0]) || (peer_tail[1] > peer_head[1]) || (peer_tail[2] > peer_head[2])) begin
+      @(negedge clk);
+      waited = waited + 1;
+      if (waited == 4000) begin
+        fail("peers still hold flits of the reset tiles");
+        stop_requested = 1'b1;
+      end
+    end
+    peer_lead = '{-2 * TILE_BEATS, -2 * TILE_BEATS, -2 * TILE_BEATS};
+    tile      = tile_add(epoch_start_tile, epoch_tiles_prepared + 1 + data_rand(100));
+    fork
+      phase_reset_pulse(0.35, 0.65);
+      begin
+        wait (!rst_n);
+        @(negedge clk);
+        fabric_config.tile_start = tile;
+        core_config              = fabric_config;
+        begin_epoch(tile);
+        prepare_tiles(2);
+      end
+    join
+    ahb_write(REG_TILE_START, 32'(tile));
+    @(negedge clk);
+    host_dummy  = 1'b0;
+    host_tvalid = 1'b0;
+    host_fire   = 1'b0;
+    ahb_write(REG_CONTROL, 32'h0000_0001);
+    wait_drained(2);
   endtask
 
   task automatic test_threshold_gaps();
@@ -2517,30 +2642,51 @@ module engine_tb;
       seed = 1;
     end
     verbose = $test$plusargs("verbose");
-    for (int n = 0; n < test_name.len(); n++) begin
-      data_state = random_step(data_state ^ 64'(test_name[n]));
-    end
-    data_state   = random_step(data_state ^ (64'(seed) << 20));
-    timing_state = random_step(timing_state ^ data_state);
-    set_defaults();
-    $display("INFO test %s seed %0d, core clock %0.3f ns", test_name, seed, core_period_ns);
 
-    case (test_name)
-      "selftest":       test_selftest();
-      "workload":       test_workload();
-      "latency":        test_latency();
-      "egress_block":   test_egress_block();
-      "tile_order":     test_tile_order();
-      "core_reset":     test_core_reset();
-      "resets":         test_resets();
-      "threshold_gaps": test_threshold_gaps();
-      "stalls":         test_stalls();
-      "last_offsets":   test_last_offsets();
-      "tile_wrap":      test_tile_wrap();
-      "readout_race":   test_readout_race();
-      "special":        test_special();
-      default:          fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Tests separated by commas run one after another in the same run, each
+    // from its own seed and defaults
+    begin
+      string names [$];
+      int    first;
+      first = 0;
+      for (int n = 0; n <= test_name.len(); n++) begin
+        if ((n == test_name.len()) || (test_name[n] == ",")) begin
+          names.push_back(test_name.substr(first, n - 1));
+          first = n + 1;
+        end
+      end
+
+      foreach (names[t]) begin
+        data_state   = DATA_START;
+        timing_state = TIMING_START;
+        for (int n = 0; n < names[t].len(); n++) begin
+          data_state = random_step(data_state ^ 64'(names[t][n]));
+        end
+        data_state   = random_step(data_state ^ (64'(seed) << 20));
+        timing_state = random_step(timing_state ^ data_state);
+        set_defaults();
+        test_begin = cycle;
+        $display("INFO test %s seed %0d, core clock %0.3f ns", names[t], seed, core_period_ns);
+
+        case (names[t])
+          "selftest":       test_selftest();
+          "workload":       test_workload();
+          "latency":        test_latency();
+          "egress_block":   test_egress_block();
+          "tile_order":     test_tile_order();
+          "core_reset":     test_core_reset();
+          "port_reset":     test_port_reset();
+          "resets":         test_resets();
+          "threshold_gaps": test_threshold_gaps();
+          "stalls":         test_stalls();
+          "last_offsets":   test_last_offsets();
+          "tile_wrap":      test_tile_wrap();
+          "readout_race":   test_readout_race();
+          "special":        test_special();
+          default:          fail($sformatf("unknown test %s", names[t]));
+        endcase
+      end
+    end
     finish_bench();
   end
 
