@@ -93,6 +93,18 @@ module engine
     .host_enable       (host_enable)
   );
 
+  // The input ports' readies take rst_n through a synchronizer of their own,
+  // because they must fall before the registered resets reach the port
+  // registers
+  logic ready_rst_n;
+
+  reset_sync u_ready_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ready_rst_n)
+  );
+
   // ---------------------------------------------------------------------------
   // Register file and crossing
   // ---------------------------------------------------------------------------
@@ -231,6 +243,7 @@ module engine
   host_ingress u_host_ingress (
     .clk               (clk),
     .rst               (core_rst),
+    .ready_rst_n       (ready_rst_n),
     .scan_en           (scan_en),
     .enable            (host_enable),
     .tile_load         (tile_load),
@@ -308,6 +321,7 @@ module engine
   peer_port u_peer_port_0 (
     .clk           (clk),
     .rst           (port_rst[0]),
+    .ready_rst_n   (ready_rst_n),
     .scan_en       (scan_en),
     .peer_tvalid   (peer0_tvalid),
     .peer_tlast    (peer0_tlast),
@@ -322,6 +336,7 @@ module engine
   peer_port u_peer_port_1 (
     .clk           (clk),
     .rst           (port_rst[1]),
+    .ready_rst_n   (ready_rst_n),
     .scan_en       (scan_en),
     .peer_tvalid   (peer1_tvalid),
     .peer_tlast    (peer1_tlast),
@@ -336,6 +351,7 @@ module engine
   peer_port u_peer_port_2 (
     .clk           (clk),
     .rst           (port_rst[2]),
+    .ready_rst_n   (ready_rst_n),
     .scan_en       (scan_en),
     .peer_tvalid   (peer2_tvalid),
     .peer_tlast    (peer2_tlast),

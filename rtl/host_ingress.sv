@@ -7,6 +7,7 @@ module host_ingress
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             ready_rst_n,
   input  logic                             scan_en,
 
   input  logic                             enable,
@@ -99,13 +100,11 @@ module host_ingress
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_count_q  <= '0;
-      skid_read_q   <= 1'b0;
-      skid_write_q  <= 1'b0;
-      host_tready_q <= 1'b0;
+      skid_count_q <= '0;
+      skid_read_q  <= 1'b0;
+      skid_write_q <= 1'b0;
     end else begin
-      skid_count_q  <= skid_count_next;
-      host_tready_q <= enable && ({1'b0, skid_count_next} + {2'b0, host_tready_q} <= 3'd1);
+      skid_count_q <= skid_count_next;
 
       if (skid_push) begin
         skid_write_q <= !skid_write_q;
@@ -164,6 +163,17 @@ module host_ingress
       !from_skid_q ? port_data_q[g*GROUP_BITS +: GROUP_BITS] :
       read_q       ? skid_data[1][g*GROUP_BITS +: GROUP_BITS] :
                      skid_data[0][g*GROUP_BITS +: GROUP_BITS];
+  end
+
+  // The ready clears from the reset synchronizer output, at the first edge
+  // after rst_n falls. rst reaches the port register two edges later, and a
+  // beat taken at that edge would be lost.
+  always_ff @(posedge clk) begin
+    if (rst || !ready_rst_n) begin
+      host_tready_q <= 1'b0;
+    end else begin
+      host_tready_q <= enable && ({1'b0, skid_count_next} + {2'b0, host_tready_q} <= 3'd1);
+    end
   end
 
   assign host_tready = host_tready_q;

@@ -7,6 +7,7 @@ module peer_port
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 ready_rst_n,
   input  logic                 scan_en,
 
   input  logic                 peer_tvalid,
@@ -72,11 +73,20 @@ module peer_port
     if (rst) begin
       credit_return_q <= 1'b0;
       credit_count_q  <= CREDIT_BITS'(PEER_FLIT_CREDITS);
-      peer_tready_q   <= 1'b0;
     end else begin
       credit_return_q <= switch_credit;
       credit_count_q  <= credit_count_next;
-      peer_tready_q   <= (credit_count_next > {{(CREDIT_BITS-1){1'b0}}, peer_tready_q});
+    end
+  end
+
+  // The ready clears from the reset synchronizer output, at the first edge
+  // after rst_n falls. rst reaches the port register two edges later, and a
+  // flit taken at that edge would be lost.
+  always_ff @(posedge clk) begin
+    if (rst || !ready_rst_n) begin
+      peer_tready_q <= 1'b0;
+    end else begin
+      peer_tready_q <= (credit_count_next > {{(CREDIT_BITS-1){1'b0}}, peer_tready_q});
     end
   end
 
