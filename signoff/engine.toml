@@ -107,13 +107,15 @@ reason = "hresetn reaches only the asynchronous clears of the fabric reset synch
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_reset_control.u_core_reset_sync.meta", "u_reset_control.u_core_reset_sync.sync"]
+to     = ["u_reset_control.u_core_reset_sync.meta", "u_reset_control.u_core_reset_sync.sync",
+          "u_ready_reset_sync.meta", "u_ready_reset_sync.sync"]
 modes  = ["func"]
-reason = "rst_n reaches only the asynchronous clears of the core reset synchronizer"
+reason = "rst_n reaches only the asynchronous clears of the core reset synchronizer and of the input port readies' own"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "hresetn"]
-to     = ["u_reset_control.rst_q", "u_reset_control.fabric_rst_q"]
+to     = ["u_reset_control.rst_q", "u_reset_control.fabric_rst_q", "u_host_ingress.host_tready_q",
+          "u_peer_port_0.peer_tready_q", "u_peer_port_1.peer_tready_q", "u_peer_port_2.peer_tready_q"]
 modes  = ["func"]
-reason = "the reset registers take the synchronizer outputs, which the raw resets clear at once; assertion may arrive in any cycle and lasts at least 16 core or 8 fabric cycles, and release is synchronized"
+reason = "the reset registers and the input port readies take the synchronizer outputs, which the raw resets clear at once; assertion may arrive in any cycle and lasts at least 16 core or 8 fabric cycles, and release is synchronized"
