@@ -46,10 +46,11 @@ NETSIM_BLOCKS_engine      := --block $(NETSIM_DIR)/engine/slice.v:$(NETSIM_CLOCK
                              --block $(NETSIM_DIR)/engine/pair_switch.v:$(NETSIM_CLOCKS_pair_switch)
 
 # The reset synchronizers assert asynchronously, and the kit has no scan flop
-# with an asynchronous reset, so their four flops stay off the chains.
+# with an asynchronous reset, so their flops stay off the chains.
 # test_mode bypasses them in scan.
 NETSIM_UNSCANNED_engine := --unscanned 'u_reset_control.u_core_reset_sync.*' \
-                           --unscanned 'u_reset_control.u_fabric_reset_sync.*'
+                           --unscanned 'u_reset_control.u_fabric_reset_sync.*' \
+                           --unscanned 'u_ready_reset_sync.*'
 NETSIM_FIRST_STAGE      := *.meta*
 
 # -----------------------------------------------------------------------------
