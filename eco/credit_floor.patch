@@ -145,10 +145,10 @@ index 4125158..dbb10a5 100644
    assign core_clear_status      = clear_status_q;
  
 diff --git a/rtl/engine.sv b/rtl/engine.sv
-index 3b6d10c..0074aba 100644
+index a3a2410..6efba81 100644
 --- a/rtl/engine.sv
 +++ b/rtl/engine.sv
-@@ -104,6 +104,7 @@ module engine
+@@ -116,6 +116,7 @@ module engine
    logic [7:0]                 fabric_hist_base;
    logic [5:0]                 fabric_pair_cap;
    logic [7:0]                 fabric_rank;
@@ -156,7 +156,7 @@ index 3b6d10c..0074aba 100644
    logic                       config_write;
    logic [1:0]                 config_command;
    logic                       config_write_done;
-@@ -125,6 +126,7 @@ module engine
+@@ -137,6 +138,7 @@ module engine
    logic [7:0]                 hist_base;
    logic [5:0]                 pair_cap;
    logic [7:0]                 rank;
@@ -164,7 +164,7 @@ index 3b6d10c..0074aba 100644
    logic [SLICES-1:0]          stale_drop_q;
    logic                       tlast_error;
    logic [TILE_BITS-1:0]       current_tile;
-@@ -153,6 +155,7 @@ module engine
+@@ -165,6 +167,7 @@ module engine
      .hist_base                (fabric_hist_base),
      .pair_cap                 (fabric_pair_cap),
      .rank                     (fabric_rank),
@@ -172,7 +172,7 @@ index 3b6d10c..0074aba 100644
      .config_write             (config_write),
      .config_command           (config_command),
      .config_write_done        (config_write_done),
-@@ -180,6 +183,7 @@ module engine
+@@ -192,6 +195,7 @@ module engine
      .fabric_hist_base         (fabric_hist_base),
      .fabric_pair_cap          (fabric_pair_cap),
      .fabric_rank              (fabric_rank),
@@ -180,7 +180,7 @@ index 3b6d10c..0074aba 100644
      .config_write             (config_write),
      .config_command           (config_command),
      .config_write_done        (config_write_done),
-@@ -200,6 +204,7 @@ module engine
+@@ -212,6 +216,7 @@ module engine
      .core_hist_base           (hist_base),
      .core_pair_cap            (pair_cap),
      .core_rank                (rank),
@@ -188,7 +188,7 @@ index 3b6d10c..0074aba 100644
      .core_tile_load_command   (tile_load_command),
      .core_clear_status        (clear_status),
      .core_core_ready          (core_ready),
-@@ -370,6 +375,7 @@ module engine
+@@ -386,6 +391,7 @@ module engine
    logic [7:0]                 slice_hist_base_q  [SLICES];
    logic [7:0]                 slice_rank_q       [SLICES];
    logic [TILE_BITS-1:0]       slice_tile_start_q [SLICES];
@@ -196,7 +196,7 @@ index 3b6d10c..0074aba 100644
    logic [SLICES-1:0]          slice_tile_load_q;
    logic [SLICES-1:0]          slice_clear_q;
    logic                       switch_clear_q;
-@@ -384,6 +390,7 @@ module engine
+@@ -400,6 +406,7 @@ module engine
        slice_hist_base_q[s]  <= hist_base;
        slice_rank_q[s]       <= rank;
        slice_tile_start_q[s] <= tile_start;
@@ -204,7 +204,7 @@ index 3b6d10c..0074aba 100644
      end
    end
  
-@@ -460,6 +467,7 @@ module engine
+@@ -476,6 +483,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[0]),
      .config_rank          (slice_rank_q[0]),
      .config_tile_start    (slice_tile_start_q[0]),
@@ -212,7 +212,7 @@ index 3b6d10c..0074aba 100644
      .config_tile_load     (slice_tile_load_q[0]),
      .config_clear_status  (slice_clear_q[0]),
      .status_ready         (slice_ready[0]),
-@@ -495,6 +503,7 @@ module engine
+@@ -511,6 +519,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[1]),
      .config_rank          (slice_rank_q[1]),
      .config_tile_start    (slice_tile_start_q[1]),
@@ -220,7 +220,7 @@ index 3b6d10c..0074aba 100644
      .config_tile_load     (slice_tile_load_q[1]),
      .config_clear_status  (slice_clear_q[1]),
      .status_ready         (slice_ready[1]),
-@@ -530,6 +539,7 @@ module engine
+@@ -546,6 +555,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[2]),
      .config_rank          (slice_rank_q[2]),
      .config_tile_start    (slice_tile_start_q[2]),
@@ -228,7 +228,7 @@ index 3b6d10c..0074aba 100644
      .config_tile_load     (slice_tile_load_q[2]),
      .config_clear_status  (slice_clear_q[2]),
      .status_ready         (slice_ready[2]),
-@@ -565,6 +575,7 @@ module engine
+@@ -581,6 +591,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[3]),
      .config_rank          (slice_rank_q[3]),
      .config_tile_start    (slice_tile_start_q[3]),
@@ -316,10 +316,10 @@ index 74bba36..0961f4e 100644
      step = 2;
    end
 diff --git a/tb/engine_tb.sv b/tb/engine_tb.sv
-index 4c39162..fa343a4 100644
+index ed54437..3dbf13f 100644
 --- a/tb/engine_tb.sv
 +++ b/tb/engine_tb.sv
-@@ -149,7 +149,8 @@ module engine_tb;
+@@ -154,7 +154,8 @@ module engine_tb;
      GRADIENT_CANCEL,
      GRADIENT_SPARSE,
      GRADIENT_HISTOGRAM,
@@ -329,7 +329,7 @@ index 4c39162..fa343a4 100644
    } gradient_mode_t;
  
    typedef enum int {
-@@ -347,6 +348,36 @@ module engine_tb;
+@@ -358,6 +359,36 @@ module engine_tb;
  
    // AHB-Lite
    longint         transfer_cycles = 0;
@@ -366,7 +366,7 @@ index 4c39162..fa343a4 100644
  
    // ---------------------------------------------------------------------------
    // Errors and verdict
-@@ -488,6 +519,26 @@ module engine_tb;
+@@ -499,6 +530,26 @@ module engine_tb;
      return value;
    endfunction
  
@@ -393,7 +393,7 @@ index 4c39162..fa343a4 100644
    // ---------------------------------------------------------------------------
    // Gradients of one tile
    // ---------------------------------------------------------------------------
-@@ -679,6 +730,47 @@ module engine_tb;
+@@ -690,6 +741,47 @@ module engine_tb;
          end
        end
  
@@ -441,7 +441,7 @@ index 4c39162..fa343a4 100644
        // The last beat of a tile keeps 1, 4 or 5 pairs in each slice, so the
        // end marker follows the pair at several positions of the beat
        default: begin
-@@ -700,6 +792,9 @@ module engine_tb;
+@@ -711,6 +803,9 @@ module engine_tb;
    endfunction
  
    function automatic int host_gap(int k, int beat);
@@ -451,7 +451,7 @@ index 4c39162..fa343a4 100644
      case (host_gap_mode)
        GAP_SHORT: begin
          if (data_rand(5) == 0) begin
-@@ -907,6 +1002,36 @@ module engine_tb;
+@@ -918,6 +1013,36 @@ module engine_tb;
    // ---------------------------------------------------------------------------
    // Reference of one tile
    // ---------------------------------------------------------------------------
@@ -488,7 +488,7 @@ index 4c39162..fa343a4 100644
    function automatic void compute_tile(int k);
      int          slot;
      logic [17:0] tile;
-@@ -977,6 +1102,9 @@ module engine_tb;
+@@ -988,6 +1113,9 @@ module engine_tb;
          $display("INFO tile %0d slice %0d: threshold %04h, %0d pairs", k, s, threshold, local_count[slot][s]);
        end
      end
@@ -498,7 +498,7 @@ index 4c39162..fa343a4 100644
      estimator = estimator_update(estimator, histogram, core_config);
      estimate_after.push_back(estimator.current);
  
-@@ -1566,6 +1694,9 @@ module engine_tb;
+@@ -1607,6 +1735,9 @@ module engine_tb;
              if (write && (address == REG_THRESHOLD_INIT)) begin
                transfer_cycles = cycle - start;
              end
@@ -508,7 +508,7 @@ index 4c39162..fa343a4 100644
              @(negedge hclk);
            end
          end
-@@ -1637,6 +1768,7 @@ module engine_tb;
+@@ -1678,6 +1809,7 @@ module engine_tb;
      ahb_write(REG_PAIR_CAP, 32'(config_value.pair_cap));
      ahb_write(REG_TARGET_COUNT, 32'(config_value.target_count));
      ahb_write(REG_ESTIMATOR, estimator_word(config_value));
@@ -516,7 +516,7 @@ index 4c39162..fa343a4 100644
      ahb_write(REG_THRESHOLD_INIT, 32'(config_value.threshold_init));
      fabric_config = config_value;
    endtask
-@@ -1647,6 +1779,7 @@ module engine_tb;
+@@ -1688,6 +1820,7 @@ module engine_tb;
      check_register(REG_TARGET_COUNT, 32'(config_value.target_count), 32'h0000_7FFF, "TARGET_COUNT");
      check_register(REG_ESTIMATOR, estimator_word(config_value), 32'h00FF_0F07, "ESTIMATOR");
      check_register(REG_THRESHOLD_INIT, 32'(config_value.threshold_init), 32'h0000_7FFF, "THRESHOLD_INIT");
@@ -524,7 +524,7 @@ index 4c39162..fa343a4 100644
    endtask
  
    // Only exact once the peers have sent every flit of the tiles prepared
-@@ -1805,6 +1938,97 @@ module engine_tb;
+@@ -1857,6 +1990,97 @@ module engine_tb;
      wait_drained(prepare_target);
    endtask
  
@@ -622,7 +622,7 @@ index 4c39162..fa343a4 100644
    // ---------------------------------------------------------------------------
    // Figures
    // ---------------------------------------------------------------------------
-@@ -1961,11 +2185,14 @@ module engine_tb;
+@@ -2013,11 +2237,14 @@ module engine_tb;
      if (tile_add(18'h3FFFF, 2) != 18'h00001) fail("tile add across the wrap");
    endtask
  
@@ -639,7 +639,7 @@ index 4c39162..fa343a4 100644
      peer_lead = '{0, -24, 40};
      peer_gap  = '{12, 14, 10};
      power_on();
-@@ -2063,6 +2290,106 @@ module engine_tb;
+@@ -2115,6 +2342,106 @@ module engine_tb;
        end
      join
      check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS after slice 0 stalled alone");
@@ -746,7 +746,7 @@ index 4c39162..fa343a4 100644
    endtask
  
    task automatic test_tile_order();
-@@ -2452,6 +2779,122 @@ module engine_tb;
+@@ -2577,6 +2904,122 @@ module engine_tb;
          sweep_episode(3, delay);
        end
      end
