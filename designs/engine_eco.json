@@ -82,11 +82,10 @@
       "+test=latency",
       "+test=egress_block",
       "+test=tile_order",
-      "+test=core_reset",
+      "+test=core_reset,port_reset",
       "+test=threshold_gaps",
       "+test=resets",
-      "+test=stalls",
-      "+test=pair_burst",
+      "+test=stalls,pair_burst",
       "+test=last_offsets",
       "+test=tile_wrap",
       "+test=readout_race",
