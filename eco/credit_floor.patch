@@ -316,7 +316,7 @@ index 74bba36..0961f4e 100644
      step = 2;
    end
 diff --git a/tb/engine_tb.sv b/tb/engine_tb.sv
-index 477a6b6..1b12167 100644
+index 7ba2974..f8a8aae 100644
 --- a/tb/engine_tb.sv
 +++ b/tb/engine_tb.sv
 @@ -154,7 +154,8 @@ module engine_tb;
@@ -622,7 +622,7 @@ index 477a6b6..1b12167 100644
    // ---------------------------------------------------------------------------
    // Figures
    // ---------------------------------------------------------------------------
-@@ -2013,11 +2237,14 @@ module engine_tb;
+@@ -2014,11 +2238,14 @@ module engine_tb;
      if (tile_add(18'h3FFFF, 2) != 18'h00001) fail("tile add across the wrap");
    endtask
  
@@ -639,7 +639,7 @@ index 477a6b6..1b12167 100644
      peer_lead = '{0, -24, 40};
      peer_gap  = '{12, 14, 10};
      power_on();
-@@ -2115,6 +2342,106 @@ module engine_tb;
+@@ -2116,6 +2343,106 @@ module engine_tb;
        end
      join
      check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS after slice 0 stalled alone");
@@ -746,7 +746,7 @@ index 477a6b6..1b12167 100644
    endtask
  
    task automatic test_tile_order();
-@@ -2323,7 +2650,8 @@ module engine_tb;
+@@ -2324,7 +2651,8 @@ module engine_tb;
  
    // Threshold 0 selects every lane, so each slice reaches its cap of 63
    // pairs within beats 0 to 7 of a tile. The later beats need an egress
@@ -756,7 +756,7 @@ index 477a6b6..1b12167 100644
    task automatic test_pair_burst();
      engine_config_t config_value;
      watchdog_cycles = 12000;
-@@ -2335,6 +2663,7 @@ module engine_tb;
+@@ -2336,6 +2664,7 @@ module engine_tb;
      config_value.lower_window   = 4'd15;
      config_value.hist_base      = '0;
      config_value.pair_cap       = 6'd63;
@@ -764,7 +764,7 @@ index 477a6b6..1b12167 100644
      peer_lead = '{-TILE_BEATS, -TILE_BEATS, -TILE_BEATS};
      power_on();
      bring_up(config_value);
-@@ -2599,6 +2928,122 @@ module engine_tb;
+@@ -2600,6 +2929,122 @@ module engine_tb;
          sweep_episode(3, delay);
        end
      end

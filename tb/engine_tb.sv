@@ -1929,9 +1929,10 @@ module engine_tb;
   // Both resets from power-on, each at its minimum length, then an access in
   // the first fabric cycle after the later release
   task automatic power_on();
-    judging = 1'b1;
-    rst_n   = 1'b0;
-    hresetn = 1'b0;
+    judging         = 1'b1;
+    rst_n           = 1'b0;
+    hresetn         = 1'b0;
+    core_reset_fall = rising_edges;
     fork
       begin
         repeat (RESET_CORE) @(negedge clk);
