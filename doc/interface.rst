@@ -387,7 +387,9 @@ arithmetic that uses them is given in the specification, Sections 3 and 4.
        the estimator from tile_start, and sets STATUS.started. Tiles
        tile_start and tile_start + 1 use threshold_init. The command is
        ignored while STATUS.started is 1. When it arrives before the residual
-       banks are cleared, it is kept and carried out when they are.
+       banks are cleared, it is kept and carried out when they are. A kept
+       command uses the tile_start and threshold_init that the core held
+       when the command arrived.
    * - clear_status
      - Writing 1 clears the sticky STATUS bits (core_reset_seen, stale_drop,
        tlast_error).

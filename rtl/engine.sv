@@ -58,39 +58,47 @@ module engine
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
-  logic              core_rst;
-  logic [SLICES-1:0] slice_rst;
-  logic              switch_rst;
-  logic [3:0]        port_rst;
-  logic              fabric_rst;
-  logic [SLICES-1:0] slice_ready_q;
-  logic              tile_load_command;
-  logic              clear_status;
-  logic              tile_load;
-  logic              core_ready;
-  logic              started;
-  logic              core_reset_seen;
-  logic              host_enable;
+  logic                 core_rst;
+  logic [SLICES-1:0]    slice_rst;
+  logic                 switch_rst;
+  logic [3:0]           port_rst;
+  logic                 fabric_rst;
+  logic [SLICES-1:0]    slice_ready_q;
+  logic                 tile_load_command;
+  logic                 clear_status;
+  logic [TILE_BITS-1:0] config_tile_start;
+  logic [14:0]          config_threshold_init;
+  logic                 tile_load;
+  logic [TILE_BITS-1:0] tile_start;
+  logic [14:0]          threshold_init;
+  logic                 core_ready;
+  logic                 started;
+  logic                 core_reset_seen;
+  logic                 host_enable;
 
   reset_control u_reset_control (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .hclk              (hclk),
-    .hresetn           (hresetn),
-    .test_mode         (test_mode),
-    .core_rst          (core_rst),
-    .slice_rst         (slice_rst),
-    .switch_rst        (switch_rst),
-    .port_rst          (port_rst),
-    .fabric_rst        (fabric_rst),
-    .slice_ready       (slice_ready_q),
-    .tile_load_command (tile_load_command),
-    .clear_status      (clear_status),
-    .tile_load         (tile_load),
-    .core_ready        (core_ready),
-    .started           (started),
-    .core_reset_seen   (core_reset_seen),
-    .host_enable       (host_enable)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .hclk                (hclk),
+    .hresetn             (hresetn),
+    .test_mode           (test_mode),
+    .core_rst            (core_rst),
+    .slice_rst           (slice_rst),
+    .switch_rst          (switch_rst),
+    .port_rst            (port_rst),
+    .fabric_rst          (fabric_rst),
+    .slice_ready         (slice_ready_q),
+    .tile_load_command   (tile_load_command),
+    .clear_status        (clear_status),
+    .tile_start          (config_tile_start),
+    .threshold_init      (config_threshold_init),
+    .tile_load           (tile_load),
+    .load_tile_start     (tile_start),
+    .load_threshold_init (threshold_init),
+    .core_ready          (core_ready),
+    .started             (started),
+    .core_reset_seen     (core_reset_seen),
+    .host_enable         (host_enable)
   );
 
   // ---------------------------------------------------------------------------
@@ -117,8 +125,6 @@ module engine
   logic [PEERS*TILE_BITS-1:0] fabric_peer_tile;
   logic [PEERS-1:0]           fabric_peer_seen;
 
-  logic [TILE_BITS-1:0]       tile_start;
-  logic [14:0]                threshold_init;
   logic [14:0]                target_count;
   logic [2:0]                 smooth_shift;
   logic [3:0]                 lower_window;
@@ -192,8 +198,8 @@ module engine
     .fabric_current_threshold (fabric_current_threshold),
     .fabric_peer_tile         (fabric_peer_tile),
     .fabric_peer_seen         (fabric_peer_seen),
-    .core_tile_start          (tile_start),
-    .core_threshold_init      (threshold_init),
+    .core_tile_start          (config_tile_start),
+    .core_threshold_init      (config_threshold_init),
     .core_target_count        (target_count),
     .core_smooth_shift        (smooth_shift),
     .core_lower_window        (lower_window),

@@ -12,27 +12,31 @@
 module reset_control
   import are_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              hclk,
-  input  logic              hresetn,
-  input  logic              test_mode,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 hclk,
+  input  logic                 hresetn,
+  input  logic                 test_mode,
 
-  output logic              core_rst,
-  output logic [SLICES-1:0] slice_rst,
-  output logic              switch_rst,
-  output logic [3:0]        port_rst,
-  output logic              fabric_rst,
+  output logic                 core_rst,
+  output logic [SLICES-1:0]    slice_rst,
+  output logic                 switch_rst,
+  output logic [3:0]           port_rst,
+  output logic                 fabric_rst,
 
-  input  logic [SLICES-1:0] slice_ready,
-  input  logic              tile_load_command,
-  input  logic              clear_status,
+  input  logic [SLICES-1:0]    slice_ready,
+  input  logic                 tile_load_command,
+  input  logic                 clear_status,
+  input  logic [TILE_BITS-1:0] tile_start,
+  input  logic [14:0]          threshold_init,
 
-  output logic              tile_load,
-  output logic              core_ready,
-  output logic              started,
-  output logic              core_reset_seen,
-  output logic              host_enable
+  output logic                 tile_load,
+  output logic [TILE_BITS-1:0] load_tile_start,
+  output logic [14:0]          load_threshold_init,
+  output logic                 core_ready,
+  output logic                 started,
+  output logic                 core_reset_seen,
+  output logic                 host_enable
 );
 
   // ---------------------------------------------------------------------------
@@ -122,6 +126,18 @@ module reset_control
     end
   end
 
+  // The load fields are copied when the command is accepted, because a write
+  // after it can reach the core while a kept command waits for the clearing
+  logic [TILE_BITS-1:0] load_tile_start_q;
+  logic [14:0]          load_threshold_init_q;
+
+  always_ff @(posedge clk) begin
+    if (tile_load_command && !started_q && !load_pending_q) begin
+      load_tile_start_q     <= tile_start;
+      load_threshold_init_q <= threshold_init;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst_q) begin
       reset_seen_q <= 1'b1;
@@ -133,10 +149,12 @@ module reset_control
   // started is reported from the cycle after the load pulse, when the tile
   // counter and the estimator hold the loaded values. Otherwise one status
   // sample can pair started with the tile from before the load.
-  assign tile_load       = tile_load_q;
-  assign core_ready      = ready_q;
-  assign started         = started_q && !tile_load_q;
-  assign core_reset_seen = reset_seen_q;
-  assign host_enable     = host_enable_q;
+  assign tile_load           = tile_load_q;
+  assign load_tile_start     = load_tile_start_q;
+  assign load_threshold_init = load_threshold_init_q;
+  assign core_ready          = ready_q;
+  assign started             = started_q && !tile_load_q;
+  assign core_reset_seen     = reset_seen_q;
+  assign host_enable         = host_enable_q;
 
 endmodule

@@ -2092,6 +2092,52 @@ module engine_tb;
     check_peer_tiles("after the peer FIFOs filled");
   endtask
 
+  // A tile_start_load kept while the banks clear after a core reset, with
+  // TILE_START and THRESHOLD_INIT written after it; the load must use the
+  // values that the core held when it arrived
+  task automatic kept_load_run();
+    logic [17:0] first_tile;
+    logic [17:0] later_tile;
+    logic [14:0] first_threshold;
+    logic [14:0] later_threshold;
+    longint      release_cycle;
+    first_threshold = 15'h3B00;
+    later_threshold = 15'h3A00;
+    ahb_write(REG_THRESHOLD_INIT, 32'(first_threshold));
+    fabric_config.threshold_init = first_threshold;
+
+    // Every write lands inside the 256 cycles of clearing after the release
+    core_reset_pulse();
+    release_cycle = cycle;
+    first_tile    = tile_add(epoch_start_tile, epoch_tiles_prepared + 1 + data_rand(100));
+    later_tile    = tile_add(first_tile, 1000 + data_rand(1000));
+    ahb_write(REG_TILE_START, 32'(first_tile), 1'b1);
+    fabric_config.tile_start = first_tile;
+    core_config              = fabric_config;
+    @(negedge clk);
+    host_dummy  = 1'b0;
+    host_tvalid = 1'b0;
+    host_fire   = 1'b0;
+    begin_epoch(first_tile);
+    ahb_write(REG_CONTROL, 32'h0000_0001);
+    ahb_write(REG_TILE_START, 32'(later_tile));
+    ahb_write(REG_THRESHOLD_INIT, 32'(later_threshold));
+    if (cycle - release_cycle >= 256) begin
+      fail($sformatf("writes after the load command ended %0d cycles after the release, after the clearing",
+                     cycle - release_cycle));
+    end
+    fabric_config.tile_start     = later_tile;
+    fabric_config.threshold_init = later_threshold;
+
+    poll_register(REG_STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS core_ready and started after a kept load");
+    check_register(REG_CURRENT_TILE, 32'(first_tile), 32'h0003_FFFF, "CURRENT_TILE after a kept load");
+    check_register(REG_CURRENT_THRESHOLD, 32'(first_threshold), 32'h0000_7FFF,
+                   "CURRENT_THRESHOLD after a kept load");
+    run_tiles(2);
+    check_register(REG_CURRENT_TILE, 32'(tile_add(first_tile, 2)), 32'h0003_FFFF,
+                   "CURRENT_TILE two tiles after a kept load");
+  endtask
+
   task automatic test_core_reset();
     engine_config_t config_value;
     logic [17:0]    restart_tile;
@@ -2129,6 +2175,9 @@ module engine_tb;
     check_register(REG_STATUS, 32'h0000_00F7, 32'h0000_01F7, "STATUS stale drops and core_reset_seen");
     ahb_write(REG_CONTROL, 32'h0000_0002);
     poll_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F7, "STATUS after clear_status");
+
+    // Load fields of a kept command
+    kept_load_run();
   endtask
 
   task automatic test_threshold_gaps();
