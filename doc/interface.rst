@@ -802,8 +802,9 @@ flight are lost, and so is every queue, FIFO and counter of the core. The
 peers see this node's stream stop in the middle of a tile.
 
 The register file keeps its values. While the reload is pending,
-STATUS.core_ready and STATUS.started read 0, and the other RO registers keep
-their last values until the core sends status again. After the release the
+STATUS.core_ready, STATUS.started and the seen bit of every PEERn_TILE read 0,
+and the other RO fields keep their last values until the core sends status
+again. After the release the
 core takes a full reload of the configuration, so the fields in the core
 equal the register file again. The peer ports then accept flits and
 PEERn_TILE shows the peers' tiles. The slices clear their residual banks in

@@ -333,8 +333,9 @@ module config_bridge
   end
 
   // Keep the reload flag up until the reload is in and the first status taken
-  // after the reset has been acknowledged. The fabric masks core_ready and
-  // started with it and would otherwise show them from before the reset.
+  // after the reset has been acknowledged. The fabric masks core_ready,
+  // started and the peers' seen bits with it and would otherwise show them
+  // from before the reset.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       status_loaded_q <= 1'b0;
@@ -367,7 +368,8 @@ module config_bridge
     end
   end
 
-  // While the core waits for its reload it is neither ready nor started
+  // While the core waits for its reload it is neither ready nor started, and
+  // no peer flit has arrived since its reset
   assign fabric_core_ready        = fabric_status_q[0] && !reload_sync;
   assign fabric_started           = fabric_status_q[1] && !reload_sync;
   assign fabric_core_reset_seen   = fabric_status_q[2];
@@ -376,6 +378,6 @@ module config_bridge
   assign fabric_current_tile      = fabric_status_q[8 +: TILE_BITS];
   assign fabric_current_threshold = fabric_status_q[26 +: 15];
   assign fabric_peer_tile         = fabric_status_q[41 +: 3*TILE_BITS];
-  assign fabric_peer_seen         = fabric_status_q[95 +: PEERS];
+  assign fabric_peer_seen         = fabric_status_q[95 +: PEERS] & {PEERS{!reload_sync}};
 
 endmodule

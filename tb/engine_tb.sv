@@ -2138,6 +2138,46 @@ module engine_tb;
                    "CURRENT_TILE two tiles after a kept load");
   endtask
 
+  // Core reset 1 to 6 cycles after peer 0 begins a tile, with the peers
+  // stopped over the reset; PEERn_TILE must not show a flit from before it
+  task automatic peer_reset_status_run();
+    logic [17:0] tile;
+    logic [31:0] word;
+    longint      release_cycle;
+    tile = tile_add(epoch_start_tile, epoch_tiles_prepared + 1);
+    prepare_tiles(3);
+    wait ((peer_flits[0] > 0) && (peer_last_tile[0] == tile));
+    wait_cycles(data_rand(6));
+
+    // The offered flits are withdrawn while peerN_tready is low, so none
+    // arrives after the reset
+    @(negedge clk);
+    core_reset_begin();
+    peer_enable = 1'b0;
+    repeat (RESET_CORE) @(negedge clk);
+    for (int p = 0; p < 3; p++) begin
+      peer_tvalid[p] = 1'b0;
+    end
+    rst_n = 1'b1;
+    release_cycle = cycle;
+
+    while (cycle < release_cycle + 200) begin
+      for (int p = 0; p < 3; p++) begin
+        ahb_read(REG_PEER0_TILE + 32'(4 * p), word, 1'b1);
+        if (word[31]) begin
+          fail($sformatf("PEER%0d_TILE reads %08h %0d cycles after a core reset, with no flit since", p, word,
+                         cycle - release_cycle));
+        end
+      end
+    end
+
+    peer_enable = 1'b1;
+    for (int p = 0; p < 3; p++) begin
+      poll_register(REG_PEER0_TILE + 32'(4 * p), 32'h8000_0000, 32'h8000_0000,
+                    $sformatf("PEER%0d_TILE seen bit once the peers send again", p), 100);
+    end
+  endtask
+
   task automatic test_core_reset();
     engine_config_t config_value;
     logic [17:0]    restart_tile;
@@ -2176,8 +2216,9 @@ module engine_tb;
     ahb_write(REG_CONTROL, 32'h0000_0002);
     poll_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F7, "STATUS after clear_status");
 
-    // Load fields of a kept command
+    // Load fields of a kept command, then the peers' status after a reset
     kept_load_run();
+    peer_reset_status_run();
   endtask
 
   task automatic test_threshold_gaps();
