@@ -765,9 +765,11 @@ running.
        registers
    * - hresetn
      - 8 hclk cycles
-     - a configuration transfer in flight, which must finish and whose
-       acknowledge must settle, because the fabric takes the acknowledge
-       level as its start state while it is held in reset
+     - a configuration transfer in flight, which must reach the core and
+       whose acknowledge must settle before the fabric sends its reset
+       values. The round trip takes about four hclk cycles, and the first
+       transfer after the reset starts at least ten hclk cycles after the
+       last request edge.
 
 A core reset alone returns every core-domain flop to its reset state and loses
 the pairs and dense results in flight. The fabric registers keep their values.
@@ -779,9 +781,12 @@ still held when the reset reaches the fabric is sent again after the reload,
 so its command acts after the reset.
 
 A fabric reset alone returns the register file to its reset values. The fabric
-takes the synchronized acknowledge level as its start state, so the core sees
-no false transfer, and then sends the reset values to the core in full. The
-core keeps running and applies them like any other transfer.
+holds its request level while it is in reset, so a transfer in flight reaches
+the core at most once and the core sees no false transfer. While a core reset
+is also pending, the request follows the synchronized acknowledge instead,
+because the core restarts at level 0. The fabric then sends the reset values
+to the core in full. The core keeps running and applies them like any other
+transfer.
 
 A reset of either domain never leaves the two sides disagreeing. The behaviour
 at the ports during and after each reset is given in the interface

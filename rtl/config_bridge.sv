@@ -179,11 +179,16 @@ module config_bridge
   // acknowledge level has dropped.
   assign ack_match = (config_ack_sync == config_req_q) && (config_ack_delay_q == config_req_q);
 
-  // In reset the request follows the acknowledge, so that no transfer is
-  // seen by the core. The reset values are then sent in full.
+  // In reset the request holds, so that a transfer in flight reaches the core
+  // once and its acknowledge settles. While a core reset is pending it follows
+  // the acknowledge instead, because the core restarts at level 0 and would
+  // otherwise take the hold from before the reset as its reload. The reset
+  // values are then sent in full.
   always_ff @(posedge hclk) begin
     if (fabric_rst) begin
-      config_req_q    <= config_ack_sync;
+      if (reload_sync) begin
+        config_req_q <= config_ack_sync;
+      end
       busy_q          <= 1'b0;
       write_owner_q   <= 1'b0;
       init_q          <= 1'b1;

@@ -6,8 +6,8 @@
 // for at least 8 hclk cycles, each with its clock running. The core figure
 // covers the reset pipeline into the partitions and the return of their status
 // through the boundary registers. The fabric figure lets a configuration
-// transfer that was in flight finish and its acknowledge settle, because the
-// fabric copies that level while it is held in reset.
+// transfer that was in flight reach the core and its acknowledge settle
+// before the fabric sends its reset values.
 
 module reset_control
   import are_pkg::*;

@@ -2382,6 +2382,59 @@ module engine_tb;
     check_peer_tiles("after the local pair runs");
   endtask
 
+  // Fabric reset 2 and 3 hclk cycles into the data phase of a clear_status
+  // write, then a tlast error during the reset; the command may act once,
+  // ahead of the error, and never after it
+  task automatic fabric_reset_command_run();
+    longint start_beats;
+    int     length;
+    logic   marked;
+    ahb_write(REG_CONTROL, 32'h0000_0002);
+    poll_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F7, "STATUS before the held clear_status");
+    start_beats = host_beats_total;
+    prepare_tiles(4);
+
+    for (int delay = 2; delay <= 3; delay++) begin
+      wait_host_beats(start_beats + (delay - 1) * TILE_BEATS + 100);
+      length = 40 + data_rand(61);
+      marked = 1'b0;
+      fork
+        ahb_write(REG_CONTROL, 32'h0000_0002);
+        begin
+          wait (ahb_hsel && (ahb_htrans == 2'b10));
+          @(posedge hclk);
+          repeat (delay) @(posedge hclk);
+          @(negedge hclk);
+          fork
+            fabric_reset_pulse(length);
+            begin
+              repeat (20) @(posedge hclk);
+              @(negedge clk);
+              for (int n = 1; (n < host_queue.size()) && !marked; n++) begin
+                if (host_queue[n].beat != TILE_BEATS - 1) begin
+                  host_queue[n].last = 1'b1;
+                  marked             = 1'b1;
+                end
+              end
+            end
+          join
+        end
+      join
+      if (!marked) begin
+        fail("no host beat queued for the tlast error");
+      end
+
+      ahb_write(REG_PAIR_CAP, 32'd63);
+      repeat (40) @(posedge hclk);
+      check_register(REG_STATUS, 32'h0000_0103, 32'h0000_01F7,
+                     $sformatf("STATUS after a fabric reset of %0d hclk cycles %0d cycles into a clear_status",
+                               length, delay));
+      ahb_write(REG_CONTROL, 32'h0000_0002);
+      poll_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F7, "STATUS after clear_status");
+    end
+    wait_drained(prepare_target);
+  endtask
+
   // Reset swept across a configuration transfer; kind 0 core, 1 fabric,
   // 2 both, 3 core across the load command
   task automatic sweep_episode(input int kind, input int delay);
@@ -2498,6 +2551,9 @@ module engine_tb;
         poll_register(REG_STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS after fabric reset");
       end
     join
+
+    // Fabric resets while a clear_status write is held, in mid-traffic
+    fabric_reset_command_run();
 
     // New values while idle, then a core reset in mid-traffic; the core must
     // reload them without another write
