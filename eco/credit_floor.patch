@@ -90,7 +90,7 @@ index 01cd58b..fe5454d 100644
  
  endpackage
 diff --git a/rtl/config_bridge.sv b/rtl/config_bridge.sv
-index 4125158..dbb10a5 100644
+index 5acc1ab..4dd82a0 100644
 --- a/rtl/config_bridge.sv
 +++ b/rtl/config_bridge.sv
 @@ -19,6 +19,7 @@ module config_bridge
@@ -126,7 +126,7 @@ index 4125158..dbb10a5 100644
      fabric_rank,
      fabric_pair_cap,
      fabric_hist_base,
-@@ -269,7 +272,8 @@ module config_bridge
+@@ -274,7 +277,8 @@ module config_bridge
        reload_q            <= 1'b1;
        tile_load_command_q <= 1'b0;
        clear_status_q      <= 1'b0;
@@ -136,7 +136,7 @@ index 4125158..dbb10a5 100644
                                SMOOTH_SHIFT_RESET, TARGET_COUNT_RESET, THRESHOLD_INIT_RESET,
                                {TILE_BITS{1'b0}}};
      end else begin
-@@ -294,6 +298,7 @@ module config_bridge
+@@ -299,6 +303,7 @@ module config_bridge
    assign core_hist_base         = core_config_q[57 +: 8];
    assign core_pair_cap          = core_config_q[65 +: 6];
    assign core_rank              = core_config_q[71 +: 8];
@@ -145,10 +145,10 @@ index 4125158..dbb10a5 100644
    assign core_clear_status      = clear_status_q;
  
 diff --git a/rtl/engine.sv b/rtl/engine.sv
-index 3b6d10c..0074aba 100644
+index 185e480..7c3def0 100644
 --- a/rtl/engine.sv
 +++ b/rtl/engine.sv
-@@ -104,6 +104,7 @@ module engine
+@@ -112,6 +112,7 @@ module engine
    logic [7:0]                 fabric_hist_base;
    logic [5:0]                 fabric_pair_cap;
    logic [7:0]                 fabric_rank;
@@ -156,7 +156,7 @@ index 3b6d10c..0074aba 100644
    logic                       config_write;
    logic [1:0]                 config_command;
    logic                       config_write_done;
-@@ -125,6 +126,7 @@ module engine
+@@ -131,6 +132,7 @@ module engine
    logic [7:0]                 hist_base;
    logic [5:0]                 pair_cap;
    logic [7:0]                 rank;
@@ -164,7 +164,7 @@ index 3b6d10c..0074aba 100644
    logic [SLICES-1:0]          stale_drop_q;
    logic                       tlast_error;
    logic [TILE_BITS-1:0]       current_tile;
-@@ -153,6 +155,7 @@ module engine
+@@ -159,6 +161,7 @@ module engine
      .hist_base                (fabric_hist_base),
      .pair_cap                 (fabric_pair_cap),
      .rank                     (fabric_rank),
@@ -172,7 +172,7 @@ index 3b6d10c..0074aba 100644
      .config_write             (config_write),
      .config_command           (config_command),
      .config_write_done        (config_write_done),
-@@ -180,6 +183,7 @@ module engine
+@@ -186,6 +189,7 @@ module engine
      .fabric_hist_base         (fabric_hist_base),
      .fabric_pair_cap          (fabric_pair_cap),
      .fabric_rank              (fabric_rank),
@@ -180,7 +180,7 @@ index 3b6d10c..0074aba 100644
      .config_write             (config_write),
      .config_command           (config_command),
      .config_write_done        (config_write_done),
-@@ -200,6 +204,7 @@ module engine
+@@ -206,6 +210,7 @@ module engine
      .core_hist_base           (hist_base),
      .core_pair_cap            (pair_cap),
      .core_rank                (rank),
@@ -188,7 +188,7 @@ index 3b6d10c..0074aba 100644
      .core_tile_load_command   (tile_load_command),
      .core_clear_status        (clear_status),
      .core_core_ready          (core_ready),
-@@ -370,6 +375,7 @@ module engine
+@@ -376,6 +381,7 @@ module engine
    logic [7:0]                 slice_hist_base_q  [SLICES];
    logic [7:0]                 slice_rank_q       [SLICES];
    logic [TILE_BITS-1:0]       slice_tile_start_q [SLICES];
@@ -196,7 +196,7 @@ index 3b6d10c..0074aba 100644
    logic [SLICES-1:0]          slice_tile_load_q;
    logic [SLICES-1:0]          slice_clear_q;
    logic                       switch_clear_q;
-@@ -384,6 +390,7 @@ module engine
+@@ -390,6 +396,7 @@ module engine
        slice_hist_base_q[s]  <= hist_base;
        slice_rank_q[s]       <= rank;
        slice_tile_start_q[s] <= tile_start;
@@ -204,7 +204,7 @@ index 3b6d10c..0074aba 100644
      end
    end
  
-@@ -460,6 +467,7 @@ module engine
+@@ -466,6 +473,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[0]),
      .config_rank          (slice_rank_q[0]),
      .config_tile_start    (slice_tile_start_q[0]),
@@ -212,7 +212,7 @@ index 3b6d10c..0074aba 100644
      .config_tile_load     (slice_tile_load_q[0]),
      .config_clear_status  (slice_clear_q[0]),
      .status_ready         (slice_ready[0]),
-@@ -495,6 +503,7 @@ module engine
+@@ -501,6 +509,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[1]),
      .config_rank          (slice_rank_q[1]),
      .config_tile_start    (slice_tile_start_q[1]),
@@ -220,7 +220,7 @@ index 3b6d10c..0074aba 100644
      .config_tile_load     (slice_tile_load_q[1]),
      .config_clear_status  (slice_clear_q[1]),
      .status_ready         (slice_ready[1]),
-@@ -530,6 +539,7 @@ module engine
+@@ -536,6 +545,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[2]),
      .config_rank          (slice_rank_q[2]),
      .config_tile_start    (slice_tile_start_q[2]),
@@ -228,7 +228,7 @@ index 3b6d10c..0074aba 100644
      .config_tile_load     (slice_tile_load_q[2]),
      .config_clear_status  (slice_clear_q[2]),
      .status_ready         (slice_ready[2]),
-@@ -565,6 +575,7 @@ module engine
+@@ -571,6 +581,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[3]),
      .config_rank          (slice_rank_q[3]),
      .config_tile_start    (slice_tile_start_q[3]),
@@ -316,7 +316,7 @@ index 74bba36..0961f4e 100644
      step = 2;
    end
 diff --git a/tb/engine_tb.sv b/tb/engine_tb.sv
-index 4c39162..fa343a4 100644
+index 76eb47a..2970dda 100644
 --- a/tb/engine_tb.sv
 +++ b/tb/engine_tb.sv
 @@ -149,7 +149,8 @@ module engine_tb;
@@ -746,7 +746,7 @@ index 4c39162..fa343a4 100644
    endtask
  
    task automatic test_tile_order();
-@@ -2452,6 +2779,122 @@ module engine_tb;
+@@ -2598,6 +2925,122 @@ module engine_tb;
          sweep_episode(3, delay);
        end
      end
