@@ -390,7 +390,9 @@ arithmetic that uses them is given in the specification, Sections 3 and 4.
        the estimator from tile_start, and sets STATUS.started. Tiles
        tile_start and tile_start + 1 use threshold_init. The command is
        ignored while STATUS.started is 1. When it arrives before the residual
-       banks are cleared, it is kept and carried out when they are.
+       banks are cleared, it is kept and carried out when they are. A kept
+       command uses the tile_start and threshold_init that the core held
+       when the command arrived.
    * - clear_status
      - Writing 1 clears the sticky STATUS bits (core_reset_seen, stale_drop,
        tlast_error).
@@ -810,10 +812,11 @@ flight are lost, and so is every queue, FIFO and counter of the core. The
 peers see this node's stream stop in the middle of a tile.
 
 The register file keeps its values. While the reload is pending,
-STATUS.core_ready and STATUS.started read 0, and the other RO registers keep
-their last values until the core sends status again. Once the core's status
-after the reset has arrived, CURRENT_TILE reads 0 until a tile_start_load, and
-PEERn_TILE reads 0 until a flit arrives on peer n. After the release the
+STATUS.core_ready, STATUS.started and the seen bit of every PEERn_TILE read 0,
+and the other RO fields keep their last values until the core sends status
+again. Once the core's status after the reset has arrived, CURRENT_TILE reads
+0 until a tile_start_load, and PEERn_TILE reads 0 until a flit arrives on
+peer n. After the release the
 core takes a full reload of the configuration, so the fields in the core
 equal the register file again. The peer ports then accept flits and
 PEERn_TILE shows the peers' tiles. The slices clear their residual banks in

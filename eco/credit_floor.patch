@@ -90,7 +90,7 @@ index 01cd58b..fe5454d 100644
  
  endpackage
 diff --git a/rtl/config_bridge.sv b/rtl/config_bridge.sv
-index 4125158..dbb10a5 100644
+index 5acc1ab..4dd82a0 100644
 --- a/rtl/config_bridge.sv
 +++ b/rtl/config_bridge.sv
 @@ -19,6 +19,7 @@ module config_bridge
@@ -126,7 +126,7 @@ index 4125158..dbb10a5 100644
      fabric_rank,
      fabric_pair_cap,
      fabric_hist_base,
-@@ -269,7 +272,8 @@ module config_bridge
+@@ -274,7 +277,8 @@ module config_bridge
        reload_q            <= 1'b1;
        tile_load_command_q <= 1'b0;
        clear_status_q      <= 1'b0;
@@ -136,7 +136,7 @@ index 4125158..dbb10a5 100644
                                SMOOTH_SHIFT_RESET, TARGET_COUNT_RESET, THRESHOLD_INIT_RESET,
                                {TILE_BITS{1'b0}}};
      end else begin
-@@ -294,6 +298,7 @@ module config_bridge
+@@ -299,6 +303,7 @@ module config_bridge
    assign core_hist_base         = core_config_q[57 +: 8];
    assign core_pair_cap          = core_config_q[65 +: 6];
    assign core_rank              = core_config_q[71 +: 8];
@@ -145,10 +145,10 @@ index 4125158..dbb10a5 100644
    assign core_clear_status      = clear_status_q;
  
 diff --git a/rtl/engine.sv b/rtl/engine.sv
-index a3a2410..6efba81 100644
+index 90b8b20..5f42fc8 100644
 --- a/rtl/engine.sv
 +++ b/rtl/engine.sv
-@@ -116,6 +116,7 @@ module engine
+@@ -124,6 +124,7 @@ module engine
    logic [7:0]                 fabric_hist_base;
    logic [5:0]                 fabric_pair_cap;
    logic [7:0]                 fabric_rank;
@@ -156,7 +156,7 @@ index a3a2410..6efba81 100644
    logic                       config_write;
    logic [1:0]                 config_command;
    logic                       config_write_done;
-@@ -137,6 +138,7 @@ module engine
+@@ -143,6 +144,7 @@ module engine
    logic [7:0]                 hist_base;
    logic [5:0]                 pair_cap;
    logic [7:0]                 rank;
@@ -164,7 +164,7 @@ index a3a2410..6efba81 100644
    logic [SLICES-1:0]          stale_drop_q;
    logic                       tlast_error;
    logic [TILE_BITS-1:0]       current_tile;
-@@ -165,6 +167,7 @@ module engine
+@@ -171,6 +173,7 @@ module engine
      .hist_base                (fabric_hist_base),
      .pair_cap                 (fabric_pair_cap),
      .rank                     (fabric_rank),
@@ -172,7 +172,7 @@ index a3a2410..6efba81 100644
      .config_write             (config_write),
      .config_command           (config_command),
      .config_write_done        (config_write_done),
-@@ -192,6 +195,7 @@ module engine
+@@ -198,6 +201,7 @@ module engine
      .fabric_hist_base         (fabric_hist_base),
      .fabric_pair_cap          (fabric_pair_cap),
      .fabric_rank              (fabric_rank),
@@ -180,7 +180,7 @@ index a3a2410..6efba81 100644
      .config_write             (config_write),
      .config_command           (config_command),
      .config_write_done        (config_write_done),
-@@ -212,6 +216,7 @@ module engine
+@@ -218,6 +222,7 @@ module engine
      .core_hist_base           (hist_base),
      .core_pair_cap            (pair_cap),
      .core_rank                (rank),
@@ -188,7 +188,7 @@ index a3a2410..6efba81 100644
      .core_tile_load_command   (tile_load_command),
      .core_clear_status        (clear_status),
      .core_core_ready          (core_ready),
-@@ -386,6 +391,7 @@ module engine
+@@ -392,6 +397,7 @@ module engine
    logic [7:0]                 slice_hist_base_q  [SLICES];
    logic [7:0]                 slice_rank_q       [SLICES];
    logic [TILE_BITS-1:0]       slice_tile_start_q [SLICES];
@@ -196,7 +196,7 @@ index a3a2410..6efba81 100644
    logic [SLICES-1:0]          slice_tile_load_q;
    logic [SLICES-1:0]          slice_clear_q;
    logic                       switch_clear_q;
-@@ -400,6 +406,7 @@ module engine
+@@ -406,6 +412,7 @@ module engine
        slice_hist_base_q[s]  <= hist_base;
        slice_rank_q[s]       <= rank;
        slice_tile_start_q[s] <= tile_start;
@@ -204,7 +204,7 @@ index a3a2410..6efba81 100644
      end
    end
  
-@@ -476,6 +483,7 @@ module engine
+@@ -482,6 +489,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[0]),
      .config_rank          (slice_rank_q[0]),
      .config_tile_start    (slice_tile_start_q[0]),
@@ -212,7 +212,7 @@ index a3a2410..6efba81 100644
      .config_tile_load     (slice_tile_load_q[0]),
      .config_clear_status  (slice_clear_q[0]),
      .status_ready         (slice_ready[0]),
-@@ -511,6 +519,7 @@ module engine
+@@ -517,6 +525,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[1]),
      .config_rank          (slice_rank_q[1]),
      .config_tile_start    (slice_tile_start_q[1]),
@@ -220,7 +220,7 @@ index a3a2410..6efba81 100644
      .config_tile_load     (slice_tile_load_q[1]),
      .config_clear_status  (slice_clear_q[1]),
      .status_ready         (slice_ready[1]),
-@@ -546,6 +555,7 @@ module engine
+@@ -552,6 +561,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[2]),
      .config_rank          (slice_rank_q[2]),
      .config_tile_start    (slice_tile_start_q[2]),
@@ -228,7 +228,7 @@ index a3a2410..6efba81 100644
      .config_tile_load     (slice_tile_load_q[2]),
      .config_clear_status  (slice_clear_q[2]),
      .status_ready         (slice_ready[2]),
-@@ -581,6 +591,7 @@ module engine
+@@ -587,6 +597,7 @@ module engine
      .config_hist_base     (slice_hist_base_q[3]),
      .config_rank          (slice_rank_q[3]),
      .config_tile_start    (slice_tile_start_q[3]),
@@ -316,7 +316,7 @@ index 74bba36..0961f4e 100644
      step = 2;
    end
 diff --git a/tb/engine_tb.sv b/tb/engine_tb.sv
-index 7ba2974..f8a8aae 100644
+index 18a3b48..6db951a 100644
 --- a/tb/engine_tb.sv
 +++ b/tb/engine_tb.sv
 @@ -154,7 +154,8 @@ module engine_tb;
@@ -746,7 +746,7 @@ index 7ba2974..f8a8aae 100644
    endtask
  
    task automatic test_tile_order();
-@@ -2324,7 +2651,8 @@ module engine_tb;
+@@ -2414,7 +2741,8 @@ module engine_tb;
  
    // Threshold 0 selects every lane, so each slice reaches its cap of 63
    // pairs within beats 0 to 7 of a tile. The later beats need an egress
@@ -756,7 +756,7 @@ index 7ba2974..f8a8aae 100644
    task automatic test_pair_burst();
      engine_config_t config_value;
      watchdog_cycles = 12000;
-@@ -2336,6 +2664,7 @@ module engine_tb;
+@@ -2426,6 +2754,7 @@ module engine_tb;
      config_value.lower_window   = 4'd15;
      config_value.hist_base      = '0;
      config_value.pair_cap       = 6'd63;
@@ -764,7 +764,7 @@ index 7ba2974..f8a8aae 100644
      peer_lead = '{-TILE_BEATS, -TILE_BEATS, -TILE_BEATS};
      power_on();
      bring_up(config_value);
-@@ -2600,6 +2929,122 @@ module engine_tb;
+@@ -2746,6 +3075,122 @@ module engine_tb;
          sweep_episode(3, delay);
        end
      end

@@ -2145,6 +2145,92 @@ module engine_tb;
     check_peer_tiles("after the peer FIFOs filled");
   endtask
 
+  // A tile_start_load kept while the banks clear after a core reset, with
+  // TILE_START and THRESHOLD_INIT written after it; the load must use the
+  // values that the core held when it arrived
+  task automatic kept_load_run();
+    logic [17:0] first_tile;
+    logic [17:0] later_tile;
+    logic [14:0] first_threshold;
+    logic [14:0] later_threshold;
+    longint      release_cycle;
+    first_threshold = 15'h3B00;
+    later_threshold = 15'h3A00;
+    ahb_write(REG_THRESHOLD_INIT, 32'(first_threshold));
+    fabric_config.threshold_init = first_threshold;
+
+    // Every write lands inside the 256 cycles of clearing after the release
+    core_reset_pulse();
+    release_cycle = cycle;
+    first_tile    = tile_add(epoch_start_tile, epoch_tiles_prepared + 1 + data_rand(100));
+    later_tile    = tile_add(first_tile, 1000 + data_rand(1000));
+    ahb_write(REG_TILE_START, 32'(first_tile), 1'b1);
+    fabric_config.tile_start = first_tile;
+    core_config              = fabric_config;
+    @(negedge clk);
+    host_dummy  = 1'b0;
+    host_tvalid = 1'b0;
+    host_fire   = 1'b0;
+    begin_epoch(first_tile);
+    ahb_write(REG_CONTROL, 32'h0000_0001);
+    ahb_write(REG_TILE_START, 32'(later_tile));
+    ahb_write(REG_THRESHOLD_INIT, 32'(later_threshold));
+    if (cycle - release_cycle >= 256) begin
+      fail($sformatf("writes after the load command ended %0d cycles after the release, after the clearing",
+                     cycle - release_cycle));
+    end
+    fabric_config.tile_start     = later_tile;
+    fabric_config.threshold_init = later_threshold;
+
+    poll_register(REG_STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS core_ready and started after a kept load");
+    check_register(REG_CURRENT_TILE, 32'(first_tile), 32'h0003_FFFF, "CURRENT_TILE after a kept load");
+    check_register(REG_CURRENT_THRESHOLD, 32'(first_threshold), 32'h0000_7FFF,
+                   "CURRENT_THRESHOLD after a kept load");
+    run_tiles(2);
+    check_register(REG_CURRENT_TILE, 32'(tile_add(first_tile, 2)), 32'h0003_FFFF,
+                   "CURRENT_TILE two tiles after a kept load");
+  endtask
+
+  // Core reset 1 to 6 cycles after peer 0 begins a tile, with the peers
+  // stopped over the reset; PEERn_TILE must not show a flit from before it
+  task automatic peer_reset_status_run();
+    logic [17:0] tile;
+    logic [31:0] word;
+    longint      release_cycle;
+    tile = tile_add(epoch_start_tile, epoch_tiles_prepared + 1);
+    prepare_tiles(3);
+    wait ((peer_flits[0] > 0) && (peer_last_tile[0] == tile));
+    wait_cycles(data_rand(6));
+
+    // The offered flits are withdrawn while peerN_tready is low, so none
+    // arrives after the reset
+    @(negedge clk);
+    core_reset_begin();
+    peer_enable = 1'b0;
+    repeat (RESET_CORE) @(negedge clk);
+    for (int p = 0; p < 3; p++) begin
+      peer_tvalid[p] = 1'b0;
+    end
+    rst_n = 1'b1;
+    release_cycle = cycle;
+
+    while (cycle < release_cycle + 200) begin
+      for (int p = 0; p < 3; p++) begin
+        ahb_read(REG_PEER0_TILE + 32'(4 * p), word, 1'b1);
+        if (word[31]) begin
+          fail($sformatf("PEER%0d_TILE reads %08h %0d cycles after a core reset, with no flit since", p, word,
+                         cycle - release_cycle));
+        end
+      end
+    end
+
+    peer_enable = 1'b1;
+    for (int p = 0; p < 3; p++) begin
+      poll_register(REG_PEER0_TILE + 32'(4 * p), 32'h8000_0000, 32'h8000_0000,
+                    $sformatf("PEER%0d_TILE seen bit once the peers send again", p), 100);
+    end
+  endtask
+
   task automatic test_core_reset();
     engine_config_t config_value;
     logic [17:0]    restart_tile;
@@ -2182,6 +2268,10 @@ module engine_tb;
     check_register(REG_STATUS, 32'h0000_00F7, 32'h0000_01F7, "STATUS stale drops and core_reset_seen");
     ahb_write(REG_CONTROL, 32'h0000_0002);
     poll_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F7, "STATUS after clear_status");
+
+    // Load fields of a kept command, then the peers' status after a reset
+    kept_load_run();
+    peer_reset_status_run();
   endtask
 
   // Core resets at six phases of the clock, each in mid-tile with the host
@@ -2440,6 +2530,59 @@ module engine_tb;
     check_peer_tiles("after the local pair runs");
   endtask
 
+  // Fabric reset 2 and 3 hclk cycles into the data phase of a clear_status
+  // write, then a tlast error during the reset; the command may act once,
+  // ahead of the error, and never after it
+  task automatic fabric_reset_command_run();
+    longint start_beats;
+    int     length;
+    logic   marked;
+    ahb_write(REG_CONTROL, 32'h0000_0002);
+    poll_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F7, "STATUS before the held clear_status");
+    start_beats = host_beats_total;
+    prepare_tiles(4);
+
+    for (int delay = 2; delay <= 3; delay++) begin
+      wait_host_beats(start_beats + (delay - 1) * TILE_BEATS + 100);
+      length = 40 + data_rand(61);
+      marked = 1'b0;
+      fork
+        ahb_write(REG_CONTROL, 32'h0000_0002);
+        begin
+          wait (ahb_hsel && (ahb_htrans == 2'b10));
+          @(posedge hclk);
+          repeat (delay) @(posedge hclk);
+          @(negedge hclk);
+          fork
+            fabric_reset_pulse(length);
+            begin
+              repeat (20) @(posedge hclk);
+              @(negedge clk);
+              for (int n = 1; (n < host_queue.size()) && !marked; n++) begin
+                if (host_queue[n].beat != TILE_BEATS - 1) begin
+                  host_queue[n].last = 1'b1;
+                  marked             = 1'b1;
+                end
+              end
+            end
+          join
+        end
+      join
+      if (!marked) begin
+        fail("no host beat queued for the tlast error");
+      end
+
+      ahb_write(REG_PAIR_CAP, 32'd63);
+      repeat (40) @(posedge hclk);
+      check_register(REG_STATUS, 32'h0000_0103, 32'h0000_01F7,
+                     $sformatf("STATUS after a fabric reset of %0d hclk cycles %0d cycles into a clear_status",
+                               length, delay));
+      ahb_write(REG_CONTROL, 32'h0000_0002);
+      poll_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F7, "STATUS after clear_status");
+    end
+    wait_drained(prepare_target);
+  endtask
+
   // Reset swept across a configuration transfer; kind 0 core, 1 fabric,
   // 2 both, 3 core across the load command
   task automatic sweep_episode(input int kind, input int delay);
@@ -2556,6 +2699,9 @@ module engine_tb;
         poll_register(REG_STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS after fabric reset");
       end
     join
+
+    // Fabric resets while a clear_status write is held, in mid-traffic
+    fabric_reset_command_run();
 
     // New values while idle, then a core reset in mid-traffic; the core must
     // reload them without another write
