@@ -1466,19 +1466,6 @@ module engine_tb;
   // ---------------------------------------------------------------------------
   // Inputs change and outputs are read at the falling edge, half a cycle
   // away from the edge at which the engine samples them.
-  initial begin
-    for (int p = 0; p < 3; p++) begin
-      peer_tvalid[p]    = 1'b0;
-      peer_tlast[p]     = 1'b0;
-      peer_tdata[p]     = '0;
-      peer_fire[p]      = 1'b0;
-      peer_idle[p]      = 0;
-      peer_last_tile[p] = '0;
-      peer_flits[p]     = 0;
-      peer_head[p]      = 0;
-      peer_tail[p]      = 0;
-    end
-  end
 
   // Counted apart from the falling-edge process, so that a reset asserted by
   // another process at the same falling edge sees an exact count
@@ -1905,6 +1892,45 @@ module engine_tb;
     fabric_config = reset_config();
     core_config   = reset_config();
   endtask
+
+  // A test of a comma list starts from the state of a test run alone. The
+  // peers would otherwise go on sending the flits that the previous test
+  // left queued, and the engine holds them as words of a later tile.
+  function automatic void clear_bench();
+    judging      = 1'b0;
+    epoch_active = 1'b0;
+    host_queue.delete();
+    host_dummy   = 1'b0;
+    host_tvalid  = 1'b0;
+    host_tlast   = 1'b0;
+    host_fire    = 1'b0;
+    host_idle    = 0;
+    peer_garbage = 1'b0;
+    for (int p = 0; p < 3; p++) begin
+      peer_tvalid[p]    = 1'b0;
+      peer_tlast[p]     = 1'b0;
+      peer_tdata[p]     = '0;
+      peer_fire[p]      = 1'b0;
+      peer_idle[p]      = 0;
+      peer_last_tile[p] = '0;
+      peer_flits[p]     = 0;
+      peer_head[p]      = 0;
+      peer_tail[p]      = 0;
+    end
+
+    // Ready patterns and figures
+    egress_run    = 0;
+    egress_level  = 1'b1;
+    dense_run     = 0;
+    dense_level   = 1'b1;
+    stall_run     = 0;
+    stall_cycles  = 0;
+    latency_max   = 0;
+    latency_min   = 1000000;
+    latency_count = 0;
+    follow_max    = 0;
+    follow_count  = 0;
+  endfunction
 
   function automatic engine_config_t random_rank(engine_config_t config_value);
     logic [1:0] order [4];
@@ -2833,6 +2859,7 @@ module engine_tb;
         end
         data_state   = random_step(data_state ^ (64'(seed) << 20));
         timing_state = random_step(timing_state ^ data_state);
+        clear_bench();
         set_defaults();
         test_begin = cycle;
         $display("INFO test %s seed %0d, core clock %0.3f ns", names[t], seed, core_period_ns);
