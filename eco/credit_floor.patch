@@ -316,7 +316,7 @@ index 74bba36..0961f4e 100644
      step = 2;
    end
 diff --git a/tb/engine_tb.sv b/tb/engine_tb.sv
-index 18a3b48..6db951a 100644
+index 4a4c59c..640d409 100644
 --- a/tb/engine_tb.sv
 +++ b/tb/engine_tb.sv
 @@ -154,7 +154,8 @@ module engine_tb;
@@ -498,7 +498,7 @@ index 18a3b48..6db951a 100644
      estimator = estimator_update(estimator, histogram, core_config);
      estimate_after.push_back(estimator.current);
  
-@@ -1607,6 +1735,9 @@ module engine_tb;
+@@ -1594,6 +1722,9 @@ module engine_tb;
              if (write && (address == REG_THRESHOLD_INIT)) begin
                transfer_cycles = cycle - start;
              end
@@ -508,7 +508,7 @@ index 18a3b48..6db951a 100644
              @(negedge hclk);
            end
          end
-@@ -1678,6 +1809,7 @@ module engine_tb;
+@@ -1665,6 +1796,7 @@ module engine_tb;
      ahb_write(REG_PAIR_CAP, 32'(config_value.pair_cap));
      ahb_write(REG_TARGET_COUNT, 32'(config_value.target_count));
      ahb_write(REG_ESTIMATOR, estimator_word(config_value));
@@ -516,7 +516,7 @@ index 18a3b48..6db951a 100644
      ahb_write(REG_THRESHOLD_INIT, 32'(config_value.threshold_init));
      fabric_config = config_value;
    endtask
-@@ -1688,6 +1820,7 @@ module engine_tb;
+@@ -1675,6 +1807,7 @@ module engine_tb;
      check_register(REG_TARGET_COUNT, 32'(config_value.target_count), 32'h0000_7FFF, "TARGET_COUNT");
      check_register(REG_ESTIMATOR, estimator_word(config_value), 32'h00FF_0F07, "ESTIMATOR");
      check_register(REG_THRESHOLD_INIT, 32'(config_value.threshold_init), 32'h0000_7FFF, "THRESHOLD_INIT");
@@ -524,7 +524,7 @@ index 18a3b48..6db951a 100644
    endtask
  
    // Only exact once the peers have sent every flit of the tiles prepared
-@@ -1857,6 +1990,97 @@ module engine_tb;
+@@ -1844,6 +1977,97 @@ module engine_tb;
      wait_drained(prepare_target);
    endtask
  
@@ -622,7 +622,7 @@ index 18a3b48..6db951a 100644
    // ---------------------------------------------------------------------------
    // Figures
    // ---------------------------------------------------------------------------
-@@ -2014,11 +2238,14 @@ module engine_tb;
+@@ -2040,11 +2264,14 @@ module engine_tb;
      if (tile_add(18'h3FFFF, 2) != 18'h00001) fail("tile add across the wrap");
    endtask
  
@@ -639,7 +639,7 @@ index 18a3b48..6db951a 100644
      peer_lead = '{0, -24, 40};
      peer_gap  = '{12, 14, 10};
      power_on();
-@@ -2116,6 +2343,106 @@ module engine_tb;
+@@ -2142,6 +2369,106 @@ module engine_tb;
        end
      join
      check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS after slice 0 stalled alone");
@@ -746,7 +746,7 @@ index 18a3b48..6db951a 100644
    endtask
  
    task automatic test_tile_order();
-@@ -2414,7 +2741,8 @@ module engine_tb;
+@@ -2440,7 +2767,8 @@ module engine_tb;
  
    // Threshold 0 selects every lane, so each slice reaches its cap of 63
    // pairs within beats 0 to 7 of a tile. The later beats need an egress
@@ -756,7 +756,7 @@ index 18a3b48..6db951a 100644
    task automatic test_pair_burst();
      engine_config_t config_value;
      watchdog_cycles = 12000;
-@@ -2426,6 +2754,7 @@ module engine_tb;
+@@ -2452,6 +2780,7 @@ module engine_tb;
      config_value.lower_window   = 4'd15;
      config_value.hist_base      = '0;
      config_value.pair_cap       = 6'd63;
@@ -764,7 +764,7 @@ index 18a3b48..6db951a 100644
      peer_lead = '{-TILE_BEATS, -TILE_BEATS, -TILE_BEATS};
      power_on();
      bring_up(config_value);
-@@ -2746,6 +3075,122 @@ module engine_tb;
+@@ -2772,6 +3101,122 @@ module engine_tb;
          sweep_episode(3, delay);
        end
      end
