@@ -44,7 +44,7 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY                    = 0.68
-export POST_GLOBAL_PLACE_TCL            = $(PROJECT_DIR)/flow/scripts/after_global_place.tcl
+export POST_GLOBAL_PLACE_TCL            = $(PROJECT_DIR)/flow/slice/after_global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
 
 export SCAN_CHAIN_CLOCKS        = clk clk clk clk
