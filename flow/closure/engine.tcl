@@ -4,10 +4,10 @@
 # The flow's routed repair times the top with the router's own extraction,
 # which reads the port paths several ps apart from the extraction that
 # sign-off makes (runs/closure.rst, Section 2.14). This session starts from
-# the routed top, takes one clock padding buffer out, reads wires extracted
-# as sign-off extracts them at the slow, typical and fast corner, and mends
-# the ends that miss a margin there by buffer flavours and buffers in front
-# of registers, with incremental routing. Its inputs are the routed database
+# the routed top, reads wires extracted as sign-off extracts them at the
+# slow, typical and fast corner, and mends the ends that miss a margin there
+# by buffer flavours and buffers in front of registers, with incremental
+# routing. Its inputs are the routed database
 # (BASE_INPUT) and the partitions' views; it writes 6_1_fill.odb for the
 # stock finishing steps.
 source $::env(PROJECT_DIR)/flow/eco/common.tcl
@@ -129,12 +129,41 @@ proc closure::end_margin {pin} {
   list [expr {min($setup - $setup_margin, $hold - $hold_margin)}] $setup $hold
 }
 
-# The flavours of a master, slowest first, or nothing for another cell
-proc closure::flavours {master} {
-  if {![regexp {^((?:BUF|HB)\w*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+# The flavours of a master, slowest first, or nothing for another cell.
+# Buffers only, unless any logic cell is asked for.
+proc closure::flavours {master {cells buffers}} {
+  set pattern [expr {$cells eq "buffers" ? {^((?:BUF|HB)\w*_ASAP7_75t_)(R|L|SL)$} : {^(\w+_ASAP7_75t_)(R|L|SL)$}}]
+  if {![regexp $pattern $master -> stem vt] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
     return {}
   }
   return [list ${stem}R ${stem}L ${stem}SL]
+}
+
+# Logic cells on the worst setup path to an end, whatever their loads
+proc closure::path_cells {pin} {
+  set found {}
+  set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
+  if {$path eq ""} {
+    return {}
+  }
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $point_pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {[llength [closure::flavours [[$inst getMaster] getName] logic]]} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  return [dict values $found]
 }
 
 # Buffers on the worst path to an end that drive that path alone
@@ -180,7 +209,46 @@ proc closure::swap {inst master_name} {
   $inst swapMaster $master
 }
 
-# Register ends whose setup at SS or hold at TT or FF misses a margin
+# Detailed routing of a round. On the top of the repaired RTL the
+# incremental route of the first round left three nets between the east
+# strip and the slices short against the pair switch's own M6, in every pass
+# and on new global routes of those nets alone. The route of the whole top
+# had taken them over the pair switch on free M6 tracks outside their
+# guides. Where the incremental route leaves a violation, every signal wire
+# is therefore taken off, and the top is routed globally and in detail
+# again, as the flow routes it.
+proc closure::route {report} {
+  detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set file [open $report]
+  set count [llength [regexp -all -inline {violation type} [read $file]]]
+  close $file
+  puts "closure: incremental route left $count violations"
+  if {$count == 0} {
+    return
+  }
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "closure: wires taken off $cleared nets, routing the top again"
+  global_route -congestion_report_file [file dirname $report]/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  if {[catch {eco::route $report} message]} {
+    write_db [file rootname $report].odb
+    error $message
+  }
+}
+
+# Ends whose setup at SS or hold at TT or FF misses a margin, each with the
+# pin that takes a hold buffer: a register's own pin, or for an output port
+# that misses hold, the input of the buffer that drives the port
 proc closure::window_ends {} {
   variable setup_margin
   variable hold_margin
@@ -190,14 +258,32 @@ proc closure::window_ends {} {
                     -endpoint_path_count 1 -slack_max $margin] {
       set end [get_property $path endpoint]
       if {![get_property $end is_port]} {
-        dict set ends [get_full_name $end] $end
+        dict set ends [get_full_name $end] [list $end $end]
+      } elseif {$delay eq "min"} {
+        set input [closure::port_buffer_input $end]
+        if {$input ne ""} {
+          dict set ends [get_full_name $end] [list $end $input]
+        }
       }
     }
   }
   return $ends
 }
 
-# A buffer in front of a register pin, at the register, on a net of its own;
+# The single input of the cell that drives an output port, or nothing
+proc closure::port_buffer_input {port} {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  set inputs [get_pins -quiet -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]
+  if {[llength $inputs] != 1} {
+    return ""
+  }
+  return $inputs
+}
+
+# A buffer in front of a cell's input pin, at the cell, on a net of its own;
 # it is legalized and routed with the round
 proc closure::insert_buffer {pin master} {
   variable inserted
@@ -213,32 +299,41 @@ proc closure::insert_buffer {pin master} {
   lassign [$inst getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # A port buffer is kept from changes, but not from a new buffer at its input
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
   [$buffer findITerm A] connect $old
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  $inst setDoNotTouch $kept
   return [list $buffer $iterm $old $net]
 }
 
 proc closure::remove_buffer {insertion} {
   lassign $insertion buffer iterm old net
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
   $iterm connect $old
+  $inst setDoNotTouch $kept
 }
 
 # Flavour steps at one end: each step takes the change of one of the end's
 # own buffers that most raises its smaller margin, until none does or the
 # margins are met. Returns the margin and the changes, for taking back.
-proc closure::flavour_steps {pin margin} {
+proc closure::flavour_steps {pin margin {cells buffers}} {
   set swaps {}
   for {set step 0} {$step < 24 && $margin < 0} {incr step} {
     set best {}
     set best_margin $margin
-    foreach inst [closure::own_buffers $pin] {
+    set candidates [expr {$cells eq "buffers" ? [closure::own_buffers $pin] : [closure::path_cells $pin]}]
+    foreach inst $candidates {
       set now [[$inst getMaster] getName]
-      set flavours [closure::flavours $now]
+      set flavours [closure::flavours $now $cells]
       set at [lsearch $flavours $now]
       foreach next [list [expr {$at - 1}] [expr {$at + 1}]] {
         if {$next < 0 || $next >= [llength $flavours]} {
@@ -271,9 +366,9 @@ proc closure::undo_swaps {swaps} {
 }
 
 # Each end outside its margins first takes flavour steps. Where hold still
-# binds, a buffer goes in front of the register pin: each flavour of BUFx2 is
-# tried with the flavour steps that follow it, and the best is kept if it
-# raises the end's smaller margin. A BUFx2 at the pin adds 9 to 10 ps of hold
+# binds, a buffer goes in front of the register pin, or of the input of an
+# output port's buffer: each flavour of BUFx2 is tried with the flavour steps
+# that follow it, and the best is kept if it raises the end's smaller margin. A BUFx2 at the pin adds 9 to 10 ps of hold
 # at FF for 18 to 27 ps of setup at SS, more than some ends can give, and the
 # steps that follow give setup back on the path's other buffers. At most
 # four buffers go in at an end.
@@ -284,7 +379,8 @@ proc closure::windows {label} {
   set ends [closure::window_ends]
   set changed {}
   set open {}
-  dict for {name pin} $ends {
+  dict for {name item} $ends {
+    lassign $item pin input
     lassign [closure::end_margin $pin] margin
     lassign [closure::flavour_steps $pin $margin] margin swaps
     foreach item $swaps {
@@ -298,7 +394,7 @@ proc closure::windows {label} {
       set best {}
       set best_margin $margin
       foreach master {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
-        set insertion [closure::insert_buffer $pin $master]
+        set insertion [closure::insert_buffer $input $master]
         lassign [closure::flavour_steps $pin [lindex [closure::end_margin $pin] 0]] trial swaps
         closure::undo_swaps $swaps
         closure::remove_buffer $insertion
@@ -310,13 +406,23 @@ proc closure::windows {label} {
       if {$best eq ""} {
         break
       }
-      set insertion [closure::insert_buffer $pin $best]
+      set insertion [closure::insert_buffer $input $best]
       lassign [closure::flavour_steps $pin [lindex [closure::end_margin $pin] 0]] margin swaps
       lassign $insertion buffer iterm old net
       eco::touch $old
       eco::touch $net
       lappend new_buffers [$buffer getName]
       lappend changed [$buffer getName]
+      foreach item $swaps {
+        lappend changed [[lindex $item 0] getName]
+      }
+    }
+    # A setup miss that the end's own buffers cannot mend takes faster
+    # flavours of the logic on its path. These cells may drive other ends,
+    # whose hold the next round checks again.
+    lassign [closure::end_margin $pin] margin setup hold
+    if {$margin < 0 && $setup - $setup_margin < $hold - $hold_margin} {
+      lassign [closure::flavour_steps $pin $margin logic] margin swaps
       foreach item $swaps {
         lappend changed [[lindex $item 0] getName]
       }
@@ -349,79 +455,7 @@ set work $::env(CLOSURE_WORK)
 closure::time_extracted $work/routed
 lassign [closure::worst "routed"] setup hold
 
-# -----------------------------------------------------------------------------
-# Clock: the third north tap without its second padding buffer
-# -----------------------------------------------------------------------------
-# The north spine is mostly wire, whose delay the corners share, while the
-# mean clock arrival that the port delays count from is mostly cells. The
-# registers of the third north tap therefore came 6 ps after the mean at FF
-# and 2 ps before it at SS, and with the derates of two clock paths that
-# share only the trunk's first stages, 66 ps after the reference register at
-# FF: the host data inputs there had a window (setup at SS plus 2.5 times
-# hold at FF, the ratio of a hold buffer's delay between the corners) of
-# -3.0 to 6.4 ps, which no hold padding fits. Without the tap's second
-# padding buffer (12.5 ps at FF, 17.7 ps at SS) the window grows by 13.5 ps
-# (sign-off parasitics of the layout of commit 550cb7d).
-set pad_name core_clock_core_clock_north_tap_2_pad_2
-set pad [$block findInst $pad_name]
-if {$pad eq "NULL"} {
-  utl::error FLW 970 "no clock padding buffer $pad_name in the routed top"
-}
 eco::take_fillers
-global_route -start_incremental
-set pad_in  [[$pad findITerm A] getNet]
-set pad_out [[$pad findITerm Y] getNet]
-set loads {}
-foreach iterm [$pad_out getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend loads $iterm
-  }
-}
-eco::touch $pad_in
-eco::touch $pad_out
-$pad setDoNotTouch 0
-odb::dbInst_destroy $pad
-foreach iterm $loads {
-  set load [$iterm getInst]
-  set kept [$load isDoNotTouch]
-  $load setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $pad_in
-  $load setDoNotTouch $kept
-}
-puts "closure: $pad_name taken out, [llength $loads] loads moved to [$pad_in getName]"
-
-# With the third tap earlier, the port registers' mean arrival moved
-# earlier too, and the fourth tap's one dense port register,
-# read_copy_q[3], which selects the fourth quarter of dense_tdata, came
-# 32.8 ps after that mean at SS against sign-off's 32 ps (port skew, sign-off
-# run of the closure build). Its clock pin goes one level up its tap's tree,
-# onto the net that feeds its leaf buffer.
-set register_name {u_dense_assembly.read_copy_q\[3\]$_DFFE_PP_}
-set register [$block findInst $register_name]
-if {$register eq "NULL"} {
-  utl::error FLW 974 "no register $register_name in the routed top"
-}
-set clock_pin [$register findITerm CLK]
-set leaf [$clock_pin getNet]
-set leaf_driver ""
-foreach iterm [$leaf getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set leaf_driver [$iterm getInst]
-  }
-}
-if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
-  utl::error FLW 975 "the clock of $register_name has no leaf buffer"
-}
-set upper [[$leaf_driver findITerm A] getNet]
-eco::touch $leaf
-eco::touch $upper
-$clock_pin disconnect
-$clock_pin connect $upper
-puts "closure: [$register getName] moved from [$leaf getName] to [$upper getName], ahead of [$leaf_driver getName]"
-eco::clear_touched
-global_route -end_incremental
-eco::route $work/clock_drc.rpt
 
 # -----------------------------------------------------------------------------
 # Repair rounds on extracted wires
@@ -447,7 +481,7 @@ for {set round 1} {$round <= $closure::rounds} {incr round} {
   puts "closure: round $round changed [llength $changes] cells, [llength $closure::new_buffers] of them new buffers"
   # A flavour change, and a buffer tried and taken out again, take the wires
   # off the cell's nets too, so every round routes
-  eco::route $work/round_${round}_drc.rpt
+  closure::route $work/round_${round}_drc.rpt
   if {![llength $changes]} {
     break
   }
