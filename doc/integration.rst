@@ -174,7 +174,7 @@ uncertainty and 10 ps of hold uncertainty.
 
 rst_n and hresetn count from their clock's source edge with an input delay of
 0 ps, because their bound ignores clock latency. Each must reach the
-asynchronous pins of its reset synchronizer within 640 ps of the pin. Removal
+asynchronous pins of its reset synchronizers within 640 ps of the pin. Removal
 is not checked, because the release is synchronized inside. In scan shift
 every functional and scan port has 3,000 ps outside, and scan_en, test_mode,
 rst_n and hresetn are held at 1.

@@ -766,7 +766,10 @@ need only a bound that keeps their delay within a receiving period.
 
 Each domain has an asynchronous active-low reset port (rst_n for the core,
 hresetn for the fabric). Inside the top each passes a reset synchronizer with
-asynchronous assertion and a two-flop synchronous release. The partitions
+asynchronous assertion and a two-flop synchronous release. rst_n also passes
+a second synchronizer of the same kind, whose output clears host_tready and
+the three peerN_tready at the first clk edge after rst_n falls, before the
+registered reset reaches the port registers behind them. The partitions
 receive an active-high synchronous rst that is registered in the top and again
 at the partition input. All other flops have a synchronous reset or none,
 because ASAP7 has no scan flop with an asynchronous reset. Only control state,
