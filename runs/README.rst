@@ -759,6 +759,56 @@ paths and the fixes.
      - n/a
      - n/a
      - release
+   * - repaired RTL (0792231)
+     - slice
+     - routed
+     - +7.54
+     - 0
+     - +1.25
+     - n/a
+     - 0
+     - n/a
+     - rtl_repairs
+   * - repaired RTL (0792231)
+     - pair_switch
+     - routed (as release)
+     - +18.20
+     - 0
+     - +6.65
+     - n/a
+     - 0
+     - n/a
+     - rtl_repairs
+   * - repaired RTL (0792231)
+     - engine
+     - closed
+     - +2.51
+     - 0
+     - +2.85
+     - n/a
+     - 0
+     - n/a
+     - rtl_repairs
+   * - repaired RTL (0792231)
+     - slice ECO
+     - routed
+     - +7.55
+     - 0
+     - +1.25
+     - n/a
+     - 0
+     - n/a
+     - rtl_repairs
+   * - repaired RTL (0792231)
+     - engine ECO
+     - routed
+     - +2.42
+     - 0
+     - +2.33
+     - n/a
+     - 0
+     - n/a
+     - rtl_repairs
 
 Runs of the testbench and the reference model:
 
