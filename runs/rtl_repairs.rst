@@ -212,3 +212,31 @@ four-state scripts were not run on these layouts by make signoff.
   top's clock tree step can read.
 * Flat timing and the clock tree check on the new layouts; the figures of
   signoff/pending for them are from the release build.
+
+7 Weaknesses
+============
+
+These were found while the repairs were made and are not covered by a test.
+
+* A fabric reset that begins after the core has taken its reload but before
+  the acknowledge has come back still lets the request follow the
+  acknowledge, so the capture loop of Section 1 can return. A command acts
+  then only if a CONTROL write was in flight when the core reset hit.
+* The bench's AHB-Lite master makes one transfer at a time, so the kept
+  tile_start_load test writes back to back rather than with TILE_START's
+  address phase inside CONTROL's held data phase. Both reach the same RTL
+  path.
+* The copies of tile_start and threshold_init in reset_control have no
+  reset and read X until the first accepted command. No gate-level run from
+  a random start was made on them here.
+* The ready flops take the second synchronizer's output, which asserts
+  asynchronously, on a synchronous clear, so host_tready and peerN_tready
+  can be metastable for one cycle when rst_n falls. The core is being reset
+  then, and what is in flight is lost in any case.
+* The bench runs took 28 s (base) and 36 s (ECO) of sign-off's 40 s budget
+  for all runs together (runs engine.bench and engine-eco.bench of commit
+  1e1bb44, estimated from the run logs' times).
+* Mutant survivors in the CI rehearsal of commit 847b2a2 (each level passed
+  its bar) include rtl/config_bridge.sv:207, '!config_req_q' stuck at 0 in
+  the reload branch of the fabric sender, which no run reaches with both
+  fabric and core in that state.
