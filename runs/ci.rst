@@ -117,3 +117,24 @@ run takes 25 minutes at 3 cores. Starting the top's mutant run first, or
 giving it more cores once the base layouts are made, would bring the
 sources beside the layout part; that was not measured, so it is not in the
 schedule.
+
+Rehearsal of the repaired RTL (b6fce0b)
+=======================================
+
+A new clone of commit b6fce0b, ``env HOME= bash .ci/run``, 25 Dec 2026,
+while other runs of the working tree (equivalence, netlist simulations, the
+early runs) shared the machine for part of the time:
+
+::
+
+    sources: exit 0, layout and its checks: exit 0, 2632 s
+
+The base layouts ended after 28 minutes, with the top's closing stage at
++3.01 ps setup and +3.03 ps hold on its own extraction, as in the working
+tree's build. Routed checks, ECO checks (cells 28, 0 and 125), early runs,
+floorplan and netlist checks and targets passed. Coverage: engine 99.72 %
+lines and 99.27 % branches, slice 99.77 % and 99.70 %, pair switch 100 %.
+Mutants: slice 86.7 % and 90 %, pair switch 86.7 % and 95 %, engine 93.3 %
+and 85 % (all and control). The top's mutant run took 1,648 s at 3 cores
+and set the time, which is not comparable with the runs above because the
+machine was shared.

@@ -73,8 +73,8 @@ of commit 75a191e in every figure below.
 | Channels between partitions | at most 12 um | 12.0 um everywhere | make targets-channels, release build |
 | Top aspect ratio | 1.2 : 1 | 510.12 x 425.1 um (1.2 : 1) | flow/engine/config.mk |
 | SLVT share | at most 25 % at every level | slice 17.3 %, pair_switch 12.0 %, engine 12.3 %, whole hierarchy 15.9 % | make targets-slvt, release build |
-| Coverage | 90 % of lines and branches | engine 99.7 % and 99.3 %, slice 99.8 % and 99.7 %, pair_switch 100 % | coverage check, 9b0b13e |
-| Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | slice 90 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, 9b0b13e and a15fed5 |
+| Coverage | 90 % of lines and branches | engine 99.72 % and 99.27 %, slice 99.77 % and 99.70 %, pair_switch 100 % | coverage check, CI rehearsal of b6fce0b |
+| Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | slice 86.7 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, CI rehearsal of b6fce0b |
 | ECO revision on RTL: bench, throughput, latency | as the base | 16 of 16 bench items at the top, 15 of 15 at each partition; 32.0 elements per cycle at floor 7; 20 cycles | bench check with -D variant=eco, a6171b7 |
 | ECO revision: coverage and mutants | as the base | engine 99.8 % and 99.4 %, mutants 96.7 % and 90 %; slice and pair_switch as the base | -D variant=eco, a6171b7 |
 | ECO size | at most 300 cells added or moved per level | repaired RTL: slice 28, pair_switch 0 (unchanged), engine 125 (make eco-cells). Release 1.0: 55, 0 and 123 | runs/rtl_repairs.rst; release build |
@@ -137,8 +137,8 @@ reroutes, on more than 300 cells added or moved at a level, or on a path
 through the change that misses setup or hold and that signoff/pending does
 not list. The tests and source checks run beside the base layouts, and the
 ECO revision, the routed checks and the other layout checks then run side by
-side on them; every part prints its log, and a new clone took 32 minutes
-with an empty HOME (runs/ci.rst).
+side on them; every part prints its log, and a new clone of commit b6fce0b
+took 44 minutes with an empty HOME on a shared machine (runs/ci.rst).
 
 `make signoff` builds both revisions of every level to GDS and runs the
 sign-off command in full on its six configurations, each run with its own
