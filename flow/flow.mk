@@ -119,7 +119,8 @@ $(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
 VIEW_CORNERS := slow typical fast
 
 # $(call view_inputs,LEVEL,REVISION): the top's views rest on its partitions'
-view_inputs = $(BUILD_DIR)/$(1)/$(2)/final/$(1).odb $(PROJECT_DIR)/constraints/$(1)_func.sdc \
+view_inputs = $(BUILD_DIR)/$(1)/$(2)/final/$(1).odb $(BUILD_DIR)/$(1)/$(2)/final/$(1).def \
+              $(PROJECT_DIR)/constraints/$(1)_func.sdc \
               $(PROJECT_DIR)/flow/scripts/write_views.tcl $(PROJECT_DIR)/flow/scripts/libraries.tcl \
               $(if $(filter engine,$(1)),$(foreach block,slice pair_switch, \
                 $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(block)/$(2)/views/$(block)_$(corner).lib)))
@@ -137,7 +138,7 @@ if cmp -s inputs.sha1.new inputs.sha1; then rm inputs.sha1.new; else \
   for corner in $(VIEW_CORNERS); do \
     ( cd new && LEVEL=$(1) CORNER_NAME=$$corner PARTITION_VARIANT=$(2) \
       FINAL_ODB=$(BUILD_DIR)/$(1)/$(2)/final/$(1).odb SDC_FILE=$(PROJECT_DIR)/constraints/$(1)_func.sdc \
-      $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/write_views.tcl ) > views_$$corner.log 2>&1 || exit 1; \
+      $(TIMING_RUN) $(PROJECT_DIR)/flow/scripts/write_views.tcl ) > views_$$corner.log 2>&1 || exit 1; \
   done && \
   for file in new/*; do cmp -s $$file $${file#new/} || mv $$file .; done && \
   rm -rf new && mv inputs.sha1.new inputs.sha1; \

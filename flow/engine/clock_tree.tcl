@@ -81,8 +81,8 @@ proc clock_arrival {pin} {
 }
 
 # Mean internal clock latency of a partition view at the balancing corner,
-# from its clock tree path arcs at a clock slew of about 20 ps (second
-# table entry)
+# from its clock tree path arcs: the one value of a scalar arc, or the entry
+# at a clock slew of about 20 ps (the second) of a table
 proc view_latency {cell} {
   foreach path $::env([string toupper $::balance_scene]_MACRO_LIBS) {
     if {[string match "*/${cell}_$::balance_scene.lib" $path]} {
@@ -94,7 +94,8 @@ proc view_latency {cell} {
         if {![regexp "timing_type : $kind;\[^\"\]*values\\(\"(\[^\"\]*)\"" $text -> row]} {
           utl::error FLW 932 "no $kind in $path"
         }
-        lappend values [lindex [split $row ,] 1]
+        set entries [split $row ,]
+        lappend values [string trim [lindex $entries [expr {[llength $entries] > 1}]]]
       }
       return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
     }

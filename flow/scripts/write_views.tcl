@@ -9,12 +9,24 @@ set corner [dict get {slow SS typical TT fast FF} $name]
 set blocks [expr {$level eq "engine" ? {slice pair_switch} : {}}]
 
 read_corner_libraries $corner $blocks $::env(BUILD_DIR)
-read_db $::env(FINAL_ODB)
+read_layout_lefs $blocks $::env(BUILD_DIR)
+read_def [file rootname $::env(FINAL_ODB)].def
 
-source $platform_dir/setRC.tcl
-# The layout program times with extracted wires only once they are read
-# back as SPEF, so the extraction goes through a file. The port delays
-# count from the mean clock arrival, so the wires come before the SDC.
+# Extracted as the routed reports and sign-off extract, in the open-source
+# OpenROAD from the routed DEF, with the platform's via resistances on the
+# cut layers. The layout program's own session on the database read a slice
+# path 34 ps slower than sign-off did, and the slice view's minimum period
+# (666.9 ps) then failed the top. The extraction goes through a file, and
+# the port delays count from the mean clock arrival, so the wires come
+# before the SDC.
+set tech [ord::get_db_tech]
+set settings [open $platform_dir/setRC.tcl]
+foreach line [split [read $settings] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+    [$tech findLayer $via] setResistance [expr {$kohm * 1000.0}]
+  }
+}
+close $settings
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(LEVEL)_$::env(CORNER_NAME).spef
 read_spef $::env(LEVEL)_$::env(CORNER_NAME).spef
