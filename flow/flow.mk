@@ -82,7 +82,7 @@ orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 # follows file dates, not settings or hook scripts. A new netlist or SDC, or
 # a change to the level's settings and scripts, clears every stage here, and
 # the layout starts again.
-REPORT_SCRIPTS := report_final report_place flat_timing write_spef write_views picture
+REPORT_SCRIPTS := report_final report_place flat_timing write_spef write_views write_abstract picture
 layout_inputs = $(sort $(wildcard $(PROJECT_DIR)/flow/$(1)/*) $(PROJECT_DIR)/flow/stages.mk \
                   $(filter-out $(REPORT_SCRIPTS:%=$(PROJECT_DIR)/flow/scripts/%.tcl), \
                     $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl)) \
@@ -121,7 +121,8 @@ VIEW_CORNERS := slow typical fast
 # $(call view_inputs,LEVEL,REVISION): the top's views rest on its partitions'
 view_inputs = $(BUILD_DIR)/$(1)/$(2)/final/$(1).odb $(BUILD_DIR)/$(1)/$(2)/final/$(1).def \
               $(PROJECT_DIR)/constraints/$(1)_func.sdc \
-              $(PROJECT_DIR)/flow/scripts/write_views.tcl $(PROJECT_DIR)/flow/scripts/libraries.tcl \
+              $(PROJECT_DIR)/flow/scripts/write_views.tcl $(PROJECT_DIR)/flow/scripts/write_abstract.tcl \
+              $(PROJECT_DIR)/flow/scripts/libraries.tcl \
               $(if $(filter engine,$(1)),$(foreach block,slice pair_switch, \
                 $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(block)/$(2)/views/$(block)_$(corner).lib)))
 
@@ -140,6 +141,8 @@ if cmp -s inputs.sha1.new inputs.sha1; then rm inputs.sha1.new; else \
       FINAL_ODB=$(BUILD_DIR)/$(1)/$(2)/final/$(1).odb SDC_FILE=$(PROJECT_DIR)/constraints/$(1)_func.sdc \
       $(TIMING_RUN) $(PROJECT_DIR)/flow/scripts/write_views.tcl ) > views_$$corner.log 2>&1 || exit 1; \
   done && \
+  ( cd new && LEVEL=$(1) PARTITION_VARIANT=$(2) FINAL_ODB=$(BUILD_DIR)/$(1)/$(2)/final/$(1).odb \
+    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/scripts/write_abstract.tcl ) > abstract.log 2>&1 && \
   for file in new/*; do cmp -s $$file $${file#new/} || mv $$file .; done && \
   rm -rf new && mv inputs.sha1.new inputs.sha1; \
 fi

@@ -1,5 +1,5 @@
 # =============================================================================
-# write_views.tcl - abstract and timing views of a routed level
+# write_views.tcl - timing views of a routed level, one corner a session
 # =============================================================================
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 
@@ -44,9 +44,4 @@ read_sdc view.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_$name ${level}_$name.lib
-# Grown and merged shapes touched the edge pins and left one pair switch pin
-# without an access point at the top, so each occupied layer is blocked
-# whole and the pins are left open
-if {$name eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $level.lef
-}
+# The abstract comes from flow/scripts/write_abstract.tcl
