@@ -195,7 +195,7 @@ closure_results = $(closure_dir)/orfs/results/asap7/engine/closure
 final_dir       = $(if $(filter engine,$(1)),$(closure_results),$(call results_dir,$(1)))
 closure_inputs  = $(call results_dir,engine)/6_final.odb $(call results_dir,engine)/6_final.sdc \
                   $(PROJECT_DIR)/flow/closure/engine.tcl $(PROJECT_DIR)/flow/closure/extract.tcl \
-                  $(PROJECT_DIR)/flow/eco/common.tcl \
+                  $(PROJECT_DIR)/flow/eco/common.tcl $(PROJECT_DIR)/flow/engine/switch_crossings.tcl \
                   $(PROJECT_DIR)/flow/scripts/libraries.tcl $(PROJECT_DIR)/flow/scripts/dont_use.tcl \
                   $(PROJECT_DIR)/constraints/engine_func.sdc \
                   $(foreach block,slice pair_switch, \

@@ -11,6 +11,7 @@
 # (BASE_INPUT) and the partitions' views; it writes 6_1_fill.odb for the
 # stock finishing steps.
 source $::env(PROJECT_DIR)/flow/eco/common.tcl
+source $::env(PROJECT_DIR)/flow/engine/switch_crossings.tcl
 
 namespace eval closure {
   # Margins over the extracted timing of this session, in ps. The session's
@@ -240,6 +241,7 @@ proc closure::route {report} {
   }
   puts "closure: wires taken off $cleared nets, routing the top again"
   global_route -congestion_report_file [file dirname $report]/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  crossings::split
   if {[catch {eco::route $report} message]} {
     write_db [file rootname $report].odb
     error $message
@@ -478,6 +480,7 @@ for {set round 1} {$round <= $closure::rounds} {incr round} {
   eco::legalize $closure::new_buffers
   eco::clear_touched
   global_route -end_incremental
+  crossings::split
   puts "closure: round $round changed [llength $changes] cells, [llength $closure::new_buffers] of them new buffers"
   # A flavour change, and a buffer tried and taken out again, take the wires
   # off the cell's nets too, so every round routes

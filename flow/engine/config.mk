@@ -101,6 +101,10 @@ export LEVEL_CLOCK_TREE_TCL = $(PROJECT_DIR)/flow/engine/clock_tree.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
+# A net whose global route crosses the pair switch gets a buffer in the strip
+# above or below it (flow/engine/switch_crossings.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/engine/after_global_route.tcl
+
 # The platform gives M8 and M9 no resistance, which stops the final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/engine/upper_layers_rc.tcl
 include $(PROJECT_DIR)/flow/stages.mk
