@@ -83,16 +83,16 @@ slice-base,wire_length_um,548644
 slice-eco,bench_elements_per_cycle,32
 slice-eco,bench_lanes,8
 slice-eco,bench_latency_cycles,20
-slice-eco,cell_area_um2,14702.8
+slice-eco,cell_area_um2,14712.4
 slice-eco,core_area_um2,38155.3
 slice-eco,die_area_um2,39004.4
-slice-eco,eco_cells,58
+slice-eco,eco_cells,31
 slice-eco,excepted_endpoints,0
 slice-eco,exceptions,2
-slice-eco,hold_slack_ns,0.003289
+slice-eco,hold_slack_ns,0.001247
 slice-eco,period_ns,0.64
-slice-eco,power_mw,166.325
-slice-eco,setup_slack_ns,0.010089
-slice-eco,synth_cells,67162
+slice-eco,power_mw,165.95
+slice-eco,setup_slack_ns,0.007548
+slice-eco,synth_cells,67773
 slice-eco,timed_endpoints,89504
-slice-eco,wire_length_um,555001
+slice-eco,wire_length_um,549045
