@@ -24,6 +24,10 @@ namespace eval closure {
   variable codes        {SS TT FF}
   variable inserted     0
   variable new_buffers  {}
+  # Buffer drives that the steps move between, smallest first
+  variable drives       {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+  variable family_sizes
+  array set family_sizes {}
 }
 
 # Libraries of the three corners that sign-off times
@@ -138,6 +142,69 @@ proc closure::flavours {master {cells buffers}} {
     return {}
   }
   return [list ${stem}R ${stem}L ${stem}SL]
+}
+
+# Neighbouring masters of a cell for one step: the next slower and faster
+# flavour, and for a buffer the next smaller and larger drive in its own
+# flavour. Larger buffers are legalized with the round's new buffers.
+proc closure::steps {master cells} {
+  variable drives
+  set flavours [closure::flavours $master $cells]
+  set at [lsearch $flavours $master]
+  set result {}
+  foreach next [list [expr {$at - 1}] [expr {$at + 1}]] {
+    if {$at >= 0 && $next >= 0 && $next < [llength $flavours]} {
+      lappend result [lindex $flavours $next]
+    }
+  }
+  if {[regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
+    set at [lsearch $drives $drive]
+    foreach next [list [expr {$at - 1}] [expr {$at + 1}]] {
+      if {$at >= 0 && $next >= 0 && $next < [llength $drives]} {
+        lappend result [lindex $drives $next]_ASAP7_75t_$vt
+      }
+    }
+  } elseif {$cells ne "buffers"} {
+    set sizes [closure::logic_sizes $master]
+    set at [lsearch $sizes $master]
+    foreach next [list [expr {$at - 1}] [expr {$at + 1}]] {
+      if {$at >= 0 && $next >= 0 && $next < [llength $sizes]} {
+        lappend result [lindex $sizes $next]
+      }
+    }
+  }
+  return $result
+}
+
+# The drives of a logic cell's family in its own flavour, weakest first:
+# XNOR2xp5, XNOR2x1 and XNOR2x2 for XNOR2xp5_ASAP7_75t_SL. The barred drives
+# (xp and x1p, scripts' dont_use list) count only as the cell's own.
+proc closure::logic_sizes {master} {
+  variable family_sizes
+  if {![regexp {^([A-Z0-9]+?)x(p?[0-9]+f?)(?:DC)?_ASAP7_75t_(R|L|SL)$} $master -> family drive vt]} {
+    return {}
+  }
+  set key ${family}_$vt
+  if {![info exists family_sizes($key)]} {
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach cell [$lib getMasters] {
+        set name [$cell getName]
+        if {[regexp "^${family}x(p?\[0-9\]+f?)_ASAP7_75t_${vt}\$" $name -> size]} {
+          set value [expr {[string index $size 0] eq "p" ? "0.[string trimright [string range $size 1 end] f]" : [string trimright $size f]}]
+          lappend found [list $name $value]
+        }
+      }
+    }
+    set family_sizes($key) [lmap item [lsort -real -index 1 $found] {lindex $item 0}]
+  }
+  set sizes {}
+  foreach name $family_sizes($key) {
+    if {$name eq $master || ![regexp {x(p|1p)} $name]} {
+      lappend sizes $name
+    }
+  }
+  return $sizes
 }
 
 # Logic cells on the worst setup path to an end, whatever their loads
@@ -335,17 +402,12 @@ proc closure::flavour_steps {pin margin {cells buffers}} {
     set candidates [expr {$cells eq "buffers" ? [closure::own_buffers $pin] : [closure::path_cells $pin]}]
     foreach inst $candidates {
       set now [[$inst getMaster] getName]
-      set flavours [closure::flavours $now $cells]
-      set at [lsearch $flavours $now]
-      foreach next [list [expr {$at - 1}] [expr {$at + 1}]] {
-        if {$next < 0 || $next >= [llength $flavours]} {
-          continue
-        }
-        closure::swap $inst [lindex $flavours $next]
+      foreach next [closure::steps $now $cells] {
+        closure::swap $inst $next
         set trial [lindex [closure::end_margin $pin] 0]
         closure::swap $inst $now
         if {$trial > $best_margin + 0.05} {
-          set best [list $inst [lindex $flavours $next] $now]
+          set best [list $inst $next $now]
           set best_margin $trial
         }
       }
@@ -355,6 +417,10 @@ proc closure::flavour_steps {pin margin {cells buffers}} {
     }
     lassign $best inst master now
     closure::swap $inst $master
+    if {[[[ord::get_db] findMaster $master] getWidth] > [[[ord::get_db] findMaster $now] getWidth]} {
+      variable new_buffers
+      lappend new_buffers [$inst getName]
+    }
     lappend swaps [list $inst $now]
     set margin $best_margin
   }
