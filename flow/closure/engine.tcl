@@ -315,6 +315,80 @@ proc closure::route {report} {
   }
 }
 
+# Drivers of the nets that break the Liberty's slew limit (320 ps), read as
+# sign-off's electrical check reads them: it counts pins that case analysis
+# holds constant too, so the scan and test mode holds are lifted for the
+# count. On the top of commit cfbffa9 an INVx1 drove a test-mode net to
+# three loads 150 um apart at 562 ps, which only that reading shows.
+proc closure::slew_drivers {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  with_output_to_variable text [list report_check_types -max_slew -violators]
+  if {![info exists ::env(LAYOUT_FREE_SCAN_ENABLE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {$inst ne "NULL" && ![$inst isDoNotTouch] && [[$inst getMaster] getType] eq "CORE"} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  return $drivers
+}
+
+# The next larger drive of a cell in its family and flavour, or nothing
+proc closure::larger_drive {master} {
+  variable drives
+  if {[regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
+    set at [lsearch $drives $drive]
+    return [expr {$at >= 0 && $at + 1 < [llength $drives] ? "[lindex $drives [expr {$at + 1}]]_ASAP7_75t_$vt" : ""}]
+  }
+  set sizes [closure::logic_sizes $master]
+  set at [lsearch $sizes $master]
+  return [expr {$at >= 0 && $at + 1 < [llength $sizes] ? [lindex $sizes [expr {$at + 1}]] : ""}]
+}
+
+# Each driver of a net over the slew limit takes one drive step up a pass,
+# four passes at most. Returns the cells changed; wider ones are legalized
+# with the round's new buffers.
+proc closure::slew_steps {} {
+  variable new_buffers
+  set changed {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set drivers [closure::slew_drivers]
+    puts "closure: slew pass $pass, [dict size $drivers] drivers of nets over the limit"
+    set stepped 0
+    dict for {name inst} $drivers {
+      set now [[$inst getMaster] getName]
+      set next [closure::larger_drive $now]
+      if {$next eq ""} {
+        continue
+      }
+      closure::swap $inst $next
+      lappend changed $name
+      if {[[[ord::get_db] findMaster $next] getWidth] > [[[ord::get_db] findMaster $now] getWidth]} {
+        lappend new_buffers $name
+      }
+      incr stepped
+    }
+    if {!$stepped} {
+      break
+    }
+  }
+  return [lsort -unique $changed]
+}
+
 # Ends whose setup at SS or hold at TT or FF misses a margin, each with the
 # pin that takes a hold buffer: a register's own pin, or for an output port
 # that misses hold, the input of the buffer that drives the port
@@ -541,6 +615,7 @@ for {set round 1} {$round <= $closure::rounds} {incr round} {
   set closure::new_buffers {}
   global_route -start_incremental
   set changes [closure::windows "round $round"]
+  lappend changes {*}[closure::slew_steps]
   lappend repaired {*}$changes
   lassign [closure::worst "after round $round, on the old wires"] setup hold
   eco::legalize $closure::new_buffers
