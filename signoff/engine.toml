@@ -115,7 +115,6 @@ reason = "rst_n reaches only the asynchronous clears of the core reset synchroni
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "hresetn"]
-to     = ["u_reset_control.rst_q", "u_reset_control.fabric_rst_q", "u_host_ingress.host_tready_q",
-          "u_peer_port_0.peer_tready_q", "u_peer_port_1.peer_tready_q", "u_peer_port_2.peer_tready_q"]
+to     = ["u_reset_control.rst_q", "u_reset_control.fabric_rst_q"]
 modes  = ["func"]
-reason = "the reset registers and the input port readies take the synchronizer outputs, which the raw resets clear at once; assertion may arrive in any cycle and lasts at least 16 core or 8 fabric cycles, and release is synchronized"
+reason = "the reset registers take the synchronizer outputs, which the raw resets clear at once; assertion may arrive in any cycle and lasts at least 16 core or 8 fabric cycles, and release is synchronized"
