@@ -2,20 +2,20 @@ name,figure,value
 engine-base,bench_elements_per_cycle,32
 engine-base,bench_lanes,8
 engine-base,bench_latency_cycles,20
-engine-base,cell_area_um2,12498.6
+engine-base,cell_area_um2,12479.3
 engine-base,core_area_um2,214760
 engine-base,die_area_um2,216852
-engine-base,excepted_endpoints,744
-engine-base,exceptions,16
-engine-base,hold_slack_ns,0.003698
-engine-base,max_delays_ns,0.64
+engine-base,excepted_endpoints,908
+engine-base,exceptions,18
+engine-base,hold_slack_ns,0.003042
+engine-base,max_delays_ns,0.96
 engine-base,period_ns,0.64
-engine-base,power_mw,879.42
-engine-base,setup_slack_ns,0.002846
-engine-base,synth_cells,37158
+engine-base,power_mw,878.997
+engine-base,setup_slack_ns,0.001205
+engine-base,synth_cells,37350
 engine-base,throughput_ratio,1
-engine-base,timed_endpoints,81222
-engine-base,wire_length_um,780102
+engine-base,timed_endpoints,81359
+engine-base,wire_length_um,789632
 engine-eco,bench_elements_per_cycle,32
 engine-eco,bench_lanes,8
 engine-eco,bench_latency_cycles,20
