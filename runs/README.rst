@@ -809,6 +809,46 @@ paths and the fixes.
      - 0
      - n/a
      - rtl_repairs
+   * - OpenROAD views (389b5f8)
+     - engine
+     - closing stage
+     - -37.04
+     - n/a
+     - +3.0
+     - n/a
+     - 0
+     - n/a
+     - rtl_repairs
+   * - OpenROAD views (c2bb768)
+     - engine
+     - closing stage
+     - -3.31
+     - n/a
+     - +3.03
+     - n/a
+     - 0
+     - n/a
+     - rtl_repairs
+   * - OpenROAD views (7d2ac91)
+     - engine
+     - closed
+     - +1.21
+     - 0
+     - +3.04
+     - n/a
+     - 0
+     - n/a
+     - rtl_repairs
+   * - OpenROAD views (7d2ac91)
+     - engine ECO
+     - routed
+     - +1.70
+     - 0
+     - +2.19
+     - n/a
+     - 0
+     - n/a
+     - rtl_repairs
 
 Runs of the testbench and the reference model:
 

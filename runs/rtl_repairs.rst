@@ -129,10 +129,11 @@ from these layouts, each in a commit of its own:
   left the same three, so the fallback that the stage now has (a full route
   where the incremental one fails) is not shown to cure it. The final top
   routed with no violation in its first incremental pass and never used it.
-* The views are written by the layout program, whose timer reads a slice
+* The views were written by the layout program, whose timer reads a slice
   path 34 ps slower than sign-off (Section 5). Views written by OpenROAD
   instead (commit f9d3ef0) stopped the top's clock tree step, which reads the
-  partitions' clock latency from them, and were taken back (b6fce0b).
+  partitions' clock latency from them, and were taken back (b6fce0b). They
+  came back with a clock tree step that reads them (Section 6).
 
 The table below gives the routed figures of the flow's reports (OpenROAD on
 the routed DEF, setup at SS and hold at FF) and the ECO figures of make eco.
@@ -199,21 +200,160 @@ minimum period (666.86 ps) comes from the layout program's timer, which
 reads the slice's merge adder path at -26.86 ps, where OpenSTA reads +10.64
 ps and the slice's worst at +7.54 ps (minimum period 632.46 ps, the figure
 of the slice's own slack check). The run was stopped once slack had failed,
-to write the views again, and that attempt was taken back (Section 4). The
-item stands in signoff/pending. No whole run of the top or the top ECO
-reached a verdict, and the flat timing, clock tree, scan shift and
-four-state scripts were not run on these layouts by make signoff.
+to write the views again, and that attempt was taken back (Section 4).
+Section 6 gives the views that replaced them, the top laid out again on
+them, and its sign-off; the slice ECO's whole run is below.
 
-6 Not Done
+::
+
+    SIGNOFF PASS slice-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The slice ECO run (layout of commit 0792231, unchanged since) gave setup
++7.55 ps at SS, hold +1.25 ps, 31 ECO cells in its own count and 165.95 mW
+(runs/signoff.csv).
+
+6 Views from OpenROAD and the Top Laid Out Again
+================================================
+
+The top's min_period failure (Section 5) came from the slice view, not from
+the slice: the layout program's write_timing_model gave the slice a minimum
+period of 666.86 ps, from its own timer's reading of one merge adder path,
+where sign-off's timer reads the slice's worst path at +7.54 ps. The views
+of every level are therefore written by OpenROAD's write_timing_model from
+the routed DEF, one corner a session and from an SDC without
+set_driving_cell, as before (commit 6ed625d). Their model has scalar clock
+tree path arcs and no minimum period, and the top's clock tree step now
+reads either form. Two things followed from the new views:
+
+* OpenROAD's abstract LEF of the same slice began every layer's
+  obstruction at y = 1.057 um instead of 0, and the top's router ran M6
+  wires into that strip (two shorts, then 154 M6 spacing faults in its
+  repair after routing; that run was stopped). The abstract stays with the
+  layout program (flow/scripts/write_abstract.tcl, commit 6f68513); the
+  slice and pair switch LEFs are byte for byte those of the earlier build.
+* The models differ from the layout program's at the partition outputs.
+  The slice's scan_out[1] clock-to-output at SS is 422.17 ps at 11.52 fF in
+  OpenROAD's view and 379.25 ps in the earlier one; the clock tree path
+  arcs agree within 2.4 ps (slice 190.86 / 223.27 ps against 190.89 /
+  224.06 ps). The release 1.0 top was signed off with the earlier views.
+
+The top was then laid out again from synthesis, each layout at the flow's 8
+threads, with the changes below; each figure is from the named layout's
+closing stage (setup at SS, on sign-off's extraction) unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Layout (commit of the change)
+     - Change
+     - Result
+   * - OpenROAD views and LEF (6ed625d)
+     - views written by OpenROAD
+     - detailed route: 2 M6 shorts, then 154 M6 spacing faults; stopped
+   * - LEF from the layout program (6f68513)
+     - abstract LEF as before
+     - one M6 short over the pair switch (net11205, routed across it on M2
+       by the global router as overflow); the closing stage's incremental
+       route left 1 violation and its full route 4
+   * - switch crossings (389b5f8)
+     - a net routed across the pair switch gets a buffer in the strip
+       beside it (flow/engine/switch_crossings.tcl)
+     - no router violation; routed -93.84 ps at
+       u_peer_port_0.peer_tready_q, closing stage -37.04 ps at
+       u_pair_switch/scan_in[0], 9 ends outside
+   * - peer port registers moved east of the switch (not kept)
+     - registers of the peer ports and the port reset copies moved across
+       the switch after global placement
+     - routed -231.73 ps, 41 ends outside after the first round; taken back
+   * - drive steps for buffers (in cfbffa9)
+     - the closing stage may take a buffer one drive up or down
+     - -21.52 ps at egress_credit_q[0], 4 ends outside (that register and
+       three host data port registers)
+   * - port and credit registers placed (c2bb768)
+     - host data port registers more than 30 um from their port (248 after
+       global placement) go to the port; egress_credit_q to its pair switch
+       pin
+     - routed -9.11 ps; closing stage -3.31 ps at
+       u_dense_assembly.read_copy_q[3], 1 end outside
+   * - drive steps for logic (cfbffa9)
+     - a logic cell on a setup path may take one drive up or down
+     - +1.83 ps setup at SS, +3.03 ps hold at FF; sign-off then failed
+       electrical (four pins over 320 ps at SS and TT, 562 ps at
+       load_slew29897/A) and crossings (Section 6.1)
+   * - slew steps (085c42a)
+     - drivers of nets over the slew limit, read with the scan and test
+       holds lifted, take drive steps (INVx1 to INVx2)
+     - +1.83 ps setup at SS, +3.03 ps hold at FF; routed report (OpenROAD
+       on the routed DEF) +1.21 ps setup at SS and +3.04 ps hold at FF, no
+       router violation
+
+6.1 Sign-off of the Top
+-----------------------
+
+Whole runs with --record on the layout of commit 7d2ac91 (top with the
+OpenROAD views and the closing stage of commit 085c42a):
+
+* The first run of the top, on the closing stage of commit cfbffa9 and
+  stopped once its result was clear, failed crossings, electrical and
+  slack. Crossings: the entry that named the input port readies as reached
+  by the raw rst_n matched no crossing, since sign-off's search of this
+  netlist lists rst_n reaching only the two synchronizers' stages and the
+  reset registers (crossings/crossings.tsv); the entry names those alone now
+  (commit 7d2ac91). Electrical: four pins over the 320 ps slew limit at SS
+  and TT, which the slew steps of commit 085c42a mended. Slack: the pending
+  min_period row had nothing left to excuse and was removed.
+* The top's second run ended
+  ``SIGNOFF FAIL engine-base (not signed off): 28 passed; failed: clocks``.
+  The one failed item is port_skew/func/SS/core_clk, 36.31 ps against
+  32 ps (257 of 4135 port registers over). drc (448 windows) and lvs
+  passed; power 879 mW. The pending row for port skew was written while the
+  run was going, after its clocks check had failed.
+* The top ECO's first run failed frozen placement on one cell,
+  remap12375, a gate of the base repair that the ECO left driving nothing
+  and removed; the exceptions name remap* beside _N_ now (commit a5ddb65).
+  Its second run had passed 22 checks when this record was written, among
+  them frozen, crossings, electrical, slack (setup +1.7 ps at SS, hold
+  +2.2 ps at FF), ir (1.76 % and 1.53 %), equiv, rtl, bench and gatesim;
+  clocks, sdc, constrained, lvs and drc had not reported, and the run has
+  no verdict. It shares the base's clock tree, so its clocks check meets
+  the same port skew.
+
+Sign-off figures of the top (second run): setup +1.2 ps at SS and hold
++3.0 ps at FF in functional mode (+59.1 ps setup at SS and +3.0 ps hold
+at FF in shift mode), static drop 1.76 % (VDD) and 1.53 % (VSS). The port skew miss stands
+in signoff/pending with its cause: the dense output registers of slice 3
+hang on the fourth north tap, which flow/engine/clock_tree.tcl sets 31 ps
+ahead at FF for hold at the host inputs, and their clock arrives about
+35 ps before the port registers' mean at SS.
+
+On the same layouts, outside sign-off: make equivalence and make
+equivalence-eco proved the routed netlists of all three levels of both
+revisions equal to their RTL (EQUIVALENT); make scan-shift and four-state
+passed at all three levels of the base revision; the floorplan and target
+checks, placed-slack (engine OPEN on its pending row) and routed-checks
+passed; make eco-cells counted 28, 0 and 115 cells and make eco-change read
+slice +8.13 / +15.39 ps and engine +35.04 / +5.07 ps (setup / hold). The
+routed report of the ECO top reads +1.70 ps setup at SS and +2.19 ps hold
+at FF, and its route left no violation.
+
+7 Not Done
 ==========
 
-* Whole sign-off runs of the slice ECO, the top and the top ECO.
-* A slice view whose minimum period agrees with sign-off's timer, which the
-  top's clock tree step can read.
-* Flat timing and the clock tree check on the new layouts; the figures of
-  signoff/pending for them are from the release build.
+* SIGNOFF PASS of the top and of the top ECO: the port skew item, and the
+  whole run of the top ECO, which reached no verdict (Section 6.1).
+* A smaller advance of the north clock taps, laid out with hold at the host
+  inputs checked again.
+* Flat timing and the clock tree check (make flat-timing, make
+  clock-tree-check) on the new layouts; the figures of signoff/pending for
+  them are from the release build.
+* Scan shift and four-state runs of the ECO revision, and the early checks,
+  on the new layouts (CI runs them).
+* A CI rehearsal from a new clone of this commit: the views now take longer
+  to write (OpenROAD, about three minutes a corner for the slice), which
+  lengthens the chain before the top.
 
-7 Weaknesses
+8 Weaknesses
 ============
 
 These were found while the repairs were made and are not covered by a test.

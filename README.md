@@ -25,21 +25,23 @@ tag v1.0): the credit reservation of the sparsify pipeline, a kept
 tile_start_load, PEERn_TILE after a core reset, a fabric reset during a held
 write, and the input port readies at a core reset. It also bounds the held
 configuration vector to 320 ps into the core. Both revisions were laid out
-again from the repaired RTL and close in the flow's routed reports at every
-level (runs/rtl_repairs.rst). Whole sign-off runs on the new layouts gave
-SIGNOFF PASS for slice, pair_switch and pair_switch ECO. The top's whole run
-failed min_period at the slice clock pins (-26.86 ps), because the slice
-view's minimum period comes from the layout program's timer, which reads a
-slice path 34 ps slower than sign-off's own timer does. No whole run of the
-slice ECO, the top or the top ECO reached a verdict on these layouts, so the
-design is not signed off at this commit. Release 1.0 keeps its sign-off of
-all six configurations (runs/release.rst), on RTL that has the five faults.
+again from the repaired RTL (runs/rtl_repairs.rst). The partitions' timing
+views now come from OpenROAD, the timer that sign-off uses, because the
+layout program's slice view gave a minimum period that sign-off's own slice
+timing does not bear out; the top was laid out again on them (Section 6 of
+that record). Whole sign-off runs gave SIGNOFF PASS for slice, slice ECO,
+pair_switch and pair_switch ECO. The top's whole run passed every check but
+one: port register clock skew, 36.31 ps at SS against 32 ps (open, listed in
+signoff/pending); its drc and lvs passed. The top ECO's whole run had passed
+22 checks, frozen and slack among them, and had no verdict when the record
+was written. So the design is not signed off at this commit. Release 1.0 keeps its sign-off of all six configurations
+(runs/release.rst), on RTL that has the five faults and with the earlier
+views.
 
-Open: the min_period item above; whole sign-off runs of the slice ECO, the
-top and the top ECO on the repaired RTL; the core-clock insertion (669.1 ps
-at SS against 645 ps in the release build, after five attempts) and flat
-setup at SS in functional mode (-2.43 ps at a host data input in the release
-build), neither measured again on the new layouts. Each open item stands in
+Open: the port skew item above and a verdict for the top ECO; the core-clock insertion (669.1 ps at SS
+against 645 ps in the release build, after five attempts) and flat setup at
+SS in functional mode (-2.43 ps at a host data input in the release build),
+neither measured again on the new layouts. Each open item stands in
 signoff/pending, and the runs behind them in runs/closure.rst,
 runs/release.rst and runs/rtl_repairs.rst.
 
@@ -58,12 +60,12 @@ of commit 75a191e in every figure below.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 640 ps, met | repaired RTL: sign-off slice +7.54 ps, pair_switch +18.2 ps; routed reports engine +2.51 ps, ECO slice +7.55 ps, ECO engine +2.42 ps; the top's sign-off fails min_period at the slice clock pins (-26.86 ps, open). Release 1.0: sign-off slice +20.1, pair_switch +18.2, engine +2.85 ps, ECO +10.1, +18.2, +3.83 ps | runs/rtl_repairs.rst; release build |
-| Hold at FF | met | repaired RTL: sign-off slice +1.25 ps, pair_switch +6.65 ps; routed reports engine +2.85 ps, ECO slice +1.25 ps, ECO engine +2.33 ps. Release 1.0: sign-off +3.8, +6.7, +3.70 ps, ECO +3.3, +6.7, +3.88 ps | runs/rtl_repairs.rst; release build |
+| Core clock, setup at SS | 640 ps, met | repaired RTL: sign-off slice +7.54 ps, slice ECO +7.55 ps, pair_switch +18.2 ps, engine +1.2 ps (top with the OpenROAD views); routed report of the ECO top +1.70 ps. Release 1.0: sign-off slice +20.1, pair_switch +18.2, engine +2.85 ps, ECO +10.1, +18.2, +3.83 ps | runs/rtl_repairs.rst; release build |
+| Hold at FF | met | repaired RTL: sign-off slice +1.25 ps, slice ECO +1.25 ps, pair_switch +6.65 ps, engine +3.0 ps; routed report of the ECO top +2.19 ps. Release 1.0: sign-off +3.8, +6.7, +3.70 ps, ECO +3.3, +6.7, +3.88 ps | runs/rtl_repairs.rst; release build |
 | Flat timing across the hierarchy | met at SS and FF, both modes | functional mode in OpenSTA: setup at SS -2.43 ps at a host data input (open, listed; ECO -3.48 ps), met at FF; hold +13.95 ps at SS, +3.80 ps at FF; shift mode met (hold +3.76 ps at FF) | make flat-timing in make signoff, release build |
 | Core-clock insertion from the clk pin | at most 645 ps | 669.1 ps at SS (open; ECO 670.8 ps) | make clock-tree-check in make signoff, release build |
 | Skew across the hierarchy, within a partition | 120 ps, 60 ps | 80.9 ps across at SS, 70.5 ps at FF; slices 26.2 ps, pair switch 58.0 ps at SS; port registers 28.7 ps from the flat mean against 30 ps | make clock-tree-check in make signoff, release build |
-| Static IR drop | 1 % in a partition, 2 % at the top | engine, fed by one VDD and one VSS bump every 40 um over the whole block (bump plan, integration notes Section 1): 1.77 % (VDD) and 1.53 % (VSS) with each slice at 166.5 mW and the pair switch at 174.6 mW in the release build (ECO 1.77 % and 1.53 %), not measured on the repaired RTL; slice 0.49 % and 0.50 % at 166.2 mW (repaired RTL), pair_switch 0.81 % and 0.79 % | sign-off ir, runs/rtl_repairs.rst and release build |
+| Static IR drop | 1 % in a partition, 2 % at the top | engine, fed by one VDD and one VSS bump every 40 um over the whole block (bump plan, integration notes Section 1): 1.76 % (VDD) and 1.53 % (VSS) on the top with the OpenROAD views (repaired RTL), 1.77 % and 1.53 % in the release build; slice 0.49 % and 0.50 % at 166.2 mW (repaired RTL), pair_switch 0.81 % and 0.79 % | sign-off ir, runs/rtl_repairs.rst and release build |
 | Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) in the workload, and in a burst of pairs with every lane selected and PAIR_CAP 63 | engine_tb +test=workload and +test=stalls,pair_burst, bench check of af1fbc5 |
 | LANES | 4 to 8 | 8 | are_pkg.sv |
 | Latency, ingress to egress | at most 20 cycles | 20 cycles | engine_tb +test=latency, bench check of c5de90b |
@@ -77,11 +79,11 @@ of commit 75a191e in every figure below.
 | Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | slice 86.7 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, CI rehearsal of b6fce0b |
 | ECO revision on RTL: bench, throughput, latency | as the base | 16 of 16 bench items at the top, 15 of 15 at each partition; 32.0 elements per cycle at floor 7; 20 cycles | bench check with -D variant=eco, a6171b7 |
 | ECO revision: coverage and mutants | as the base | engine 99.8 % and 99.4 %, mutants 96.7 % and 90 %; slice and pair_switch as the base | -D variant=eco, a6171b7 |
-| ECO size | at most 300 cells added or moved per level | repaired RTL: slice 28, pair_switch 0 (unchanged), engine 125 (make eco-cells). Release 1.0: 55, 0 and 123 | runs/rtl_repairs.rst; release build |
-| ECO timing through the change | met | repaired RTL: slice +8.13 ps setup, +15.39 ps hold; engine +12.18 ps setup, +11.24 ps hold | make eco-change, runs/rtl_repairs.rst |
-| Equivalence with the RTL | proved | sign-off's equiv and rtl checks passed in all six runs of the release build; make equivalence and make equivalence-eco proved the routed netlists of both revisions at all three levels equal to their RTL (EQUIVALENT) | sign-off, and make check, release build |
-| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels of both revisions | make signoff, release build |
-| Sign-off | SIGNOFF PASS at every level, both revisions | repaired RTL: SIGNOFF PASS for slice, pair_switch and pair_switch ECO; the top failed min_period (open); slice ECO, top and top ECO have no whole run with a verdict. Release 1.0: SIGNOFF PASS at all three levels of both revisions in one make signoff | runs/rtl_repairs.rst; make signoff at a8c7c52 (runs/release.rst) |
+| ECO size | at most 300 cells added or moved per level | repaired RTL: slice 28, pair_switch 0 (unchanged), engine 115 (make eco-cells; sign-off counts 31 in the slice). Release 1.0: 55, 0 and 123 | runs/rtl_repairs.rst; release build |
+| ECO timing through the change | met | repaired RTL: slice +8.13 ps setup, +15.39 ps hold; engine +35.04 ps setup, +5.07 ps hold | make eco-change, runs/rtl_repairs.rst |
+| Equivalence with the RTL | proved | repaired RTL, top with the OpenROAD views: make equivalence and make equivalence-eco proved the routed netlists of both revisions at all three levels equal to their RTL (EQUIVALENT); sign-off's equiv and rtl checks passed in the whole runs of slice, slice ECO, pair_switch, pair_switch ECO and the top. Release 1.0: all six runs | make equivalence, make equivalence-eco, sign-off; release build |
+| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels of the base revision on the repaired RTL with the OpenROAD views (make scan-shift four-state); both revisions in the release build | runs/rtl_repairs.rst; make signoff, release build |
+| Sign-off | SIGNOFF PASS at every level, both revisions | repaired RTL: SIGNOFF PASS for slice, slice ECO, pair_switch and pair_switch ECO; the top failed port skew alone (36.31 ps against 32 ps, open); the top ECO's run has no verdict (22 checks passed). Release 1.0: SIGNOFF PASS at all three levels of both revisions in one make signoff | runs/rtl_repairs.rst; make signoff at a8c7c52 (runs/release.rst) |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). Four
 changes followed from the top's sign-off runs and its layouts (commits
