@@ -84,7 +84,7 @@
       "+test=tile_order",
       "+test=core_reset,port_reset",
       "+test=threshold_gaps",
-      "+test=resets",
+      "+test=resets,reload_reset",
       "+test=stalls,pair_burst",
       "+test=last_offsets",
       "+test=tile_wrap",

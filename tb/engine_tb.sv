@@ -2827,6 +2827,133 @@ module engine_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Configuration captures during a fabric reset
+  // ---------------------------------------------------------------------------
+  // While the fabric is in reset the core may take the transfer in flight
+  // once and nothing more. A core reset starts its receiver afresh, so the
+  // count starts again there as well as at each fabric reset. Only the runs
+  // that set capture_watch are judged.
+  logic capture_watch      = 1'b0;
+  int   fabric_captures    = 0;
+  logic fabric_reset_level = 1'b0;
+
+  always @(posedge clk) begin
+    if (dut.fabric_rst && !dut.core_rst) begin
+      if (dut.u_config_bridge.config_req_delay_q != dut.u_config_bridge.config_seen_q) begin
+        fabric_captures = fabric_captures + 1;
+      end
+    end else if (dut.core_rst) begin
+      fabric_captures = 0;
+    end
+    if (fabric_reset_level && !dut.fabric_rst) begin
+      if (capture_watch && judging && (fabric_captures > 1)) begin
+        fail($sformatf("core took %0d configuration transfers during one fabric reset, at most 1 allowed",
+                       fabric_captures));
+      end
+      fabric_captures = 0;
+    end
+    fabric_reset_level = dut.fabric_rst;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fabric reset over the reload after a core reset
+  // ---------------------------------------------------------------------------
+  // A CONTROL write of tile_start_load and clear_status is held when rst_n
+  // falls, and hresetn falls close to the rise of rst_n, so the reload and
+  // the held vector meet a fabric in reset. The command then acts once after
+  // the reload or not at all, depending on whether the write reached the
+  // hold before the reload did. When it acts, the banks clear within the
+  // fabric reset and a tlast error follows, which no clear_status may undo.
+  task automatic reload_reset_episode(input int delay, input int offset, input int length);
+    localparam real FABRIC_PERIOD_NS = 2.0;
+    int          core_length;
+    longint      release_cycle;
+    logic        loaded;
+    logic        marked;
+    logic [31:0] expected;
+    core_length = RESET_CORE + data_rand(5);
+    loaded      = 1'b0;
+    marked      = 1'b0;
+    fork
+      ahb_write(REG_CONTROL, 32'h0000_0003);
+      begin
+        // rst_n in the data phase
+        wait (ahb_hsel && (ahb_htrans == 2'b10));
+        @(posedge hclk);
+        repeat (delay) @(posedge hclk);
+        @(negedge clk);
+
+        // The held load may act after the reset, so the host offers nothing
+        // until the new epoch is set up
+        core_reset_begin();
+        host_dummy  = 1'b0;
+        host_tvalid = 1'b0;
+        host_fire   = 1'b0;
+        fork
+          begin
+            repeat (core_length) @(negedge clk);
+            rst_n         = 1'b1;
+            release_cycle = cycle;
+            core_config   = fabric_config;
+            begin_epoch(fabric_config.tile_start);
+            prepare_tiles(1);
+
+            // Tlast error once the banks are clear
+            while (!host_tready && (cycle - release_cycle < 1000)) begin
+              @(negedge clk);
+            end
+            loaded = host_tready;
+            for (int n = 1; loaded && (n < host_queue.size()) && !marked; n++) begin
+              if (host_queue[n].beat != TILE_BEATS - 1) begin
+                host_queue[n].last = 1'b1;
+                marked             = 1'b1;
+              end
+            end
+          end
+          // hresetn against the rise of rst_n
+          begin
+            #(real'(core_length) * core_period_ns + real'(offset) * FABRIC_PERIOD_NS);
+            fabric_reset_pulse(length);
+          end
+        join
+      end
+    join
+    if (loaded && !marked) begin
+      fail("no host beat queued for the tlast error");
+    end
+
+    // Without the command: core_ready and core_reset_seen
+    expected = loaded ? 32'h0000_0103 : 32'h0000_0005;
+    ahb_write(REG_PAIR_CAP, 32'd63);
+    repeat (40) @(posedge hclk);
+    check_register(REG_STATUS, expected, 32'h0000_01F7,
+                   $sformatf("STATUS after a fabric reset over the reload (rst_n %0d hclk cycles into the held write, hresetn %0d from the rise of rst_n for %0d)",
+                             delay, offset, length));
+    if (!loaded) begin
+      ahb_write(REG_CONTROL, 32'h0000_0001);
+    end
+    wait_drained(prepare_target);
+    ahb_write(REG_CONTROL, 32'h0000_0002);
+    poll_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F7, "STATUS after clear_status");
+  endtask
+
+  task automatic test_reload_reset();
+    int lengths [2] = '{170, 220};
+    watchdog_cycles = 60000;
+    power_on();
+    bring_up(reset_config());
+    capture_watch = 1'b1;
+    for (int delay = 0; delay <= 2; delay++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        foreach (lengths[n]) begin
+          reload_reset_episode(delay, offset, lengths[n]);
+        end
+      end
+    end
+    capture_watch = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
   initial begin
@@ -2880,6 +3007,7 @@ module engine_tb;
           "tile_wrap":      test_tile_wrap();
           "readout_race":   test_readout_race();
           "special":        test_special();
+          "reload_reset":   test_reload_reset();
           default:          fail($sformatf("unknown test %s", names[t]));
         endcase
       end
