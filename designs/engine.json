@@ -85,7 +85,7 @@
       "+test=core_reset,port_reset",
       "+test=threshold_gaps",
       "+test=resets,reload_reset",
-      "+test=stalls,pair_burst",
+      "+test=stalls,pair_burst,held_beat",
       "+test=last_offsets",
       "+test=tile_wrap",
       "+test=readout_race",

@@ -151,6 +151,7 @@ module engine_tb;
     GRADIENT_BURSTS,
     GRADIENT_CLUSTER,
     GRADIENT_SPECIAL,
+    GRADIENT_FIRST_BEAT,
     GRADIENT_CANCEL,
     GRADIENT_SPARSE,
     GRADIENT_HISTOGRAM,
@@ -168,7 +169,8 @@ module engine_tb;
     PEER_DRIBBLE,
     PEER_BLOCKS,
     PEER_ROUND,
-    PEER_PAIRED
+    PEER_PAIRED,
+    PEER_FEW
   } peer_mode_t;
 
   typedef enum int {
@@ -208,6 +210,7 @@ module engine_tb;
   int             gradient_top;
   int             tile_shift [8];
   int             cluster_slice;
+  int             first_beat_lanes;
   int             extra_tlast_tile;
   peer_mode_t     peer_mode    [3];
   int             peer_lead    [3];
@@ -673,6 +676,16 @@ module engine_tb;
         end
       end
 
+      // 8.0 in the first lanes of beat 0, zero elsewhere
+      GRADIENT_FIRST_BEAT: begin
+        for (int e = 0; e < TILE_ELEMENTS; e++) begin
+          gradient[e] = 16'h0000;
+        end
+        for (int lane = 0; lane < first_beat_lanes; lane++) begin
+          gradient[lane] = 16'h4100;
+        end
+      end
+
       // Every slice gets a pair in beat 0 and two runs of one pair per beat
       // in lane 7. The second run is the last pair of the tile, 434 beats
       // before its end.
@@ -766,6 +779,7 @@ module engine_tb;
       case (mode)
         PEER_NONE:    wanted = 0;
         PEER_LIGHT:   wanted = data_rand(7);
+        PEER_FEW:     wanted = data_rand(4);
         PEER_CAP:     wanted = PAIR_LIMIT;
         PEER_BLOCKS:  wanted = PAIR_LIMIT;
         PEER_ROUND:   wanted = 40;
@@ -1875,6 +1889,7 @@ module engine_tb;
     gradient_mode     = GRADIENT_NORMAL;
     gradient_top      = 121;
     cluster_slice     = 2;
+    first_beat_lanes  = 8;
     extra_tlast_tile  = -1;
     peer_enable       = 1'b1;
     host_gap_mode     = GAP_NONE;
@@ -2954,6 +2969,70 @@ module engine_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Held beat 0 under the pair cap
+  // ---------------------------------------------------------------------------
+  // Beat 0 of every tile selects the first lanes of slice 0 and the cap of
+  // 2 keeps two of them, so each tile spends three of slice 0's credits
+  // whatever the lanes. With the egress held only a few credits return,
+  // and slice 0 holds the host once they run out.
+  //
+  // The reference frees a slot only when the egress and the dense port have
+  // both sent its tile. The egress sends nothing here, so the tiles are
+  // prepared against the dense port alone.
+  task automatic held_beat_run(input int lanes, output longint accepted);
+    localparam int HELD_CYCLES = 2000;
+    engine_config_t config_value;
+    longint         start;
+    int             quiet;
+    clear_bench();
+    config_value                = reset_config();
+    config_value.tile_start     = 18'd100;
+    config_value.threshold_init = 15'h4000;
+    config_value.target_count   = 15'h7FFF;
+    config_value.smooth_shift   = 3'd7;
+    config_value.lower_window   = 4'd15;
+    config_value.hist_base      = 8'h80;
+    config_value.pair_cap       = 6'd2;
+    gradient_mode     = GRADIENT_FIRST_BEAT;
+    first_beat_lanes  = lanes;
+    peer_mode         = '{PEER_FEW, PEER_FEW, PEER_FEW};
+    egress_ready_mode = READY_BLOCKED;
+    power_on();
+    bring_up(config_value);
+
+    // Tiles until the host has been held HELD_CYCLES
+    start = cycle;
+    quiet = 0;
+    while (quiet < HELD_CYCLES) begin
+      if ((epoch_tiles_prepared < RING) || (dense_tiles_done > epoch_tiles_prepared - RING)) begin
+        compute_tile(epoch_tiles_prepared);
+      end
+      @(negedge clk);
+      quiet = host_tready ? 0 : quiet + 1;
+      if (cycle - start > 25000) begin
+        fail($sformatf("host not held after %0d beats with %0d lanes of beat 0 selected", epoch_beats, lanes));
+        stop_requested = 1'b1;
+        return;
+      end
+    end
+    accepted = longint'(epoch_beats);
+  endtask
+
+  task automatic test_held_beat();
+    longint all_lanes;
+    longint two_lanes;
+    watchdog_cycles = 60000;
+    held_beat_run(8, all_lanes);
+    held_beat_run(2, two_lanes);
+    $display("INFO host held after %0d beats with 8 lanes of beat 0 selected, after %0d with 2", all_lanes,
+             two_lanes);
+    if (all_lanes != two_lanes) begin
+      fail($sformatf("host held after %0d beats with 8 lanes of beat 0 selected and after %0d with 2, though the cap keeps 2 pairs in both",
+                     all_lanes, two_lanes));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
   initial begin
@@ -3008,6 +3087,7 @@ module engine_tb;
           "readout_race":   test_readout_race();
           "special":        test_special();
           "reload_reset":   test_reload_reset();
+          "held_beat":      test_held_beat();
           default:          fail($sformatf("unknown test %s", names[t]));
         endcase
       end
