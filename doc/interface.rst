@@ -479,8 +479,8 @@ register in cycle c.
 
 Under the base rule a beat that moves up to the compaction stage needs
 min(LANES, P) credits, where P is the pair cap left after the beat ahead of
-it (LANES at beat 0), and a held beat needs its kept pairs. Either needs one
-more on beat 511. The floor binds wherever it is above that need, for
+it (PAIR_CAP at beat 0), and a held beat needs its kept pairs. Either needs
+one more on beat 511. The floor binds wherever it is above that need, for
 example in every beat of a tile after its slice has reached the pair cap.
 
 A held slice keeps up to six beats in its pipeline besides those that have

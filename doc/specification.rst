@@ -557,8 +557,9 @@ made a cycle ahead on a reservation for the beat due at compaction. A beat
 that moves up from the adders reserves the pairs that the pair cap still
 allows after the beat compacting ahead of it, at most LANES, and a held beat
 reserves the pairs that its selection keeps. A last beat adds one word for its
-marker. At beat 0 the cap is not counted, because the compactor takes it from
-the configuration only at compaction. Once a slice has reached its cap in a
+marker. At beat 0 the cap is the configured PAIR_CAP, which the reservation
+reads a cycle ahead and the compactor takes from a register one cycle later,
+so that both use the same value. Once a slice has reached its cap in a
 tile, its later beats need no credit except for the marker, so a burst of
 pairs does not hold the host (32.0 elements per cycle in the pair_burst run
 of commit dea9aa8, with every lane selected and PAIR_CAP 63). In the ECO
@@ -1200,9 +1201,10 @@ cycle c it forms the credit estimate E(c) = C(c) + R(c) - W(c), where C is
 the registered credit count, R is 1 while a credit return stands in the
 slice's input register, and W is the reservation of a beat compacting in c
 (Section 6.3): for a beat that moved up from the adders, the pairs that the
-cap allowed after the beat ahead of it, at most LANES (LANES at beat 0), and
-for a beat that was held, its kept pairs (its selected lanes at beat 0), in
-both cases plus one on a last beat. E(c) never exceeds C(c + 1) and
+cap allowed after the beat ahead of it, at most LANES (at beat 0 the
+configured cap, at most LANES), and for a beat that was held, its kept pairs
+(at beat 0 its selected lanes, at most the configured cap), in both cases
+plus one on a last beat. E(c) never exceeds C(c + 1) and
 equals it when no beat compacts in c. The base revision lets the pipeline
 advance in c + 1 when E(c) covers the words of the beat due at compaction and
 the local queue has room. The ECO revision adds E(c) >= max(F(c), 1), where

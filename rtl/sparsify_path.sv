@@ -279,10 +279,18 @@ module sparsify_path
     last6_q <= meta5_q[THRESHOLD_BITS];
   end
 
+  // The reservation a cycle ahead counts on the cap that the compactor
+  // takes at beat 0, so the compactor takes it one cycle late
+  logic [5:0] pair_cap_q;
+
+  always_ff @(posedge clk) begin
+    pair_cap_q <= config_pair_cap;
+  end
+
   pair_compactor u_pair_compactor (
     .clk               (clk),
     .rst               (rst),
-    .config_pair_cap   (config_pair_cap),
+    .config_pair_cap   (pair_cap_q),
     .config_tile_start (config_tile_start),
     .config_tile_load  (config_tile_load),
     .compact           (compact),
@@ -402,15 +410,16 @@ module sparsify_path
   // that its registered selection keeps under the cap, and a beat moving up
   // from the adders the pairs that the cap still allows after the beat
   // compacting now, at most LANES. A last beat adds its end marker. At beat 0
-  // the compactor takes the cap from the configuration only at compaction,
-  // so the reservation there does not count on it. The credits and queue
-  // words of the beat compacting now come from the reservation made for it a
-  // cycle earlier. local_queue_free counts every word presented before the
-  // current cycle.
+  // the cap is the configured one, which the compactor takes in the next
+  // cycle. The credits and queue words of the beat compacting now come from
+  // the reservation made for it a cycle earlier. local_queue_free counts
+  // every word presented before the current cycle.
   logic [3:0] next_words;
   logic [3:0] words_reserved_q;
   logic [3:0] selected_count;
   logic [3:0] moving_pairs;
+  logic [3:0] held_first_pairs;
+  logic [5:0] moving_cap;
   logic       moving_first;
   logic       moving_last;
   logic [7:0] credit_estimate;
@@ -426,13 +435,16 @@ module sparsify_path
 
   assign moving_first = meta5_q[META_BITS-1 -: BEAT_BITS] == '0;
   assign moving_last  = meta5_q[THRESHOLD_BITS];
-  assign moving_pairs = (moving_first || (cap_next >= 6'(LANES))) ? 4'(LANES) : cap_next[3:0];
+  assign moving_cap   = moving_first ? config_pair_cap : cap_next;
+  assign moving_pairs = (moving_cap >= 6'(LANES)) ? 4'(LANES) : moving_cap[3:0];
+
+  assign held_first_pairs = (6'(selected_count) < config_pair_cap) ? selected_count : config_pair_cap[3:0];
 
   always_comb begin
     if (advance_q) begin
       next_words = valid5_q ? moving_pairs + 4'(moving_last) : 4'd0;
     end else if (beat6_q == '0) begin
-      next_words = valid6_q ? selected_count + 4'(last6_q) : 4'd0;
+      next_words = valid6_q ? held_first_pairs + 4'(last6_q) : 4'd0;
     end else begin
       next_words = valid6_q ? word_count : 4'd0;
     end
