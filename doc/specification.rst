@@ -739,8 +739,9 @@ domain. The fabric holds a configuration vector of every read-write field and
 the command bits. A transfer toggles a request bit, which is synchronized into
 the core. The core captures the held vector and returns the request level as
 its acknowledge, which is synchronized back. Status crosses the other way in
-the same manner, continuously. Every crossing bit passes a two-flop
-synchronizer (sync_cell).
+the same manner, continuously. The reload report and the core reset level
+also cross to the fabric. Every crossing bit passes a two-flop synchronizer
+(sync_cell).
 
 Every crossing path has set_max_delay with -ignore_clock_latency, and no hold
 check. The bound is 320 ps from the held configuration vector (config_hold_q)
@@ -810,11 +811,15 @@ so its command acts after the reset.
 
 A fabric reset alone returns the register file to its reset values. The fabric
 holds its request level while it is in reset, so a transfer in flight reaches
-the core at most once and the core sees no false transfer. While a core reset
-is also pending, the request follows the synchronized acknowledge instead,
-because the core restarts at level 0. The fabric then sends the reset values
-to the core in full. The core keeps running and applies them like any other
-transfer.
+the core at most once and the core sees no false transfer. While the core is
+also in reset, which the fabric sees through a synchronized copy of the core
+reset, the request follows the synchronized acknowledge instead, because the
+core restarts at level 0. The core takes no transfer in the first 31 clk
+cycles after its release, which is longer than the copy and the last level it
+lets through take to arrive, so a level copied in this way never acts as a
+transfer. The fabric then sends the reset values to the core in full, after
+the reload if the core took the old vector as its reload while the fabric was
+in reset. The core keeps running and applies them like any other transfer.
 
 A reset of either domain never leaves the two sides disagreeing. The behaviour
 at the ports during and after each reset is given in the interface

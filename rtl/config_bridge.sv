@@ -104,6 +104,7 @@ module config_bridge
   logic                   reload_q;
   logic                   reload_report_q;
   logic                   reload_sync;
+  logic                   core_reset_sync;
 
   logic [STATUS_BITS-1:0] status_hold_q;
   logic [STATUS_BITS-1:0] status_hold_sync;
@@ -138,6 +139,12 @@ module config_bridge
     .clk (hclk),
     .d   (config_seen_q),
     .q   (config_ack_sync)
+  );
+
+  sync_cell u_core_reset_sync (
+    .clk (hclk),
+    .d   (core_rst),
+    .q   (core_reset_sync)
   );
 
   sync_cell u_reload_sync (
@@ -180,13 +187,16 @@ module config_bridge
   assign ack_match = (config_ack_sync == config_req_q) && (config_ack_delay_q == config_req_q);
 
   // In reset the request holds, so that a transfer in flight reaches the core
-  // once and its acknowledge settles. While a core reset is pending it follows
+  // once and its acknowledge settles. While the core is in reset it follows
   // the acknowledge instead, because the core restarts at level 0 and would
-  // otherwise take the hold from before the reset as its reload. The reset
-  // values are then sent in full.
+  // otherwise take the hold from before the reset as its reload. The core
+  // takes no transfer in the first 31 cycles after its release, which covers
+  // the synchronizer delay of core_reset_sync and of the last copied level,
+  // so no copied level can reach it as a transfer. The reset values are then
+  // sent in full.
   always_ff @(posedge hclk) begin
     if (fabric_rst) begin
-      if (reload_sync) begin
+      if (core_reset_sync) begin
         config_req_q <= config_ack_sync;
       end
       busy_q          <= 1'b0;
@@ -212,11 +222,13 @@ module config_bridge
           write_owner_q <= 1'b0;
         end
       end else if (reload_sync) begin
-        // A core out of reset has seen level 0 and takes the hold at level 1
+        // A core out of reset has seen level 0 and takes the hold at level 1.
+        // If it took the old hold at level 1 while the fabric was in reset,
+        // init_q stays set and the reset values follow once the reload is in.
         busy_q <= 1'b1;
-        init_q <= 1'b0;
         if (!config_req_q) begin
           config_req_q <= 1'b1;
+          init_q       <= 1'b0;
         end
       end else if (init_q || write_pending_q) begin
         config_req_q    <= !config_req_q;
@@ -255,6 +267,23 @@ module config_bridge
   assign config_write_done = done_q;
 
   // ---------------------------------------------------------------------------
+  // Core release wait
+  // ---------------------------------------------------------------------------
+  // 31 cycles after the release. In reset the status request follows the
+  // acknowledge and the fabric's request may follow the core's, so a level
+  // copied in reset can still be on its way. At the 2.0 ns fabric clock one
+  // pass through both synchronizers is about 16 cycles.
+  logic [4:0] release_wait_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      release_wait_q <= '1;
+    end else if (release_wait_q != '0) begin
+      release_wait_q <= release_wait_q - 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Core receiver
   // ---------------------------------------------------------------------------
   logic                   config_req_delay_q;
@@ -267,7 +296,7 @@ module config_bridge
   end
 
   // The first transfer taken after a core reset is the reload and its
-  // command bits are dropped.
+  // command bits are dropped. None is taken before the release wait ends.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       config_seen_q       <= 1'b0;
@@ -281,7 +310,7 @@ module config_bridge
       tile_load_command_q <= 1'b0;
       clear_status_q      <= 1'b0;
 
-      if (config_req_delay_q != config_seen_q) begin
+      if ((config_req_delay_q != config_seen_q) && (release_wait_q == '0)) begin
         config_seen_q       <= config_req_delay_q;
         reload_q            <= 1'b0;
         core_config_q       <= config_hold_sync[CONFIG_BITS-1:2];
@@ -305,23 +334,10 @@ module config_bridge
   // ---------------------------------------------------------------------------
   // Core status sender
   // ---------------------------------------------------------------------------
-  logic [4:0] status_wait_q;
   logic       status_send;
   logic       status_loaded_q;
 
-  // Hold off the first load for 31 cycles after the release. In reset the
-  // request follows the acknowledge, so a request edge can still be on its way
-  // to the fabric, which would then sample the hold while it changes. At the
-  // 2.0 ns fabric clock one pass through both synchronizers is about 16 cycles.
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      status_wait_q <= '1;
-    end else if (status_wait_q != '0) begin
-      status_wait_q <= status_wait_q - 1'b1;
-    end
-  end
-
-  assign status_send = (status_wait_q == '0) && (status_ack_sync == status_req_q);
+  assign status_send = (release_wait_q == '0) && (status_ack_sync == status_req_q);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

@@ -85,14 +85,15 @@ reason = "every access is answered OKAY, and a held write waits with hreadyout l
 # -----------------------------------------------------------------------------
 # Clock-domain crossings
 # -----------------------------------------------------------------------------
-# Configuration, status, their acknowledges and the reload report cross
-# between fabric_clk and core_clk bit by bit through two-flop sync_cells
+# Configuration, status, their acknowledges, the reload report and the core
+# reset level cross between fabric_clk and core_clk bit by bit through
+# two-flop sync_cells
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_bridge.config_hold_q", "u_config_bridge.config_req_q",
           "u_config_bridge.config_seen_q", "u_config_bridge.reload_report_q",
           "u_config_bridge.status_hold_q", "u_config_bridge.status_req_q",
-          "u_config_bridge.status_seen_q"]
+          "u_config_bridge.status_seen_q", "u_reset_control.core_rst_q"]
 reason = "every crossing bit passes a two-flop sync_cell, and a held word stays stable until its request toggle has been seen on the far side"
 
 # Each asynchronous reset asserts at once and is released through its
