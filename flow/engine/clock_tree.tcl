@@ -54,18 +54,20 @@ set ::balance_scene fast
 # routed delay ran 1, 12, 14 and 19 ps over its placement estimate at its
 # four taps (runs r15 and r16), while the east spine and the root met
 # theirs, so each north tap is set that much early, and another 12 to 15 ps
-# so that a whole padding step of about 11 ps lands ahead of the mean. They
-# clock the host input registers, whose port paths are bound by hold at FF:
-# a capture 1 ps earlier at FF saves about 3 ps of hold padding at SS and
-# costs 1.5 ps of setup there. The root, with a third of the top's
-# registers, is set 4 ps early so that the top's mean stays near the
-# partitions'.
+# so that a whole padding step of about 11 ps lands ahead of the mean. The
+# first three clock the host input registers, whose port paths are bound by
+# hold at FF: a capture 1 ps earlier at FF saves about 3 ps of hold padding
+# at SS and costs 1.5 ps of setup there. The fourth clocks only the dense
+# registers of slice 3, and at 31 ps early they came 36 ps before the port
+# registers' mean at SS, against the 32 ps port skew limit. The root, with a
+# third of the top's registers, is set 4 ps early so that the top's mean
+# stays near the partitions'.
 set ::balance_advance [dict create \
   root                    4 \
   core_clock_north_tap_0 13 \
   core_clock_north_tap_1 24 \
   core_clock_north_tap_2 29 \
-  core_clock_north_tap_3 31]
+  core_clock_north_tap_3 20]
 
 # Arrival of the rising clock edge at a pin, in ps, halfway between the
 # early and the late arrival. The partitions' views give the mean of their
