@@ -84,8 +84,8 @@
       "+test=tile_order",
       "+test=core_reset,port_reset",
       "+test=threshold_gaps",
-      "+test=resets",
-      "+test=stalls,pair_burst",
+      "+test=resets,reload_reset",
+      "+test=stalls,pair_burst,held_beat",
       "+test=last_offsets",
       "+test=tile_wrap",
       "+test=readout_race",

@@ -90,7 +90,7 @@ index 01cd58b..fe5454d 100644
  
  endpackage
 diff --git a/rtl/config_bridge.sv b/rtl/config_bridge.sv
-index 5acc1ab..4dd82a0 100644
+index 330f672..ed0ada1 100644
 --- a/rtl/config_bridge.sv
 +++ b/rtl/config_bridge.sv
 @@ -19,6 +19,7 @@ module config_bridge
@@ -126,7 +126,7 @@ index 5acc1ab..4dd82a0 100644
      fabric_rank,
      fabric_pair_cap,
      fabric_hist_base,
-@@ -274,7 +277,8 @@ module config_bridge
+@@ -303,7 +306,8 @@ module config_bridge
        reload_q            <= 1'b1;
        tile_load_command_q <= 1'b0;
        clear_status_q      <= 1'b0;
@@ -136,7 +136,7 @@ index 5acc1ab..4dd82a0 100644
                                SMOOTH_SHIFT_RESET, TARGET_COUNT_RESET, THRESHOLD_INIT_RESET,
                                {TILE_BITS{1'b0}}};
      end else begin
-@@ -299,6 +303,7 @@ module config_bridge
+@@ -328,6 +332,7 @@ module config_bridge
    assign core_hist_base         = core_config_q[57 +: 8];
    assign core_pair_cap          = core_config_q[65 +: 6];
    assign core_rank              = core_config_q[71 +: 8];
@@ -273,7 +273,7 @@ index 69fa1f5..5232476 100644
      .ingress_valid        (ingress_valid_q),
      .ingress_data         (ingress_data_q),
 diff --git a/rtl/sparsify_path.sv b/rtl/sparsify_path.sv
-index 61be827..d42bc3b 100644
+index 87fcb13..40afcee 100644
 --- a/rtl/sparsify_path.sv
 +++ b/rtl/sparsify_path.sv
 @@ -13,6 +13,7 @@ module sparsify_path
@@ -284,7 +284,7 @@ index 61be827..d42bc3b 100644
    output logic                                 status_ready,
  
    input  logic                                 ingress_valid,
-@@ -448,8 +449,17 @@ module sparsify_path
+@@ -460,8 +461,17 @@ module sparsify_path
    assign queue_room      = {2'b00, local_queue_free} - 10'(words_in_flight)
                             - (compact ? 10'(words_reserved_q) : 10'd0);
  
@@ -316,10 +316,10 @@ index 74bba36..0961f4e 100644
      step = 2;
    end
 diff --git a/tb/engine_tb.sv b/tb/engine_tb.sv
-index 4a4c59c..640d409 100644
+index c368f58..4505188 100644
 --- a/tb/engine_tb.sv
 +++ b/tb/engine_tb.sv
-@@ -154,7 +154,8 @@ module engine_tb;
+@@ -155,7 +155,8 @@ module engine_tb;
      GRADIENT_CANCEL,
      GRADIENT_SPARSE,
      GRADIENT_HISTOGRAM,
@@ -329,7 +329,7 @@ index 4a4c59c..640d409 100644
    } gradient_mode_t;
  
    typedef enum int {
-@@ -358,6 +359,36 @@ module engine_tb;
+@@ -361,6 +362,36 @@ module engine_tb;
  
    // AHB-Lite
    longint         transfer_cycles = 0;
@@ -366,7 +366,7 @@ index 4a4c59c..640d409 100644
  
    // ---------------------------------------------------------------------------
    // Errors and verdict
-@@ -499,6 +530,26 @@ module engine_tb;
+@@ -502,6 +533,26 @@ module engine_tb;
      return value;
    endfunction
  
@@ -393,7 +393,7 @@ index 4a4c59c..640d409 100644
    // ---------------------------------------------------------------------------
    // Gradients of one tile
    // ---------------------------------------------------------------------------
-@@ -690,6 +741,47 @@ module engine_tb;
+@@ -703,6 +754,47 @@ module engine_tb;
          end
        end
  
@@ -441,7 +441,7 @@ index 4a4c59c..640d409 100644
        // The last beat of a tile keeps 1, 4 or 5 pairs in each slice, so the
        // end marker follows the pair at several positions of the beat
        default: begin
-@@ -711,6 +803,9 @@ module engine_tb;
+@@ -724,6 +816,9 @@ module engine_tb;
    endfunction
  
    function automatic int host_gap(int k, int beat);
@@ -451,7 +451,7 @@ index 4a4c59c..640d409 100644
      case (host_gap_mode)
        GAP_SHORT: begin
          if (data_rand(5) == 0) begin
-@@ -918,6 +1013,36 @@ module engine_tb;
+@@ -932,6 +1027,36 @@ module engine_tb;
    // ---------------------------------------------------------------------------
    // Reference of one tile
    // ---------------------------------------------------------------------------
@@ -488,7 +488,7 @@ index 4a4c59c..640d409 100644
    function automatic void compute_tile(int k);
      int          slot;
      logic [17:0] tile;
-@@ -988,6 +1113,9 @@ module engine_tb;
+@@ -1002,6 +1127,9 @@ module engine_tb;
          $display("INFO tile %0d slice %0d: threshold %04h, %0d pairs", k, s, threshold, local_count[slot][s]);
        end
      end
@@ -498,7 +498,7 @@ index 4a4c59c..640d409 100644
      estimator = estimator_update(estimator, histogram, core_config);
      estimate_after.push_back(estimator.current);
  
-@@ -1594,6 +1722,9 @@ module engine_tb;
+@@ -1608,6 +1736,9 @@ module engine_tb;
              if (write && (address == REG_THRESHOLD_INIT)) begin
                transfer_cycles = cycle - start;
              end
@@ -508,7 +508,7 @@ index 4a4c59c..640d409 100644
              @(negedge hclk);
            end
          end
-@@ -1665,6 +1796,7 @@ module engine_tb;
+@@ -1679,6 +1810,7 @@ module engine_tb;
      ahb_write(REG_PAIR_CAP, 32'(config_value.pair_cap));
      ahb_write(REG_TARGET_COUNT, 32'(config_value.target_count));
      ahb_write(REG_ESTIMATOR, estimator_word(config_value));
@@ -516,7 +516,7 @@ index 4a4c59c..640d409 100644
      ahb_write(REG_THRESHOLD_INIT, 32'(config_value.threshold_init));
      fabric_config = config_value;
    endtask
-@@ -1675,6 +1807,7 @@ module engine_tb;
+@@ -1689,6 +1821,7 @@ module engine_tb;
      check_register(REG_TARGET_COUNT, 32'(config_value.target_count), 32'h0000_7FFF, "TARGET_COUNT");
      check_register(REG_ESTIMATOR, estimator_word(config_value), 32'h00FF_0F07, "ESTIMATOR");
      check_register(REG_THRESHOLD_INIT, 32'(config_value.threshold_init), 32'h0000_7FFF, "THRESHOLD_INIT");
@@ -524,7 +524,7 @@ index 4a4c59c..640d409 100644
    endtask
  
    // Only exact once the peers have sent every flit of the tiles prepared
-@@ -1844,6 +1977,97 @@ module engine_tb;
+@@ -1858,6 +1991,97 @@ module engine_tb;
      wait_drained(prepare_target);
    endtask
  
@@ -622,7 +622,7 @@ index 4a4c59c..640d409 100644
    // ---------------------------------------------------------------------------
    // Figures
    // ---------------------------------------------------------------------------
-@@ -2040,11 +2264,14 @@ module engine_tb;
+@@ -2055,11 +2279,14 @@ module engine_tb;
      if (tile_add(18'h3FFFF, 2) != 18'h00001) fail("tile add across the wrap");
    endtask
  
@@ -639,7 +639,7 @@ index 4a4c59c..640d409 100644
      peer_lead = '{0, -24, 40};
      peer_gap  = '{12, 14, 10};
      power_on();
-@@ -2142,6 +2369,106 @@ module engine_tb;
+@@ -2157,6 +2384,106 @@ module engine_tb;
        end
      join
      check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS after slice 0 stalled alone");
@@ -746,7 +746,7 @@ index 4a4c59c..640d409 100644
    endtask
  
    task automatic test_tile_order();
-@@ -2440,7 +2767,8 @@ module engine_tb;
+@@ -2455,7 +2782,8 @@ module engine_tb;
  
    // Threshold 0 selects every lane, so each slice reaches its cap of 63
    // pairs within beats 0 to 7 of a tile. The later beats need an egress
@@ -756,7 +756,7 @@ index 4a4c59c..640d409 100644
    task automatic test_pair_burst();
      engine_config_t config_value;
      watchdog_cycles = 12000;
-@@ -2452,6 +2780,7 @@ module engine_tb;
+@@ -2467,6 +2795,7 @@ module engine_tb;
      config_value.lower_window   = 4'd15;
      config_value.hist_base      = '0;
      config_value.pair_cap       = 6'd63;
@@ -764,7 +764,7 @@ index 4a4c59c..640d409 100644
      peer_lead = '{-TILE_BEATS, -TILE_BEATS, -TILE_BEATS};
      power_on();
      bring_up(config_value);
-@@ -2772,6 +3101,122 @@ module engine_tb;
+@@ -2787,6 +3116,122 @@ module engine_tb;
          sweep_episode(3, delay);
        end
      end
@@ -887,6 +887,14 @@ index 4a4c59c..640d409 100644
    endtask
  
    task automatic test_special();
+@@ -2964,6 +3409,7 @@ module engine_tb;
+     config_value.lower_window   = 4'd15;
+     config_value.hist_base      = 8'h80;
+     config_value.pair_cap       = 6'd2;
++    config_value.credit_floor   = 3'd0;
+     gradient_mode     = GRADIENT_FIRST_BEAT;
+     first_beat_lanes  = lanes;
+     peer_mode         = '{PEER_FEW, PEER_FEW, PEER_FEW};
 diff --git a/tb/engine_tb_pkg.sv b/tb/engine_tb_pkg.sv
 index 6051a7c..982f3a1 100644
 --- a/tb/engine_tb_pkg.sv
