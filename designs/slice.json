@@ -74,7 +74,7 @@
       "+test=core_reset",
       "+test=threshold_gaps",
       "+test=resets",
-      "+test=stalls",
+      "+test=stalls,held_beat",
       "+test=last_offsets",
       "+test=tile_wrap",
       "+test=readout_race",
