@@ -302,6 +302,26 @@ index 87fcb13..40afcee 100644
                          && !queue_room[9]
                          && (queue_room[8:0] >= 9'(next_words));
  
+diff --git a/tb/config_bridge_unit_tb.sv b/tb/config_bridge_unit_tb.sv
+index 46d6626..17c063d 100644
+--- a/tb/config_bridge_unit_tb.sv
++++ b/tb/config_bridge_unit_tb.sv
+@@ -144,6 +144,7 @@ module config_bridge_unit_tb;
+     .fabric_hist_base         (fabric_fields.hist_base),
+     .fabric_pair_cap          (fabric_fields.pair_cap),
+     .fabric_rank              (fabric_fields.rank),
++    .fabric_credit_floor      (3'd2),
+     .config_write             (config_write),
+     .config_command           (config_command),
+     .config_write_done        (config_write_done),
+@@ -164,6 +165,7 @@ module config_bridge_unit_tb;
+     .core_hist_base           (core_hist_base),
+     .core_pair_cap            (core_pair_cap),
+     .core_rank                (core_rank),
++    .core_credit_floor        (),
+     .core_tile_load_command   (core_tile_load_command),
+     .core_clear_status        (core_clear_status),
+     .core_core_ready          (core_core_ready),
 diff --git a/tb/engine_smoke_tb.sv b/tb/engine_smoke_tb.sv
 index 74bba36..0961f4e 100644
 --- a/tb/engine_smoke_tb.sv
