@@ -19,11 +19,12 @@ namespace eval closure {
   # (runs/closure.rst, Section 2.15).
   variable setup_margin 3
   variable hold_margin  3
-  variable rounds       3
+  variable rounds       5
   variable corners      {slow typical fast}
   variable codes        {SS TT FF}
   variable inserted     0
   variable new_buffers  {}
+  variable open_ends    {}
   # Buffer drives that the steps move between, smallest first
   variable drives       {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
   variable family_sizes
@@ -269,6 +270,38 @@ proc closure::own_buffers {pin} {
   return [dict values $found]
 }
 
+# Logic cells on the worst hold path to an end that drive that path alone
+proc closure::own_logic {pin} {
+  set found {}
+  set path [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0]
+  if {$path eq ""} {
+    return {}
+  }
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $point_pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {![llength [closure::flavours [[$inst getMaster] getName] logic]]} {
+      continue
+    }
+    set net [[$inst findITerm [lindex [split [get_full_name $point_pin] /] end]] getNet]
+    if {$net eq "NULL" || [$net getITermCount] != 2 || [$net getBTermCount] != 0} {
+      continue
+    }
+    dict set found [$inst getName] $inst
+  }
+  return [dict values $found]
+}
+
 proc closure::swap {inst master_name} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -473,7 +506,11 @@ proc closure::flavour_steps {pin margin {cells buffers}} {
   for {set step 0} {$step < 24 && $margin < 0} {incr step} {
     set best {}
     set best_margin $margin
-    set candidates [expr {$cells eq "buffers" ? [closure::own_buffers $pin] : [closure::path_cells $pin]}]
+    switch $cells {
+      buffers   { set candidates [closure::own_buffers $pin] }
+      own_logic { set candidates [closure::own_logic $pin] }
+      default   { set candidates [closure::path_cells $pin] }
+    }
     foreach inst $candidates {
       set now [[$inst getMaster] getName]
       foreach next [closure::steps $now $cells] {
@@ -513,7 +550,9 @@ proc closure::undo_swaps {swaps} {
 # that follow it, and the best is kept if it raises the end's smaller margin. A BUFx2 at the pin adds 9 to 10 ps of hold
 # at FF for 18 to 27 ps of setup at SS, more than some ends can give, and the
 # steps that follow give setup back on the path's other buffers. At most
-# four buffers go in at an end.
+# four buffers go in at an end. With each buffer tried, the logic that the
+# end owns alone also takes steps: a BUFx2_SL with an SLVT XOR in front of it
+# fits a port path whose setup at SS could not pay for the buffer alone.
 proc closure::windows {label} {
   variable setup_margin
   variable hold_margin
@@ -538,6 +577,8 @@ proc closure::windows {label} {
       foreach master {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
         set insertion [closure::insert_buffer $input $master]
         lassign [closure::flavour_steps $pin [lindex [closure::end_margin $pin] 0]] trial swaps
+        lassign [closure::flavour_steps $pin $trial own_logic] trial logic_swaps
+        closure::undo_swaps $logic_swaps
         closure::undo_swaps $swaps
         closure::remove_buffer $insertion
         if {$trial > $best_margin + 0.05} {
@@ -550,6 +591,8 @@ proc closure::windows {label} {
       }
       set insertion [closure::insert_buffer $input $best]
       lassign [closure::flavour_steps $pin [lindex [closure::end_margin $pin] 0]] margin swaps
+      lassign [closure::flavour_steps $pin $margin own_logic] margin logic_swaps
+      lappend swaps {*}$logic_swaps
       lassign $insertion buffer iterm old net
       eco::touch $old
       eco::touch $net
@@ -559,6 +602,17 @@ proc closure::windows {label} {
         lappend changed [[lindex $item 0] getName]
       }
     }
+    # A hold miss that no buffer at the pin mends, because a buffer costs
+    # more setup at SS than the end has left, takes slower flavours and
+    # smaller drives of the logic that the end owns alone
+    lassign [closure::end_margin $pin] margin setup hold
+    if {$margin < 0 && $hold - $hold_margin <= $setup - $setup_margin} {
+      lassign [closure::flavour_steps $pin $margin own_logic] margin swaps
+      foreach item $swaps {
+        lappend changed [[lindex $item 0] getName]
+      }
+    }
+
     # A setup miss that the end's own buffers cannot mend takes faster
     # flavours of the logic on its path. These cells may drive other ends,
     # whose hold the next round checks again.
@@ -574,6 +628,11 @@ proc closure::windows {label} {
     }
   }
   set changed [lsort -unique $changed]
+  variable open_ends
+  set open_ends {}
+  foreach item $open {
+    lappend open_ends [lindex $item 2]
+  }
   puts "closure: $label, [dict size $ends] ends outside their margins, [llength $changed] cells changed, [llength $open] ends still outside"
   foreach item [lrange [lsort -real -index 1 $open] 0 19] {
     lassign $item name margin pin
@@ -581,6 +640,229 @@ proc closure::windows {label} {
     puts [format "closure:   %s: setup %.2f ps, hold %.2f ps" $name $setup $hold]
   }
   return $changed
+}
+
+# -----------------------------------------------------------------------------
+# Clock moves
+# -----------------------------------------------------------------------------
+# The copies of the dense read pointer take dense_tready through the same
+# gates and hang on three north taps whose leaves arrive up to 70 ps apart,
+# so one copy missed setup at SS and another hold at FF, each with no room
+# for a data-side change (runs/reload_repairs.rst). A register end that is
+# still outside its margins may move its clock pin to another leaf net of
+# the same clock within a short distance, one reached from a tap or the
+# root through buffers alone, as the register's own net is. The move kept
+# raises the smaller of the end's margins and of the paths that the register
+# launches. Setup at output ports is not timed in this session, so a move
+# shifts the clock by at most max_shift ps at SS, against at least 41 ps of
+# output slack from these registers in sign-off's timer.
+namespace eval closure {
+  variable moved_clocks {}
+  variable move_radius 20.0
+  variable max_shift   25.0
+  variable max_leaf    32
+}
+
+# The tap, spine or root buffer above a clock net, through plain buffers, or
+# nothing where a clock gate or a partition pin comes first
+proc closure::clock_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match core_clock_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Leaf nets near a point: driven by a buffer, every load a register's clock
+# pin, and not gated
+proc closure::leaf_nets {x y} {
+  variable move_radius
+  variable max_leaf
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {int(($move_radius + 20.0) * $dbu)}]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    if {abs($ix - $x) > $reach || abs($iy - $y) > $reach} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getITermCount] > $max_leaf + 1} {
+      continue
+    }
+    set leaf 1
+    set near 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] getType] ne "CORE"} {
+        set leaf 0
+        break
+      }
+      lassign [[$iterm getInst] getLocation] lx ly
+      if {abs($lx - $x) <= $move_radius * $dbu && abs($ly - $y) <= $move_radius * $dbu} {
+        set near 1
+      }
+    }
+    if {$leaf && $near && [closure::clock_source $net] ne ""} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Smallest margin of the paths that a register launches, setup at SS and
+# hold at FF and TT, each less its margin
+proc closure::launch_margin {clock_pin} {
+  variable setup_margin
+  variable hold_margin
+  set margin 1e9
+  foreach delay {max min min} corner {slow fast typical} limit [list $setup_margin $hold_margin $hold_margin] {
+    set path [lindex [find_timing_paths -from $clock_pin -path_delay $delay -corner $corner] 0]
+    if {$path ne ""} {
+      set margin [expr {min($margin, [get_property $path slack] - $limit)}]
+    }
+  }
+  return $margin
+}
+
+# Clock arrival at a register at SS, from its worst launched path
+proc closure::launch_arrival {clock_pin} {
+  set path [lindex [find_timing_paths -from $clock_pin -path_delay max -corner slow] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  get_property [lindex [get_property $path points] 0] arrival
+}
+
+# Where no leaf fits a register that misses setup, a buffer in front of its
+# clock pin delays its clock, if what it launches can give the time. Returns
+# the buffer's name, or nothing.
+proc closure::clock_delay {inst pin clock_pin arrival margin} {
+  variable setup_margin
+  variable hold_margin
+  variable max_shift
+  variable new_buffers
+  lassign [closure::end_margin $pin] now setup hold
+  if {$setup - $setup_margin >= $hold - $hold_margin} {
+    return ""
+  }
+  set clock [$inst findITerm CLK]
+  set own [$clock getNet]
+  set best {}
+  set best_margin $margin
+  foreach master {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+    set insertion [closure::insert_buffer $clock_pin $master]
+    set later [closure::launch_arrival $clock_pin]
+    if {$later ne "" && $later - $arrival <= $max_shift} {
+      set trial [expr {min([lindex [closure::end_margin $pin] 0], [closure::launch_margin $clock_pin])}]
+      if {$trial > $best_margin + 0.5} {
+        set best $master
+        set best_margin $trial
+      }
+    }
+    closure::remove_buffer $insertion
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign [closure::insert_buffer $clock_pin $best] buffer iterm old net
+  $net setSigType CLOCK
+  eco::touch $old
+  eco::touch $net
+  lappend new_buffers [$buffer getName]
+  puts [format "closure: clock of %s delayed by %s, margin %.2f to %.2f ps" \
+    [$inst getName] $best $margin $best_margin]
+  return [$buffer getName]
+}
+
+# A register moves to another leaf once: after the route its neighbours'
+# timing shifts, and a second move took the first back (r2 of
+# runs/reload_repairs.rst). A delay in front of its clock pin may follow.
+proc closure::clock_moves {ends} {
+  variable max_shift
+  variable moved_clocks
+  set moved {}
+  foreach pin $ends {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[dict exists $moved_clocks [$inst getName]] && [dict get $moved_clocks [$inst getName]] eq "delayed"} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+      continue
+    }
+    set own [$clock getNet]
+    if {$own eq "NULL" || [closure::clock_source $own] eq ""} {
+      continue
+    }
+    set clock_pin [get_pins [$inst getName]/CLK]
+    set arrival [closure::launch_arrival $clock_pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set best {}
+    set best_margin [expr {min([lindex [closure::end_margin $pin] 0], [closure::launch_margin $clock_pin])}]
+    set start_margin $best_margin
+    lassign [$inst getLocation] x y
+    set leaves [expr {[dict exists $moved_clocks [$inst getName]] ? {} : [closure::leaf_nets $x $y]}]
+    foreach net $leaves {
+      if {[$net getId] == [$own getId]} {
+        continue
+      }
+      $clock disconnect
+      $clock connect $net
+      set now [closure::launch_arrival $clock_pin]
+      set shift [expr {$now eq "" ? 1e9 : $now - $arrival}]
+      if {abs($shift) <= $max_shift} {
+        set trial [expr {min([lindex [closure::end_margin $pin] 0], [closure::launch_margin $clock_pin])}]
+        if {$trial > $best_margin + 0.5} {
+          set best $net
+          set best_margin $trial
+        }
+      }
+      $clock disconnect
+      $clock connect $own
+    }
+    if {$best eq ""} {
+      set delayed [closure::clock_delay $inst $pin $clock_pin $arrival $best_margin]
+      if {$delayed ne ""} {
+        lappend moved $delayed
+        dict set moved_clocks [$inst getName] delayed
+      }
+      continue
+    }
+    $clock disconnect
+    $clock connect $best
+    eco::touch $own
+    eco::touch $best
+    lappend moved [$inst getName]
+    dict set moved_clocks [$inst getName] moved
+    puts [format "closure: clock of %s from %s to %s, margin %.2f to %.2f ps" \
+      [$inst getName] [$own getName] [$best getName] $start_margin $best_margin]
+  }
+  return $moved
 }
 
 # -----------------------------------------------------------------------------
@@ -615,6 +897,7 @@ for {set round 1} {$round <= $closure::rounds} {incr round} {
   set closure::new_buffers {}
   global_route -start_incremental
   set changes [closure::windows "round $round"]
+  lappend changes {*}[closure::clock_moves $closure::open_ends]
   lappend changes {*}[closure::slew_steps]
   lappend repaired {*}$changes
   lassign [closure::worst "after round $round, on the old wires"] setup hold
