@@ -76,7 +76,7 @@
       "+test=resets",
       "+test=stalls,held_beat",
       "+test=last_offsets",
-      "+test=tile_wrap",
+      "+test=tile_wrap,merge_floor",
       "+test=readout_race",
       "+test=special"
     ]

@@ -152,6 +152,7 @@ module engine_tb;
     GRADIENT_CLUSTER,
     GRADIENT_SPECIAL,
     GRADIENT_FIRST_BEAT,
+    GRADIENT_PAUSE,
     GRADIENT_CANCEL,
     GRADIENT_SPARSE,
     GRADIENT_HISTOGRAM,
@@ -170,7 +171,8 @@ module engine_tb;
     PEER_BLOCKS,
     PEER_ROUND,
     PEER_PAIRED,
-    PEER_FEW
+    PEER_FEW,
+    PEER_PAUSE
   } peer_mode_t;
 
   typedef enum int {
@@ -221,6 +223,17 @@ module engine_tb;
   int             tile_gap     [8];
   ready_mode_t    egress_ready_mode;
   ready_mode_t    dense_ready_mode;
+
+  // Paused streams. Stream pause_stream of every slice stops in mid-tile
+  // after its pair at PAUSE_OFFSET - 1, stream pause_head (or none, at -1)
+  // waits with a pair at PAUSE_OFFSET, and the others with one at
+  // LATE_OFFSET. The peers send their end markers on their own at the end
+  // of the tile.
+  localparam int  PAUSE_OFFSET  = 816;
+  localparam int  LATE_OFFSET   = 883;
+  localparam int  RESUME_OFFSET = 4042;
+  int             pause_stream;
+  int             pause_head;
 
   // ---------------------------------------------------------------------------
   // Random numbers
@@ -703,6 +716,21 @@ module engine_tb;
         end
       end
 
+      // The local pairs of the paused tiles, zero elsewhere
+      GRADIENT_PAUSE: begin
+        for (int e = 0; e < TILE_ELEMENTS; e++) begin
+          gradient[e] = 16'h0000;
+        end
+        for (int slice = 0; slice < 4; slice++) begin
+          if (pause_stream == 0) begin
+            gradient[element_of(slice, PAUSE_OFFSET - 1)] = big_value();
+            gradient[element_of(slice, RESUME_OFFSET)]    = big_value();
+          end else begin
+            gradient[element_of(slice, pause_position(0))] = big_value();
+          end
+        end
+      end
+
       // The last beat of a tile keeps 1, 4 or 5 pairs in each slice, so the
       // end marker follows the pair at several positions of the beat
       default: begin
@@ -744,6 +772,17 @@ module engine_tb;
   // ---------------------------------------------------------------------------
   // Peer traffic of one tile
   // ---------------------------------------------------------------------------
+  // Offset of a stream's only pair before the pause ends
+  function automatic int pause_position(int stream);
+    if (stream == pause_stream) begin
+      return PAUSE_OFFSET - 1;
+    end
+    if (stream == pause_head) begin
+      return PAUSE_OFFSET;
+    end
+    return LATE_OFFSET;
+  endfunction
+
   function automatic void mark_offset(int offset, inout int marked, input int wanted);
     if ((offset >= 0) && (offset < SLICE_OFFSETS) && !offset_mark[offset] && (marked < wanted)) begin
       offset_mark[offset] = 1'b1;
@@ -780,6 +819,7 @@ module engine_tb;
         PEER_NONE:    wanted = 0;
         PEER_LIGHT:   wanted = data_rand(7);
         PEER_FEW:     wanted = data_rand(4);
+        PEER_PAUSE:   wanted = 1;
         PEER_CAP:     wanted = PAIR_LIMIT;
         PEER_BLOCKS:  wanted = PAIR_LIMIT;
         PEER_ROUND:   wanted = 40;
@@ -802,6 +842,10 @@ module engine_tb;
         for (int n = 0; n < 64; n++) begin
           mark_offset(hot_offset[s][n], marked, wanted);
         end
+      end
+
+      if (mode == PEER_PAUSE) begin
+        mark_offset(pause_position(p + 1), marked, wanted);
       end
 
       // Every local offset, so that most sums have four terms
@@ -865,7 +909,7 @@ module engine_tb;
     pending      = 4'hF;
     flags_early  = ((mode == PEER_SPECIAL || mode == PEER_RANDOM) && (data_rand(2) == 1))
                    || (mode == PEER_BLOCKS);
-    separate_end = (data_rand(3) == 0);
+    separate_end = (data_rand(3) == 0) || (mode == PEER_PAUSE);
     while ((placed < total) || (pending != 4'h0)) begin
       entry.data  = '0;
       pairs       = 0;
@@ -1904,6 +1948,8 @@ module engine_tb;
       peer_lead[p] = 0;
       peer_gap[p]  = 6;
     end
+    pause_stream = 0;
+    pause_head   = -1;
     fabric_config = reset_config();
     core_config   = reset_config();
   endtask
@@ -2571,6 +2617,45 @@ module engine_tb;
     check_peer_tiles("after the local pair runs");
   endtask
 
+  // One stream of each slice pauses in mid-tile, one tile at a time, while
+  // the other streams show heads beyond it or have ended. The readout may
+  // read every word below the merge floor: the paused stream bounds it by the
+  // offset after its last pop, and a head waiting at PAUSE_OFFSET by its own
+  // offset. So the dense port must send every beat below the floor's beat
+  // during the pause, and none beyond it.
+  task automatic test_merge_floor();
+    localparam int  PAUSE_BEAT = PAUSE_OFFSET / 8;
+    localparam int  CHECK_BEAT = 480;
+    int             streams [7] = '{2, 1, 2, 3, 0, 3, 3};
+    int             heads   [7] = '{1, -1, -1, -1, -1, 0, 2};
+    engine_config_t config_value;
+    watchdog_cycles = 12000;
+    config_value                = random_rank(reset_config());
+    config_value.tile_start     = 18'(data_rand(TILE_MODULUS));
+    config_value.threshold_init = 15'h3F80;
+    config_value.smooth_shift   = 3'd7;
+    config_value.lower_window   = 4'd15;
+    gradient_mode = GRADIENT_PAUSE;
+    peer_mode     = '{PEER_PAUSE, PEER_PAUSE, PEER_PAUSE};
+    power_on();
+    bring_up(config_value);
+
+    foreach (streams[k]) begin
+      pause_stream = streams[k];
+      pause_head   = heads[k];
+      prepare_tiles(1);
+      wait_host_beats(epoch_base_beats + longint'(k * TILE_BEATS + CHECK_BEAT));
+      if ((dense_tiles_done != k) || (dense_beat != PAUSE_BEAT)) begin
+        fail($sformatf("tile %0d, stream %0d paused after offset %0d, head %0d waiting there: dense tile %0d beat %0d is next, expected tile %0d beat %0d",
+                       k, pause_stream, PAUSE_OFFSET - 1, pause_head, dense_tiles_done, dense_beat, k,
+                       PAUSE_BEAT));
+      end
+      wait_drained(prepare_target);
+    end
+    check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS after the paused streams");
+    check_peer_tiles("after the paused streams");
+  endtask
+
   // Fabric reset 2 and 3 hclk cycles into the data phase of a clear_status
   // write, then a tlast error during the reset; the command may act once,
   // ahead of the error, and never after it
@@ -3056,6 +3141,7 @@ module engine_tb;
           "last_offsets":   test_last_offsets();
           "tile_wrap":      test_tile_wrap();
           "readout_race":   test_readout_race();
+          "merge_floor":    test_merge_floor();
           "special":        test_special();
           "reload_reset":   test_reload_reset();
           "held_beat":      test_held_beat();
