@@ -122,6 +122,8 @@ SPARSIFY_UNIT_FILES := rtl/are_pkg.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/f
                        rtl/pair_compactor.sv rtl/egress_staging_queue.sv \
                        rtl/egress_credit_counter.sv rtl/sparsify_path.sv \
                        tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/slice_unit_tb.sv
+SLICE_PAIRS_FILES := $(shell $(PYTHON) scripts/design_files.py slice) \
+                     tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/slice_pairs_tb.sv
 CONFIG_UNIT_FILES := rtl/are_pkg.sv rtl/sync_cell.sv rtl/config_bridge.sv tb/config_bridge_unit_tb.sv
 
 unit-test: $(VARIANT_SOURCE)
@@ -133,6 +135,7 @@ unit-test: $(VARIANT_SOURCE)
 	$(call simulate,fp32_add_tb,$(call variant_files,$(ADDER_FILES)),) | tail -2
 	$(call simulate,pair_switch_unit_tb,$(call variant_files,$(SWITCH_UNIT_FILES)),) | tail -2
 	$(call simulate,slice_unit_tb,$(call variant_files,$(SPARSIFY_UNIT_FILES)),) | tail -2
+	$(call simulate,slice_pairs_tb,$(call variant_files,$(SLICE_PAIRS_FILES)),) | tail -2
 	$(call simulate,merge_path_tb,$(call variant_files,$(MERGE_PATH_FILES)),) | tail -2
 	$(call simulate,config_bridge_unit_tb,$(call variant_files,$(CONFIG_UNIT_FILES)),) | tail -2
 
