@@ -32,8 +32,8 @@ start  = "build/engine/base/final/engine.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 except = ["slice_credit_floor_q*", "u_ahb_regfile.credit_floor_q*", "u_config_bridge.config_hold_q*",
-          "u_config_bridge.core_config_q*", "u_config_bridge.g_config_sync*", "spare_*", "_*_", "remap*"]
-reason = "the new flops of the change join existing clock leaves: the CREDIT_FLOOR field of the register file, its three bits of the bridge's held vector, their synchronizers and core copy, and the copy for each slice; a spare cell taken into use takes the name of the cell it becomes, and a tie cell left with nothing to drive is removed; gates of the old cones of the rebuilt register file endpoints that drive nothing are removed, those of the synthesis (_N_) and those that the base repair remapped (remap*), and a logic cell on the late paths through the change may be resized by the ECO repair, within the 300 cells that the goal below counts"
+          "u_config_bridge.core_config_q*", "u_config_bridge.g_config_sync*", "spare_*", "_*_"]
+reason = "the new flops of the change join existing clock leaves: the CREDIT_FLOOR field of the register file, its three bits of the bridge's held vector, their synchronizers and core copy, and the copy for each slice; a spare cell taken into use takes the name of the cell it becomes, and a tie cell left with nothing to drive is removed; gates of the synthesis (_N_) in the old cones of the rebuilt register file endpoints that drive nothing are removed, and a logic cell on the late paths through the change may be resized by the ECO repair, within the 300 cells that the goal below counts"
 
 # At most 300 cells of the top added or moved
 [[goal]]
