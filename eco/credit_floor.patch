@@ -336,10 +336,10 @@ index 74bba36..0961f4e 100644
      step = 2;
    end
 diff --git a/tb/engine_tb.sv b/tb/engine_tb.sv
-index c368f58..4505188 100644
+index c281f05..6d4b260 100644
 --- a/tb/engine_tb.sv
 +++ b/tb/engine_tb.sv
-@@ -155,7 +155,8 @@ module engine_tb;
+@@ -156,7 +156,8 @@ module engine_tb;
      GRADIENT_CANCEL,
      GRADIENT_SPARSE,
      GRADIENT_HISTOGRAM,
@@ -349,7 +349,7 @@ index c368f58..4505188 100644
    } gradient_mode_t;
  
    typedef enum int {
-@@ -361,6 +362,36 @@ module engine_tb;
+@@ -374,6 +375,36 @@ module engine_tb;
  
    // AHB-Lite
    longint         transfer_cycles = 0;
@@ -386,7 +386,7 @@ index c368f58..4505188 100644
  
    // ---------------------------------------------------------------------------
    // Errors and verdict
-@@ -502,6 +533,26 @@ module engine_tb;
+@@ -515,6 +546,26 @@ module engine_tb;
      return value;
    endfunction
  
@@ -413,7 +413,7 @@ index c368f58..4505188 100644
    // ---------------------------------------------------------------------------
    // Gradients of one tile
    // ---------------------------------------------------------------------------
-@@ -703,6 +754,47 @@ module engine_tb;
+@@ -731,6 +782,47 @@ module engine_tb;
          end
        end
  
@@ -461,7 +461,7 @@ index c368f58..4505188 100644
        // The last beat of a tile keeps 1, 4 or 5 pairs in each slice, so the
        // end marker follows the pair at several positions of the beat
        default: begin
-@@ -724,6 +816,9 @@ module engine_tb;
+@@ -752,6 +844,9 @@ module engine_tb;
    endfunction
  
    function automatic int host_gap(int k, int beat);
@@ -471,7 +471,7 @@ index c368f58..4505188 100644
      case (host_gap_mode)
        GAP_SHORT: begin
          if (data_rand(5) == 0) begin
-@@ -932,6 +1027,36 @@ module engine_tb;
+@@ -976,6 +1071,36 @@ module engine_tb;
    // ---------------------------------------------------------------------------
    // Reference of one tile
    // ---------------------------------------------------------------------------
@@ -508,7 +508,7 @@ index c368f58..4505188 100644
    function automatic void compute_tile(int k);
      int          slot;
      logic [17:0] tile;
-@@ -1002,6 +1127,9 @@ module engine_tb;
+@@ -1046,6 +1171,9 @@ module engine_tb;
          $display("INFO tile %0d slice %0d: threshold %04h, %0d pairs", k, s, threshold, local_count[slot][s]);
        end
      end
@@ -518,7 +518,7 @@ index c368f58..4505188 100644
      estimator = estimator_update(estimator, histogram, core_config);
      estimate_after.push_back(estimator.current);
  
-@@ -1608,6 +1736,9 @@ module engine_tb;
+@@ -1652,6 +1780,9 @@ module engine_tb;
              if (write && (address == REG_THRESHOLD_INIT)) begin
                transfer_cycles = cycle - start;
              end
@@ -528,7 +528,7 @@ index c368f58..4505188 100644
              @(negedge hclk);
            end
          end
-@@ -1679,6 +1810,7 @@ module engine_tb;
+@@ -1723,6 +1854,7 @@ module engine_tb;
      ahb_write(REG_PAIR_CAP, 32'(config_value.pair_cap));
      ahb_write(REG_TARGET_COUNT, 32'(config_value.target_count));
      ahb_write(REG_ESTIMATOR, estimator_word(config_value));
@@ -536,7 +536,7 @@ index c368f58..4505188 100644
      ahb_write(REG_THRESHOLD_INIT, 32'(config_value.threshold_init));
      fabric_config = config_value;
    endtask
-@@ -1689,6 +1821,7 @@ module engine_tb;
+@@ -1733,6 +1865,7 @@ module engine_tb;
      check_register(REG_TARGET_COUNT, 32'(config_value.target_count), 32'h0000_7FFF, "TARGET_COUNT");
      check_register(REG_ESTIMATOR, estimator_word(config_value), 32'h00FF_0F07, "ESTIMATOR");
      check_register(REG_THRESHOLD_INIT, 32'(config_value.threshold_init), 32'h0000_7FFF, "THRESHOLD_INIT");
@@ -544,7 +544,7 @@ index c368f58..4505188 100644
    endtask
  
    // Only exact once the peers have sent every flit of the tiles prepared
-@@ -1858,6 +1991,97 @@ module engine_tb;
+@@ -1902,6 +2035,97 @@ module engine_tb;
      wait_drained(prepare_target);
    endtask
  
@@ -642,7 +642,7 @@ index c368f58..4505188 100644
    // ---------------------------------------------------------------------------
    // Figures
    // ---------------------------------------------------------------------------
-@@ -2055,11 +2279,14 @@ module engine_tb;
+@@ -2101,11 +2325,14 @@ module engine_tb;
      if (tile_add(18'h3FFFF, 2) != 18'h00001) fail("tile add across the wrap");
    endtask
  
@@ -659,7 +659,7 @@ index c368f58..4505188 100644
      peer_lead = '{0, -24, 40};
      peer_gap  = '{12, 14, 10};
      power_on();
-@@ -2157,6 +2384,106 @@ module engine_tb;
+@@ -2203,6 +2430,106 @@ module engine_tb;
        end
      join
      check_register(REG_STATUS, 32'h0000_0003, 32'h0000_01F3, "STATUS after slice 0 stalled alone");
@@ -766,7 +766,7 @@ index c368f58..4505188 100644
    endtask
  
    task automatic test_tile_order();
-@@ -2455,7 +2782,8 @@ module engine_tb;
+@@ -2501,7 +2828,8 @@ module engine_tb;
  
    // Threshold 0 selects every lane, so each slice reaches its cap of 63
    // pairs within beats 0 to 7 of a tile. The later beats need an egress
@@ -776,7 +776,7 @@ index c368f58..4505188 100644
    task automatic test_pair_burst();
      engine_config_t config_value;
      watchdog_cycles = 12000;
-@@ -2467,6 +2795,7 @@ module engine_tb;
+@@ -2513,6 +2841,7 @@ module engine_tb;
      config_value.lower_window   = 4'd15;
      config_value.hist_base      = '0;
      config_value.pair_cap       = 6'd63;
@@ -784,7 +784,7 @@ index c368f58..4505188 100644
      peer_lead = '{-TILE_BEATS, -TILE_BEATS, -TILE_BEATS};
      power_on();
      bring_up(config_value);
-@@ -2787,6 +3116,122 @@ module engine_tb;
+@@ -2872,6 +3201,122 @@ module engine_tb;
          sweep_episode(3, delay);
        end
      end
@@ -907,7 +907,7 @@ index c368f58..4505188 100644
    endtask
  
    task automatic test_special();
-@@ -2964,6 +3409,7 @@ module engine_tb;
+@@ -3049,6 +3494,7 @@ module engine_tb;
      config_value.lower_window   = 4'd15;
      config_value.hist_base      = 8'h80;
      config_value.pair_cap       = 6'd2;
@@ -943,6 +943,18 @@ index 6051a7c..982f3a1 100644
      return config_value;
    endfunction
  
+diff --git a/tb/slice_pairs_tb.sv b/tb/slice_pairs_tb.sv
+index 6dad80b..7971777 100644
+--- a/tb/slice_pairs_tb.sv
++++ b/tb/slice_pairs_tb.sv
+@@ -75,6 +75,7 @@ module slice_pairs_tb;
+     .config_rank          (RANK_RESET),
+     .config_tile_start    (TILE_START),
+     .config_tile_load     (config_tile_load),
++    .config_credit_floor  (CREDIT_FLOOR_RESET),
+     .config_clear_status  (1'b0),
+     .status_ready         (status_ready),
+     .status_stale_drop    (status_stale_drop),
 diff --git a/tb/slice_unit_tb.sv b/tb/slice_unit_tb.sv
 index 1158b1d..5819a44 100644
 --- a/tb/slice_unit_tb.sv

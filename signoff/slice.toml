@@ -55,16 +55,6 @@ name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # -----------------------------------------------------------------------------
-# Benches
-# -----------------------------------------------------------------------------
-# The slice alone, for the group and end flags of its pair words, which the
-# engine bench cannot see
-[[extra_bench]]
-top      = "slice_pairs_tb"
-files    = ["tb/slice_pairs_tb.sv"]
-plusargs = ["+test=pairs"]
-
-# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]

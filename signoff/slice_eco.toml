@@ -4,6 +4,13 @@
 
 design = "designs/slice_eco.json"
 
+# The slice alone, for the group and end flags of its pair words, which the
+# engine bench cannot see
+[[extra_bench]]
+top      = "slice_pairs_tb"
+files    = ["build/eco/src/tb/slice_pairs_tb.sv"]
+plusargs = ["+test=pairs"]
+
 [files]
 synth = "build/slice/eco/synth/slice.v"
 def   = "build/slice/eco/final/slice.def"
