@@ -68,18 +68,18 @@ pair_switch-eco,wire_length_um,512260
 slice-base,bench_elements_per_cycle,32
 slice-base,bench_lanes,8
 slice-base,bench_latency_cycles,20
-slice-base,cell_area_um2,14709.7
+slice-base,cell_area_um2,14712.9
 slice-base,core_area_um2,38155.3
 slice-base,die_area_um2,39004.4
 slice-base,excepted_endpoints,0
 slice-base,exceptions,2
-slice-base,hold_slack_ns,0.001247
+slice-base,hold_slack_ns,0.003744
 slice-base,period_ns,0.64
-slice-base,power_mw,166.168
-slice-base,setup_slack_ns,0.007539
-slice-base,synth_cells,68037
-slice-base,timed_endpoints,89492
-slice-base,wire_length_um,548644
+slice-base,power_mw,166.508
+slice-base,setup_slack_ns,0.002709
+slice-base,synth_cells,67655
+slice-base,timed_endpoints,89516
+slice-base,wire_length_um,549593
 slice-eco,bench_elements_per_cycle,32
 slice-eco,bench_lanes,8
 slice-eco,bench_latency_cycles,20
