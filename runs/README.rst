@@ -849,6 +849,86 @@ paths and the fixes.
      - 0
      - n/a
      - rtl_repairs
+   * - r1 (beat 0 reservation)
+     - slice
+     - routed
+     - +2.71
+     - 0
+     - +3.74
+     - n/a
+     - 0
+     - n/a
+     - reload_repairs
+   * - r1 (beat 0 reservation)
+     - pair_switch
+     - routed
+     - +18.20
+     - 0
+     - +6.65
+     - n/a
+     - 0
+     - n/a
+     - reload_repairs
+   * - r1 (beat 0 reservation)
+     - engine
+     - closed
+     - -4.14
+     - n/a
+     - -1.77
+     - n/a
+     - 0
+     - n/a
+     - reload_repairs
+   * - r2 (clock moves)
+     - engine
+     - closed
+     - -9.87
+     - n/a
+     - -1.62
+     - n/a
+     - 0
+     - n/a
+     - reload_repairs
+   * - r3 (five rounds)
+     - engine
+     - closed
+     - -0.28
+     - n/a
+     - -1.62
+     - n/a
+     - 0
+     - n/a
+     - reload_repairs
+   * - r4 (clock delay)
+     - engine
+     - closed
+     - +0.66
+     - 0
+     - +3.89
+     - n/a
+     - 0
+     - n/a
+     - reload_repairs
+   * - e1 (beat 0 reservation)
+     - slice ECO
+     - routed
+     - -9.73
+     - -54.38
+     - +3.74
+     - n/a
+     - 0
+     - n/a
+     - reload_repairs
+   * - e1 (beat 0 reservation)
+     - engine ECO
+     - routed
+     - +0.35
+     - 0
+     - +2.87
+     - n/a
+     - 0
+     - n/a
+     - reload_repairs
 
 Runs of the testbench and the reference model:
 

@@ -361,7 +361,8 @@ These were found while the repairs were made and are not covered by a test.
 * A fabric reset that begins after the core has taken its reload but before
   the acknowledge has come back still lets the request follow the
   acknowledge, so the capture loop of Section 1 can return. A command acts
-  then only if a CONTROL write was in flight when the core reset hit.
+  then only if a CONTROL write was in flight when the core reset hit. This
+  was mended later, with a test (runs/reload_repairs.rst, Section 1).
 * The bench's AHB-Lite master makes one transfer at a time, so the kept
   tile_start_load test writes back to back rather than with TILE_START's
   address phase inside CONTROL's held data phase. Both reach the same RTL

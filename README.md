@@ -20,30 +20,40 @@ a scripted ECO on the routed base.
 
 ## Status
 
-The current main repairs five RTL faults of release 1.0 (commit a8c7c52,
-tag v1.0): the credit reservation of the sparsify pipeline, a kept
-tile_start_load, PEERn_TILE after a core reset, a fabric reset during a held
-write, and the input port readies at a core reset. It also bounds the held
-configuration vector to 320 ps into the core. Both revisions were laid out
-again from the repaired RTL (runs/rtl_repairs.rst). The partitions' timing
-views now come from OpenROAD, the timer that sign-off uses, because the
-layout program's slice view gave a minimum period that sign-off's own slice
-timing does not bear out; the top was laid out again on them (Section 6 of
-that record). Whole sign-off runs gave SIGNOFF PASS for slice, slice ECO,
-pair_switch and pair_switch ECO. The top's whole run passed every check but
-one: port register clock skew, 36.31 ps at SS against 32 ps (open, listed in
-signoff/pending); its drc and lvs passed. The top ECO's whole run had passed
-22 checks, frozen and slack among them, and had no verdict when the record
-was written. So the design is not signed off at this commit. Release 1.0 keeps its sign-off of all six configurations
-(runs/release.rst), on RTL that has the five faults and with the earlier
-views.
+The current main mends two more RTL faults, in both revisions: a fabric
+reset that began during the reload after a core reset made the core take the
+held vector again and again with its command, and a held beat 0 reserved
+credits for every lane it selected rather than for the pairs that the pair
+cap keeps (runs/reload_repairs.rst). The five repairs before them and the
+crossing bound are described in runs/rtl_repairs.rst. Every level was laid
+out again from the mended RTL; the top's closing stage now also moves or
+delays the clock of a register end that no data-side change can mend, and
+the fourth north clock tap, which clocks only slice 3's dense registers, is
+set less early to bring them within the port skew limit.
 
-Open: the port skew item above and a verdict for the top ECO; the core-clock insertion (669.1 ps at SS
-against 645 ps in the release build, after five attempts) and flat setup at
-SS in functional mode (-2.43 ps at a host data input in the release build),
-neither measured again on the new layouts. Each open item stands in
-signoff/pending, and the runs behind them in runs/closure.rst,
-runs/release.rst and runs/rtl_repairs.rst.
+Sign-off on this layout: SIGNOFF PASS for pair_switch in a whole run. The
+slice's whole run passed every check but mutants (24 of 30 caught); after
+new tests answered the survivors, its mutant check passed (90 %) in a run of
+the source checks and mutants alone. The top's and the top ECO's whole runs
+passed every check they reported (24 and 21, slack among them: setup +0.7
+and +0.3 ps at SS, hold +3.9 and +2.9 ps at FF), but were stopped without a verdict,
+since their drc would have needed some three more hours. The port skew item of signoff/pending (36.31 ps on the
+layout before) is therefore not decided here; its row stays. Whole runs of
+the slice ECO and the pair_switch ECO were not finished on this layout.
+
+The slice ECO misses setup by 9.73 ps (OpenROAD's routed report) on the
+credit floor path, where the ECO's floor term enters the middle of the
+advance cone; it stands in signoff/pending with its cause and the two
+attempts made. So the design is not signed off at this commit. Release 1.0
+keeps its sign-off of all six configurations (runs/release.rst), on RTL that
+has the faults mended since.
+
+Open besides: the core-clock insertion (669.1 ps at SS against 645 ps in the
+release build, after five attempts) and flat setup at SS in functional mode
+(-2.43 ps at a host data input in the release build), neither measured again
+on the new layouts. Each open item stands in signoff/pending, and the runs
+behind them in runs/closure.rst, runs/release.rst, runs/rtl_repairs.rst and
+runs/reload_repairs.rst.
 
 ## Targets and measured results
 
@@ -60,15 +70,15 @@ of commit 75a191e in every figure below.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 640 ps, met | repaired RTL: sign-off slice +7.54 ps, slice ECO +7.55 ps, pair_switch +18.2 ps, engine +1.2 ps (top with the OpenROAD views); routed report of the ECO top +1.70 ps. Release 1.0: sign-off slice +20.1, pair_switch +18.2, engine +2.85 ps, ECO +10.1, +18.2, +3.83 ps | runs/rtl_repairs.rst; release build |
-| Hold at FF | met | repaired RTL: sign-off slice +1.25 ps, slice ECO +1.25 ps, pair_switch +6.65 ps, engine +3.0 ps; routed report of the ECO top +2.19 ps. Release 1.0: sign-off +3.8, +6.7, +3.70 ps, ECO +3.3, +6.7, +3.88 ps | runs/rtl_repairs.rst; release build |
+| Core clock, setup at SS | 640 ps, met | this layout, routed reports: slice +2.71 ps, pair_switch +18.20 ps, engine +0.66 ps, slice ECO -9.73 ps (open, listed), engine ECO +0.35 ps; sign-off pair_switch +18.2 ps; sign-off slice +2.71 ps, engine +0.7 ps, engine ECO +0.3 ps (slack checks of runs without a verdict). Repaired RTL of runs/rtl_repairs.rst: sign-off slice +7.54, engine +1.2 ps. Release 1.0: sign-off slice +20.1, pair_switch +18.2, engine +2.85 ps, ECO +10.1, +18.2, +3.83 ps | runs/reload_repairs.rst; release build |
+| Hold at FF | met | this layout, routed reports: slice +3.74 ps, pair_switch +6.65 ps, engine +3.89 ps, slice ECO +3.74 ps, engine ECO +2.87 ps; sign-off pair_switch +6.65 ps; sign-off slice +3.74 ps, engine +3.9 ps, engine ECO +2.9 ps (same runs). Release 1.0: sign-off +3.8, +6.7, +3.70 ps, ECO +3.3, +6.7, +3.88 ps | runs/reload_repairs.rst; release build |
 | Flat timing across the hierarchy | met at SS and FF, both modes | functional mode in OpenSTA: setup at SS -2.43 ps at a host data input (open, listed; ECO -3.48 ps), met at FF; hold +13.95 ps at SS, +3.80 ps at FF; shift mode met (hold +3.76 ps at FF) | make flat-timing in make signoff, release build |
 | Core-clock insertion from the clk pin | at most 645 ps | 669.1 ps at SS (open; ECO 670.8 ps) | make clock-tree-check in make signoff, release build |
 | Skew across the hierarchy, within a partition | 120 ps, 60 ps | 80.9 ps across at SS, 70.5 ps at FF; slices 26.2 ps, pair switch 58.0 ps at SS; port registers 28.7 ps from the flat mean against 30 ps | make clock-tree-check in make signoff, release build |
 | Static IR drop | 1 % in a partition, 2 % at the top | engine, fed by one VDD and one VSS bump every 40 um over the whole block (bump plan, integration notes Section 1): 1.76 % (VDD) and 1.53 % (VSS) on the top with the OpenROAD views (repaired RTL), 1.77 % and 1.53 % in the release build; slice 0.49 % and 0.50 % at 166.2 mW (repaired RTL), pair_switch 0.81 % and 0.79 % | sign-off ir, runs/rtl_repairs.rst and release build |
-| Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) in the workload, and in a burst of pairs with every lane selected and PAIR_CAP 63 | engine_tb +test=workload and +test=stalls,pair_burst, bench check of af1fbc5 |
+| Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) in the workload, and in a burst of pairs with every lane selected and PAIR_CAP 63 | engine_tb +test=workload and +test=stalls,pair_burst,held_beat, bench check on the RTL of commit 5f919a2 (16 of 16 items, both revisions) |
 | LANES | 4 to 8 | 8 | are_pkg.sv |
-| Latency, ingress to egress | at most 20 cycles | 20 cycles | engine_tb +test=latency, bench check of c5de90b |
+| Latency, ingress to egress | at most 20 cycles | 20 cycles | engine_tb +test=latency, bench check on the RTL of commit 5f919a2 |
 | Merge trace against the model | equal cycle for cycle | 7 of 7 trace cases equal | merge_unit_tb |
 | Size | about 320,000 cells, 80 macros | 332,179 synthesized cells, 80 macros | runs/trial_synthesis.rst |
 | Starting utilization | slice 62 %, pair switch 56 % | 62.9 % and 56.2 % at the floorplan | make targets-utilization, release build |
@@ -76,19 +86,19 @@ of commit 75a191e in every figure below.
 | Top aspect ratio | 1.2 : 1 | 510.12 x 425.1 um (1.2 : 1) | flow/engine/config.mk |
 | SLVT share | at most 25 % at every level | slice 17.3 %, pair_switch 12.0 %, engine 12.3 %, whole hierarchy 15.9 % | make targets-slvt, release build |
 | Coverage | 90 % of lines and branches | engine 99.72 % and 99.27 %, slice 99.77 % and 99.70 %, pair_switch 100 % | coverage check, CI rehearsal of b6fce0b |
-| Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | slice 86.7 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, CI rehearsal of b6fce0b |
-| ECO revision on RTL: bench, throughput, latency | as the base | 16 of 16 bench items at the top, 15 of 15 at each partition; 32.0 elements per cycle at floor 7; 20 cycles | bench check with -D variant=eco, a6171b7 |
+| Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | this RTL: slice 90 % and 90 % by the engine bench alone (partial run of 2997af5, with the slice's pair word bench beside it); pair_switch passed in its whole run. CI rehearsal of b6fce0b: slice 86.7 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, runs/reload_repairs.rst Section 5 |
+| ECO revision on RTL: bench, throughput, latency | as the base | 16 of 16 bench items at the top on the RTL of commit 5f919a2 (ECO patch of c8e2a87); 32.0 elements per cycle; 20 cycles | bench check with -D variant=eco |
 | ECO revision: coverage and mutants | as the base | engine 99.8 % and 99.4 %, mutants 96.7 % and 90 %; slice and pair_switch as the base | -D variant=eco, a6171b7 |
-| ECO size | at most 300 cells added or moved per level | repaired RTL: slice 28, pair_switch 0 (unchanged), engine 115 (make eco-cells; sign-off counts 31 in the slice). Release 1.0: 55, 0 and 123 | runs/rtl_repairs.rst; release build |
-| ECO timing through the change | met | repaired RTL: slice +8.13 ps setup, +15.39 ps hold; engine +35.04 ps setup, +5.07 ps hold | make eco-change, runs/rtl_repairs.rst |
-| Equivalence with the RTL | proved | repaired RTL, top with the OpenROAD views: make equivalence and make equivalence-eco proved the routed netlists of both revisions at all three levels equal to their RTL (EQUIVALENT); sign-off's equiv and rtl checks passed in the whole runs of slice, slice ECO, pair_switch, pair_switch ECO and the top. Release 1.0: all six runs | make equivalence, make equivalence-eco, sign-off; release build |
-| Scan shift and four-state runs | every chain shifts, no unknown control output | passed at all three levels of the base revision on the repaired RTL with the OpenROAD views (make scan-shift four-state); both revisions in the release build | runs/rtl_repairs.rst; make signoff, release build |
-| Sign-off | SIGNOFF PASS at every level, both revisions | repaired RTL: SIGNOFF PASS for slice, slice ECO, pair_switch and pair_switch ECO; the top failed port skew alone (36.31 ps against 32 ps, open); the top ECO's run has no verdict (22 checks passed). Release 1.0: SIGNOFF PASS at all three levels of both revisions in one make signoff | runs/rtl_repairs.rst; make signoff at a8c7c52 (runs/release.rst) |
+| ECO size | at most 300 cells added or moved per level | this layout: slice 50, pair_switch 0 (unchanged), engine 126 (make eco-cells). Release 1.0: 55, 0 and 123 | runs/reload_repairs.rst; release build |
+| ECO timing through the change | met | this layout: slice -12.55 ps setup (open, listed), +14.36 ps hold; engine +58.61 ps setup, +11.75 ps hold | make eco-change, runs/reload_repairs.rst |
+| Equivalence with the RTL | proved | this layout: sign-off's equiv and rtl checks passed in the runs of slice, pair_switch, the top and the top ECO (rtl for the ECO top as well); make equivalence and make equivalence-eco were not run by hand on it (CI runs them). Release 1.0: all six runs | sign-off, runs/reload_repairs.rst; release build |
+| Scan shift and four-state runs | every chain shifts, no unknown control output | not run by hand on this layout (CI runs them); passed at all three levels on the layout of runs/rtl_repairs.rst and in both revisions of the release build | runs/rtl_repairs.rst; make signoff, release build |
+| Sign-off | SIGNOFF PASS at every level, both revisions | this layout: SIGNOFF PASS for pair_switch; slice failed mutants alone, then passed them in a partial run with the new tests; top and top ECO without a verdict (24 and 21 checks passed); slice ECO open on setup (-9.73 ps, listed); slice ECO and pair_switch ECO not run. Release 1.0: SIGNOFF PASS at all three levels of both revisions in one make signoff | runs/reload_repairs.rst Section 5; make signoff at a8c7c52 (runs/release.rst) |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). Four
 changes followed from the top's sign-off runs and its layouts (commits
-5c0b0a9, 3aaaa07, 8e3187e and c5de90b, runs/closure.rst), and five repairs
-after release 1.0 (runs/rtl_repairs.rst). The closing stage's clock edits of
+5c0b0a9, 3aaaa07, 8e3187e and c5de90b, runs/closure.rst), and seven repairs
+after release 1.0 (runs/rtl_repairs.rst, runs/reload_repairs.rst). The closing stage's clock edits of
 release 1.0 stand in flow/closure/release_clock_edits.tcl, outside the flow;
 they ran at commit a8c7c52.
 
