@@ -294,8 +294,10 @@ without the tops.
        window to make room for the clocks run below
    * - engine (clocks)
      - 9bb884d
-     - started after the whole runs were stopped, for the port skew item;
-       no result when this record was written
+     - clocks alone, OPEN: 15 of 16 items passed; port skew at SS 37.78 ps
+       against 32 ps at one register, "u_dense_assembly.read_copy_q[0]
+       $_DFFE_PP_/CLK at 0.6229, mean 0.5851; 1 of 4135 port registers
+       over" (the copy whose clock the closing stage of r4 delayed)
 
 The survivors of the first slice run were answered with tests, and none of
 the RTL or the draw was changed. merge_floor (engine bench) pauses one stream
@@ -339,8 +341,12 @@ filter (a stored word always means a full prefetch register).
   than before; the testbench's reset runs pass, and no rule of the interface
   names that time.
 * The closing stage's clock moves and delays are judged with setup at the
-  output ports left out, against a bound of 25 ps; sign-off's slack check of
-  the top passed with them (Section 5).
+  output ports left out, against a bound of 25 ps, and not against the port
+  register mean. read_copy_q[0] drives the dense output mux, so it is a port
+  register, and the delay in front of its clock put it 37.78 ps after the
+  mean at SS, against 32 ps, while the slice 3 registers that failed before
+  are now within the limit (Section 5). Sign-off's slack check of the top
+  passed with the moves and delays.
 * The bench runs of the slice's list took about 35 to 40 s in the simulator
   on a loaded machine, at the edge of sign-off's 40 s for all runs together;
   sign-off's bench check passed them.

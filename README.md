@@ -37,8 +37,11 @@ new tests answered the survivors, its mutant check passed (90 %) in a run of
 the source checks and mutants alone. The top's and the top ECO's whole runs
 passed every check they reported (24 and 21, slack among them: setup +0.7
 and +0.3 ps at SS, hold +3.9 and +2.9 ps at FF), but were stopped without a verdict,
-since their drc would have needed some three more hours. The port skew item of signoff/pending (36.31 ps on the
-layout before) is therefore not decided here; its row stays. Whole runs of
+since their drc would have needed some three more hours. The clocks check, run alone, passed 15 of 16 items:
+port register skew at SS is 37.78 ps against 32 ps at one register,
+read_copy_q[0], whose clock the closing stage delayed to mend its setup;
+slice 3's dense registers, 257 of which were over on the layout before, are
+within the limit (open, listed). Whole runs of
 the slice ECO and the pair_switch ECO were not finished on this layout.
 
 The slice ECO misses setup by 9.73 ps (OpenROAD's routed report) on the
@@ -74,7 +77,7 @@ of commit 75a191e in every figure below.
 | Hold at FF | met | this layout, routed reports: slice +3.74 ps, pair_switch +6.65 ps, engine +3.89 ps, slice ECO +3.74 ps, engine ECO +2.87 ps; sign-off pair_switch +6.65 ps; sign-off slice +3.74 ps, engine +3.9 ps, engine ECO +2.9 ps (same runs). Release 1.0: sign-off +3.8, +6.7, +3.70 ps, ECO +3.3, +6.7, +3.88 ps | runs/reload_repairs.rst; release build |
 | Flat timing across the hierarchy | met at SS and FF, both modes | functional mode in OpenSTA: setup at SS -2.43 ps at a host data input (open, listed; ECO -3.48 ps), met at FF; hold +13.95 ps at SS, +3.80 ps at FF; shift mode met (hold +3.76 ps at FF) | make flat-timing in make signoff, release build |
 | Core-clock insertion from the clk pin | at most 645 ps | 669.1 ps at SS (open; ECO 670.8 ps) | make clock-tree-check in make signoff, release build |
-| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 80.9 ps across at SS, 70.5 ps at FF; slices 26.2 ps, pair switch 58.0 ps at SS; port registers 28.7 ps from the flat mean against 30 ps | make clock-tree-check in make signoff, release build |
+| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 80.9 ps across at SS, 70.5 ps at FF; slices 26.2 ps, pair switch 58.0 ps at SS; port registers 28.7 ps from the flat mean against 30 ps. This layout: sign-off's port register skew 37.78 ps at SS against 32 ps at one register (open, listed), pair switch 30.1 ps of its 60 | make clock-tree-check in make signoff, release build; sign-off clocks, runs/reload_repairs.rst |
 | Static IR drop | 1 % in a partition, 2 % at the top | engine, fed by one VDD and one VSS bump every 40 um over the whole block (bump plan, integration notes Section 1): 1.76 % (VDD) and 1.53 % (VSS) on the top with the OpenROAD views (repaired RTL), 1.77 % and 1.53 % in the release build; slice 0.49 % and 0.50 % at 166.2 mW (repaired RTL), pair_switch 0.81 % and 0.79 % | sign-off ir, runs/rtl_repairs.rst and release build |
 | Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) in the workload, and in a burst of pairs with every lane selected and PAIR_CAP 63 | engine_tb +test=workload and +test=stalls,pair_burst,held_beat, bench check on the RTL of commit 5f919a2 (16 of 16 items, both revisions) |
 | LANES | 4 to 8 | 8 | are_pkg.sv |
