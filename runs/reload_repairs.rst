@@ -279,6 +279,16 @@ without the tops.
        by the engine bench alone, after merge_floor and the slice's pair
        word bench (one survivor left, sparsify_path.sv:447, which can only
        reach a stall with stage 6 empty)
+   * - slice
+     - 9bb884d
+     - SIGNOFF PASS, 28 passed, with the new benches: setup +2.71 ps, hold
+       +3.74 ps, 166.5 mW, IR 0.50 %; mutants passed (83.3 % of all by the
+       engine bench alone, which binds at a release, with the pair word
+       bench beside it)
+   * - pair_switch-eco
+     - 9bb884d
+     - SIGNOFF PASS, 29 passed: 0 ECO cells, setup +18.2 ps, hold +6.65 ps,
+       174.5 mW, IR 0.81 %
    * - engine
      - 2997af5
      - no verdict: 24 checks passed (crossings with the new synchronizer,
@@ -321,9 +331,8 @@ filter (a stored word always means a full prefetch register).
   have needed some three more hours, more than the session had left, so
   both runs were stopped and the cores given to the clocks run and the
   partition runs.
-* Whole sign-off runs of the slice (after the new benches), the slice ECO
-  and the pair switch ECO on these layouts: beside two top runs the machine
-  had no memory for them.
+* A whole sign-off run of the slice ECO on these layouts: the kernel
+  stopped it for memory beside the clocks run and two partition runs.
 * The slice ECO's setup on the credit floor path (Section 4).
 * Flat timing and the clock tree check (make flat-timing, make
   clock-tree-check), scan shift and four-state runs, make equivalence and

@@ -31,18 +31,17 @@ delays the clock of a register end that no data-side change can mend, and
 the fourth north clock tap, which clocks only slice 3's dense registers, is
 set less early to bring them within the port skew limit.
 
-Sign-off on this layout: SIGNOFF PASS for pair_switch in a whole run. The
-slice's whole run passed every check but mutants (24 of 30 caught); after
-new tests answered the survivors, its mutant check passed (90 %) in a run of
-the source checks and mutants alone. The top's and the top ECO's whole runs
+Sign-off on this layout: SIGNOFF PASS for slice, pair_switch and
+pair_switch ECO in whole runs (the slice's after new tests answered the
+survivors of its first run's mutant check). The top's and the top ECO's whole runs
 passed every check they reported (24 and 21, slack among them: setup +0.7
 and +0.3 ps at SS, hold +3.9 and +2.9 ps at FF), but were stopped without a verdict,
 since their drc would have needed some three more hours. The clocks check, run alone, passed 15 of 16 items:
 port register skew at SS is 37.78 ps against 32 ps at one register,
 read_copy_q[0], whose clock the closing stage delayed to mend its setup;
 slice 3's dense registers, 257 of which were over on the layout before, are
-within the limit (open, listed). Whole runs of
-the slice ECO and the pair_switch ECO were not finished on this layout.
+within the limit (open, listed). A whole run of
+the slice ECO was not finished on this layout.
 
 The slice ECO misses setup by 9.73 ps (OpenROAD's routed report) on the
 credit floor path, where the ECO's floor term enters the middle of the
@@ -96,7 +95,7 @@ of commit 75a191e in every figure below.
 | ECO timing through the change | met | this layout: slice -12.55 ps setup (open, listed), +14.36 ps hold; engine +58.61 ps setup, +11.75 ps hold | make eco-change, runs/reload_repairs.rst |
 | Equivalence with the RTL | proved | this layout: sign-off's equiv and rtl checks passed in the runs of slice, pair_switch, the top and the top ECO (rtl for the ECO top as well); make equivalence and make equivalence-eco were not run by hand on it (CI runs them). Release 1.0: all six runs | sign-off, runs/reload_repairs.rst; release build |
 | Scan shift and four-state runs | every chain shifts, no unknown control output | not run by hand on this layout (CI runs them); passed at all three levels on the layout of runs/rtl_repairs.rst and in both revisions of the release build | runs/rtl_repairs.rst; make signoff, release build |
-| Sign-off | SIGNOFF PASS at every level, both revisions | this layout: SIGNOFF PASS for pair_switch; slice failed mutants alone, then passed them in a partial run with the new tests; top and top ECO without a verdict (24 and 21 checks passed); slice ECO open on setup (-9.73 ps, listed); slice ECO and pair_switch ECO not run. Release 1.0: SIGNOFF PASS at all three levels of both revisions in one make signoff | runs/reload_repairs.rst Section 5; make signoff at a8c7c52 (runs/release.rst) |
+| Sign-off | SIGNOFF PASS at every level, both revisions | this layout: SIGNOFF PASS for slice (with the new tests; its first run failed mutants alone), pair_switch and pair_switch ECO; top and top ECO without a verdict (24 and 21 checks passed); slice ECO open on setup (-9.73 ps, listed), its whole run not finished. Release 1.0: SIGNOFF PASS at all three levels of both revisions in one make signoff | runs/reload_repairs.rst Section 5; make signoff at a8c7c52 (runs/release.rst) |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). Four
 changes followed from the top's sign-off runs and its layouts (commits
