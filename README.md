@@ -88,7 +88,7 @@ of commit 75a191e in every figure below.
 | Top aspect ratio | 1.2 : 1 | 510.12 x 425.1 um (1.2 : 1) | flow/engine/config.mk |
 | SLVT share | at most 25 % at every level | slice 17.3 %, pair_switch 12.0 %, engine 12.3 %, whole hierarchy 15.9 % | make targets-slvt, release build |
 | Coverage | 90 % of lines and branches | engine 99.72 % and 99.27 %, slice 99.77 % and 99.70 %, pair_switch 100 % | coverage check, CI rehearsal of b6fce0b |
-| Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | this RTL: slice 90 % and 90 % by the engine bench alone (partial run of 2997af5, with the slice's pair word bench beside it); pair_switch passed in its whole run. CI rehearsal of b6fce0b: slice 86.7 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, runs/reload_repairs.rst Section 5 |
+| Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | this layout: the mutant check passed in the whole runs of slice (83.3 % of all by the engine bench alone, which binds at a release, with the slice's pair word bench beside it), pair_switch and pair_switch ECO. CI rehearsal of b6fce0b: slice 86.7 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, runs/reload_repairs.rst Section 5 |
 | ECO revision on RTL: bench, throughput, latency | as the base | 16 of 16 bench items at the top on the RTL of commit 5f919a2 (ECO patch of c8e2a87); 32.0 elements per cycle; 20 cycles | bench check with -D variant=eco |
 | ECO revision: coverage and mutants | as the base | engine 99.8 % and 99.4 %, mutants 96.7 % and 90 %; slice and pair_switch as the base | -D variant=eco, a6171b7 |
 | ECO size | at most 300 cells added or moved per level | this layout: slice 50, pair_switch 0 (unchanged), engine 126 (make eco-cells). Release 1.0: 55, 0 and 123 | runs/reload_repairs.rst; release build |
