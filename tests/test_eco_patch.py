@@ -14,9 +14,9 @@ LIBERTY = ["asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "asap7sc7p5t_SIMPLE_LVT_SS_
            "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"]
 
 
-def patch(netlist, out):
-    command = [sys.executable, SCRIPT, "--dump", os.path.join(CASES, "base_dump.txt"),
-               "--netlist", os.path.join(CASES, netlist), "--top", "tiny",
+def patch(netlist, out, cases=CASES):
+    command = [sys.executable, SCRIPT, "--dump", os.path.join(cases, "base_dump.txt"),
+               "--netlist", os.path.join(cases, netlist), "--top", "tiny",
                "--liberty", *[os.path.join(LIBRARY, name) for name in LIBERTY],
                "--spares", "spare_*", "--hold", "scan_en=0", "--out", str(out)]
     return subprocess.run(command, capture_output=True, text=True, check=False)
@@ -33,6 +33,34 @@ def test_new_term_takes_a_spare(tmp_path):
     assert "eco::connect {eco_cell_1} B {c}" in text
     assert "eco::connect {r1$_DFF_P_} D {eco_net_2}" in text
     assert "r2$_DFF_P_" not in text
+
+
+# An OR term on a net whose driver has a twin with one more OR input goes
+# into the driver, so that the old path keeps one gate
+MERGE = os.path.join(ROOT, "tests", "cases", "eco_patch_merge")
+
+
+def test_or_term_goes_into_its_driver(tmp_path):
+    out = tmp_path / "patch.tcl"
+    result = patch("eco.v", out, MERGE)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "OR terms taken into their net's driver: 1\n  n1 from u1, now OR3x2_ASAP7_75t_L with the term on C" \
+        in result.stdout
+    text = out.read_text()
+    assert "eco::remaster {u1} OR3x2_ASAP7_75t_L\neco::connect {u1} C {eco_net_2}" in text
+    assert "eco::connect {eco_cell_1} A {c}" in text and "eco::connect {eco_cell_1} B {d}" in text
+    assert "eco_gate" not in text and "r1$_DFF_P_" not in text and "r3$_DFF_P_" not in text
+
+
+def test_term_that_reads_the_old_net_keeps_its_gate(tmp_path):
+    out = tmp_path / "patch.tcl"
+    result = patch("eco_reads_old.v", out, MERGE)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "OR terms taken into their net's driver: 0" in result.stdout
+    text = out.read_text()
+    assert "remaster" not in text
+    assert "eco::connect {r1$_DFF_P_} D {eco_net_4}" in text
+    assert "eco::connect {r3$_DFF_P_} D {eco_net_4}" in text
 
 
 def test_lost_register_fails(tmp_path):

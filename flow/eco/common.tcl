@@ -196,6 +196,41 @@ proc eco::connect_port {name net_name} {
   touch $net
 }
 
+# A base gate takes a master with one more input, at its own place and
+# under its own name, and its pins keep their nets
+proc eco::remaster {name master} {
+  variable new_cells
+  set block [ord::get_db_block]
+  set inst [find_inst $name]
+  set lib_master [[ord::get_db] findMaster $master]
+  if {$lib_master eq "NULL"} {
+    utl::error FLW 976 "no master $master for $name"
+  }
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] $net
+      touch $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $lib_master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 977 "$master has no pin $pin of $name"
+    }
+    $iterm connect $net
+  }
+  lappend new_cells $name
+}
+
 proc eco::remove {name} {
   set inst [find_inst $name]
   foreach iterm [$inst getITerms] {

@@ -861,12 +861,71 @@ class Patch:
             instance, pin, _ = where
             target = self.base.design.location.get(instance) if instance else None
             self.rewire.append((instance, pin, self.need(eco_net, target)))
+        self.absorb_gates()
         self.place()
         self.use_spares()
         self.choose_clocks()
         self.retarget()
         self.stitch()
         self.sweep()
+
+    # An OR term whose net's driver has a twin with one more OR input goes
+    # into that driver, so that the old path keeps one gate in place of two:
+    # the slice's credit floor term put an OR2 of about 25 ps on a path that
+    # the base met by under 3 ps
+    MERGES = {"AO22": ("AO221x2", "C"), "AO21": ("AO211x2", "C"),
+              "OR2": ("OR3x2", "C"), "OR3": ("OR4x2", "D")}
+
+    def merged_master(self, master, output):
+        match = re.match(r"(AO22|AO21|OR2|OR3)x[0-9a-z]+_(ASAP7_75t_[A-Z]+)$", master)
+        if not match:
+            return None
+        stem, pin = self.MERGES[match.group(1)]
+        twin = f"{stem}_{match.group(2)}"
+        old, new = self.library.get(master), self.library.get(twin)
+        if old is None or new is None or old.kind != "logic" or new.kind != "logic" \
+                or output not in old.functions or output not in new.functions \
+                or sorted(new.inputs) != sorted(old.inputs + [pin]):
+            return None
+        # The twin is the old function with the new input ORed in
+        for row in range(1 << len(old.inputs)):
+            values = {name: (row >> index) & 1 for index, name in enumerate(old.inputs)}
+            before = old.evaluate[output](**values) & 1
+            if new.evaluate[output](**values, **{pin: 0}) & 1 != before \
+                    or new.evaluate[output](**values, **{pin: 1}) & 1 != 1:
+                return None
+        return twin, pin
+
+    def absorb_gates(self):
+        design = self.base.design
+        self.remasters = []
+        for instance, (master, pins, kind, *_rest) in list(self.cells.items()):
+            if kind != "gating" or master != self.options.or_gate:
+                continue
+            net, term, replacement = pins["A"], pins["B"], pins["Y"]
+            driver = design.driver.get(net)
+            if driver is None or driver[0] == "" or driver[0] in self.spare_cells():
+                continue
+            merge = self.merged_master(design.cells[driver[0]], driver[1])
+            if merge is None:
+                continue
+            # Every old load moves to the new function, and nothing new reads
+            # the old one, so the net itself can carry the new function
+            moved = {(where, pin) for where, pin, rewired in self.rewire if rewired == replacement}
+            readers = [other for other, (_, other_pins, *_r) in self.cells.items()
+                       if other != instance and net in other_pins.values()]
+            if set(design.loads.get(net, [])) - moved or readers \
+                    or any(rewired == net for _, _, rewired in self.rewire):
+                continue
+            del self.cells[instance]
+            self.rewire = [item for item in self.rewire if item[2] != replacement]
+            for _, other_pins, *_r in self.cells.values():
+                for pin, other_net in other_pins.items():
+                    if other_net == replacement:
+                        other_pins[pin] = net
+            self.new_nets.remove(replacement)
+            self.excluded.add(net)
+            self.remasters.append((driver[0], merge[0], merge[1], term, net))
 
     # -------------------------------------------------------------------------
     # Placement, spares, clocks, scan
@@ -1162,6 +1221,9 @@ class Patch:
                 lines.append(f"eco::cell {{{instance}}} {master} {x} {y}")
             for pin, net in sorted(pins.items()):
                 lines.append(f"eco::connect {{{instance}}} {pin} {{{net}}}")
+        for instance, master, pin, term, _ in self.remasters:
+            lines.append(f"eco::remaster {{{instance}}} {master}")
+            lines.append(f"eco::connect {{{instance}}} {pin} {{{term}}}")
         for instance, pin, net in self.rewire:
             if instance == "":
                 lines.append(f"eco::connect_port {{{pin}}} {{{net}}}")
@@ -1183,6 +1245,9 @@ class Patch:
             *[f"  {net} for {len(covered)} endpoints, "
               f"{'replaced' if gating is None else ('inverted ' if gating[1] else '') + gating[0] + ' term'}"
               for net, gating, _, covered, _ in self.rectified],
+            f"OR terms taken into their net's driver: {len(self.remasters)}",
+            *[f"  {net} from {instance}, now {master} with the term on {pin}"
+              for instance, master, pin, _, net in self.remasters],
             f"endpoints new: {len(self.new_endpoints)}",
             *[f"  {key[0]} {' '.join(key[1:])}" for key in self.new_endpoints],
             f"new ports: {len(self.ports)}",
