@@ -538,6 +538,40 @@ proc closure::flavour_steps {pin margin {cells buffers}} {
   return [list $margin $swaps]
 }
 
+# A setup-bound register end whose path has nothing left to give takes a
+# faster flavour of its own scan flop (smaller setup time and clock to
+# output), kept only where every path that it launches still meets its
+# margins. The flavours share one outline, so the wires stay as routed.
+proc closure::register_flavour {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+    return {}
+  }
+  set now [[$inst getMaster] getName]
+  if {![regexp {^(SDFHx[0-9]+_ASAP7_75t_)(R|L)$} $now -> stem vt]} {
+    return {}
+  }
+  set clock_pin [get_pins "[get_full_name [get_cells -of_objects $pin]]/CLK"]
+  set before [lindex [closure::end_margin $pin] 0]
+  set best {}
+  set best_margin $before
+  foreach next [lrange {R L SL} [expr {[lsearch {R L SL} $vt] + 1}] end] {
+    closure::swap $inst $stem$next
+    set trial [expr {min([lindex [closure::end_margin $pin] 0], [closure::launch_margin $clock_pin])}]
+    closure::swap $inst $now
+    if {$trial > $best_margin + 0.05} {
+      set best $stem$next
+      set best_margin $trial
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  closure::swap $inst $best
+  puts [format "closure: register %s from %s to %s, margin %.2f to %.2f ps" [$inst getName] $now $best $before $best_margin]
+  return [list [$inst getName]]
+}
+
 proc closure::undo_swaps {swaps} {
   foreach item [lreverse $swaps] {
     closure::swap {*}$item
@@ -623,6 +657,11 @@ proc closure::windows {label} {
         lappend changed [[lindex $item 0] getName]
       }
     }
+    lassign [closure::end_margin $pin] margin setup hold
+    if {$margin < 0 && $setup - $setup_margin < $hold - $hold_margin && ![get_property $pin is_port]} {
+      lappend changed {*}[closure::register_flavour $pin]
+      lassign [closure::end_margin $pin] margin
+    }
     if {$margin < 0} {
       lappend open [list $name $margin $pin]
     }
@@ -661,6 +700,92 @@ namespace eval closure {
   variable move_radius 20.0
   variable max_shift   25.0
   variable max_leaf    32
+}
+
+# A port register's clock is held near the mean of all port registers: the
+# port budgets count from that mean, and sign-off bounds each port register's
+# distance from it (32 ps at SS). A clock delay of 37 ps on one dense read
+# pointer copy broke that bound (runs/reload_repairs.rst Section 5), so a move
+# or a delay of a port register's clock is kept only within port_bound ps of
+# the mean. Arrivals here are the late ones at SS, derated by 1.05, so the
+# bound stands about 5 ps inside sign-off's.
+namespace eval closure {
+  variable port_registers {}
+  variable port_mean      0.0
+  variable port_bound     28.0
+}
+
+proc closure::port_inputs {} {
+  get_ports {host_tvalid host_tlast host_tdata* dense_tready peer*_tvalid peer*_tlast peer*_tdata* egress_tready}
+}
+
+proc closure::port_outputs {} {
+  get_ports {host_tready dense_tvalid dense_tlast dense_tdata* peer*_tready egress_tvalid egress_tlast egress_tdata*}
+}
+
+# Top registers that a data port reaches, or that reach one, as the clock
+# tree check and sign-off's clocks check count them
+proc closure::find_port_registers {} {
+  variable port_registers
+  set port_registers {}
+  foreach pin [concat [get_fanout -from [closure::port_inputs] -endpoints_only] \
+                      [get_fanin -to [closure::port_outputs] -startpoints_only]] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set clock_pin [get_pins -quiet "[string map {\\ \\\\} $name]/CLK"]
+    if {[llength $clock_pin] == 1} {
+      dict set port_registers $name $clock_pin
+    }
+  }
+}
+
+proc closure::port_arrival {name} {
+  variable port_registers
+  get_property [dict get $port_registers $name] arrival_max_rise
+}
+
+# Mean and widest distance from it of the port registers' clock arrivals
+proc closure::port_skew {label} {
+  variable port_registers
+  variable port_mean
+  set sum 0.0
+  set arrivals {}
+  dict for {name clock_pin} $port_registers {
+    set arrival [get_property $clock_pin arrival_max_rise]
+    lappend arrivals $arrival $name
+    set sum [expr {$sum + $arrival}]
+  }
+  set count [expr {[llength $arrivals] / 2}]
+  if {!$count} {
+    utl::error FLW 978 "no port register found"
+  }
+  set port_mean [expr {$sum / $count}]
+  set widest 0.0
+  set where ""
+  foreach {arrival name} $arrivals {
+    if {abs($arrival - $port_mean) > $widest} {
+      set widest [expr {abs($arrival - $port_mean)}]
+      set where $name
+    }
+  }
+  puts [format "closure: %s port registers %d, mean clock arrival %.2f ps, widest distance %.2f ps at %s" \
+    $label $count $port_mean $widest $where]
+  return $widest
+}
+
+# Whether a register's clock, as connected now, stands within the bound;
+# the database escapes the brackets in a name that the timer gives plain
+proc closure::port_clock_ok {name} {
+  variable port_registers
+  variable port_mean
+  variable port_bound
+  set name [string map {\\ {}} $name]
+  if {![dict exists $port_registers $name]} {
+    return 1
+  }
+  expr {abs([closure::port_arrival $name] - $port_mean) <= $port_bound}
 }
 
 # The tap, spine or root buffer above a clock net, through plain buffers, or
@@ -772,7 +897,7 @@ proc closure::clock_delay {inst pin clock_pin arrival margin} {
   foreach master {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
     set insertion [closure::insert_buffer $clock_pin $master]
     set later [closure::launch_arrival $clock_pin]
-    if {$later ne "" && $later - $arrival <= $max_shift} {
+    if {$later ne "" && $later - $arrival <= $max_shift && [closure::port_clock_ok [$inst getName]]} {
       set trial [expr {min([lindex [closure::end_margin $pin] 0], [closure::launch_margin $clock_pin])}]
       if {$trial > $best_margin + 0.5} {
         set best $master
@@ -835,7 +960,7 @@ proc closure::clock_moves {ends} {
       $clock connect $net
       set now [closure::launch_arrival $clock_pin]
       set shift [expr {$now eq "" ? 1e9 : $now - $arrival}]
-      if {abs($shift) <= $max_shift} {
+      if {abs($shift) <= $max_shift && [closure::port_clock_ok [$inst getName]]} {
         set trial [expr {min([lindex [closure::end_margin $pin] 0], [closure::launch_margin $clock_pin])}]
         if {$trial > $best_margin + 0.5} {
           set best $net
@@ -878,6 +1003,8 @@ set work $::env(CLOSURE_WORK)
 
 closure::time_extracted $work/routed
 lassign [closure::worst "routed"] setup hold
+closure::find_port_registers
+closure::port_skew "routed:"
 
 eco::take_fillers
 
@@ -915,12 +1042,14 @@ for {set round 1} {$round <= $closure::rounds} {incr round} {
 }
 closure::time_extracted $work/final
 lassign [closure::worst "final"] setup hold
+set port_skew [closure::port_skew "final:"]
 set repaired [lsort -unique $repaired]
 
 set summary [open $work/closure.txt w]
 puts $summary "repaired [llength $repaired]"
 puts $summary "setup $setup"
 puts $summary "hold $hold"
+puts $summary "port_skew $port_skew"
 close $summary
 if {$setup < 0 || $hold < 0} {
   utl::warn FLW 971 "the top still misses after $closure::rounds rounds: setup $setup ps, hold $hold ps"
