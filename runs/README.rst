@@ -929,6 +929,46 @@ paths and the fixes.
      - 0
      - n/a
      - reload_repairs
+   * - r5 (port register bound)
+     - engine
+     - closed
+     - -0.99
+     - n/a
+     - +2.79
+     - n/a
+     - 0
+     - n/a
+     - port_skew_and_floor
+   * - r6 (scan flop flavours)
+     - engine
+     - closed
+     - +0.66
+     - 0
+     - +2.21
+     - n/a
+     - 0
+     - n/a
+     - port_skew_and_floor
+   * - e2 (floor term in its driver)
+     - slice ECO
+     - routed
+     - +1.58
+     - 0
+     - +3.74
+     - n/a
+     - 0
+     - n/a
+     - port_skew_and_floor
+   * - e2 (floor term in its driver)
+     - engine ECO
+     - routed
+     - +0.42
+     - 0
+     - +2.23
+     - n/a
+     - 0
+     - n/a
+     - port_skew_and_floor
 
 Runs of the testbench and the reference model:
 
