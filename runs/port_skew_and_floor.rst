@@ -120,10 +120,151 @@ ECO session's repair rounds went from -104.0 to -24.5, -2.59 and -1.59 ps in
 its own timer (rounds of three, as before), which reads the change 3.2 ps
 worse than the routed report on the same end (ingress_credit_q). The item
 slice-eco-change-setup stays in signoff/pending with the new figure;
-slice-eco:slack:setup/func/SS is left for the slice ECO's sign-off run to
-decide (Section 4).
+slice-eco:slack:setup/func/SS was left for the slice ECO's sign-off run to
+decide (Section 3).
 
 make eco-cells on e2: slice 39 added or moved (35 added, 9 removed, 17
 resized, 4 moved), pair_switch 0, engine 128 (128 added, 34 removed, 1
 resized). make eco-change: slice setup -1.59 ps (open, listed), hold
 +13.21 ps; engine +10.59 ps and +11.41 ps.
+
+3 Sign-off
+==========
+
+Whole runs with --record, each in its own folder of build/signoff; the logs
+are copied in runs/signoff/current. The partition base runs and the pair
+switch ECO run are those of runs/reload_repairs.rst, Section 5, whose
+layouts the top uses unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Run
+     - Tree
+     - Result
+   * - slice-eco
+     - a4ed37e
+     - stopped by the kernel for memory after 17 minutes, beside the top's
+       run and the top ECO's layout (its Python process held 8.4 GB)
+   * - engine
+     - 0083624
+     - stopped after 28 checks had reported: clocks failed only on the
+       pending row of the port skew ("nothing fails under the pending row
+       ...: remove the row"), port skew itself passed, and every other check
+       that had reported passed; the row was taken out (58222d3)
+   * - slice-eco
+     - 0083624
+     - slack failed only on the pending row of its setup, which passed; the
+       row was taken out (58222d3) and the run stopped
+   * - slice-eco
+     - 58222d3
+     - frozen failed on the exception hold*, which no change matches any
+       more (6b7c5d3); stopped
+   * - slice-eco
+     - 6b7c5d3
+     - stopped by the kernel for memory after 25 minutes beside the top's
+       run; made again once the top's run was in its drc check
+   * - engine
+     - 58222d3
+     - SIGNOFF PASS, 29 passed: setup +0.66 ps at SS, hold +2.21 ps at FF,
+       port skew 30.19 ps at SS (31.06 ps at TT, 30.59 ps at FF) against
+       32 ps, at u_dense_assembly.g_out[3].g_entry[0].data_q[49] (0 of 4,135
+       port registers over), IR 1.77 % (VDD) and 1.53 % (VSS) against 2 %,
+       879.8 mW, mutants 93.3 % of all and 85 % of control, drc on 448
+       of the die's 2,236 windows; 124 minutes at -j 10, beside the slice ECO's runs
+   * - slice-eco
+     - 6b7c5d3
+     - SIGNOFF PASS, 29 passed: setup +1.58 ps at SS, hold +3.74 ps at FF,
+       42 ECO cells (of 300), port skew 10.9 ps of 32, IR 0.49 % and
+       0.50 % against 1 %, 166.3 mW, mutants 96.7 % and 90 %; 91 minutes at
+       -j 4
+
+4 Flat Timing and the Clock Tree
+================================
+
+make flat-timing and make clock-tree-check on the base revision of r6, with
+every level's SPEF written again from its final database (flat timing reads
+the slices' and the pair switch's netlists and parasitics with the top's,
+as one design; functional mode in OpenSTA, shift mode in the router's timer;
+FLAT_THREADS 2, four sessions side by side):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 46
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst path
+   * - func, SS
+     - -13.17 (open)
+     - -3.88 (open)
+     - setup: local_valid_q[0] of the top into u_pair_switch/
+       u_egress_buffer_0.local_valid_q; hold: u_pair_switch/u_flit_packer.
+       egress_data_q[303] into u_egress_port.in_data_q[303]
+   * - func, FF
+     - +108.35
+     - -6.52 (open)
+     - hold: u_slice_1/dense_data_q[114] into u_dense_assembly.
+       in_data_q[242], and other dense data bits
+   * - shift, SS
+     - +77.32
+     - -3.40 (open)
+     - as functional mode at SS
+   * - shift, FF
+     - +205.07
+     - -6.43 (open)
+     - as functional mode at FF
+
+Every path that misses in the flat sessions crosses a partition boundary,
+and sign-off's slack check of the same top, which times the partitions by
+their Liberty views, meets them all (setup +0.66 ps, hold +2.21 ps at FF).
+On the worst hold path the top register's clock arrives 66 ps after the
+slice register's at FF, and the flat session reads the path at least 8.7 ps
+worse than the view-based timing does (sign-off's worst hold at FF is
++2.21 ps, at another end); on the worst setup path the pair switch
+register's clock arrives 78 ps before the top register's at SS, at least
+13.8 ps worse than in the view-based timing. The release
+build read flat setup -2.43 ps at SS and met flat hold (+3.80 ps at FF);
+its layout differs from this one in the closing stage and the partitions.
+The items stand in signoff/pending (flat-setup-slow-func and four
+flat-hold rows). Hold buffers at the top's boundary ends with a margin for
+the views' reading, or a closing stage that times the partition boundary
+flat, were not laid out in this session.
+
+make clock-tree-check: insertion 670.9 ps at SS against 645 ps (open, at
+u_pair_switch/u_peer_fifo_1_1.staged_word_q[38]); skew across the hierarchy
+67.9 ps at SS and 73.7 ps at FF (of 120), within the pair switch 58.0 ps and
+49.8 ps, within each slice 26.3 ps and 22.5 ps (of 60); port registers 28.0
+ps at SS and 28.5 ps at FF from the flat mean (of the project's 30 ps).
+
+5 Not Done
+==========
+
+* The flat misses of Section 4 were not mended: they need a closing stage
+  that times the partition boundary flat, or hold buffers and setup margin
+  at the boundary ends, and then the top's and the top ECO's sign-off runs
+  again, some four hours on this machine.
+* make equivalence and make equivalence-eco, the scan shift and four-state
+  netlist runs, the early checks and a CI rehearsal were not run by hand on
+  these layouts; CI runs them on a clean checkout.
+* The ECO session's own extraction reads the slice ECO's credit floor path
+  3.2 ps worse than OpenROAD's routed report and sign-off; the cause was not
+  looked into.
+
+6 Weaknesses
+============
+
+* Port skew of the top stands 1.8 ps inside sign-off's 32 ps at SS and
+  0.9 ps at TT (30.19 and 31.06 ps, both at a slice 3 dense output register
+  of the fourth north tap); the closing stage holds its own moves within
+  28 ps of the mean in derated late arrivals, but the tree itself leaves
+  that register at 28 ps in the stage's terms.
+* Ten scan flops of the top are SLVT now (the dense read pointer copies 0
+  and 3 and eight host data port registers). Their launched paths met their
+  margins in the closing stage's timer and sign-off's timing passed; their
+  share of the leakage was not counted.
+* The ECO patch's merge of an OR term into its driver is checked against
+  the Liberty functions and by the equivalence checks of the ECO netlist; its
+  unit cases cover one merge (OR2 to OR3) and one refusal.

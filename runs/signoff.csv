@@ -2,20 +2,20 @@ name,figure,value
 engine-base,bench_elements_per_cycle,32
 engine-base,bench_lanes,8
 engine-base,bench_latency_cycles,20
-engine-base,cell_area_um2,12479.3
+engine-base,cell_area_um2,12251.1
 engine-base,core_area_um2,214760
 engine-base,die_area_um2,216852
-engine-base,excepted_endpoints,908
+engine-base,excepted_endpoints,912
 engine-base,exceptions,18
-engine-base,hold_slack_ns,0.003042
+engine-base,hold_slack_ns,0.002209
 engine-base,max_delays_ns,0.96
 engine-base,period_ns,0.64
-engine-base,power_mw,878.997
-engine-base,setup_slack_ns,0.001205
-engine-base,synth_cells,37350
+engine-base,power_mw,879.765
+engine-base,setup_slack_ns,0.000656
+engine-base,synth_cells,37219
 engine-base,throughput_ratio,1
-engine-base,timed_endpoints,81359
-engine-base,wire_length_um,789632
+engine-base,timed_endpoints,81367
+engine-base,wire_length_um,784124
 engine-eco,bench_elements_per_cycle,32
 engine-eco,bench_lanes,8
 engine-eco,bench_latency_cycles,20
@@ -83,16 +83,16 @@ slice-base,wire_length_um,549593
 slice-eco,bench_elements_per_cycle,32
 slice-eco,bench_lanes,8
 slice-eco,bench_latency_cycles,20
-slice-eco,cell_area_um2,14712.4
+slice-eco,cell_area_um2,14716.1
 slice-eco,core_area_um2,38155.3
 slice-eco,die_area_um2,39004.4
-slice-eco,eco_cells,31
+slice-eco,eco_cells,42
 slice-eco,excepted_endpoints,0
 slice-eco,exceptions,2
-slice-eco,hold_slack_ns,0.001247
+slice-eco,hold_slack_ns,0.003744
 slice-eco,period_ns,0.64
-slice-eco,power_mw,165.95
-slice-eco,setup_slack_ns,0.007548
-slice-eco,synth_cells,67773
-slice-eco,timed_endpoints,89504
-slice-eco,wire_length_um,549045
+slice-eco,power_mw,166.289
+slice-eco,setup_slack_ns,0.001582
+slice-eco,synth_cells,68148
+slice-eco,timed_endpoints,89528
+slice-eco,wire_length_um,550048
