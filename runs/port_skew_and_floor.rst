@@ -228,10 +228,26 @@ register's clock arrives 78 ps before the top register's at SS, at least
 13.8 ps worse than in the view-based timing. The release
 build read flat setup -2.43 ps at SS and met flat hold (+3.80 ps at FF);
 its layout differs from this one in the closing stage and the partitions.
-The items stand in signoff/pending (flat-setup-slow-func and four
-flat-hold rows). Hold buffers at the top's boundary ends with a margin for
+A session of the closing stage's timer on the closed top (the partitions as
+their views, the stage's extraction) reads the two worst hold paths as met
+by wide margins: u_slice_1/dense_data[114] into in_data_q[242] at +28.23 ps
+at FF, and u_pair_switch/egress_data[303] into u_egress_port.in_data_q[303]
+at +67.00 ps at SS. The views give each output one table, the late path at
+their corner with the late derate (write_timing_model): the fast slice view
+reads clk to dense_data[114] as 234.6 ps, which the top derates early to
+222.9 ps, where the flat session reads 188.3 ps from the same clock pin.
+The top's timing, sign-off's slack check among it, so reads hold across the
+partition boundaries 35 ps too late at FF and more at SS. The items stand
+in signoff/pending (flat-setup-slow-func and four flat-hold rows). Hold buffers at the top's boundary ends with a margin for
 the views' reading, or a closing stage that times the partition boundary
 flat, were not laid out in this session.
+
+The ECO revision (make flat-timing VARIANT=eco on e2) reads the same paths:
+setup -14.53 ps at SS, hold -2.78 ps at SS and -6.34 ps at FF in functional
+mode, hold -2.30 ps and -6.25 ps in shift mode, setup met at FF and in shift
+mode; its clock tree check gives insertion 671.2 ps at SS, skew across the
+hierarchy 68.1 and 73.5 ps, port registers 28.4 and 28.8 ps from the flat
+mean.
 
 make clock-tree-check: insertion 670.9 ps at SS against 645 ps (open, at
 u_pair_switch/u_peer_fifo_1_1.staged_word_q[38]); skew across the hierarchy
@@ -242,10 +258,11 @@ ps at SS and 28.5 ps at FF from the flat mean (of the project's 30 ps).
 5 Not Done
 ==========
 
-* The flat misses of Section 4 were not mended: they need a closing stage
-  that times the partition boundary flat, or hold buffers and setup margin
-  at the boundary ends, and then the top's and the top ECO's sign-off runs
-  again, some four hours on this machine.
+* The flat misses of Section 4 were not mended: they need partition views
+  whose arcs serve hold (the early path) as well as setup, or a closing
+  stage that times the partition boundary flat, then the top's layout and
+  the top's and the top ECO's sign-off runs again, some four hours on this
+  machine.
 * make equivalence and make equivalence-eco, the scan shift and four-state
   netlist runs, the early checks and a CI rehearsal were not run by hand on
   these layouts; CI runs them on a clean checkout.
