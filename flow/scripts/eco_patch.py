@@ -1076,8 +1076,15 @@ class Patch:
                 raise PatchError(f"no register of the routed level is clocked by {root[1]}")
             target = self.position[instance]
             nearest = min(candidates, key=lambda sink: distance(design.location[sink], target))
-            if instance not in self.beside:
+            # A register beside new pins of a block stays there only where a
+            # leaf of its clock reaches: at the top, the slices' new credit
+            # floor pins lie 110 um from the nearest leaf, and that leaf's
+            # wire gave the new registers 99.5 ps of clock slew at TT
+            # against 60 ps, so such a register goes beside the nearest
+            # register of its clock and its output wire takes the distance
+            if instance not in self.beside or distance(design.location[nearest], target) > self.options.leaf_reach:
                 self.position[instance] = design.location[nearest]
+                self.beside.pop(instance, None)
             # A spare flop serves when a leaf of the clock lies next to it
             best = None
             for spare, master in self.free_spares.items():
@@ -1287,6 +1294,8 @@ def main():
     parser.add_argument("--spare-radius", type=float, default=30.0, help="um")
     parser.add_argument("--gating-radius", type=float, default=5.0, help="um")
     parser.add_argument("--clock-radius", type=float, default=8.0, help="um")
+    parser.add_argument("--leaf-reach", type=float, default=20.0,
+                        help="um from a register beside new block pins to the nearest register of its clock")
     parser.add_argument("--units", type=int, default=1000)
     parser.add_argument("--choices", help="file for the nets that may take the change, with the nets their terms read")
     parser.add_argument("--timing", dest="timing_file", help="arrival and slack of those nets, which choose among them")
@@ -1296,6 +1305,7 @@ def main():
     options = parser.parse_args()
     options.spare_radius = int(options.spare_radius * options.units)
     options.clock_radius = int(options.clock_radius * options.units)
+    options.leaf_reach = int(options.leaf_reach * options.units)
     options.gating_radius = int(options.gating_radius * options.units)
 
     options.timing = {}
