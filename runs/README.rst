@@ -969,6 +969,16 @@ paths and the fixes.
      - 0
      - n/a
      - port_skew_and_floor
+   * - e3 (new registers by their clock leaf)
+     - engine ECO
+     - routed
+     - +0.49
+     - 0
+     - +2.84
+     - n/a
+     - 0
+     - n/a
+     - port_skew_and_floor
 
 Runs of the testbench and the reference model:
 

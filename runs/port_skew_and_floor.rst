@@ -179,6 +179,31 @@ layouts the top uses unchanged.
        42 ECO cells (of 300), port skew 10.9 ps of 32, IR 0.49 % and
        0.50 % against 1 %, 166.3 mW, mutants 96.7 % and 90 %; 91 minutes at
        -j 4
+   * - engine-eco
+     - 6b7c5d3
+     - no verdict: clocks failed on the clock slew at TT, 99.5 ps against
+       60 ps at slice_credit_floor_q[0][2] (5 of 18,258 clock pins over, the
+       three new credit floor registers of slice 0 among them); the 27 other
+       checks that had reported passed (frozen 8 of 8, slack 33 of 33, ir,
+       lvs, mutants, gatesim, equiv and rtl among them). Stopped by hand in
+       drc (76 of 448 windows), since the verdict was decided, to lay out the
+       mend below.
+
+The ECO patch put each new register that drives new pins of a block beside
+those pins, and on the leaf of the nearest register of its clock. Slice 0's
+credit floor pins lie 110 um from that leaf's buffer (the three registers at
+y = 309 to 312 um, clkbuf_leaf_60 at y = 201 um), so the leaf's wire took
+their clock slew over the limit. The patch now keeps such a register beside
+its pins only where the nearest register of its clock is within 20 um, and
+otherwise puts it beside that register, so that the data wire to the pins
+takes the distance (commit 97fc63c, run e3: slice 0's three registers at
+(10.2, 226.4) um; the other slices' registers had a leaf within reach and
+stay where they were). On e3: make eco-cells 112 added or moved at the
+top, make eco-change +64.27 ps setup and +11.72 ps hold through the change,
+OpenROAD's routed report +0.49 ps setup at SS and +2.84 ps hold at FF. A
+partial sign-off run of e3 (--only clocks,slack,frozen, -j 8) passed frozen
+(8 of 8) and slack (33 of 33); its clocks check had not reported when the
+session's time for runs ended, and e3 has no whole run.
 
 4 Flat Timing and the Clock Tree
 ================================
@@ -258,6 +283,9 @@ ps at SS and 28.5 ps at FF from the flat mean (of the project's 30 ps).
 5 Not Done
 ==========
 
+* A whole sign-off run of the top ECO of e3, and so a verdict for the top
+  ECO on this layout; the mend of its clock slew (Section 3) has no unit
+  case in tests/test_eco_patch.py.
 * The flat misses of Section 4 were not mended: they need partition views
   whose arcs serve hold (the early path) as well as setup, or a closing
   stage that times the partition boundary flat, then the top's layout and

@@ -26,36 +26,38 @@ held vector again and again with its command, and a held beat 0 reserved
 credits for every lane it selected rather than for the pairs that the pair
 cap keeps (runs/reload_repairs.rst). The five repairs before them and the
 crossing bound are described in runs/rtl_repairs.rst. Every level was laid
-out again from the mended RTL; the top's closing stage now also moves or
-delays the clock of a register end that no data-side change can mend, and
-the fourth north clock tap, which clocks only slice 3's dense registers, is
-set less early to bring them within the port skew limit.
+out again from the mended RTL (runs/reload_repairs.rst). The top's closing
+stage keeps the clock moves and delays of port registers within 28 ps of
+their mean and gives setup-bound register ends a faster flavour of their own
+scan flop; the ECO patch takes the slice's credit floor term into the gate
+that drives the net it changes, and puts a new register that drives new
+block pins beside the nearest register of its clock when no leaf reaches
+the pins (runs/port_skew_and_floor.rst).
 
-Sign-off on this layout: SIGNOFF PASS for slice, pair_switch and
-pair_switch ECO in whole runs (the slice's after new tests answered the
-survivors of its first run's mutant check). The top's and the top ECO's whole runs
-passed every check they reported (24 and 21, slack among them: setup +0.7
-and +0.3 ps at SS, hold +3.9 and +2.9 ps at FF), but were stopped without a verdict,
-since their drc would have needed some three more hours. The clocks check, run alone, passed 15 of 16 items:
-port register skew at SS is 37.78 ps against 32 ps at one register,
-read_copy_q[0], whose clock the closing stage delayed to mend its setup;
-slice 3's dense registers, 257 of which were over on the layout before, are
-within the limit (open, listed). A whole run of
-the slice ECO was not finished on this layout.
+Sign-off, whole runs with --record: SIGNOFF PASS for the top (29 passed:
+setup +0.66 ps at SS, hold +2.21 ps at FF, port skew 30.19 ps against 32 ps, drc
+on 448 of the die's 2,236 windows), slice ECO (29 passed: setup +1.58 ps, hold +3.74 ps, 42 ECO cells), slice,
+pair_switch and pair_switch ECO. The top ECO has no verdict: its whole run on the layout of e2 failed clocks on
+the clock slew of slice 0's new credit floor registers (99.5 ps at TT
+against 60 ps; the 27 other checks that reported passed), the ECO patch now
+puts such a register beside the nearest register of its clock (e3), and a
+partial run of e3 passed frozen and slack; e3's clocks check and whole run
+were not finished. Excerpts of the logs are in runs/signoff/current.
 
-The slice ECO misses setup by 9.73 ps (OpenROAD's routed report) on the
-credit floor path, where the ECO's floor term enters the middle of the
-advance cone; it stands in signoff/pending with its cause and the two
-attempts made. So the design is not signed off at this commit. Release 1.0
-keeps its sign-off of all six configurations (runs/release.rst), on RTL that
-has the faults mended since.
-
-Open besides: the core-clock insertion (669.1 ps at SS against 645 ps in the
-release build, after five attempts) and flat setup at SS in functional mode
-(-2.43 ps at a host data input in the release build), neither measured again
-on the new layouts. Each open item stands in signoff/pending, and the runs
-behind them in runs/closure.rst, runs/release.rst, runs/rtl_repairs.rst and
-runs/reload_repairs.rst.
+Open: the ECO session's own timer reads the slice ECO's credit floor path at
+-1.59 ps through the change, where OpenROAD's routed report and sign-off read
+it met (listed as slice-eco-change-setup); flat timing of the top, which
+reads paths across the partition boundaries worse than sign-off's timing
+with the partitions' views: setup -13.17 ps at SS into the pair switch, and
+hold -6.52 ps at FF and -3.88 ps at SS from partition outputs into top
+registers, where sign-off meets every path. The partitions' views give each
+output one arc, the late path at their corner, so the top's timing, and
+sign-off's with it, reads hold across the boundaries 35 ps late at FF
+(runs/port_skew_and_floor.rst, Section 4). And the core-clock insertion
+(670.9 ps at SS against 645 ps). Each open item stands in signoff/pending,
+and the runs behind them in runs/closure.rst, runs/release.rst,
+runs/rtl_repairs.rst, runs/reload_repairs.rst and
+runs/port_skew_and_floor.rst.
 
 ## Targets and measured results
 
@@ -72,12 +74,12 @@ of commit 75a191e in every figure below.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 640 ps, met | this layout, routed reports: slice +2.71 ps, pair_switch +18.20 ps, engine +0.66 ps, slice ECO -9.73 ps (open, listed), engine ECO +0.35 ps; sign-off pair_switch +18.2 ps; sign-off slice +2.71 ps, engine +0.7 ps, engine ECO +0.3 ps (slack checks of runs without a verdict). Repaired RTL of runs/rtl_repairs.rst: sign-off slice +7.54, engine +1.2 ps. Release 1.0: sign-off slice +20.1, pair_switch +18.2, engine +2.85 ps, ECO +10.1, +18.2, +3.83 ps | runs/reload_repairs.rst; release build |
-| Hold at FF | met | this layout, routed reports: slice +3.74 ps, pair_switch +6.65 ps, engine +3.89 ps, slice ECO +3.74 ps, engine ECO +2.87 ps; sign-off pair_switch +6.65 ps; sign-off slice +3.74 ps, engine +3.9 ps, engine ECO +2.9 ps (same runs). Release 1.0: sign-off +3.8, +6.7, +3.70 ps, ECO +3.3, +6.7, +3.88 ps | runs/reload_repairs.rst; release build |
-| Flat timing across the hierarchy | met at SS and FF, both modes | functional mode in OpenSTA: setup at SS -2.43 ps at a host data input (open, listed; ECO -3.48 ps), met at FF; hold +13.95 ps at SS, +3.80 ps at FF; shift mode met (hold +3.76 ps at FF) | make flat-timing in make signoff, release build |
-| Core-clock insertion from the clk pin | at most 645 ps | 669.1 ps at SS (open; ECO 670.8 ps) | make clock-tree-check in make signoff, release build |
-| Skew across the hierarchy, within a partition | 120 ps, 60 ps | 80.9 ps across at SS, 70.5 ps at FF; slices 26.2 ps, pair switch 58.0 ps at SS; port registers 28.7 ps from the flat mean against 30 ps. This layout: sign-off's port register skew 37.78 ps at SS against 32 ps at one register (open, listed), pair switch 30.1 ps of its 60 | make clock-tree-check in make signoff, release build; sign-off clocks, runs/reload_repairs.rst |
-| Static IR drop | 1 % in a partition, 2 % at the top | engine, fed by one VDD and one VSS bump every 40 um over the whole block (bump plan, integration notes Section 1): 1.76 % (VDD) and 1.53 % (VSS) on the top with the OpenROAD views (repaired RTL), 1.77 % and 1.53 % in the release build; slice 0.49 % and 0.50 % at 166.2 mW (repaired RTL), pair_switch 0.81 % and 0.79 % | sign-off ir, runs/rtl_repairs.rst and release build |
+| Core clock, setup at SS | 640 ps, met | this layout (top of r6, slice ECO of e2), sign-off: slice +2.71 ps, pair_switch +18.2 ps, engine +0.66 ps, slice ECO +1.58 ps, pair_switch ECO +18.2 ps; engine ECO slack check passed (33 of 33 items, e3, run without a verdict); OpenROAD's routed reports: engine +0.66 ps, slice ECO +1.58 ps, engine ECO +0.49 ps (e3). Release 1.0: sign-off slice +20.1, pair_switch +18.2, engine +2.85 ps, ECO +10.1, +18.2, +3.83 ps | runs/port_skew_and_floor.rst Section 3, runs/reload_repairs.rst Section 5; release build |
+| Hold at FF | met | this layout, sign-off: slice +3.74 ps, pair_switch +6.65 ps, engine +2.21 ps, slice ECO +3.74 ps, pair_switch ECO +6.65 ps, engine ECO slack check passed (e3); routed reports: engine +2.21 ps, engine ECO +2.84 ps (e3). Release 1.0: sign-off +3.8, +6.7, +3.70 ps, ECO +3.3, +6.7, +3.88 ps | same runs; release build |
+| Flat timing across the hierarchy | met at SS and FF, both modes | this layout, base (make flat-timing; functional mode in OpenSTA, shift mode in the router's timer): setup at SS -13.17 ps into the pair switch (open), hold -3.88 ps at SS and -6.52 ps at FF on partition-to-top data paths (open), shift mode hold -3.40 ps and -6.43 ps (open), setup met at FF and in shift mode; ECO revision setup -14.53 ps at SS, hold -2.78 and -6.34 ps (open). Release build: setup at SS -2.43 ps (open), hold met (+3.80 ps at FF) | make flat-timing, runs/port_skew_and_floor.rst Section 4; release build |
+| Core-clock insertion from the clk pin | at most 645 ps | this layout: 670.9 ps at SS, ECO 671.2 ps (open); release build 669.1 ps (ECO 670.8 ps) | make clock-tree-check, runs/port_skew_and_floor.rst Section 4; release build |
+| Skew across the hierarchy, within a partition | 120 ps, 60 ps | this layout (flat): 67.9 ps across at SS, 73.7 ps at FF; slices 26.3 ps, pair switch 58.0 ps at SS; port registers 28.0 ps from the flat mean against the project's 30 ps. Sign-off's port register skew of the top 30.19 ps at SS against 32 ps (31.06 ps at TT), pair switch 30.1 ps of its 60 | make clock-tree-check; sign-off clocks, runs/port_skew_and_floor.rst |
+| Static IR drop | 1 % in a partition, 2 % at the top | engine, fed by one VDD and one VSS bump every 40 um over the whole block (bump plan, integration notes Section 1): 1.77 % (VDD) and 1.53 % (VSS) on the top of r6; slice 0.50 % at 166.5 mW, slice ECO 0.49 % and 0.50 %, pair_switch 0.81 % | sign-off ir, runs/port_skew_and_floor.rst Section 3, runs/reload_repairs.rst Section 5 |
 | Throughput | at least 0.999 x 4 x LANES elements per cycle | 32.0 of 32 (ratio 1.000) in the workload, and in a burst of pairs with every lane selected and PAIR_CAP 63 | engine_tb +test=workload and +test=stalls,pair_burst,held_beat, bench check on the RTL of commit 5f919a2 (16 of 16 items, both revisions) |
 | LANES | 4 to 8 | 8 | are_pkg.sv |
 | Latency, ingress to egress | at most 20 cycles | 20 cycles | engine_tb +test=latency, bench check on the RTL of commit 5f919a2 |
@@ -88,14 +90,14 @@ of commit 75a191e in every figure below.
 | Top aspect ratio | 1.2 : 1 | 510.12 x 425.1 um (1.2 : 1) | flow/engine/config.mk |
 | SLVT share | at most 25 % at every level | slice 17.3 %, pair_switch 12.0 %, engine 12.3 %, whole hierarchy 15.9 % | make targets-slvt, release build |
 | Coverage | 90 % of lines and branches | engine 99.72 % and 99.27 %, slice 99.77 % and 99.70 %, pair_switch 100 % | coverage check, CI rehearsal of b6fce0b |
-| Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | this layout: the mutant check passed in the whole runs of slice (83.3 % of all by the engine bench alone, which binds at a release, with the slice's pair word bench beside it), pair_switch and pair_switch ECO. CI rehearsal of b6fce0b: slice 86.7 % and 90 %, pair_switch 86.7 % and 95 %, engine 93.3 % and 85 % | mutant check, runs/reload_repairs.rst Section 5 |
+| Mutants caught by the testbench | 85 % of 30, 70 % of 20 in control logic | this layout, whole sign-off runs: engine 93.3 % and 85 %, slice ECO 96.7 % and 90 %, slice 83.3 % of all by the engine bench alone (which binds at a release) with the slice's pair word bench beside it; the check passed for pair_switch and pair_switch ECO | mutant check, runs/port_skew_and_floor.rst Section 3, runs/reload_repairs.rst Section 5 |
 | ECO revision on RTL: bench, throughput, latency | as the base | 16 of 16 bench items at the top on the RTL of commit 5f919a2 (ECO patch of c8e2a87); 32.0 elements per cycle; 20 cycles | bench check with -D variant=eco |
 | ECO revision: coverage and mutants | as the base | engine 99.8 % and 99.4 %, mutants 96.7 % and 90 %; slice and pair_switch as the base | -D variant=eco, a6171b7 |
-| ECO size | at most 300 cells added or moved per level | this layout: slice 50, pair_switch 0 (unchanged), engine 126 (make eco-cells). Release 1.0: 55, 0 and 123 | runs/reload_repairs.rst; release build |
-| ECO timing through the change | met | this layout: slice -12.55 ps setup (open, listed), +14.36 ps hold; engine +58.61 ps setup, +11.75 ps hold | make eco-change, runs/reload_repairs.rst |
-| Equivalence with the RTL | proved | this layout: sign-off's equiv and rtl checks passed in the runs of slice, pair_switch, the top and the top ECO (rtl for the ECO top as well); make equivalence and make equivalence-eco were not run by hand on it (CI runs them). Release 1.0: all six runs | sign-off, runs/reload_repairs.rst; release build |
+| ECO size | at most 300 cells added or moved per level | this layout: slice 39, pair_switch 0 (unchanged), engine 112 (e3; make eco-cells); sign-off's count: slice 42. Release 1.0: 55, 0 and 123 | runs/port_skew_and_floor.rst Section 2; release build |
+| ECO timing through the change | met | this layout, the ECO session's timer: slice -1.59 ps setup (open, listed; OpenROAD's routed report and sign-off read the slice ECO met at +1.58 ps), +13.21 ps hold; engine +64.27 ps setup, +11.72 ps hold (e3) | make eco-change, runs/port_skew_and_floor.rst Section 2 |
+| Equivalence with the RTL | proved | this layout: sign-off's equiv and rtl checks passed in the runs of the top and the slice ECO (this session), of slice, pair_switch and pair_switch ECO (runs/reload_repairs.rst), and of the top ECO of e2 (stopped without a verdict); make equivalence and make equivalence-eco were not run by hand on it (CI runs them). Release 1.0: all six runs | sign-off, runs/port_skew_and_floor.rst; release build |
 | Scan shift and four-state runs | every chain shifts, no unknown control output | not run by hand on this layout (CI runs them); passed at all three levels on the layout of runs/rtl_repairs.rst and in both revisions of the release build | runs/rtl_repairs.rst; make signoff, release build |
-| Sign-off | SIGNOFF PASS at every level, both revisions | this layout: SIGNOFF PASS for slice (with the new tests; its first run failed mutants alone), pair_switch and pair_switch ECO; top and top ECO without a verdict (24 and 21 checks passed); slice ECO open on setup (-9.73 ps, listed), its whole run not finished. Release 1.0: SIGNOFF PASS at all three levels of both revisions in one make signoff | runs/reload_repairs.rst Section 5; make signoff at a8c7c52 (runs/release.rst) |
+| Sign-off | SIGNOFF PASS at every level, both revisions | this layout: SIGNOFF PASS for engine (29 passed) and slice ECO (29) in whole runs with --record (runs/port_skew_and_floor.rst Section 3), slice (28), pair_switch (28) and pair_switch ECO (29) (runs/reload_repairs.rst Section 5); the top ECO has no verdict (its run on e2 failed clocks on a clock slew of 99.5 ps at TT, mended in e3, whose whole run was not made). Release 1.0: SIGNOFF PASS at all three levels of both revisions in one make signoff | runs/signoff/current; make signoff at a8c7c52 (runs/release.rst) |
 
 The RTL is frozen at commit c44a66d (doc/specification.rst, Section 16). Four
 changes followed from the top's sign-off runs and its layouts (commits
