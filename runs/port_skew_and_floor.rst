@@ -203,7 +203,7 @@ top, make eco-change +64.27 ps setup and +11.72 ps hold through the change,
 OpenROAD's routed report +0.49 ps setup at SS and +2.84 ps hold at FF. A
 partial sign-off run of e3 (--only clocks,slack,frozen, -j 8) passed frozen
 (8 of 8) and slack (33 of 33); its clocks check had not reported when the
-session's time for runs ended, and e3 has no whole run.
+run was stopped for the hand-off, and e3 has no whole run.
 
 4 Flat Timing and the Clock Tree
 ================================

@@ -95,7 +95,7 @@ of commit 75a191e in every figure below.
 | ECO revision: coverage and mutants | as the base | engine 99.8 % and 99.4 %, mutants 96.7 % and 90 %; slice and pair_switch as the base | -D variant=eco, a6171b7 |
 | ECO size | at most 300 cells added or moved per level | this layout: slice 39, pair_switch 0 (unchanged), engine 112 (e3; make eco-cells); sign-off's count: slice 42. Release 1.0: 55, 0 and 123 | runs/port_skew_and_floor.rst Section 2; release build |
 | ECO timing through the change | met | this layout, the ECO session's timer: slice -1.59 ps setup (open, listed; OpenROAD's routed report and sign-off read the slice ECO met at +1.58 ps), +13.21 ps hold; engine +64.27 ps setup, +11.72 ps hold (e3) | make eco-change, runs/port_skew_and_floor.rst Section 2 |
-| Equivalence with the RTL | proved | this layout: sign-off's equiv and rtl checks passed in the runs of the top and the slice ECO (this session), of slice, pair_switch and pair_switch ECO (runs/reload_repairs.rst), and of the top ECO of e2 (stopped without a verdict); make equivalence and make equivalence-eco were not run by hand on it (CI runs them). Release 1.0: all six runs | sign-off, runs/port_skew_and_floor.rst; release build |
+| Equivalence with the RTL | proved | this layout: sign-off's equiv and rtl checks passed in the runs of the top and the slice ECO (runs/port_skew_and_floor.rst), of slice, pair_switch and pair_switch ECO (runs/reload_repairs.rst), and of the top ECO of e2 (stopped without a verdict); make equivalence and make equivalence-eco were not run by hand on it (CI runs them). Release 1.0: all six runs | sign-off, runs/port_skew_and_floor.rst; release build |
 | Scan shift and four-state runs | every chain shifts, no unknown control output | not run by hand on this layout (CI runs them); passed at all three levels on the layout of runs/rtl_repairs.rst and in both revisions of the release build | runs/rtl_repairs.rst; make signoff, release build |
 | Sign-off | SIGNOFF PASS at every level, both revisions | this layout: SIGNOFF PASS for engine (29 passed) and slice ECO (29) in whole runs with --record (runs/port_skew_and_floor.rst Section 3), slice (28), pair_switch (28) and pair_switch ECO (29) (runs/reload_repairs.rst Section 5); the top ECO has no verdict (its run on e2 failed clocks on a clock slew of 99.5 ps at TT, mended in e3, whose whole run was not made). Release 1.0: SIGNOFF PASS at all three levels of both revisions in one make signoff | runs/signoff/current; make signoff at a8c7c52 (runs/release.rst) |
 
